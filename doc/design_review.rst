@@ -1,0 +1,166 @@
+Abingdon-DEMOD design review
+============================
+
+Concrete cases were worked through an earlier version of the design against the
+requirements. Each case below failed in that version, and the design in
+*Abingdon-DEMOD specification* carries the fix. The last column names the test or run that
+must show the fix works. No run in that column has been recorded in runs/ yet, and those
+marked planned do not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - One soft bit per address with bank = word mod 5. The in-place stride of later blocks
+       sends long runs of in-order reads to one bank, the reads fall behind the arriving
+       soft bits and the link FIFO overflows.
+     - serious
+     - Tile storage of 4 x 4 soft bits a word, one lane write per 16QAM subcarrier and four
+       soft bits per read, at most 0.3 writes and 0.5 reads per cycle in all. Head areas for
+       the first two tile columns and an in-place body with stride 96^n mod 8447.
+     - cycle model over all strides (runs/ record of the deinterleaver scheduler),
+       testbench run workload
+   * - 2
+     - Block 0 at 16QAM puts 16 consecutive soft bits in one word, so a burst of writes to
+       one bank overruns the write queue.
+     - serious
+     - The soft bits of one 16QAM subcarrier, two QPSK or four BPSK subcarriers merge into
+       one masked lane write.
+     - cycle model over all strides (runs/ record of the deinterleaver scheduler),
+       testbench run modes
+   * - 3
+     - The last soft bit of each row is the last to arrive. Its write can still wait in the
+       queue when the read of the same word, which has priority, returns the previous
+       block's value.
+     - serious
+     - The read of a block starts only after every write of that block has issued.
+     - cycle model over all strides (runs/ record of the deinterleaver scheduler),
+       testbench run workload
+   * - 4
+     - Nothing cleared the pilot history after reset. The recursive average kept part of
+       the power-up contents, unknown in four-state simulation and wrong at the output.
+     - serious
+     - The first estimate of each phase after a restart is loaded without averaging.
+     - four-state simulation from reset (planned), testbench run modes
+   * - 5
+     - Symbols 0 and 52 of a slot are both even. Symbol 52 waited for other-phase pilots of
+       a next symbol that may never come, which held the slot's last block through the gap.
+     - serious
+     - Symbol 0 takes the other phase from symbol 1 alone and symbol 52 from symbol 51
+       alone, and symbol 52 is released at its own end.
+     - testbench run gaps (two slots that are not consecutive)
+   * - 6
+     - In the symbol buffer the write of symbol s+1 and the read of symbol s were taken
+       never to meet on one bank. The lag between them changes at every pilot, so they do.
+     - serious
+     - On a clash the write goes first and the read follows in the next cycle.
+     - testbench run workload
+   * - 7
+     - A reset synchronizer clocked by ``spi_sclk``, which runs only in frames, lost the
+       first bits of the first frame after ``rst_n``.
+     - serious
+     - The SPI frame logic is reset asynchronously while ``rst_n`` is low or ``spi_cs_n``
+       high, and its release is timed as recovery. The write toggle is reset by ``rst_n``
+       only.
+     - testbench run spi, sign-off timing and electrical checks (planned)
+   * - 8
+     - A reset of one side of the link FIFO alone moved its Gray pointer by several bits in
+       one edge, so the other side saw phantom entries, or it replayed stale entries and
+       showed the FIFO full.
+     - serious
+     - A reset of either side clears both pointers, each side's reset is synchronized into
+       the other, and no entry moves until both are released.
+     - testbench runs link_reset, datapath_reset, cs_reset
+   * - 9
+     - Rows left under the keep-out's placement blockage got followpins, and the lower grid
+       put via stacks into the area reserved for the process monitor.
+     - serious
+     - No rows in the keep-out. Only TopMetal1 and TopMetal2 straps cross it, joined by
+       TopVia2, and signals are blocked on every layer.
+     - floorplan check script
+   * - 10
+     - SRAM input hold at the slow corner needs about 1.0 ns on ``A_DIN`` and ``A_BM``,
+       and a pin-edge flop gives about 0.3 ns.
+     - minor
+     - Clock the macros about 0.8 ns early, or budget about 2,800 delay cells. The choice
+       is still open.
+     - sign-off timing and electrical checks (planned)
+   * - 11
+     - 40 um channels between ten SRAMs have failed global routing on this kit.
+     - minor
+     - At least 80 um between macros.
+     - global-route overflow of the first placement run
+   * - 12
+     - The utilization target had no definition, and the sign-off figure counts the
+       keep-out, which makes it read about a point lower.
+     - minor
+     - Cells plus macros over the core less the keep-out, measured by the project's own
+       script.
+     - floorplan check script
+   * - 13
+     - 10 pF on the LLR pins exceeds the Liberty capacitance limit of every output pad, and
+       the transition of a 4 mA pad exceeds the period.
+     - minor
+     - 16 mA pads, checked from their tables with their outside pins listed as macro pins
+       in the sign-off configuration.
+     - sign-off timing and electrical checks (planned)
+   * - 14
+     - No core supply pad on the west side.
+     - minor
+     - One ``VDD`` and ``VSS`` pair moved from the south side to the west side.
+     - pad list, sign-off timing and electrical checks (planned)
+
+Five more cases were found by reading the design and the requirements, and the design now
+holds each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 15
+     - A lost or cut symbol stopped the deinterleaver for good or misaligned every later
+       block.
+     - serious
+     - Everything up to the next symbol 0 is discarded, and the unfinished block restarts
+       there with the same stride and head area. The previous block's read and freed count
+       go on.
+     - testbench run sequence
+   * - 16
+     - Raising ``spi_cs_n`` early after a write cleared the held write address and data
+       before the core had sampled them.
+     - serious
+     - The held address and data are reset by ``rst_n`` only and change only when another
+       write completes.
+     - testbench run spi with ``spi_cs_n`` raised 10 ns after the last edge
+   * - 17
+     - The slot boundary at which ``MOD_NEXT`` is taken could differ by a symbol between
+       units.
+     - serious
+     - ``MOD_NEXT`` is sampled when the symbol-0 header leaves the link FIFO and travels
+       with that slot's data.
+     - testbench run modes with ``MOD_NEXT`` written mid-slot
+   * - 18
+     - Scan capture between the clock domains that share ``core_clk`` in test mode was
+       never timed.
+     - serious
+     - A capture mode with ``test_mode`` = 1, ``scan_en`` = 0 and every register on
+       ``core_clk`` at 20 MHz, closed for setup and hold at both corners.
+     - sign-off timing in mode capture (planned)
+   * - 19
+     - Releasing ``rst_n`` during an SPI frame made the rest of the frame look like a new
+       frame.
+     - serious
+     - The frame logic stays in reset until ``spi_cs_n`` has been high, through an armed
+       flag that ``rst_n`` clears.
+     - testbench run spi with ``rst_n`` released mid-frame

@@ -1,0 +1,562 @@
+Abingdon-DEMOD interface
+========================
+
+The chip has three ports in normal operation. The front end writes the subcarriers of both
+antennas into the link port on the west side, the LLR port on the east side sends the
+deinterleaved soft bits to the decoder, and you control the chip over SPI on the north side,
+where the interrupt and lock outputs are too. This document gives everything that can be
+seen at the pins and registers, with the numbers a testbench checks. The processing behind
+the ports is in *Abingdon-DEMOD specification*, and the pad positions are in
+*Abingdon-DEMOD integration notes*.
+
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 6 8 22 12 32
+
+   * - Port
+     - Dir
+     - Side
+     - Pad cell
+     - Timed by
+     - Function
+   * - ``link_data[11:0]``
+     - in
+     - west
+     - ``sg13g2_IOPadIn``
+     - ``link_clk``
+     - link words, two's complement samples or headers. ``link_data[3:0]`` are also the
+       scan inputs.
+   * - ``link_valid``
+     - in
+     - west
+     - ``sg13g2_IOPadIn``
+     - ``link_clk``
+     - a word is present
+   * - ``link_sym_start``
+     - in
+     - west
+     - ``sg13g2_IOPadIn``
+     - ``link_clk``
+     - the word is a symbol header
+   * - ``link_clk``
+     - in
+     - west
+     - ``sg13g2_IOPadIn``
+     -
+     - link clock, forwarded by the front end
+   * - ``spi_sclk``
+     - in
+     - north
+     - ``sg13g2_IOPadIn``
+     -
+     - SPI clock, low between frames
+   * - ``spi_cs_n``
+     - in
+     - north
+     - ``sg13g2_IOPadIn``
+     - ``spi_sclk``
+     - SPI frame select, active low
+   * - ``spi_mosi``
+     - in
+     - north
+     - ``sg13g2_IOPadIn``
+     - ``spi_sclk``
+     - SPI data in
+   * - ``spi_miso``
+     - out
+     - north
+     - ``sg13g2_IOPadOut4mA``
+     - ``spi_sclk``
+     - SPI data out
+   * - ``irq``
+     - out
+     - north
+     - ``sg13g2_IOPadOut4mA``
+     - ``core_clk``
+     - interrupt, active high
+   * - ``lock``
+     - out
+     - north
+     - ``sg13g2_IOPadOut4mA``
+     - ``core_clk``
+     - reception locked, equal to ``LOCK[0]``
+   * - ``core_clk``
+     - in
+     - north
+     - ``sg13g2_IOPadIn``
+     -
+     - core clock
+   * - ``rst_n``
+     - in
+     - north
+     - ``sg13g2_IOPadIn``
+     - asynchronous
+     - reset, active low
+   * - ``scan_en``
+     - in
+     - north
+     - ``sg13g2_IOPadIn``
+     - static
+     - scan shift enable, 0 in normal operation
+   * - ``test_mode``
+     - in
+     - north
+     - ``sg13g2_IOPadIn``
+     - static
+     - test mode, 0 in normal operation
+   * - ``llr_data[7:0]``
+     - out
+     - east
+     - ``sg13g2_IOPadOut16mA``
+     - ``llr_clk``
+     - two soft bits. ``llr_data[3:0]`` are the scan outputs while ``scan_en`` = 1.
+   * - ``llr_valid``
+     - out
+     - east
+     - ``sg13g2_IOPadOut16mA``
+     - ``llr_clk``
+     - ``llr_data`` holds a pair
+   * - ``llr_block_start``
+     - out
+     - east
+     - ``sg13g2_IOPadOut16mA``
+     - ``llr_clk``
+     - first pair of a block
+   * - ``llr_clk``
+     - out
+     - east
+     - ``sg13g2_IOPadOut16mA``
+     -
+     - ``core_clk`` forwarded
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Clock or reset
+     - Requirement
+   * - ``core_clk``
+     - 85 MHz in normal operation, 20 MHz while scan shifts
+   * - ``link_clk``
+     - up to 100 MHz, with no phase relation to ``core_clk``
+   * - ``spi_sclk``
+     - up to 10 MHz, low while ``spi_cs_n`` is high, with no phase relation to ``core_clk``
+   * - ``rst_n``
+     - low for at least 100 ns. It asserts asynchronously and needs no clock. ``core_clk``
+       and ``link_clk`` must run when it rises.
+
+
+Link port
+---------
+
+A word is taken on each rising edge of ``link_clk`` at which ``link_valid`` is 1. A word with
+``link_sym_start`` = 1 is a header, with the slot number (0 to 39) in ``link_data[11:6]`` and
+the symbol number in the slot (0 to 52) in ``link_data[5:0]``. The header is followed by the
+3,076 used subcarriers in frequency order, four words each: antenna 0 I, antenna 0 Q,
+antenna 1 I, antenna 1 Q, 12-bit two's complement. ``link_valid`` may drop between any two
+words, and at the peak a word arrives every cycle, which is one symbol every 12,305 cycles.
+The link has no flow control. ``link_sym_start`` is ignored while ``link_valid`` is 0.
+
+``link_data``, ``link_valid`` and ``link_sym_start`` change between 0.8 ns and 4.0 ns after
+a rising edge of ``link_clk`` at the pins and are sampled at the next rising edge.
+
+**Lost words.** A word that the chip cannot take is dropped and flagged, and the flag goes
+with the next entry that enters the link FIFO. Words are lost when the link FIFO is full,
+while either side of the FIFO is in reset, when a header cuts a partial pair (the words of
+that pair), and for data words that arrive after a reset of the link receiver and before its
+first header. A reset of the link receiver (``rst_n`` or ``CTRL.LINK_RESET``) sets the flag
+too, so the first header after it carries the flag.
+
+**Normal reception.** After any reset the chip waits for a symbol-0 header and starts
+reception there. Each following header is in sequence when
+
+* the previous symbol was complete (3,076 pairs),
+* the entry does not carry the lost flag,
+* the slot number is at most 39 and the symbol number at most 52, and
+* either the symbol number is one more than the previous one in the same slot, or the
+  previous symbol was 52 and this one is 0, in any slot.
+
+Slots therefore need not be consecutive, and symbol 52 of a slot is processed in full
+without waiting for the next slot. While the chip waits for a symbol 0, it drops every other
+entry without raising an event, and it takes a symbol-0 header whether or not that carries
+the lost flag.
+
+**Settings taken at headers.** ``MOD_NEXT`` is sampled when a symbol-0 header is taken, and
+that value goes with the slot's data to the demapper and the deinterleaver, so a slot never
+mixes two modulations. ``AVG_DEPTH`` and ``SCRAMBLE_INIT`` are sampled at every header taken.
+
+**Sequence errors.** Any of the following is a sequence error:
+
+* a header out of sequence,
+* a header before 3,076 pairs,
+* a 3,077th pair,
+* an entry that carries the lost flag.
+
+The current symbol is cut at that entry. The previous symbol, which waits in the chip for
+the pilots of the cut one, is processed only as far as the grid it needs has arrived. Then
+everything is discarded up to the next symbol-0 header, where reception restarts. If the
+offending entry is itself a symbol-0 header, reception restarts at once with it. The event
+is ``LINK_OVERFLOW`` when the entry carried the lost flag and ``SEQ_ERROR`` otherwise.
+
+At the LLR port, every block whose last soft bit was written before the cut is sent in full.
+The unfinished block is never sent. At the restart it starts again with the first soft bit
+of the new slot, with the same block number, stride and head area, while the read of the
+previous block goes on.
+
+
+LLR port
+--------
+
+The LLR port sends a block row by row, two soft bits per ``llr_clk`` cycle:
+``llr_data[3:0]`` is the soft bit of row r, column c, and ``llr_data[7:4]`` that of row r,
+column c+1, with c even. A row takes 180 pairs and a block 69,120. ``llr_valid`` marks each
+pair, and ``llr_block_start`` is 1 with the pair of row 0, column 0 of each block. A soft bit
+is 4-bit two's complement from -7 to +7, and a positive value means bit 0. A slot gives 1, 2
+or 4 blocks for BPSK, QPSK or 16QAM.
+
+The port has no back-pressure. ``llr_valid`` drops whenever the read of the block falls
+behind, and the pairs of a block then arrive in order with gaps. While ``llr_valid`` is 0,
+``llr_block_start`` is 0 and ``llr_data`` holds no meaning (it is 0 after ``rst_n``).
+
+``llr_clk`` is ``core_clk`` forwarded through its own output pad, and the outputs are
+launched on rising ``core_clk`` edges from registers beside the east pads. At the pins,
+``llr_data``, ``llr_valid`` and ``llr_block_start`` change between 1.0 ns and 6.46 ns after
+a rising edge of ``llr_clk``. The receiver samples them at the next rising edge, with 5.3 ns
+of setup and 1.0 ns of hold. Every LLR pin, ``llr_clk`` included, drives 10 pF.
+
+
+SPI port
+--------
+
+The SPI port is a slave in mode 0, most significant bit first. ``spi_mosi`` is sampled on
+the rising edges of ``spi_sclk``, and ``spi_miso`` is launched on rising edges so that the
+host samples each bit on the next rising edge. The first byte of a frame is {rw, addr[6:0]},
+with rw = 1 for a write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 56
+
+   * - Frame
+     - Rising ``spi_sclk`` edge
+     - Meaning
+   * - both
+     - 1 to 8
+     - rw and addr[6:0] on ``spi_mosi``
+   * - write
+     - 9 to 16
+     - data[7:0] on ``spi_mosi``. The write is performed after the 16th edge.
+   * - read
+     - 9 to 16
+     - turnaround byte, ``spi_mosi`` ignored
+   * - read
+     - 16 to 23 (launch), 17 to 24 (host samples)
+     - the register value, bit 7 first, on ``spi_miso``
+
+``spi_miso`` is 0 outside the data byte of a read, and while ``spi_cs_n`` is high. Edges
+after the 16th of a write or the 24th of a read are ignored. A frame that ends before its
+16th rising edge performs no write.
+
+A write takes effect on one ``core_clk`` edge within 100 ns after the 16th rising edge of
+its frame. A read takes the register's value on one ``core_clk`` edge within 100 ns after
+the 8th rising edge, into a holding register that stays stable until the data byte has been
+sent.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - SPI timing at the pins
+     - Value
+   * - ``spi_sclk`` period
+     - at least 100 ns
+   * - ``spi_cs_n`` falling to the first rising ``spi_sclk`` edge
+     - at least 50 ns
+   * - ``spi_cs_n`` high between frames
+     - at least 100 ns
+   * - ``spi_mosi`` changes
+     - 0 to 50 ns after a rising ``spi_sclk`` edge
+   * - ``spi_cs_n`` rises
+     - at any time after the last rising ``spi_sclk`` edge of the frame
+   * - ``spi_miso`` changes
+     - within 50 ns after a rising ``spi_sclk`` edge
+
+
+Registers
+---------
+
+Registers are 8 bits wide. Bits not listed read 0, and writes to read-only registers, to
+unlisted bits and to other addresses are ignored. Other addresses read 0. The reset value is
+the value after ``rst_n``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 8 8 54
+
+   * - Addr
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0xC5
+     - chip identifier
+   * - 0x01
+     - ``CTRL``
+     - RW
+     - 0x00
+     - [0] ``LINK_RESET``, [1] ``DATAPATH_RESET``. Each bit holds its domain in reset while
+       it is 1.
+   * - 0x02
+     - ``MOD_NEXT``
+     - RW
+     - 0x02
+     - [1:0] modulation of the next slot: 0 BPSK, 1 QPSK, 2 16QAM, 3 16QAM
+   * - 0x03
+     - ``AVG_DEPTH``
+     - RW
+     - 0x02
+     - [1:0] k, pilot averaging depth 2^k
+   * - 0x04
+     - ``LLR_SCALE``
+     - RW
+     - 0x18
+     - [4:0] right shift of the raw LLRs
+   * - 0x05
+     - ``SCRAMBLE_INIT_LO``
+     - RW
+     - 0x01
+     - [7:0] scrambler initial value, bits 7:0
+   * - 0x06
+     - ``SCRAMBLE_INIT_HI``
+     - RW
+     - 0x00
+     - [3:0] scrambler initial value, bits 11:8
+   * - 0x07
+     - ``IRQ_ENABLE``
+     - RW
+     - 0x00
+     - [4:0] interrupt enables, one per ``STATUS`` bit
+   * - 0x08
+     - ``STATUS``
+     - R/W1C
+     - 0x00
+     - [0] ``SLOT_START``, [1] ``BLOCK_DONE``, [2] ``LOCK_LOST``, [3] ``LINK_OVERFLOW``,
+       [4] ``SEQ_ERROR``. Writing 1 clears a bit.
+   * - 0x09
+     - ``LOCK``
+     - RO
+     - 0x00
+     - [0] lock
+   * - 0x0A
+     - ``SLOT``
+     - RO
+     - 0x00
+     - [5:0] slot number of the last header taken
+   * - 0x0B
+     - ``SYMBOL``
+     - RO
+     - 0x00
+     - [5:0] symbol number of the last header taken
+   * - 0x0C
+     - ``MOD_CURRENT``
+     - RO
+     - 0x00
+     - [1:0] modulation of the slot being received, as sampled at its symbol-0 header
+
+``LOCK``, ``SLOT``, ``SYMBOL`` and ``MOD_CURRENT`` read 0 after ``rst_n`` and after a
+datapath reset until the next header is taken (for ``MOD_CURRENT``, the next symbol-0
+header).
+
+
+Status, interrupt and lock
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - ``STATUS`` bit
+     - Set when
+   * - ``SLOT_START``
+     - a symbol-0 header is taken, in sequence or at a restart
+   * - ``BLOCK_DONE``
+     - the read of a block has issued its last read, shortly before the block's last pair
+       leaves the LLR port
+   * - ``LOCK_LOST``
+     - lock falls from 1 to 0, for any cause, a datapath reset included
+   * - ``LINK_OVERFLOW``
+     - a sequence error caused by an entry with the lost flag
+   * - ``SEQ_ERROR``
+     - any other sequence error
+
+A status bit stays set until you write 1 to it. ``irq`` is the OR of the ``STATUS`` bits
+whose ``IRQ_ENABLE`` bit is set, registered on ``core_clk``, so it follows a change of
+either register one cycle later. Enabling a bit that is already set raises ``irq``.
+
+Lock is high while reception runs without error and every pilot position has been averaged
+over enough symbols. Two counts of complete symbols, one per phase, start at 0 at each
+restart and saturate at 8. Lock rises when no sequence error has occurred since the restart
+and both counts have reached 2^k, with k as sampled at the last header taken. It falls at a
+sequence error, at a restart, during a datapath reset and during ``rst_n``. A normal slot
+boundary does not affect it. The ``lock`` pin is ``LOCK[0]`` and falls in the same cycle as
+``LOCK_LOST`` is set.
+
+
+Resets
+------
+
+No port accepts a transfer while the logic behind it is in reset. Link words are dropped,
+SPI frames are ignored and ``llr_valid`` stays 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - Reset
+     - Clears
+     - What the other ports see meanwhile
+   * - ``rst_n``
+     - everything, registers to their reset values
+     - Link words are dropped and SPI frames ignored. ``llr_valid``, ``llr_block_start``,
+       ``llr_data``, ``irq``, ``lock`` and ``spi_miso`` are 0. ``llr_clk`` keeps running.
+   * - ``CTRL.LINK_RESET``
+     - the link receiver and both pointers of the link FIFO, with the entries in it
+     - Link words are dropped. SPI works normally. The core finishes what it holds, so the
+       LLR port sends any finished block and then stops. The first entry after the release
+       carries the lost flag. If reception was running, that entry is a sequence error
+       (``LINK_OVERFLOW``, and lock falls), and reception restarts at the next symbol 0, or
+       at once when the entry is a symbol-0 header.
+   * - ``CTRL.DATAPATH_RESET``
+     - every core datapath unit and both pointers of the link FIFO. The block count and
+       stride start again at 0 and 1.
+     - Link words are dropped. SPI works normally and the registers keep their values.
+       ``llr_valid`` goes to 0 and the block being sent is lost. Lock falls, which sets
+       ``LOCK_LOST`` if it was high. After the release reception starts at the next symbol-0
+       header, with no error event.
+   * - ``spi_cs_n`` high
+     - the SPI frame logic
+     - Nothing outside the SPI port. A write whose 16th rising edge has passed is still
+       performed.
+
+If you want to stop reception without a ``LINK_OVERFLOW`` event, set both ``CTRL`` bits.
+
+The bounds below tell a testbench when a port is certain to be in reset and when it is
+certain to accept a transfer again. The end of a write frame is its 16th rising ``spi_sclk``
+edge. Between the two bounds a link word may be taken or dropped, and a dropped word is
+flagged as lost.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 50
+
+   * - Event
+     - Port
+     - Bound
+   * - ``rst_n`` falls
+     - all
+     - in reset at once
+   * - ``rst_n`` rises
+     - SPI
+     - a frame may start (``spi_cs_n`` falls) 1 us later
+   * - ``rst_n`` rises
+     - link
+     - words are taken from 2 us later
+   * - ``CTRL.LINK_RESET`` written 1
+     - link
+     - words are dropped from 1 us after the end of the write frame
+   * - ``CTRL.LINK_RESET`` written 0
+     - link
+     - words are taken from 2 us after the end of the write frame
+   * - ``CTRL.DATAPATH_RESET`` written 1
+     - link, LLR
+     - words are dropped and ``llr_valid`` is 0 from 1 us after the end of the write frame
+   * - ``CTRL.DATAPATH_RESET`` written 0
+     - link
+     - words are taken from 2 us after the end of the write frame
+   * - ``spi_cs_n`` rises
+     - SPI
+     - the next frame may start after 100 ns
+
+The LLR port sends again once the first block after a reset is complete.
+
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - Outcome
+   * - An SPI write to ``MOD_NEXT`` near a slot boundary
+     - ``MOD_NEXT`` is sampled on the ``core_clk`` edge at which the symbol-0 header leaves
+       the link FIFO, and that instant is your deadline. A write that takes effect before
+       that edge applies to the slot, and one that takes effect on that edge or later
+       applies to the next slot. A write whose 16th rising edge comes at least 100 ns
+       before the header word is on the link always applies to the slot, and a write made
+       after the slot's ``SLOT_START`` is set always applies to the next slot.
+   * - ``MOD_NEXT`` written in the middle of a slot
+     - It applies to the next slot. ``MOD_CURRENT`` shows the slot being received.
+   * - ``AVG_DEPTH`` or ``SCRAMBLE_INIT`` written while symbols arrive
+     - The new value applies from the next header taken. The two halves of
+       ``SCRAMBLE_INIT`` are separate writes, so a header taken between them uses half of
+       each value. Change them while ``CTRL.LINK_RESET`` is 1 to avoid that.
+   * - ``LLR_SCALE`` written while a slot is demapped
+     - The demapper uses the register as it stands, so the new scale applies from a
+       subcarrier that cannot be predicted. Change it while no slot is received if you need
+       a defined boundary.
+   * - Two writes to one register in one cycle
+     - Two SPI writes are at least a frame apart and never meet. The only other writer is
+       a status event. A ``STATUS`` event in the cycle of a write of 1 to its bit wins, and
+       the bit stays set. Events on different bits in one cycle all set their bits.
+   * - A ``STATUS`` read and an event
+     - The read returns ``STATUS`` as loaded into the holding register. A later event shows
+       in the next read and is not lost. To clear only what you have seen, write back the
+       value you read.
+   * - ``SLOT_START`` with ``SEQ_ERROR`` or ``LINK_OVERFLOW``
+     - An offending symbol-0 header restarts reception at once, so both bits are set in
+       the same cycle. The order is free.
+   * - A header out of sequence
+     - As given under Sequence errors. The current symbol is cut, the held symbol is
+       processed only as far as its grid has arrived, and everything is discarded until the
+       next symbol 0, where reception restarts. The unfinished block restarts there with the
+       same stride and head area.
+   * - Link FIFO overflow
+     - The word is dropped and the next entry carries the lost flag. That entry is a
+       sequence error with ``LINK_OVERFLOW``, handled as any other.
+   * - The first SPI frame after ``rst_n``
+     - A frame that starts 1 us or more after ``rst_n`` rises is performed in full. A frame
+       in progress when ``rst_n`` is released is ignored whole, and the next frame after
+       ``spi_cs_n`` has been high for 100 ns is performed.
+   * - ``spi_cs_n`` rising early after the last edge of a write (for example 10 ns after the
+       16th rising edge)
+     - The write is performed. Its address and data are held in registers that only
+       ``rst_n`` resets and that change only when another write completes.
+   * - ``spi_cs_n`` rising before the 16th edge
+     - No write is performed. A read ends without effect.
+   * - ``rst_n`` falling during a frame or within 100 ns after a write
+     - Everything is reset, and the write may or may not have taken effect before. The
+       registers hold their reset values either way.
+   * - Both ``CTRL`` bits changed in one write
+     - Each domain follows its own bounds. The order in which they are released is free.
+   * - A datapath reset during a slot or a block
+     - Everything in the datapath is discarded. Reception starts again at the next symbol 0
+       with block count 0.
+
+
+Scan
+----
+
+With ``test_mode`` = 1 and ``scan_en`` = 1, the four scan chains shift on ``core_clk`` at
+20 MHz, chain k from ``link_data[k]`` to ``llr_data[k]``. In test mode every register runs on
+``core_clk``, ``rst_n`` resets every register directly, and the ``CTRL`` reset bits have no
+effect. The scan chains are stitched by the layout, so their lengths are known only after
+that step.

@@ -1,0 +1,833 @@
+Abingdon-DEMOD specification
+============================
+
+.. |thesis| replace:: *Implementation of CMMB System using Software Defined Radio (SDR) Platform*
+.. |standard| replace:: *GY/T 220.1-2006 Mobile Multimedia Broadcasting, Part 1: Framing Structure, Channel Coding and Modulation for Broadcasting Channel*
+
+Abingdon-DEMOD is the inner receiver of a two-antenna CMMB terminal in the 8 MHz mode.
+It takes the frequency-domain subcarriers of both antennas from the front end's FFT,
+removes the scrambling, estimates the channel from the scattered pilots, equalizes and
+combines the two antennas, demaps the data subcarriers to 4-bit soft bits and deinterleaves
+them for the LDPC decoder that follows. The chip is built in IHP SG13G2 with a 68-pad ring,
+ten single-port SRAM macros and about 32,000 standard cells, and its datapath runs at 85 MHz.
+
+You control the chip through an SPI register file. Everything seen at the pins, with its
+timing and the reset and ordering rules, is given in *Abingdon-DEMOD interface*. Pads, board
+and test access are covered in *Abingdon-DEMOD integration notes*.
+
+The design is one flat level. A hardened partition would put a timing boundary across the
+bank buses and the equalizer paths and save no run time, so every path is timed in one view.
+
+
+Data flow
+---------
+
+Every unit from the link FIFO to the demapper accepts one subcarrier pair (both antennas)
+per core cycle. The link brings at most one pair every four link cycles, so the link is the
+only limit on throughput. The cell counts are estimates for ``FREQ_TAPS`` = 4, and no synthesis
+has been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 20 14 22 10
+
+   * - Unit
+     - Module
+     - Clock
+     - Memories
+     - Cells
+   * - Link receiver (word assembly, symbol header)
+     - ``link_rx``
+     - ``link_clk``
+     -
+     - 1,200
+   * - Link FIFO (Gray pointers, 16 entries)
+     - ``link_fifo``
+     - ``link_clk`` to ``core_clk``
+     -
+     - 1,000
+   * - Descrambler and subcarrier sorter
+     - ``subcarrier_sorter``
+     - ``core_clk``
+     -
+     - 1,500
+   * - Pilot estimator (LS estimate, time averaging, time interpolation)
+     - ``pilot_estimator``
+     - ``core_clk``
+     - ``u_pilot_hist0``, ``u_pilot_hist1`` (512x64)
+     - 3,500
+   * - Symbol buffer
+     - ``symbol_buffer``
+     - ``core_clk``
+     - ``u_symbol_buf0`` to ``u_symbol_buf2`` (1024x64)
+     - 1,000
+   * - Frequency interpolator
+     - ``freq_interp``
+     - ``core_clk``
+     -
+     - 9,000
+   * - Equalizer and maximal-ratio combiner
+     - ``equalizer``
+     - ``core_clk``
+     -
+     - 7,000
+   * - Max-log demapper
+     - ``demapper``
+     - ``core_clk``
+     -
+     - 2,000
+   * - Deinterleaver and bank crossbar
+     - ``deinterleaver``, ``bank_crossbar``
+     - ``core_clk``
+     - ``u_dint_bank0`` to ``u_dint_bank4`` (2048x64)
+     - 4,500
+   * - LLR port
+     - ``llr_tx``
+     - ``core_clk``
+     -
+     - 300
+   * - SPI slave and register file
+     - ``spi_slave``, ``reg_file``
+     - ``spi_sclk``, ``core_clk``
+     -
+     - 1,200
+   * - Sequencing, lock, interrupt, resets, test control
+     - ``demod_ctrl`` and wrappers
+     - all
+     -
+     - 500
+
+The total is 32,700 cells. The memories are ``RM_IHPSG13_1P_512x64_c2_bm_bist``,
+``RM_IHPSG13_1P_1024x64_c2_bm_bist`` and ``RM_IHPSG13_1P_2048x64_c2_bm_bist``, each behind
+its own wrapper (``sram_512x64``, ``sram_1024x64``, ``sram_2048x64``). The wrappers tie the
+BIST inputs low and ``A_DLY`` high, and hold ``A_MEN`` low while ``scan_en`` is asserted.
+Clock gates (``clock_gate`` on ``sg13g2_slgcp_1``), synchronizers (``sync_2ff``), reset
+synchronizers (``reset_sync``) and test clock multiplexers (``clock_mux``) are wrappers too.
+
+The rates follow from the link format and the core clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - One symbol on the link
+     - 12,305 words, 123.05 us
+     - one header and 4 x 3,076 words at 100 MHz
+   * - Link peak
+     - 24,998 pairs/ms
+     - 3,076 pairs in 123.05 us
+   * - Datapath capacity
+     - 85,000 pairs/ms (3.40 times the link peak)
+     - one pair per 11.76 ns cycle
+   * - 16QAM soft bits arriving
+     - at most 1.18 per core cycle
+     - 4 bits per pair at the link peak
+   * - LLR port drain
+     - 2 soft bits per core cycle
+     -
+   * - Deinterleaver bank accesses at the 16QAM peak
+     - at most 0.30 writes and 0.50 reads per cycle in all five banks
+     - one lane write per subcarrier, one read per two LLR cycles
+   * - One block at the 16QAM peak
+     - written in about 138,500 cycles, read in 69,120
+     - 34,560 subcarriers at 2,610 per 10,459 cycles, 138,240 soft bits at 2 per cycle
+
+
+Subcarrier map
+--------------
+
+The link carries the 3,076 used subcarriers of each symbol in frequency order, numbered
+m = 0 to 3075. The symbol phase is the symbol number in the slot modulo 2. There are 384
+scattered pilots, index p = 0 to 383, at
+
+::
+
+   m = 8p + 1 + 4*phase     for p < 192
+   m = 8p + 3 + 4*phase     for p >= 192
+
+so an even symbol carries them at 8p+1 and 8p+3 and an odd symbol at 8p+5 and 8p+7
+(|thesis|, section 5.2.1 Symbol Structure Analysis, and the |standard| in its clause on
+scattered pilots). Every scattered pilot carries 1+0j (|thesis|, section 3.4.1
+Frequency-division multiplexing).
+
+The 82 continual pilots are the 8 MHz table of the |standard|, clause on continual pilots.
+The sorter drops them. Their positions are
+
+::
+
+      0   22   78   92  168  174  244  274  278  344  382  424  426  496  500  564
+    608  650  688  712  740  772  846  848  932  942  950  980 1012 1066 1126 1158
+   1214 1244 1276 1280 1326 1378 1408 1508 1537 1538 1566 1666 1736 1748 1794 1798
+   1850 1860 1916 1948 2008 2062 2094 2124 2132 2142 2226 2228 2302 2334 2362 2386
+   2424 2466 2510 2574 2576 2648 2650 2692 2732 2800 2802 2872 2876 2906 2976 2982
+   3058 3075
+
+No continual pilot falls on a scattered pilot of either phase, so every other subcarrier
+is data, exactly 2,610 a symbol. The data index d = 0 to 2609 counts them in increasing m.
+
+
+Descrambling
+------------
+
+The sorter removes the scrambling from every used subcarrier, pilots and data alike,
+because the standard scrambles them with one sequence (|standard|, clause on scrambling).
+The scrambler is a 12-bit register r, loaded from ``SCRAMBLE_INIT`` at each symbol's
+header and stepped twice per subcarrier::
+
+   o = r[11] ^ r[10] ^ r[7] ^ r[5]
+   r = {r[10:0], o}
+
+The outputs o_0, o_1, ... give subcarrier m the signs s_I = 1 - 2*o_(2m) and
+s_Q = 1 - 2*o_(2m+1). For each antenna the descrambled value is
+
+::
+
+   y_I = x_I*s_I + x_Q*s_Q
+   y_Q = x_Q*s_I - x_I*s_Q
+
+in 13 bits. The result is exact for every input except I and Q both at -2048 with the
+signs that make +4096, which wraps to -4096. Note that ``SCRAMBLE_INIT`` = 0 keeps the
+register at zero, so every sign is +1 and the link values pass unchanged.
+
+Because a scattered pilot is 1+0j, its least-squares channel estimate is its descrambled
+value y (|thesis|, section 5.2.3 Frequency Domain Estimator).
+
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Quantity
+     - Bits
+     - Format
+   * - Link sample x
+     - 12
+     - signed integer
+   * - Descrambled value y
+     - 13
+     - signed integer, wraps as above
+   * - Pilot estimate e, average A, grid point G
+     - 16
+     - signed, 3 fractional bits (e = 8y)
+   * - Interpolation coefficient C
+     - 10
+     - signed, 256 is 1.0
+   * - Channel estimate H
+     - 16
+     - signed, 3 fractional bits, saturated
+   * - Z_I, Z_Q
+     - 32
+     - signed, exact
+   * - P
+     - 33
+     - unsigned, exact
+   * - Raw LLR L
+     - 35
+     - signed
+   * - Soft bit
+     - 4
+     - two's complement, -7 to +7
+
+Every ``>>>`` below is an arithmetic shift, which rounds toward minus infinity.
+
+
+Pilot estimation
+----------------
+
+Each antenna has its own pilot history, ``u_pilot_hist0`` for antenna 0 and
+``u_pilot_hist1`` for antenna 1. Word p holds position p for both phases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Bits
+     - Content
+   * - [15:0]
+     - even-phase average, I
+   * - [31:16]
+     - even-phase average, Q
+   * - [47:32]
+     - odd-phase average, I
+   * - [63:48]
+     - odd-phase average, Q
+
+The estimates are averaged per position over symbols of the same phase with a first-order
+recursive average of depth 2^k, so no divider is needed. This replaces the plain mean over
+T symbols of the |thesis|, section 5.2.2 Time Domain Estimator. For pilot p of a symbol,
+for each antenna and component::
+
+   e = y <<< 3
+   A = e                       if this phase has not been loaded since the last restart
+   A = A + ((e - A) >>> k)     otherwise
+
+k is ``AVG_DEPTH`` as sampled at the symbol's header. The phase flags are cleared at a
+restart and set at the end of the first symbol of that phase. Reception always restarts at
+a symbol 0, so symbol 0 loads the even phase and symbol 1 the odd phase. The first estimate
+of each phase is taken as it is, so the SRAM's power-up contents never reach the output.
+
+The grid for symbol s takes its own phase from the history and the other phase by
+interpolation in time. Symbols 0 and 52 of a slot are both even, so each has a neighbour
+of the other phase on one side only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 32 52
+
+   * - Symbol s
+     - Own phase
+     - Other phase
+   * - 0
+     - A_even as left by symbol 0
+     - A_odd after the update by symbol 1
+   * - 1 to 51
+     - A of its phase as left by symbol s
+     - (A of the other phase before the update by s+1, plus A after it) >>> 1, with a 17-bit
+       sum
+   * - 52
+     - A_even as left by symbol 52
+     - A_odd as left by symbol 51
+
+The grid of position p for symbols 0 to 51 is produced when pilot p of symbol s+1 is
+processed. For symbol 52 a read pass runs after the symbol's last pair, so the slot's last
+block is released at its own end, also when the next slot on the link is not the next one
+in time. The read pass must read position p before the next symbol 0 updates it, and the
+pilot input is stalled if needed.
+
+The estimator sends the frequency interpolator one 128-bit item per position, in
+increasing p, 384 a symbol. An item holds the even and odd grid points of both antennas
+(I and Q, 16 bits each) and is tagged with first (p = 0), last (p = 383), the symbol
+number, slot start (symbol 0 of a slot) and the slot's modulation. At a restart that cuts a
+symbol it sends an abort item instead, which carries the number of that symbol's data words
+that the sorter had written to the symbol buffer (0 to 2,610).
+
+
+Symbol buffer
+-------------
+
+Data subcarriers wait in the symbol buffer until symbol s+1 has delivered the pilots that
+the frequency filter needs. The buffer is a circular store of 3,072 words, and word address
+a is held in bank a mod 3 (``u_symbol_buf0`` to ``u_symbol_buf2``) at index a div 3. A word
+is {m[11:0], a1q, a1i, a0q, a0i}, with the 13-bit descrambled values and a0i in [12:0].
+Words are read in the order written. It is full at 3,072 words.
+
+The write of symbol s+1 and the read of symbol s can meet on one bank, because the lag
+between them changes at every pilot. The write then goes first and the read follows in the
+next cycle. The datapath runs 3.4 times faster than the link, so this costs no throughput.
+
+
+Frequency interpolation
+-----------------------
+
+The grid has spacing 4 in each half of the band and spacing 6 once, at the centre. To keep
+the filter off that gap, each half is interpolated alone:
+
+* half 0 (m <= 1537) has points G0[i] at f = 1 + 4i, i = 0 to 383, with i = 2p + phase
+  for p < 192,
+* half 1 (m >= 1538) has points G1[i] at f = 1539 + 4i, with i = 2(p - 192) + phase.
+
+For a data subcarrier m in half h, with f0 = 1 or 1539 and T = ``FREQ_TAPS``::
+
+   u     = m - f0                        (-1 to 1536)
+   k     = floor(u / 4)
+   delta = u mod 4                       (0 to 3)
+   j_min = -floor((T - 1) / 2)
+   j_max = j_min + T - 1
+   H     = sat16((sum over j = j_min..j_max of C[delta][j] * G_h[clamp(k + j, 0, 383)] + 128) >>> 8)
+
+for each antenna, I and Q. At the band edges and on either side of the centre gap the clamp
+repeats the outermost point of the half. The coefficients are the Lagrange weights at
+x = delta/4 over the nodes j_min to j_max::
+
+   C[delta][j] = round(256 * prod over i != j of (delta - 4i) / prod over i != j of 4(j - i))
+
+rounded half away from zero, 10-bit signed, and C[0][j] is exactly 256 at j = 0 and 0
+elsewhere. T = 2 is linear interpolation, one of the methods compared in the |thesis|,
+section 5.2.4 Interpolation. The RTL computes the table at elaboration in a constant
+function with integer arithmetic, and the reference model prints it for T = 2 to 6. For
+T = 4 (j = -1 to 2) the rule gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - delta
+     - j = -1
+     - j = 0
+     - j = 1
+     - j = 2
+   * - 0
+     - 0
+     - 256
+     - 0
+     - 0
+   * - 1
+     - -14
+     - 210
+     - 70
+     - -10
+   * - 2
+     - -16
+     - 144
+     - 144
+     - -16
+   * - 3
+     - -10
+     - 70
+     - 210
+     - -14
+
+Subcarrier m of symbol s is processed once every grid item it needs has arrived, that is
+up to the position p of clamp(k + j_max). For each data subcarrier the interpolator passes
+on H and y of both antennas, the slot-start tag (on the first data subcarrier of symbol 0)
+and the slot's modulation.
+
+When an abort item arrives, the rest of the held symbol's words are discarded, and then the
+number of words that the item carries.
+
+
+Equalizer and combiner
+----------------------
+
+The equalizer multiplies y by the conjugate of H instead of dividing by H (|thesis|,
+section 5.3 Equalizer) and adds the two antennas (maximal-ratio combining). The division by
+the channel power is never made. Instead the demapper scales its thresholds by that power.
+
+::
+
+   Z_I = sum over a of (H_aI*y_aI + H_aQ*y_aQ)
+   Z_Q = sum over a of (H_aI*y_aQ - H_aQ*y_aI)
+   P   = sum over a of (H_aI^2 + H_aQ^2)
+
+All three are exact.
+
+
+Demapper
+--------
+
+The demapper computes max-log soft bits (|thesis|, section 5.4.3 MAX Approach), with every
+decision threshold scaled by P. A positive raw LLR means bit 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - ``MOD_NEXT`` of the slot
+     - Raw LLRs
+   * - 0 (BPSK)
+     - L0 = Z_I
+   * - 1 (QPSK)
+     - L0 = Z_I, L1 = Z_Q
+   * - 2 and 3 (16QAM)
+     - L0 = Z_I, L1 = Z_Q, L2 = T16 - abs(Z_I), L3 = T16 - abs(Z_Q)
+
+with the 16QAM threshold
+
+::
+
+   T16 = (P * 81) >> 10
+
+81/128 is the level 2/sqrt(10) between the inner and outer amplitudes. The further shift
+of 3 is needed because H carries three fractional bits, and Z holds H once while P holds it
+twice. Each soft bit is clamp(L >>> ``LLR_SCALE``, -7, +7) in 4-bit two's complement.
+
+A slot's data subcarriers are numbered in order of symbols and, within a symbol, of m.
+Subcarrier d gives soft bits b*d to b*d + b - 1 (b = 1, 2 or 4 for BPSK, QPSK or 16QAM) in
+the order L0, L1, L2, L3. A slot has 53 x 2,610 = 138,330 data subcarriers. Those with
+d >= 138,240 (the last 90 of symbol 52) are dropped, so each slot carries exactly 1, 2 or
+4 blocks, and soft bit i of the slot goes to block i div 138,240. The demapper passes up to
+four soft bits a beat to the deinterleaver, with their count and the slot-start tag.
+
+You choose ``LLR_SCALE`` from the signal level. At a link level of about -12 dBFS RMS per
+component, with pilots and data of unit power, y is about 1,000 and H about 8,200 per
+antenna, so Z is about 2^24 times the transmitted amplitude over both antennas. A scale near
+21 then uses the 4-bit range, while the reset value of 24 leaves most 16QAM soft bits at 0
+or -1.
+
+
+Deinterleaver
+-------------
+
+A block is 384 rows by 360 columns of soft bits (|thesis|, section 3.2 Bit Interleaving and
+section 5.5 Bit Deinterleaving). It is written in column order and read in row order. Soft
+bit i of a block goes to row i mod 384 and column i div 384, and the block leaves the chip
+row by row, columns 0 to 359.
+
+**Tiles.** A tile is 4 rows by 4 columns in one 64-bit word. Lane l (bits 16l+15 to 16l)
+holds column 4t + l, and nibble n of a lane (bits 4n+3 to 4n) holds row 4p + n, for tile
+row p = r div 4 (0 to 95) and tile column t = c div 4 (0 to 89). A block is 8,640 tiles.
+Consecutive soft bits run down a column, so four of them fill one lane, and each is written
+by one masked lane write: one per 16QAM subcarrier, per two QPSK subcarriers or per four
+BPSK subcarriers. A read returns four soft bits of one row, enough for two LLR cycles.
+
+**Head and body.** The two head tile columns go to head area H(n mod 2) for block n, and
+the 88 body tile columns are written in place into the tiles that the read of the previous
+block has freed::
+
+   head, t = 0, 1:   word = 8448 + 192*(n mod 2) + 96*t + p
+   body, t >= 2:     w    = 96*(t - 2) + p                  (0 to 8447)
+                     word = (w * s_n) mod 8447,  except w = 8447 -> word 8447
+   stride:           s_0 = 1,  s_(n+1) = (96 * s_n) mod 8447
+
+The block count n and the stride restart at 0 and 1 after ``rst_n`` and after a datapath
+reset. 8447 is prime and 96 has order 4,223 modulo 8447, so the stride sequence repeats
+every 4,223 blocks, and that is the set of strides the cycle model must run.
+
+**Read.** The read of block n starts only when every write of block n has issued. For
+r = 0 to 383 and t = 0 to 89 it reads tile (r div 4, t) and sends nibble r mod 4 of lanes 0
+to 3, which are columns 4t to 4t+3 of row r. The body tile (p, t) is read at
+
+::
+
+   v    = 88*p + (t - 2)
+   word = (v * s_(n+1)) mod 8447,  except v = 8447 -> word 8447
+
+which is the word that block n wrote, because 96 * 88 = 8448 = 1 modulo 8447. Body write w
+of block n+1 therefore goes to the word that read v = w of block n frees. A body tile is
+freed when its read at r mod 4 = 3 issues, which makes the freed count v + 1. Body write w
+of block n+1 may issue only when w is below the freed count of block n's read, or when no
+earlier block is being read. The head delays the first body write by 3,072 soft bits, about
+2,600 cycles at the 16QAM link peak, while the read of the previous block frees the first
+96 body tiles within about 1,300 cycles (640 reads at two cycles each).
+
+**Banks.** The five banks hold 10,240 words, room for one block and 18% more, which is why
+the block is deinterleaved in place. Word a is held in bank (a mod 5 + f(a div 5)) mod 5 at
+index a div 5. The function f is chosen with the cycle model of the scheduler. Until the
+model reports, f(x) = x mod 5, defined once in ``demod_pkg`` (``bank_of``, ``bank_index``).
+The highest word is 8,831, at index 1,766.
+
+**Scheduling.** Writes wait in a queue. At most one write issues per cycle, the oldest
+first, when the freed rule allows it. A read issues in a cycle when its bank is not the bank
+of the write issued in that cycle and the LLR buffer has room. Reads issue in order and are
+never delayed after issue. Writes go first at a bank because the LLR port can pause and the
+link cannot. At the link peak the banks see at most 0.3 writes and 0.5 reads per cycle in
+all, so the schedule holds even when every access of a stretch falls in one bank. The cycle
+model must run every stride at the 16QAM, QPSK and BPSK link peaks with the real pilot
+pattern and show that neither a queue nor the link FIFO overflows and that every read returns
+the soft bit written for it. It comes before the deinterleaver RTL, and no run of it has
+been recorded yet.
+
+**Crossbar.** The crossbar registers each request and drives every bank over 64-bit write
+data, 64-bit mask and 11-bit address buses to a register row at the bank's pin edge. Each
+bank's ``A_DOUT`` is captured by a register row at its pin edge with no logic in between and
+returns over a 64-bit bus. Read data reach the crossbar output register exactly 7 cycles
+after the address leaves the crossbar address register, for all five banks. That latency is
+to be measured in simulation.
+
+**Restart.** If a slot start arrives while the current block is unfinished, which happens
+only after a reception restart that cut a slot, the block starts again at its beginning with
+the same n, stride and head area, and its earlier writes are overwritten. The read and the
+freed count of the previous block go on. A block-done event is raised when a block's read
+has issued its last read.
+
+The LLR port sends two soft bits per core cycle in row order, with no back-pressure. Its
+format and timing are in *Abingdon-DEMOD interface*.
+
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 24 40
+
+   * - Clock
+     - Source
+     - Period
+     - Notes
+   * - ``core_clk``
+     - pad ``core_clk``
+     - 11.76 ns (func), 50 ns (shift)
+     - every register in test mode
+   * - ``link_clk``
+     - pad ``link_clk``
+     - 10.0 ns
+     - forwarded by the front end, asynchronous to ``core_clk``
+   * - ``spi_sclk``
+     - pad ``spi_sclk``
+     - 100 ns
+     - runs only during frames, asynchronous to ``core_clk``
+   * - ``llr_clk``
+     - output pad ``llr_clk``, divided by 1 from ``core_clk``
+     - 11.76 ns
+     - forwarded with the LLR data
+
+The setup uncertainty is 0.35 ns and the hold uncertainty 50 ps on every clock. The
+crossings are the link FIFO (Gray pointers through ``sync_2ff``), SPI register writes (a
+toggle synchronized into ``core_clk`` that qualifies the held address and data), SPI reads
+(a turnaround byte between address and data, so the read value is held stable before the
+SPI side samples it) and ``rst_n``.
+
+Each clock domain has its own reset, so that you can reset one alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Logic
+     - Held in reset by
+     - Release
+   * - Core datapath (every ``core_clk`` unit but the register file and the SPI crossing)
+     - ``rst_n`` or ``CTRL.DATAPATH_RESET``
+     - ``reset_sync`` on ``core_clk``
+   * - Register file, status, lock output, SPI crossing and the armed flag
+     - ``rst_n``
+     - ``reset_sync`` on ``core_clk``
+   * - Link receiver and the write side of the link FIFO
+     - ``rst_n`` or ``CTRL.LINK_RESET``
+     - ``reset_sync`` on ``link_clk``
+   * - SPI frame logic
+     - ``rst_n`` low, ``spi_cs_n`` high or armed low, asynchronously
+     - ``spi_cs_n`` falling, timed as a recovery check against ``spi_sclk``
+   * - SPI write toggle, held write address and data
+     - ``rst_n`` only
+     - asynchronous
+
+The SPI frame logic has no synchronizer, because ``spi_sclk`` runs only during frames. The
+armed flag is a ``core_clk`` flop, cleared by ``rst_n`` and set once ``spi_cs_n`` is seen
+high, so a frame that is in progress when ``rst_n`` is released is ignored whole. A reset of
+either side of the link FIFO clears both pointers. Each side's reset is synchronized into
+the other, and neither side moves an entry until both are released. What each reset clears
+and what the ports show meanwhile is specified in *Abingdon-DEMOD interface*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - Mode
+     - Pins
+     - Use
+   * - ``func``
+     - ``test_mode`` = 0, ``scan_en`` = 0
+     - normal operation, at the periods above
+   * - ``shift``
+     - ``test_mode`` = 1, ``scan_en`` = 1
+     - scan shift at 20 MHz on ``core_clk``
+   * - ``capture`` (planned)
+     - ``test_mode`` = 1, ``scan_en`` = 0
+     - scan capture, every register on ``core_clk`` at 20 MHz
+
+With ``test_mode`` = 1 the ``clock_mux`` wrappers put the ``link_clk`` and ``spi_sclk``
+registers on ``core_clk``, every asynchronous reset becomes ``rst_n`` directly (the reset
+synchronizers are bypassed and the SPI frame reset is ``rst_n``), and the ``CTRL`` reset
+bits are masked. The clock gates take ``scan_en`` on their test enable. Every register is
+scanned, in four chains balanced within 2%, with inputs on ``link_data[3:0]`` and outputs on
+``llr_data[3:0]``. The sign-off modes are ``func`` and ``shift``, and ``capture`` is to be
+closed for setup and hold at both corners.
+
+
+Floorplan
+---------
+
+::
+
+    north pads (control, supplies)
+    +------+-----------+-----------+-----------+
+    | SPI  | bank0 R0  | bank1 R0  | bank2 R0  |
+    | regs | pins down | pins down | pins down |
+    +------+=====================================+  <- crossbar spine, LLR registers at the east end
+    | interp, equalizer, | bank3 MX | bank4 MX |     east pads: llr_* level with the spine
+    | demapper           | pins up  | pins up  |
+    +--------------------+----------+----------+
+    | link | symbol-buffer and pilot-history   |
+    |  rx  | banks, sorter, estimator          |
+    |      |                        +----------+
+    |      |                        | keep-out |
+    +------+------------------------+----------+
+    west pads (link)                  south pads (supplies)
+
+The five deinterleaver banks stand in two rows around a horizontal spine, R0 above it and
+MX below it, so that every pin edge (the long bottom edge of the macro) faces the crossbar.
+The spine holds the crossbar, the bank register rows and the LLR output registers, which sit
+at its east end beside the LLR pads. Data enter the spine from the west, where the
+interpolator, equalizer and demapper sit. The symbol-buffer banks (R0) and the pilot-history
+banks (MX) stand in two rows in the south band with their pin edges toward the strip between
+them, which holds the sorter and the estimator.
+
+The macros are separated by at least 80 um (a halo of 40 um), because 40 um channels
+between ten SRAMs have failed global routing on this kit. The process-monitor keep-out in
+the south-east corner has no rows, a placement blockage and a routing blockage for signals
+on every layer. Only the TopMetal1 and TopMetal2 straps of the grid cross it, joined by
+TopVia2, with no followpin, Metal5 strap or lower via. The floorplan script finds the
+macros, pins and blockages by query.
+
+The sizes below are derived from the macro views and the cell estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 24 40
+
+   * - Item
+     - Size
+     - Derivation
+   * - 2048x64 macro
+     - 784.48 x 626.70 um
+     - 0.4916 mm², five of them 2.4582 mm²
+   * - 1024x64 macro
+     - 784.48 x 336.46 um
+     - 0.2639 mm², three of them 0.7918 mm²
+   * - 512x64 macro
+     - 784.48 x 191.34 um
+     - 0.1501 mm², two of them 0.3002 mm²
+   * - All macros
+     - 3.550 mm²
+     -
+   * - Standard cells
+     - about 0.8 mm²
+     - 32,700 cells at about 25 um² each
+   * - Keep-out
+     - 400 x 400 um, 0.160 mm²
+     - south-east corner of the core
+   * - Core at 52%
+     - 2.92 mm square, set to 2.93 mm
+     - (3.550 + 0.8) / 0.52 + 0.160 = 8.53 mm²
+   * - Die, inside the seal ring
+     - 3.55 mm square
+     - 2.93 + 2 x (0.070 bond pads + 0.180 I/O cells + 0.060 core ring and clearance)
+   * - Bank columns
+     - 3 x 784.48 + 2 x 80 = 2,513.4 um
+     - 20 um from the east core edge, 396.6 um left in the west for SPI and link logic
+   * - Bank rows and spine
+     - 626.70 + 240 + 626.70 = 1,493.4 um
+     - spine at least 200 um, 240 um used, 20 um from the north core edge
+   * - South band
+     - 1,416.6 um high below the MX row
+     - symbol buffers 80 um below the MX row, pilot history 20 um above the south core edge
+   * - Sorter and estimator strip
+     - 788.8 um
+     - 1,416.6 - 80 - 336.46 - 191.34 - 20
+
+The pilot-history row spans the two western bank columns and ends 484 um short of the
+keep-out. With the estimates above, the 2.93 mm core gives 51.6%. The die is
+core-limited, since 17 pads of 80 um take only 1,360 um of the 3,050 um between the corner
+cells.
+
+The utilization is the standard-cell area (without fill, decap and tap cells) plus the macro
+area, divided by the core area less the keep-out, which can hold nothing. The target is 52%
+on the routed design, measured by the project's own script. The sign-off figure
+``utilisation_pct`` counts the whole core and reads about one point lower (50.7% with the
+estimates). The die is fixed at RTL freeze from the measured area.
+
+
+Power grid
+----------
+
+The grid is a ring on TopMetal1 and TopMetal2 fed by the 20 core supply pads, TopMetal1 and
+TopMetal2 straps over the whole core, Metal1 followpins in the rows, and Metal5 straps across
+the Metal4 supply pins of the macros. Signals use Metal1 to TopMetal2. The static IR drop
+is at most 3% on ``VDD`` and on ``VSS`` (36 mV at 1.20 V), and DC electromigration stays
+within the technology limits.
+
+
+Budgets
+-------
+
+The SRAM read paths are the tightest at the slow corner. The budget is what remains of the
+period for wire, setup and skew after the uncertainty, a 5% derate on the access time and
+the access time itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 14 20 20
+
+   * - Read path into its pin-edge register
+     - ``A_CLK`` to ``A_DOUT``
+     - 5% derate
+     - Budget
+     - Macros clocked 0.8 ns early
+   * - 2048x64
+     - 9.0 to 9.3 ns
+     - 0.465 ns
+     - 11.76 - 0.35 - 0.465 - 9.3 = 1.645 ns
+     - 2.445 ns
+   * - 1024x64
+     - 7.3 to 7.6 ns
+     - 0.380 ns
+     - 3.430 ns
+     - 4.230 ns
+   * - 512x64
+     - 6.4 to 6.7 ns
+     - 0.335 ns
+     - 4.375 ns
+     - 5.175 ns
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Path
+     - Budget
+   * - Bank bus, spine to the farthest bank pin
+     - one register stage each way, one full cycle each
+   * - 16x16 multiply
+     - two pipeline stages
+   * - Logic between flops
+     - about 25 cells deep
+   * - SRAM input hold at the slow corner (``A_DIN``, ``A_BM`` about 1.0 ns, ``A_ADDR``
+       about 0.85 ns, against about 0.3 ns from a pin-edge flop)
+     - clock the macros about 0.8 ns before their pin-edge register rows, which also adds
+       0.8 ns to every read budget, or add two delay cells on each of the 1,383 data, mask
+       and address pins of the ten macros (about 2,800 cells that the cell count does not
+       hold)
+   * - Placed timing at the slow corner, with scan flops, clock gates, 5% OCV and the
+       uncertainty
+     - within 5% of the period (0.59 ns) before routing is judged, with long paths fixed
+       in the RTL
+
+The port budgets (link input, LLR output, SPI) are given with the ports in
+*Abingdon-DEMOD interface*.
+
+
+Size parameter ``FREQ_TAPS``
+----------------------------
+
+``FREQ_TAPS`` sets the number of taps T of the frequency interpolator, from 2 to 6. Each tap
+costs about 2,100 cells (four 16x10 multipliers, for two antennas and I and Q). It is
+planned at 4, and after the first synthesis you set it within 2 to 6 to come nearest 32,000
+cells. With the estimates, 3 taps give 30,600 cells, 4 give 32,700 and 5 give 34,800.
+Throughput does not depend on T. Only the number of grid points that must have arrived
+before a subcarrier is processed grows with it (j_max = 1 for T = 2 and 3, 2 for T = 4
+and 5, 3 for T = 6). Note that for T = 5 the rounded rows for delta = 1 and 3 add up to
+255, a gain of 255/256 on those subcarriers.
+
+
+References
+----------
+
+* |thesis|, master's thesis, Linköping University, 2010. Sections 3.2 Bit Interleaving,
+  3.4.1 Frequency-division multiplexing, 5.2.1 Symbol Structure Analysis, 5.2.2 Time Domain
+  Estimator, 5.2.3 Frequency Domain Estimator, 5.2.4 Interpolation, 5.3 Equalizer, 5.4.3
+  MAX Approach and 5.5 Bit Deinterleaving.
+* |standard|, clauses on scattered pilots, continual pilots and scrambling. No copy of the
+  standard is held by this project.
+
+
+Known weaknesses
+----------------
+
+* The continual-pilot table and the scrambler polynomial were typed in from the standard
+  and have not been checked against a copy in this project, nor have the reload of the
+  scrambler at each symbol and the order in which its bits are used. The thesis (section 3.4.1)
+  describes the continual pilots as symmetric in frequency, while only 61 of the 82 table
+  entries have a mirror about m = 1537, which is one more reason to check the table.
+* The offset of 4 for the scattered pilots of odd symbols rests on the standard. In the
+  copy of the thesis read for this specification, the two equations of section 5.2.1 read
+  alike for both phases.
+* The order of the soft bits (L0 to L3) and the sign convention have not been checked
+  against the constellation mapping of the standard.
+* The reset value of ``LLR_SCALE`` (24) is too large for a link level of -12 dBFS RMS, as
+  shown under Demapper.
+* The pilot average runs on across slot boundaries, also when the next slot taken is not
+  the next one in time. After a gap of a frame, the channel of the earlier slot keeps a
+  weight of (1 - 2^-k)^n in the average after n symbols of a phase.
+* The bank function f and the claim that the deinterleaver schedule never overflows rest on
+  the cycle model, and no run of it has been recorded. The bank latency has not been
+  measured.
+* The fix for the SRAM input hold (early macro clock or delay cells) is not chosen yet.
+* Every cell count, area and utilization figure here is an estimate derived by arithmetic.
+  None comes from a synthesis, placement or sign-off run.
