@@ -1,0 +1,346 @@
+// Deinterleaver unit test
+`timescale 1ns / 1ps
+
+module deinterleaver_tb;
+
+  import demod_pkg::*;
+
+  localparam realtime CORE_HALF = 5.88;
+  localparam int ROWS = 4 * TILE_ROWS;
+  localparam int COLUMNS = 4 * TILE_COLUMNS;
+  localparam int PAIRS_PER_BLOCK = BLOCK_SOFT_BITS / 2;
+  localparam int MAX_BLOCKS = 8;
+  localparam int WATCHDOG_CYCLES = 3_000_000;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  int   cycle = 0;
+  int   errors = 0;
+
+  always #(CORE_HALF) clk = ~clk;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // count a failure and print the first few
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 20) begin
+      $display("deinterleaver_tb: ERROR at cycle %0d: %s", cycle, message);
+    end
+  endtask
+
+  // drive a crossbar of its own for the bank latency
+  logic        crossbar_write_valid = 1'b0;
+  logic [2:0]  crossbar_write_bank = '0;
+  logic [10:0] crossbar_write_index = '0;
+  logic [15:0] crossbar_write_data = '0;
+  logic [1:0]  crossbar_write_lane = '0;
+  logic        crossbar_read_valid = 1'b0;
+  logic [2:0]  crossbar_read_bank = '0;
+  logic [10:0] crossbar_read_index = '0;
+  logic [2:0]  crossbar_read_tag = '0;
+  logic        crossbar_return_valid;
+  logic [63:0] crossbar_return_data;
+  logic [2:0]  crossbar_return_tag;
+
+  bank_crossbar #(
+    .TAG_WIDTH(3)
+  ) u_crossbar (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(1'b0),
+    .write_valid(crossbar_write_valid),
+    .write_bank(crossbar_write_bank),
+    .write_index(crossbar_write_index),
+    .write_data(crossbar_write_data),
+    .write_lane(crossbar_write_lane),
+    .read_valid(crossbar_read_valid),
+    .read_bank(crossbar_read_bank),
+    .read_index(crossbar_read_index),
+    .read_tag(crossbar_read_tag),
+    .return_valid(crossbar_return_valid),
+    .return_data(crossbar_return_data),
+    .return_tag(crossbar_return_tag)
+  );
+
+  // make lane l of the test word of bank b
+  function automatic logic [15:0] probe_lane(input int bank, input int lane);
+    probe_lane = 16'(32'hA000 + 256 * bank + 16 * lane + bank + lane);
+  endfunction
+
+  function automatic logic [63:0] probe_word(input int bank);
+    for (int lane = 0; lane < 4; lane++) begin
+      probe_word[16*lane +: 16] = probe_lane(bank, lane);
+    end
+  endfunction
+
+  // time a read from the address register until its data is in the output register
+  task automatic time_read(input int bank, output int cycles);
+    int address_at;
+    crossbar_read_valid = 1'b1;
+    crossbar_read_bank = 3'(bank);
+    crossbar_read_index = 11'(100 + bank);
+    crossbar_read_tag = 3'(bank);
+    @(negedge clk);
+    crossbar_read_valid = 1'b0;
+    if (!u_crossbar.address_read_valid || u_crossbar.address_read_bank != 3'(bank)) begin
+      fail($sformatf("read of bank %0d is not in the address register", bank));
+    end
+    address_at = cycle;
+    cycles = -1;
+    for (int wait_cycles = 0; wait_cycles < 20 && cycles < 0; wait_cycles++) begin
+      @(negedge clk);
+      if (crossbar_return_data == probe_word(bank)) begin
+        cycles = cycle - address_at;
+        if (!crossbar_return_valid || crossbar_return_tag != 3'(bank)) begin
+          fail($sformatf("bank %0d data without its valid and tag", bank));
+        end
+      end
+    end
+    repeat (4) @(negedge clk);
+  endtask
+
+  // measure the read latency of every bank
+  task automatic measure_latency();
+    int latency [BANK_COUNT];
+    $display("deinterleaver_tb: measuring bank latency");
+
+    // write one word per bank, a lane at a time, each beside a read of another bank
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int bank = 0; bank < BANK_COUNT; bank++) begin
+        @(negedge clk);
+        crossbar_write_valid = 1'b1;
+        crossbar_write_bank = 3'(bank);
+        crossbar_write_index = 11'(100 + bank);
+        crossbar_write_data = probe_lane(bank, lane);
+        crossbar_write_lane = 2'(lane);
+        crossbar_read_valid = 1'b1;
+        crossbar_read_bank = 3'((bank + 1) % BANK_COUNT);
+        crossbar_read_index = 11'(1900);
+        crossbar_read_tag = 3'd7;
+      end
+    end
+    @(negedge clk);
+    crossbar_write_valid = 1'b0;
+    crossbar_read_valid = 1'b0;
+    repeat (12) @(negedge clk);
+
+    // read each bank alone and look for its word
+    for (int bank = 0; bank < BANK_COUNT; bank++) begin
+      time_read(bank, latency[bank]);
+    end
+    for (int bank = 0; bank < BANK_COUNT; bank++) begin
+      if (latency[bank] < 0) begin
+        $display("deinterleaver_tb: bank %0d latency unknown, its data never reached the output register", bank);
+        fail($sformatf("bank %0d data not returned", bank));
+      end else begin
+        $display("deinterleaver_tb: bank %0d latency %0d cycles", bank, latency[bank]);
+      end
+      if (latency[bank] > BANK_LATENCY) begin
+        fail($sformatf("bank %0d latency %0d exceeds %0d", bank, latency[bank], BANK_LATENCY));
+      end
+      if (latency[bank] != latency[0]) begin
+        fail($sformatf("bank %0d latency %0d differs from bank 0", bank, latency[bank]));
+      end
+    end
+  endtask
+
+  // drive the deinterleaver
+  logic        di_valid = 1'b0;
+  logic        di_ready;
+  logic [15:0] di_soft = '0;
+  logic [2:0]  di_count = 3'd4;
+  logic        di_slot_start = 1'b0;
+  logic [1:0]  di_mod = MOD_QAM16;
+  logic        llr_valid_int;
+  logic [7:0]  llr_pair;
+  logic        llr_block_start_int;
+  logic        evt_block_done;
+
+  deinterleaver dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(1'b0),
+    .di_valid(di_valid),
+    .di_ready(di_ready),
+    .di_soft(di_soft),
+    .di_count(di_count),
+    .di_slot_start(di_slot_start),
+    .di_mod(di_mod),
+    .llr_valid_int(llr_valid_int),
+    .llr_pair(llr_pair),
+    .llr_block_start_int(llr_block_start_int),
+    .evt_block_done(evt_block_done)
+  );
+
+  // keep the soft bits of each expected block, in write order
+  logic [3:0] expected [MAX_BLOCKS][BLOCK_SOFT_BITS];
+  int         blocks_expected = 0;
+
+  // hold soft bit i of the current stream segment
+  logic [3:0] segment [BLOCK_SOFT_BITS];
+
+  // fill a segment with small random soft bits
+  task automatic draw_segment();
+    for (int index = 0; index < BLOCK_SOFT_BITS; index++) begin
+      segment[index] = 4'($urandom_range(14)) - 4'd7;
+    end
+  endtask
+
+  // send soft bits first..last-1 of the segment in beats of `count`
+  task automatic send(input int count, input logic [1:0] modulation, input bit slot_start,
+                      input int first, input int last, input int gap_percent);
+    int  index;
+    bit  ready_seen;
+    index = first;
+    ready_seen = 1'b0;
+    while (index < last) begin
+      @(negedge clk);
+      if (di_valid && ready_seen) begin
+        index += count;
+        slot_start = 1'b0;
+      end
+      if (index >= last) begin
+        di_valid = 1'b0;
+      end else if (di_valid && !ready_seen) begin
+        ready_seen = di_ready;
+      end else if ($urandom_range(99) < gap_percent) begin
+        di_valid = 1'b0;
+        ready_seen = di_ready;
+      end else begin
+        di_valid = 1'b1;
+        di_count = 3'(count);
+        di_mod = modulation;
+        di_slot_start = slot_start;
+        di_soft = '0;
+        for (int bit_index = 0; bit_index < count; bit_index++) begin
+          di_soft[4*bit_index +: 4] = segment[index + bit_index];
+        end
+        ready_seen = di_ready;
+      end
+    end
+    di_valid = 1'b0;
+    di_slot_start = 1'b0;
+  endtask
+
+  // send a whole block and expect it
+  task automatic send_block(input int count, input logic [1:0] modulation, input bit slot_start,
+                            input int gap_percent);
+    if (slot_start) begin
+      $display("deinterleaver_tb: writing block %0d in beats of %0d, slot start", blocks_expected, count);
+    end else begin
+      $display("deinterleaver_tb: writing block %0d in beats of %0d", blocks_expected, count);
+    end
+    draw_segment();
+    for (int index = 0; index < BLOCK_SOFT_BITS; index++) begin
+      expected[blocks_expected][index] = segment[index];
+    end
+    blocks_expected++;
+    send(count, modulation, slot_start, 0, BLOCK_SOFT_BITS, gap_percent);
+  endtask
+
+  // send the start of a block that a later slot start cuts
+  task automatic send_cut_block(input int count, input logic [1:0] modulation, input bit slot_start,
+                                input int soft_bits, input int gap_percent);
+    $display("deinterleaver_tb: writing %0d soft bits of block %0d, then cutting it", soft_bits,
+             blocks_expected);
+    draw_segment();
+    send(count, modulation, slot_start, 0, soft_bits, gap_percent);
+  endtask
+
+  // check every pair against the row-order reference
+  int pairs_seen = 0;
+  int block_out = 0;
+  int pair_in_block = 0;
+  int block_done_events = 0;
+
+  always @(negedge clk) begin
+    if (rst_n && evt_block_done) begin
+      block_done_events++;
+    end
+    if (rst_n && llr_valid_int) begin
+      int row;
+      int column;
+      logic [7:0] expected_pair;
+      if (block_out >= blocks_expected) begin
+        fail("pair after the last expected block");
+      end else begin
+        row = pair_in_block / (COLUMNS / 2);
+        column = 2 * (pair_in_block % (COLUMNS / 2));
+        expected_pair = {expected[block_out][(column + 1) * ROWS + row], expected[block_out][column * ROWS + row]};
+        if (pair_in_block == 0) begin
+          $display("deinterleaver_tb: reading block %0d at cycle %0d", block_out, cycle);
+        end
+        if (llr_pair !== expected_pair) begin
+          fail($sformatf("block %0d row %0d column %0d: pair %h, expected %h", block_out, row, column,
+                         llr_pair, expected_pair));
+        end
+        if (llr_block_start_int !== (pair_in_block == 0)) begin
+          fail($sformatf("block %0d pair %0d: block start %b", block_out, pair_in_block, llr_block_start_int));
+        end
+      end
+      pairs_seen++;
+      pair_in_block++;
+      if (pair_in_block == PAIRS_PER_BLOCK) begin
+        pair_in_block = 0;
+        block_out++;
+      end
+    end
+  end
+
+  // stop a hung run
+  always @(posedge clk) begin
+    if (cycle > WATCHDOG_CYCLES) begin
+      $display("deinterleaver_tb: ERROR watchdog at cycle %0d", cycle);
+      $display("deinterleaver_tb: FAIL");
+      $finish;
+    end
+  end
+
+  initial begin
+    repeat (5) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (5) @(negedge clk);
+
+    measure_latency();
+
+    // send a 16QAM slot of three whole blocks and a fourth cut in its body
+    send_block(4, MOD_QAM16, 1'b1, 0);
+    send_block(4, MOD_QAM16, 1'b0, 20);
+    send_block(4, MOD_QAM16, 1'b0, 60);
+    send_cut_block(4, MOD_QAM16, 1'b0, 70_000, 30);
+
+    // restart the cut block with a QPSK slot
+    send_block(2, MOD_QPSK, 1'b1, 10);
+    send_block(2, MOD_QPSK, 1'b0, 0);
+
+    // send a BPSK slot
+    send_block(1, MOD_BPSK, 1'b1, 0);
+
+    // cut a slot inside a lane in the head of its first block, and restart it
+    send_cut_block(2, MOD_QPSK, 1'b1, 1_002, 50);
+    send_block(4, MOD_QAM16, 1'b1, 40);
+
+    // drain the reads
+    wait (block_out == blocks_expected || errors > 20);
+    repeat (20) @(negedge clk);
+
+    $display("deinterleaver_tb: %0d blocks, %0d pairs, %0d block-done events, %0d cycles", block_out,
+             pairs_seen, block_done_events, cycle);
+    if (block_done_events != blocks_expected) begin
+      fail($sformatf("%0d block-done events for %0d blocks", block_done_events, blocks_expected));
+    end
+    if (pairs_seen != blocks_expected * PAIRS_PER_BLOCK) begin
+      fail($sformatf("%0d pairs, expected %0d", pairs_seen, blocks_expected * PAIRS_PER_BLOCK));
+    end
+    if (errors == 0) begin
+      $display("deinterleaver_tb: PASS");
+    end else begin
+      $display("deinterleaver_tb: FAIL (%0d errors)", errors);
+    end
+    $finish;
+  end
+
+endmodule
