@@ -1,0 +1,19 @@
+# Tool commands
+
+# synthesis: the script takes the top, a file list, constraints, SRAM views and an output folder
+SYNTH = gatesyn tools/synth.tcl
+
+# place and route: OpenROAD scripts
+PNR = laypnr -threads 4 -no_splash -exit
+
+# layout log check: fails where a constraint names nothing or is dropped
+CHECK_LOG = tools/check_log.sh
+
+# simulation: sources and options follow
+SIM = poppy sim --threads 4
+
+# equivalence: a job file follows, which sets its own threads
+EQUIV = eqcheck --config
+
+# versions for the run records
+TOOL_VERSIONS = gatesyn --version; laypnr -version; poppy --version; eqcheck --version
