@@ -65,7 +65,21 @@ modes = ["func"]
 name = ["llr_clk"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.35]
-modes = ["shift", "capture"]
+modes = ["shift"]
+
+[[timing.clock]]
+name = ["llr_clk"]
+period_ns = 11.76
+uncertainty_ns = [0.05, 0.35]
+modes = ["capture"]
+
+# The capture mode is timed at the functional period: the limits give it no entry, and meeting
+# setup at 11.76 ns covers the tester's 20 MHz capture.
+[[timing.clock]]
+name = ["core_clk"]
+period_ns = 11.76
+uncertainty_ns = [0.05, 0.35]
+modes = ["capture"]
 
 [[timing.port]]
 name = ["core_clk", "link_clk", "spi_sclk", "rst_n"]
@@ -90,14 +104,26 @@ load_ff = 5000
 
 [[timing.port]]
 name = ["link_data*", "link_valid", "link_sym_start", "spi_cs_n", "spi_mosi", "rst_n"]
-modes = ["shift", "capture"]
+modes = ["shift"]
 input_ns = [2.0, 10.0]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
+name = ["link_data*", "link_valid", "link_sym_start", "spi_cs_n", "spi_mosi", "rst_n"]
+modes = ["capture"]
+input_ns = [1.0, 4.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
 name = ["llr_data*", "llr_valid", "llr_block_start"]
-modes = ["shift", "capture"]
+modes = ["shift"]
 output_ns = [0.0, 10.0]
+load_ff = 10000
+
+[[timing.port]]
+name = ["llr_data*", "llr_valid", "llr_block_start"]
+modes = ["capture"]
+output_ns = [0.0, 4.0]
 load_ff = 10000
 
 [[timing.port]]
@@ -107,8 +133,14 @@ load_ff = 10000
 
 [[timing.port]]
 name = ["spi_miso", "irq", "lock"]
-modes = ["shift", "capture"]
+modes = ["shift"]
 output_ns = [0.0, 10.0]
+load_ff = 5000
+
+[[timing.port]]
+name = ["spi_miso", "irq", "lock"]
+modes = ["capture"]
+output_ns = [0.0, 4.0]
 load_ff = 5000
 
 [[timing.macro_pin]]
