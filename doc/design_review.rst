@@ -54,7 +54,7 @@ marked planned do not exist yet.
      - serious
      - Symbol 0 takes the other phase from symbol 1 alone and symbol 52 from symbol 51
        alone, and symbol 52 is released at its own end.
-     - testbench run gaps (two slots that are not consecutive)
+     - testbench run modes (two slots that are not consecutive)
    * - 6
      - In the symbol buffer the write of symbol s+1 and the read of symbol s were taken
        never to meet on one bank. The lag between them changes at every pilot, so they do.
@@ -135,7 +135,7 @@ holds each fix.
      - Everything up to the next symbol 0 is discarded, and the unfinished block restarts
        there with the same stride and head area. The previous block's read and freed count
        go on.
-     - testbench run sequence
+     - testbench runs sequence and link_reset
    * - 16
      - Raising ``spi_cs_n`` early after a write cleared the held write address and data
        before the core had sampled them.

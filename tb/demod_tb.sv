@@ -1,0 +1,1312 @@
+// Demodulator chip testbench
+`timescale 1ns/1ps
+
+module demod_tb;
+
+  // clock and SPI timing
+  localparam real LINK_PERIOD_NS = 10.0;
+  localparam real LINK_PHASE_NS = 3.37;
+  localparam real SCLK_HALF_NS = 50.0;
+  localparam real CS_LEAD_NS = 50.0;
+  localparam real CS_GAP_NS = 100.0;
+
+  // Reset bounds at the pins, from the rise of rst_n or from the 16th rising spi_sclk edge
+  // of the write that sets or clears a CTRL bit. The first access after a reset is placed
+  // exactly on its bound.
+  localparam real RST_LOW_NS = 150.0;
+  localparam real SPI_AFTER_RST_NS = 1000.0;
+  localparam real LINK_AFTER_RST_NS = 2000.0;
+  localparam real CTRL_RESET_ACTS_NS = 1000.0;
+  localparam real LINK_AFTER_CTRL_RESET_NS = 2000.0;
+  localparam real MOD_NEXT_LEAD_NS = 100.0;
+
+  // bench margins
+  localparam int LOCK_MARGIN_WORDS = 100;
+  localparam real LLR_LIMIT_NS = 1_500_000.0;
+  localparam real RELEASE_LIMIT_NS = 300_000.0;
+
+  // blocks, and the rows checked of a block that a run does not drain
+  localparam int PAIRS_PER_BLOCK = 69120;
+  localparam int PAIRS_PER_ROW = 180;
+  localparam int TAIL_PAIRS = 20 * PAIRS_PER_ROW;
+
+  // registers
+  localparam logic [6:0] REG_ID = 7'h00;
+  localparam logic [6:0] REG_CTRL = 7'h01;
+  localparam logic [6:0] REG_MOD_NEXT = 7'h02;
+  localparam logic [6:0] REG_AVG_DEPTH = 7'h03;
+  localparam logic [6:0] REG_LLR_SCALE = 7'h04;
+  localparam logic [6:0] REG_SCRAMBLE_LO = 7'h05;
+  localparam logic [6:0] REG_SCRAMBLE_HI = 7'h06;
+  localparam logic [6:0] REG_IRQ_ENABLE = 7'h07;
+  localparam logic [6:0] REG_STATUS = 7'h08;
+  localparam logic [6:0] REG_LOCK = 7'h09;
+  localparam logic [6:0] REG_SLOT = 7'h0A;
+  localparam logic [6:0] REG_SYMBOL = 7'h0B;
+  localparam logic [6:0] REG_MOD_CURRENT = 7'h0C;
+
+  // status bits
+  localparam logic [7:0] ST_SLOT_START = 8'h01;
+  localparam logic [7:0] ST_BLOCK_DONE = 8'h02;
+  localparam logic [7:0] ST_LOCK_LOST = 8'h04;
+  localparam logic [7:0] ST_LINK_OVERFLOW = 8'h08;
+  localparam logic [7:0] ST_SEQ_ERROR = 8'h10;
+
+  // test vectors: settings and link segments come from each case's description
+  localparam string CASE_DIR = "tests/cases/";
+  localparam string CASE_SLOT = "a_qam16_k2_s21";
+  localparam string CASE_TWO_SLOTS = "ab_bpsk_qam16_k2_s21";
+  localparam string CASE_QPSK = "a_qpsk_k1_s22";
+  localparam int STREAM_CAPACITY = 1_100_000;
+  localparam int EXPECT_CAPACITY = 600_000;
+  localparam int HEADER_CAPACITY = 256;
+
+  // pins
+  logic core_clk = 1'b0;
+  logic link_clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic [11:0] link_data = '0;
+  logic link_valid = 1'b0;
+  logic link_sym_start = 1'b0;
+  logic spi_sclk = 1'b0;
+  logic spi_cs_n = 1'b1;
+  logic spi_mosi = 1'b0;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  wire spi_miso;
+  wire irq;
+  wire lock;
+  wire [7:0] llr_data;
+  wire llr_valid;
+  wire llr_block_start;
+  wire llr_clk;
+
+  demod_chip dut (
+    .link_data(link_data),
+    .link_valid(link_valid),
+    .link_sym_start(link_sym_start),
+    .link_clk(link_clk),
+    .spi_sclk(spi_sclk),
+    .spi_cs_n(spi_cs_n),
+    .spi_mosi(spi_mosi),
+    .spi_miso(spi_miso),
+    .irq(irq),
+    .lock(lock),
+    .core_clk(core_clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .llr_data(llr_data),
+    .llr_valid(llr_valid),
+    .llr_block_start(llr_block_start),
+    .llr_clk(llr_clk)
+  );
+
+  // run state
+  string test_name = "workload";
+  real core_period_ns = 11.76;
+  int error_count = 0;
+  bit finished = 1'b0;
+  realtime watchdog_ns = 1_000_000.0;
+
+  task automatic error(input string message);
+    error_count++;
+    if (error_count <= 25)
+      $display("[%0.3f us] ERROR %s", $realtime / 1000.0, message);
+  endtask
+
+  task automatic note(input string message);
+    $display("[%0.3f us] %s: %s", $realtime / 1000.0, test_name, message);
+  endtask
+
+  // clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #(LINK_PHASE_NS);
+    forever #(LINK_PERIOD_NS / 2.0) link_clk = ~link_clk;
+  end
+
+  // -------------------------------------------------------------------------------------
+  // link streams
+
+  logic [15:0] stream_words [0:STREAM_CAPACITY-1];
+  int stream_fill = 0;
+  string stream_names [0:7];
+  int stream_base [0:7];
+  int stream_length [0:7];
+  int stream_first_header [0:7];
+  int stream_count = 0;
+  int header_position [0:HEADER_CAPACITY-1];
+  int header_fill = 0;
+
+  function automatic bit file_exists(input string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      return 1'b0;
+    $fclose(fd);
+    return 1'b1;
+  endfunction
+
+  // load a link stream and index its headers
+  task automatic load_stream(input string name, output int id);
+    string path;
+    int base;
+    int count;
+    for (int k = 0; k < stream_count; k++) begin
+      if (stream_names[k] == name) begin
+        id = k;
+        return;
+      end
+    end
+    path = {CASE_DIR, name, ".link.hex"};
+    id = -1;
+    if (!file_exists(path)) begin
+      error($sformatf("cannot read %s", path));
+      return;
+    end
+    base = stream_fill;
+    for (int i = base; i < STREAM_CAPACITY; i++)
+      stream_words[i] = 16'hFFFF;
+    $readmemh(path, stream_words, base);
+    count = 0;
+    while (base + count < STREAM_CAPACITY && stream_words[base + count] != 16'hFFFF) begin
+      if (stream_words[base + count][15:13] != 3'b000) begin
+        error($sformatf("%s line %0d is not a link word", path, count + 1));
+        return;
+      end
+      count++;
+    end
+    if (count == 0) begin
+      error($sformatf("%s holds no words", path));
+      return;
+    end
+    id = stream_count;
+    stream_names[id] = name;
+    stream_base[id] = base;
+    stream_length[id] = count;
+    stream_first_header[id] = header_fill;
+    for (int i = 0; i < count; i++) begin
+      if (stream_words[base + i][12]) begin
+        if (header_fill < HEADER_CAPACITY)
+          header_position[header_fill] = base + i;
+        header_fill++;
+      end
+    end
+    stream_fill = base + count;
+    stream_count++;
+    note($sformatf("loaded %s: %0d words, %0d headers", path, count, header_fill - stream_first_header[id]));
+  endtask
+
+  function automatic int symbol_count(input int id);
+    if (id + 1 < stream_count)
+      return stream_first_header[id + 1] - stream_first_header[id];
+    return header_fill - stream_first_header[id];
+  endfunction
+
+  // word index of header k of a stream, or the end of the stream
+  function automatic int symbol_start(input int id, input int k);
+    if (k >= symbol_count(id))
+      return stream_base[id] + stream_length[id];
+    return header_position[stream_first_header[id] + k];
+  endfunction
+
+  function automatic int slot_of(input int id);
+    return int'(stream_words[symbol_start(id, 0)][11:6]);
+  endfunction
+
+  // settings and link segments of a case
+  int case_mod [0:3];
+  int case_mod_count = 0;
+  int case_depth = 0;
+  int case_scale = 0;
+  int case_init = 0;
+  int segment_stream [0:7];
+  int segment_first [0:7];
+  int segment_last [0:7];
+  int segment_count = 0;
+
+  task automatic load_case(input string name, output bit ok);
+    string path;
+    string line;
+    string file;
+    int fd;
+    int first;
+    int last;
+    int id;
+    int settings;
+    path = {CASE_DIR, name, ".txt"};
+    ok = 1'b0;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      error($sformatf("cannot read %s", path));
+      return;
+    end
+    case_mod_count = 0;
+    segment_count = 0;
+    settings = 0;
+    while (!$feof(fd)) begin
+      line = "";
+      void'($fgets(line, fd));
+      if ($sscanf(line, "link: %s words %d to %d", file, first, last) == 3) begin
+        load_stream(file.substr(0, file.len() - 10), id);
+        if (id < 0 || last >= stream_length[id] || segment_count == 8) begin
+          error($sformatf("%s: link segment %s %0d to %0d cannot be played", path, file, first, last));
+          $fclose(fd);
+          return;
+        end
+        segment_stream[segment_count] = id;
+        segment_first[segment_count] = first;
+        segment_last[segment_count] = last;
+        segment_count++;
+      end else if (line.substr(0, 23) == "MOD_NEXT per slot start:") begin
+        // take the longest list that matches whole
+        if ($sscanf(line, "MOD_NEXT per slot start: %d, %d, %d, %d", case_mod[0], case_mod[1], case_mod[2], case_mod[3]) == 4)
+          case_mod_count = 4;
+        else if ($sscanf(line, "MOD_NEXT per slot start: %d, %d, %d", case_mod[0], case_mod[1], case_mod[2]) == 3)
+          case_mod_count = 3;
+        else if ($sscanf(line, "MOD_NEXT per slot start: %d, %d", case_mod[0], case_mod[1]) == 2)
+          case_mod_count = 2;
+        else if ($sscanf(line, "MOD_NEXT per slot start: %d", case_mod[0]) == 1)
+          case_mod_count = 1;
+        if (case_mod_count > 0)
+          settings++;
+      end else if ($sscanf(line, "AVG_DEPTH: %d", case_depth) == 1)
+        settings++;
+      else if ($sscanf(line, "LLR_SCALE: %d", case_scale) == 1)
+        settings++;
+      else if ($sscanf(line, "SCRAMBLE_INIT: 0x%h", case_init) == 1)
+        settings++;
+    end
+    $fclose(fd);
+    if (settings != 4 || segment_count == 0) begin
+      error($sformatf("%s does not give the settings and link segments", path));
+      return;
+    end
+    note($sformatf("case %s: %0d link segments, MOD_NEXT %0d%s, AVG_DEPTH %0d, LLR_SCALE %0d, SCRAMBLE_INIT %03h",
+                   name, segment_count, case_mod[0], (case_mod_count > 1) ? $sformatf(" then %0d", case_mod[1]) : "",
+                   case_depth, case_scale, case_init));
+    ok = 1'b1;
+  endtask
+
+  // word index in the stream store of a segment's first word and of the word after its last
+  function automatic int segment_start(input int k);
+    return stream_base[segment_stream[k]] + segment_first[k];
+  endfunction
+
+  function automatic int segment_end(input int k);
+    return stream_base[segment_stream[k]] + segment_last[k] + 1;
+  endfunction
+
+  // -------------------------------------------------------------------------------------
+  // link player
+
+  int play_index = 0;
+  int play_end = 0;
+  bit play_active = 1'b0;
+  bit play_pending = 1'b0;
+  realtime play_not_before = 0.0;
+  realtime link_allowed_time = 0.0;
+  realtime play_first_time = 0.0;
+  int gap_permille = 0;
+  bit idle_noise = 1'b0;
+  int symbol_override_index = -1;
+  int symbol_override_value = 0;
+  int wake_index = -1;
+  event wake_event;
+
+  // lock expected at word positions: -1 free, 0 low, 1 high
+  int lock_expect = -1;
+  int lock_free_at = -1;
+  int lock_low_at = -1;
+  int lock_unknown_at = -1;
+  int lock_high_at = -1;
+
+  // throughput stretch
+  longint words_sent = 0;
+  longint headers_sent = 0;
+  realtime first_word_time = 0.0;
+  realtime last_word_time = 0.0;
+
+  // Words are driven just after a rising link_clk edge and taken by the chip at the next one.
+  always @(posedge link_clk) begin
+    if (play_pending && $realtime + LINK_PERIOD_NS >= play_not_before) begin
+      play_pending = 1'b0;
+      play_active = 1'b1;
+      play_first_time = $realtime + LINK_PERIOD_NS;
+    end
+    if (play_active && !(gap_permille > 0 && $urandom_range(999) < gap_permille)) begin
+      logic [15:0] word;
+      word = stream_words[play_index];
+      if (play_index == symbol_override_index)
+        word[5:0] = 6'(symbol_override_value);
+      link_valid <= 1'b1;
+      link_sym_start <= word[12];
+      link_data <= word[11:0];
+      if (words_sent == 0)
+        first_word_time = $realtime;
+      last_word_time = $realtime;
+      words_sent++;
+      if (word[12])
+        headers_sent++;
+      if (play_index == lock_free_at)
+        lock_expect = -1;
+      if (play_index == lock_low_at)
+        lock_expect = 0;
+      if (play_index == lock_unknown_at)
+        lock_expect = -1;
+      if (play_index == lock_high_at)
+        lock_expect = 1;
+      play_index++;
+      if (play_index == play_end)
+        play_active = 1'b0;
+      if (play_index == wake_index || (!play_active && wake_index >= 0)) begin
+        wake_index = -1;
+        -> wake_event;
+      end
+    end else begin
+      link_valid <= 1'b0;
+      link_sym_start <= idle_noise ? 1'($urandom) : 1'b0;
+      link_data <= idle_noise ? 12'($urandom) : 12'h000;
+    end
+  end
+
+  // play words [first, last) from the first link edge at or after not_before
+  task automatic play_words(input int first, input int last, input realtime not_before);
+    if (play_active || play_pending)
+      wait (!play_active && !play_pending);
+    if (first >= last)
+      return;
+    play_index = first;
+    play_end = last;
+    play_not_before = not_before;
+    play_pending = 1'b1;
+  endtask
+
+  // play symbols [first, first + count) of a stream once the link is out of reset
+  task automatic play_symbols(input int id, input int first, input int count);
+    play_words(symbol_start(id, first), symbol_start(id, first + count), link_allowed_time);
+  endtask
+
+  // play segment k of the current case
+  task automatic play_segment(input int k);
+    play_words(segment_start(k), segment_end(k), link_allowed_time);
+  endtask
+
+  task automatic wait_play();
+    if (play_active || play_pending)
+      wait (!play_active && !play_pending);
+    @(posedge link_clk);
+  endtask
+
+  // wait until the word at index has been driven, or the play has ended
+  task automatic wait_word(input int index);
+    if (play_index >= index || !(play_active || play_pending))
+      return;
+    wake_index = index;
+    @(wake_event);
+  endtask
+
+  // Lock is expected low from a restart until the last word of the symbol that completes
+  // 2^k symbols of each phase, and high from shortly after the next header.
+  task automatic track_lock_from_restart(input int id, input int first, input int depth);
+    int needed;
+    needed = 2 * (1 << depth);
+    lock_free_at = symbol_start(id, first);
+    lock_low_at = symbol_start(id, first) + LOCK_MARGIN_WORDS;
+    lock_unknown_at = symbol_start(id, first + needed) - 1;
+    lock_high_at = symbol_start(id, first + needed) + LOCK_MARGIN_WORDS;
+  endtask
+
+  task automatic track_lock(input int value);
+    lock_free_at = -1;
+    lock_low_at = -1;
+    lock_unknown_at = -1;
+    lock_high_at = -1;
+    lock_expect = value;
+  endtask
+
+  // -------------------------------------------------------------------------------------
+  // LLR port and output pins
+
+  logic [11:0] expected_pairs [0:EXPECT_CAPACITY-1];
+  int expected_count = 0;
+  bit tail_open = 1'b0;
+  int received_count = 0;
+  int mismatch_count = 0;
+  int extra_count = 0;
+  int unchecked_count = 0;
+  int block_starts = 0;
+  bit monitor_on = 1'b0;
+  bit llr_quiet = 1'b0;
+  bit llr_unused = 1'b0;
+  int pin_violations = 0;
+  int lock_violations = 0;
+  bit lock_irq_check = 1'b0;
+  logic lock_before = 1'b0;
+  logic irq_before = 1'b0;
+  bit irq_due = 1'b0;
+  realtime first_pair_time = 0.0;
+  realtime last_pair_time = 0.0;
+
+  task automatic pin_error(input string message);
+    pin_violations++;
+    if (pin_violations <= 8)
+      error(message);
+  endtask
+
+  always @(posedge core_clk) begin
+    if (monitor_on && !finished) begin
+
+      // outputs held by rst_n
+      if (!rst_n && {llr_valid, llr_block_start, llr_data, irq, lock, spi_miso} !== '0)
+        pin_error($sformatf("outputs not 0 during rst_n: llr %b %b %h irq %b lock %b miso %b",
+                            llr_valid, llr_block_start, llr_data, irq, lock, spi_miso));
+      if (llr_quiet && llr_valid !== 1'b0)
+        pin_error("llr_valid high while the datapath is held in reset");
+      if (llr_valid !== 1'b1 && llr_block_start !== 1'b0)
+        pin_error($sformatf("llr_block_start is %b without llr_valid", llr_block_start));
+
+      // llr_data stays 0 from rst_n to the first pair
+      if (!rst_n)
+        llr_unused = 1'b1;
+      else if (llr_valid === 1'b1)
+        llr_unused = 1'b0;
+      if (llr_unused && llr_data !== 8'h00)
+        pin_error($sformatf("llr_data is %h before the first pair after rst_n", llr_data));
+
+      // compare every pair in order
+      if (llr_valid === 1'b1) begin
+        if (received_count == 0)
+          first_pair_time = $realtime;
+        last_pair_time = $realtime;
+        if (llr_block_start === 1'b1)
+          block_starts++;
+        if (received_count >= expected_count) begin
+          if (tail_open)
+            unchecked_count++;
+          else begin
+            extra_count++;
+            if (extra_count <= 5)
+              error($sformatf("unexpected LLR pair %0d: block_start %b data %h", received_count, llr_block_start, llr_data));
+          end
+        end else if ({3'b000, llr_block_start, llr_data} !== expected_pairs[received_count]) begin
+          mismatch_count++;
+          if (mismatch_count <= 8)
+            error($sformatf("LLR pair %0d (row %0d): got block_start %b data %h, expected %b %h", received_count,
+                            (received_count % PAIRS_PER_BLOCK) / PAIRS_PER_ROW, llr_block_start, llr_data,
+                            expected_pairs[received_count][8], expected_pairs[received_count][7:0]));
+        end
+        received_count++;
+      end
+
+      // lock against the link position
+      if (lock_expect >= 0 && lock !== 1'(lock_expect)) begin
+        lock_violations++;
+        if (lock_violations <= 5)
+          error($sformatf("lock is %b, expected %0d", lock, lock_expect));
+        lock_expect = -1;
+      end
+
+      // irq follows the LOCK_LOST bit one cycle after lock falls
+      if (lock_irq_check) begin
+        if (irq_due && irq !== 1'b1)
+          error("irq did not rise in the cycle after lock fell");
+        irq_due = 1'b0;
+        if (rst_n && lock_before === 1'b1 && lock === 1'b0) begin
+          if (irq_before === 1'b0 && irq !== 1'b0)
+            error("irq rose in the cycle lock fell, not one cycle later");
+          irq_due = 1'b1;
+        end
+      end
+      lock_before = lock;
+      irq_before = irq;
+    end
+  end
+
+  // append the first pairs of a case to the expected LLR stream (all pairs if pairs < 0)
+  task automatic expect_case(input string name, input int pairs);
+    string path;
+    int count;
+    int base;
+    path = {CASE_DIR, name, ".llr.hex"};
+    if (!file_exists(path)) begin
+      error($sformatf("cannot read %s", path));
+      return;
+    end
+    base = expected_count;
+    for (int i = base; i < EXPECT_CAPACITY; i++)
+      expected_pairs[i] = 12'hFFF;
+    $readmemh(path, expected_pairs, base);
+    count = 0;
+    while (base + count < EXPECT_CAPACITY && expected_pairs[base + count] != 12'hFFF) begin
+      if (expected_pairs[base + count][11:9] != 3'b000) begin
+        error($sformatf("%s line %0d is not an LLR pair", path, count + 1));
+        break;
+      end
+      count++;
+    end
+    tail_open = 1'b0;
+    if (pairs >= 0 && pairs < count) begin
+      count = pairs;
+      tail_open = 1'b1;
+    end
+    if (count == 0)
+      error($sformatf("%s holds no pairs", path));
+    expected_count = base + count;
+    note($sformatf("expecting %0d pairs of %s%s", count, name, tail_open ? ", the rest of the block is not drained" : ""));
+  endtask
+
+  // wait until every expected pair is in and, for a drained case, that no more follow
+  task automatic wait_llr_done();
+    realtime deadline;
+    deadline = $realtime + LLR_LIMIT_NS;
+    while (received_count < expected_count && $realtime < deadline)
+      #(1000.0);
+    if (received_count < expected_count)
+      error($sformatf("only %0d of %0d LLR pairs arrived", received_count, expected_count));
+    if (!tail_open)
+      #(5000.0);
+    note($sformatf("LLR pairs %0d, expected %0d, mismatches %0d, extra %0d, block starts %0d",
+                   received_count, expected_count, mismatch_count, extra_count, block_starts));
+  endtask
+
+  // check that llr_clk follows core_clk
+  task automatic check_llr_clk();
+    repeat (3) begin
+      @(posedge core_clk);
+      #(core_period_ns / 4.0);
+      if (llr_clk !== 1'b1)
+        error("llr_clk is not high after a rising core_clk edge");
+      @(negedge core_clk);
+      #(core_period_ns / 4.0);
+      if (llr_clk !== 1'b0)
+        error("llr_clk is not low after a falling core_clk edge");
+    end
+  endtask
+
+  // -------------------------------------------------------------------------------------
+  // SPI host, mode 0, most significant bit first
+
+  realtime cs_rise_time = -1000.0;
+  realtime last_write_edge_time = 0.0;
+  int miso_violations = 0;
+
+  // Run one frame of edges rising edges. The host changes spi_mosi on falling edges and
+  // samples spi_miso just before each rising edge, so the bit launched on edge 16 is taken
+  // at edge 17. spi_cs_n rises cs_after_ns after the last rising edge.
+  task automatic spi_frame(input logic [31:0] bits, input int edges, input real cs_after_ns, output logic [7:0] data);
+    realtime wait_ns;
+    logic sample;
+    data = 8'h00;
+    wait_ns = cs_rise_time + CS_GAP_NS - $realtime;
+    if (wait_ns > 0.0)
+      #(wait_ns);
+    if (spi_miso !== 1'b0)
+      error("spi_miso is not 0 while spi_cs_n is high");
+    spi_cs_n = 1'b0;
+    spi_mosi = bits[31];
+    #(CS_LEAD_NS);
+    for (int e = 1; e <= edges; e++) begin
+      sample = spi_miso;
+      if (e >= 17 && e <= 24)
+        data[24 - e] = sample;
+      else if (sample !== 1'b0) begin
+        miso_violations++;
+        if (miso_violations <= 5)
+          error($sformatf("spi_miso is %b before rising edge %0d, outside the data byte", sample, e));
+      end
+      spi_sclk = 1'b1;
+      if (e == 16)
+        last_write_edge_time = $realtime;
+      if (e < edges) begin
+        #(SCLK_HALF_NS);
+        spi_sclk = 1'b0;
+        spi_mosi = (e < 32) ? bits[31 - e] : 1'b0;
+        #(SCLK_HALF_NS);
+      end
+    end
+    if (cs_after_ns < SCLK_HALF_NS) begin
+      #(cs_after_ns);
+      spi_cs_n = 1'b1;
+      #(SCLK_HALF_NS - cs_after_ns);
+      spi_sclk = 1'b0;
+      cs_rise_time = $realtime - SCLK_HALF_NS + cs_after_ns;
+    end else begin
+      #(SCLK_HALF_NS);
+      spi_sclk = 1'b0;
+      #(cs_after_ns - SCLK_HALF_NS);
+      spi_cs_n = 1'b1;
+      cs_rise_time = $realtime;
+    end
+    spi_mosi = 1'b0;
+  endtask
+
+  task automatic spi_write(input logic [6:0] address, input logic [7:0] value);
+    logic [7:0] unused;
+    spi_frame({1'b1, address, value, 16'h0000}, 16, SCLK_HALF_NS, unused);
+  endtask
+
+  task automatic spi_read(input logic [6:0] address, output logic [7:0] value);
+    spi_frame({1'b0, address, 24'h000000}, 24, SCLK_HALF_NS, value);
+  endtask
+
+  task automatic spi_expect(input logic [6:0] address, input logic [7:0] value, input logic [7:0] mask, input string label);
+    logic [7:0] seen;
+    spi_read(address, seen);
+    if ((seen & mask) !== (value & mask))
+      error($sformatf("%s: register %02h reads %02h, expected %02h (mask %02h)", label, address, seen, value, mask));
+  endtask
+
+  task automatic check_status(input logic [7:0] value, input logic [7:0] mask, input string label);
+    spi_expect(REG_STATUS, value, mask, {label, ", STATUS"});
+  endtask
+
+  task automatic check_irq(input logic value, input string label);
+    if (irq !== value)
+      error($sformatf("%s: irq is %b, expected %b", label, irq, value));
+  endtask
+
+  task automatic check_lock_register(input logic value, input string label);
+    logic [7:0] seen;
+    spi_read(REG_LOCK, seen);
+    if (seen !== {7'b0, value})
+      error($sformatf("%s: LOCK reads %02h, expected %0d", label, seen, value));
+    if (lock !== value)
+      error($sformatf("%s: lock pin is %b, expected %b", label, lock, value));
+  endtask
+
+  // write the settings of the current case before its first header
+  task automatic configure();
+    spi_write(REG_MOD_NEXT, 8'(case_mod[0]));
+    spi_write(REG_AVG_DEPTH, 8'(case_depth));
+    spi_write(REG_LLR_SCALE, 8'(case_scale));
+    spi_write(REG_SCRAMBLE_LO, 8'(case_init));
+    spi_write(REG_SCRAMBLE_HI, 8'(case_init >> 8));
+  endtask
+
+  // -------------------------------------------------------------------------------------
+  // resets
+
+  realtime rst_rise_time = 0.0;
+
+  // assert rst_n with a falling edge, so that asynchronous resets act at once
+  task automatic chip_reset();
+    #(1.0);
+    rst_n = 1'b0;
+    llr_quiet = 1'b1;
+    spi_cs_n = 1'b1;
+    spi_sclk = 1'b0;
+    track_lock(-1);
+    @(posedge core_clk);
+    monitor_on = 1'b1;
+    #(RST_LOW_NS);
+    rst_n = 1'b1;
+    llr_quiet = 1'b0;
+    rst_rise_time = $realtime;
+    cs_rise_time = rst_rise_time + SPI_AFTER_RST_NS - CS_GAP_NS;
+    link_allowed_time = rst_rise_time + LINK_AFTER_RST_NS;
+    if (received_count < expected_count)
+      expected_count = received_count;
+  endtask
+
+  // clear the held STATUS bits and check that nothing is left
+  task automatic clear_status(input string label);
+    spi_write(REG_STATUS, 8'hFF);
+    check_status(8'h00, 8'hFF, label);
+  endtask
+
+  // -------------------------------------------------------------------------------------
+  // runs
+
+  // one 16QAM slot at the link's peak
+  task automatic run_workload();
+    bit ok;
+    int a;
+    real stretch_ns;
+    real pairs_per_ms;
+    longint pairs;
+
+    watchdog_ns = 9_000_000.0;
+    chip_reset();
+    load_case(CASE_SLOT, ok);
+    if (!ok)
+      return;
+    a = segment_stream[0];
+    configure();
+    spi_write(REG_IRQ_ENABLE, ST_BLOCK_DONE);
+    expect_case(CASE_SLOT, -1);
+    check_llr_clk();
+
+    // play the slot back to back
+    note($sformatf("slot %0d at one word per link cycle", slot_of(a)));
+    words_sent = 0;
+    headers_sent = 0;
+    track_lock_from_restart(a, 0, case_depth);
+    play_segment(0);
+
+    // read the position registers in mid-symbol
+    wait_word(symbol_start(a, 20) + 6000);
+    spi_expect(REG_SYMBOL, 8'd20, 8'hFF, "symbol 20");
+    spi_expect(REG_SLOT, 8'(slot_of(a)), 8'hFF, "symbol 20");
+    spi_expect(REG_MOD_CURRENT, 8'(case_mod[0]), 8'hFF, "symbol 20");
+    check_status(ST_SLOT_START, 8'hFF & ~ST_BLOCK_DONE, "symbol 20");
+    check_lock_register(1'b1, "symbol 20");
+    wait_play();
+    stretch_ns = last_word_time - first_word_time + LINK_PERIOD_NS;
+    note($sformatf("slot sent: %0d words in %0.2f us", words_sent, stretch_ns / 1000.0));
+
+    // drain the last block
+    wait_llr_done();
+    if (block_starts != 4)
+      error($sformatf("%0d blocks, expected 4", block_starts));
+    check_status(ST_SLOT_START | ST_BLOCK_DONE, 8'hFF, "after the slot");
+    check_irq(1'b1, "block done enabled");
+    check_lock_register(1'b1, "after the slot");
+
+    // report the link pairs of the full-rate stretch, counted only when every LLR matched
+    pairs = (words_sent - headers_sent) / 4;
+    pairs_per_ms = pairs / (stretch_ns / 1.0e6);
+    note($sformatf("%0d link pairs in %0.2f us, LLR pairs from %0.1f us to %0.1f us", pairs, stretch_ns / 1000.0,
+                   first_pair_time / 1000.0, last_pair_time / 1000.0));
+    if (error_count != 0 || mismatch_count != 0 || received_count != expected_count || expected_count == 0) begin
+      note("the figure counts no pairs, because the run has failed");
+      pairs_per_ms = 0.0;
+    end
+    $display("FIGURE pairs_per_ms %0d", longint'($floor(pairs_per_ms + 0.5)));
+  endtask
+
+  // BPSK from reset, MOD_NEXT written in mid-slot, and 16QAM in a later slot that is not
+  // the next one in time
+  task automatic run_modes();
+    bit ok;
+    int a;
+    int b;
+    logic [7:0] other;
+    realtime wait_end;
+
+    watchdog_ns = 10_000_000.0;
+    chip_reset();
+    load_case(CASE_TWO_SLOTS, ok);
+    if (!ok)
+      return;
+    if (segment_count != 2 || case_mod_count != 2) begin
+      error($sformatf("%s is not two slots", CASE_TWO_SLOTS));
+      return;
+    end
+    a = segment_stream[0];
+    b = segment_stream[1];
+    configure();
+    spi_write(REG_IRQ_ENABLE, ST_SLOT_START);
+    expect_case(CASE_TWO_SLOTS, TAIL_PAIRS);
+
+    // first slot from reset
+    note($sformatf("slot %0d with MOD_NEXT %0d", slot_of(a), case_mod[0]));
+    track_lock_from_restart(a, 0, case_depth);
+    play_segment(0);
+
+    // request the next modulation in the middle of the slot
+    wait_word(symbol_start(a, 26) + 3000);
+    spi_write(REG_MOD_NEXT, 8'(case_mod[1]));
+    note($sformatf("MOD_NEXT set to %0d in symbol 26", case_mod[1]));
+    spi_expect(REG_MOD_CURRENT, 8'(case_mod[0]), 8'hFF, "first slot after the write");
+    spi_expect(REG_MOD_NEXT, 8'(case_mod[1]), 8'hFF, "first slot after the write");
+    wait_play();
+
+    // symbol 52 releases the last block with the link idle
+    track_lock(1);
+    idle_noise = 1'b1;
+    wait_end = $realtime + RELEASE_LIMIT_NS;
+    while (block_starts == 0 && $realtime < wait_end)
+      #(1000.0);
+    if (block_starts == 0)
+      error("no block started within 300 us of symbol 52");
+    else
+      note("the slot's block started with the link idle");
+    check_status(ST_SLOT_START, 8'hFF & ~ST_BLOCK_DONE, "end of the first slot");
+    clear_status("end of the first slot");
+    check_irq(1'b0, "status cleared");
+
+    // write another value, then the right one exactly 100 ns before the next header is on the link
+    other = (case_mod[1] == 1) ? 8'h00 : 8'h01;
+    spi_write(REG_MOD_NEXT, other);
+    spi_write(REG_MOD_NEXT, 8'(case_mod[1]));
+    note($sformatf("slot %0d with MOD_NEXT %0d, link_valid dropped at random after the header", slot_of(b), case_mod[1]));
+    play_words(segment_start(1), symbol_start(b, 1) + 2000, last_write_edge_time + MOD_NEXT_LEAD_NS + LINK_PERIOD_NS);
+    wait_word(segment_start(1) + 1);
+    gap_permille = 150;
+    note($sformatf("header taken %0.2f ns after the 16th edge of the MOD_NEXT write", play_first_time - last_write_edge_time));
+    wait_word(symbol_start(b, 1) + 1000);
+    spi_expect(REG_SLOT, 8'(slot_of(b)), 8'hFF, "second slot");
+    spi_expect(REG_SYMBOL, 8'd1, 8'hFF, "second slot");
+    spi_expect(REG_MOD_CURRENT, 8'(case_mod[1]), 8'hFF, "second slot");
+    check_status(ST_SLOT_START, 8'hFF, "second slot");
+    check_irq(1'b1, "slot start enabled");
+    check_lock_register(1'b1, "second slot");
+    wait_play();
+    gap_permille = 0;
+    wait_llr_done();
+  endtask
+
+  // sequence errors, discarding, and both kinds of restart
+  task automatic run_sequence();
+    int a;
+    logic [7:0] symbol_before;
+
+    watchdog_ns = 2_000_000.0;
+    chip_reset();
+    load_stream("a", a);
+    if (a < 0)
+      return;
+    spi_write(REG_AVG_DEPTH, 8'h00);
+    spi_write(REG_IRQ_ENABLE, ST_LOCK_LOST);
+    lock_irq_check = 1'b1;
+    idle_noise = 1'b1;
+
+    // lock on symbols 0 and 1, with link_valid dropped at random
+    note("symbols 0 to 2, link_valid dropped at random");
+    track_lock_from_restart(a, 0, 0);
+    gap_permille = 100;
+    play_symbols(a, 0, 3);
+    wait_play();
+    gap_permille = 0;
+    check_lock_register(1'b1, "symbol 2");
+    check_status(ST_SLOT_START, 8'hFF, "symbol 2");
+    check_irq(1'b0, "no error yet");
+
+    // symbol 3 arrives numbered 5
+    note("header of symbol 3 numbered 5");
+    symbol_override_index = symbol_start(a, 3);
+    symbol_override_value = 5;
+    lock_free_at = symbol_start(a, 3);
+    lock_low_at = symbol_start(a, 3) + LOCK_MARGIN_WORDS;
+    play_words(symbol_start(a, 3), symbol_start(a, 3) + 2000, 0.0);
+    wait_play();
+    symbol_override_index = -1;
+    check_status(ST_SEQ_ERROR | ST_LOCK_LOST | ST_SLOT_START, 8'hFF, "header out of sequence");
+    check_irq(1'b1, "lock lost enabled");
+    check_lock_register(1'b0, "header out of sequence");
+
+    // clear a bit at a time, and enable a bit that is already set
+    spi_write(REG_STATUS, 8'h00);
+    check_status(ST_SEQ_ERROR | ST_LOCK_LOST | ST_SLOT_START, 8'hFF, "after a write of zeros");
+    spi_write(REG_STATUS, ST_LOCK_LOST);
+    check_status(ST_SEQ_ERROR | ST_SLOT_START, 8'hFF, "LOCK_LOST cleared");
+    check_irq(1'b0, "LOCK_LOST cleared");
+    spi_write(REG_IRQ_ENABLE, ST_SEQ_ERROR | ST_LOCK_LOST);
+    check_irq(1'b1, "SEQ_ERROR enabled while set");
+    spi_write(REG_STATUS, ST_SEQ_ERROR | ST_SLOT_START);
+    check_status(8'h00, 8'hFF, "all cleared");
+    check_irq(1'b0, "all cleared");
+
+    // SEQ_ERROR may be set a cycle before lock falls, so only LOCK_LOST stays enabled
+    spi_write(REG_IRQ_ENABLE, ST_LOCK_LOST);
+
+    // a symbol other than 0 is discarded, and takes no header
+    spi_read(REG_SYMBOL, symbol_before);
+    play_symbols(a, 1, 1);
+    wait_play();
+    check_status(8'h00, 8'hFF, "symbol 1 while discarding");
+    spi_expect(REG_SYMBOL, symbol_before, 8'hFF, "symbol 1 while discarding");
+
+    // symbol 0 restarts reception from discarding with no error event
+    note("symbols 0 and 1, a restart from discarding");
+    track_lock_from_restart(a, 0, 0);
+    play_symbols(a, 0, 2);
+    wait_word(symbol_start(a, 1) + 1000);
+    check_status(ST_SLOT_START, 8'hFF, "restart from discarding");
+    spi_expect(REG_SYMBOL, 8'd1, 8'hFF, "restart from discarding");
+    spi_write(REG_STATUS, ST_SLOT_START);
+    wait_play();
+    #(1000.0);
+    check_lock_register(1'b1, "after symbol 1");
+
+    // symbol 0 out of sequence restarts reception at once
+    note("symbols 0 to 2, a restart at once");
+    track_lock_from_restart(a, 0, 0);
+    play_symbols(a, 0, 3);
+    wait_word(symbol_start(a, 0) + 2000);
+    check_status(ST_SEQ_ERROR | ST_LOCK_LOST | ST_SLOT_START, 8'hFF, "restart at once");
+    check_irq(1'b1, "lock lost enabled");
+    spi_write(REG_STATUS, 8'hFF);
+    check_irq(1'b0, "status cleared");
+
+    // a pair after the 3,076th
+    wait_play();
+    note("a pair after the 3,076th");
+    lock_free_at = symbol_start(a, 3) + 1;
+    lock_low_at = symbol_start(a, 3) + 1 + LOCK_MARGIN_WORDS;
+    play_words(symbol_start(a, 3) + 1, symbol_start(a, 3) + 1 + 4 + LOCK_MARGIN_WORDS, 0.0);
+    wait_play();
+    check_status(ST_SEQ_ERROR | ST_LOCK_LOST, 8'hFF, "pair after the 3,076th");
+    check_lock_register(1'b0, "pair after the 3,076th");
+  endtask
+
+  // LINK_RESET alone while a block is read out, and a QPSK slot that restarts the
+  // unfinished block while that read goes on
+  task automatic run_link_reset();
+    bit ok;
+    int a;
+    realtime release_edge;
+
+    watchdog_ns = 7_000_000.0;
+    chip_reset();
+    load_case(CASE_SLOT, ok);
+    if (!ok)
+      return;
+    a = segment_stream[0];
+    configure();
+    spi_write(REG_IRQ_ENABLE, ST_LOCK_LOST);
+    expect_case(CASE_SLOT, PAIRS_PER_BLOCK);
+    lock_irq_check = 1'b1;
+    idle_noise = 1'b1;
+
+    // reception up to the middle of symbol 15, while block 0 is read out
+    track_lock_from_restart(a, 0, case_depth);
+    play_words(symbol_start(a, 0), symbol_start(a, 15) + 4000, link_allowed_time);
+    wait_play();
+    clear_status("symbol 15");
+    check_lock_register(1'b1, "symbol 15");
+
+    // set LINK_RESET while the symbol goes on
+    track_lock(1);
+    play_words(symbol_start(a, 15) + 4000, symbol_start(a, 16), 0.0);
+    spi_write(REG_CTRL, 8'h01);
+    note("LINK_RESET set");
+    #(CTRL_RESET_ACTS_NS);
+    wait_play();
+
+    // a slot start on the link while it is held in reset is dropped
+    play_words(symbol_start(a, 0), symbol_start(a, 0) + 4000, 0.0);
+    wait_play();
+    spi_expect(REG_SYMBOL, 8'd15, 8'hFF, "header sent during the link reset");
+    check_status(8'h00, 8'hFF & ~ST_BLOCK_DONE, "during the link reset");
+    check_lock_register(1'b1, "during the link reset");
+    if (received_count == 0 || received_count >= PAIRS_PER_BLOCK)
+      note($sformatf("block 0 was not being read during the link reset (%0d pairs out)", received_count));
+
+    // settings of the next slot
+    load_case(CASE_QPSK, ok);
+    if (!ok)
+      return;
+    configure();
+
+    // release, and start a slot in the first link cycle allowed
+    spi_write(REG_CTRL, 8'h00);
+    release_edge = last_write_edge_time;
+    note("LINK_RESET cleared");
+    expect_case(CASE_QPSK, TAIL_PAIRS);
+    track_lock_from_restart(a, 0, case_depth);
+    play_words(symbol_start(a, 0), symbol_start(a, 28), release_edge + LINK_AFTER_CTRL_RESET_NS);
+    wait_word(symbol_start(a, 0) + 1);
+    note($sformatf("first word taken %0.2f ns after the end of the releasing frame, %0d pairs of block 0 out",
+                   play_first_time - release_edge, received_count));
+    wait_word(symbol_start(a, 1) + 1000);
+    check_status(ST_LINK_OVERFLOW | ST_LOCK_LOST | ST_SLOT_START, 8'hFF & ~ST_BLOCK_DONE, "first header after the link reset");
+    check_irq(1'b1, "lock lost enabled");
+    spi_expect(REG_SYMBOL, 8'd1, 8'hFF, "after the link reset");
+    spi_expect(REG_MOD_CURRENT, 8'(case_mod[0]), 8'hFF, "after the link reset");
+    wait_play();
+    wait_llr_done();
+    if (block_starts != 2)
+      error($sformatf("%0d block starts, expected 2", block_starts));
+    check_lock_register(1'b1, "after the link reset");
+  endtask
+
+  // DATAPATH_RESET alone in mid-symbol, and reception from the next symbol 0 with no event
+  task automatic run_datapath_reset();
+    int a;
+    realtime set_edge;
+    realtime release_edge;
+
+    watchdog_ns = 2_000_000.0;
+    chip_reset();
+    load_stream("a", a);
+    if (a < 0)
+      return;
+    spi_write(REG_AVG_DEPTH, 8'h00);
+    spi_write(REG_IRQ_ENABLE, ST_LOCK_LOST);
+    lock_irq_check = 1'b1;
+    idle_noise = 1'b1;
+
+    // lock on symbols 0 and 1
+    track_lock_from_restart(a, 0, 0);
+    play_words(symbol_start(a, 0), symbol_start(a, 2) + 2000, link_allowed_time);
+    wait_play();
+    clear_status("symbol 2");
+    check_lock_register(1'b1, "symbol 2");
+
+    // set DATAPATH_RESET while the symbol goes on
+    track_lock(-1);
+    play_words(symbol_start(a, 2) + 2000, symbol_start(a, 3), 0.0);
+    spi_write(REG_CTRL, 8'h02);
+    set_edge = last_write_edge_time;
+    note("DATAPATH_RESET set");
+    #(set_edge + CTRL_RESET_ACTS_NS - $realtime);
+    llr_quiet = 1'b1;
+    track_lock(0);
+    check_irq(1'b1, "lock lost enabled");
+    wait_play();
+
+    // a slot start on the link while the datapath is held in reset is dropped
+    play_words(symbol_start(a, 0), symbol_start(a, 0) + 4000, 0.0);
+    wait_play();
+    spi_expect(REG_CTRL, 8'h02, 8'hFF, "during the datapath reset");
+    spi_expect(REG_AVG_DEPTH, 8'h00, 8'hFF, "registers kept");
+    spi_expect(REG_IRQ_ENABLE, ST_LOCK_LOST, 8'hFF, "registers kept");
+    spi_expect(REG_SLOT, 8'h00, 8'hFF, "during the datapath reset");
+    spi_expect(REG_SYMBOL, 8'h00, 8'hFF, "during the datapath reset");
+    spi_expect(REG_MOD_CURRENT, 8'h00, 8'hFF, "during the datapath reset");
+    check_lock_register(1'b0, "during the datapath reset");
+    check_status(ST_LOCK_LOST, 8'hFF, "during the datapath reset");
+    clear_status("during the datapath reset");
+    check_irq(1'b0, "status cleared");
+    spi_write(REG_MOD_NEXT, 8'h01);
+
+    // release, and start a slot in the first link cycle allowed
+    spi_write(REG_CTRL, 8'h00);
+    release_edge = last_write_edge_time;
+    llr_quiet = 1'b0;
+    note("DATAPATH_RESET cleared");
+    track_lock_from_restart(a, 0, 0);
+    play_words(symbol_start(a, 0), symbol_start(a, 2) + 2 * LOCK_MARGIN_WORDS, release_edge + LINK_AFTER_CTRL_RESET_NS);
+    wait_word(symbol_start(a, 0) + 1);
+    note($sformatf("first word taken %0.2f ns after the end of the releasing frame", play_first_time - release_edge));
+    wait_word(symbol_start(a, 1) + 1000);
+    check_status(ST_SLOT_START, 8'hFF, "first header after the datapath reset");
+    spi_expect(REG_SLOT, 8'(slot_of(a)), 8'hFF, "after the datapath reset");
+    spi_expect(REG_SYMBOL, 8'd1, 8'hFF, "after the datapath reset");
+    spi_expect(REG_MOD_CURRENT, 8'h01, 8'hFF, "after the datapath reset");
+    wait_play();
+    check_lock_register(1'b1, "after the datapath reset");
+  endtask
+
+  // SPI frames cut by spi_cs_n while symbols arrive, each followed at once by a full frame
+  task automatic run_cs_reset();
+    int a;
+    logic [7:0] seen;
+    logic [7:0] unused;
+
+    watchdog_ns = 2_000_000.0;
+    chip_reset();
+    load_stream("a", a);
+    if (a < 0)
+      return;
+    spi_write(REG_AVG_DEPTH, 8'h00);
+    spi_write(REG_IRQ_ENABLE, ST_SEQ_ERROR | ST_LOCK_LOST | ST_LINK_OVERFLOW);
+    idle_noise = 1'b1;
+    track_lock_from_restart(a, 0, 0);
+    play_symbols(a, 0, 4);
+    wait_word(symbol_start(a, 2) + LOCK_MARGIN_WORDS);
+    track_lock(1);
+
+    // writes cut after 15 edges perform nothing
+    note("writes cut after 15 edges");
+    spi_frame({1'b1, REG_CTRL, 8'h03, 16'h0000}, 15, SCLK_HALF_NS, unused);
+    spi_expect(REG_CTRL, 8'h00, 8'hFF, "write of CTRL cut");
+    spi_frame({1'b1, REG_MOD_NEXT, 8'h00, 16'h0000}, 15, SCLK_HALF_NS, unused);
+    spi_write(REG_IRQ_ENABLE, ST_SEQ_ERROR | ST_LOCK_LOST);
+    spi_frame({1'b1, REG_IRQ_ENABLE, 8'h1F, 16'h0000}, 15, SCLK_HALF_NS, unused);
+    spi_expect(REG_IRQ_ENABLE, ST_SEQ_ERROR | ST_LOCK_LOST, 8'hFF, "write right after a cut frame");
+    spi_expect(REG_MOD_NEXT, 8'h02, 8'hFF, "write of MOD_NEXT cut");
+    spi_frame({1'b1, REG_STATUS, 8'hFF, 16'h0000}, 15, SCLK_HALF_NS, unused);
+    check_status(ST_SLOT_START, 8'hFF, "write of STATUS cut");
+    check_irq(1'b0, "write of IRQ_ENABLE cut");
+
+    // frames cut at other edges, each followed by a read
+    note("frames cut at other edges");
+    for (int edges = 1; edges < 24; edges += 2) begin
+      spi_frame({1'b1, REG_SCRAMBLE_HI, 8'h0F, 16'h0000}, (edges < 16) ? edges : edges - 9, SCLK_HALF_NS, unused);
+      spi_frame({1'b0, REG_ID, 24'h000000}, edges, SCLK_HALF_NS, unused);
+      spi_read(REG_SCRAMBLE_LO, seen);
+      if (seen !== 8'h01)
+        error($sformatf("read after a frame cut at edge %0d returned %02h", edges, seen));
+    end
+    spi_expect(REG_SCRAMBLE_HI, 8'h00, 8'hFF, "writes of SCRAMBLE_INIT_HI cut");
+
+    // spi_cs_n raised 10 ns after the last edge of a write and of a read
+    spi_frame({1'b1, REG_IRQ_ENABLE, 8'h14, 16'h0000}, 16, 10.0, unused);
+    spi_frame({1'b0, REG_IRQ_ENABLE, 24'h000000}, 24, 10.0, seen);
+    if (seen !== 8'h14)
+      error($sformatf("IRQ_ENABLE reads %02h after a write with a short chip-select hold", seen));
+    check_lock_register(1'b1, "after the cut frames");
+    check_status(ST_SLOT_START, 8'hFF, "after the cut frames");
+    check_irq(1'b0, "after the cut frames");
+    wait_play();
+  endtask
+
+  // registers, reset values and frame rules
+  task automatic run_spi();
+    int a;
+    logic [7:0] seen;
+    logic [7:0] unused;
+    logic [7:0] reset_value [0:12];
+    logic [7:0] field [0:12];
+    int unused_addresses [0:29];
+
+    watchdog_ns = 2_000_000.0;
+    reset_value = '{8'hC5, 8'h00, 8'h02, 8'h02, 8'h18, 8'h01, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00};
+    field = '{8'h00, 8'h03, 8'h03, 8'h03, 8'h1F, 8'hFF, 8'h0F, 8'h1F, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00};
+    unused_addresses = '{13, 14, 15, 16, 17, 18, 19, 20, 21, 22, 23, 24, 31, 32, 63, 64, 65, 66, 67, 68, 69, 70, 71, 72,
+                         73, 74, 75, 76, 96, 127};
+
+    // a write in the first frame after rst_n
+    chip_reset();
+    spi_write(REG_IRQ_ENABLE, 8'h0A);
+    note("first frame after rst_n was a write");
+    for (int r = 0; r < 13; r++)
+      spi_expect(7'(r), (r == 7) ? 8'h0A : reset_value[r], 8'hFF, "reset value");
+    check_irq(1'b0, "nothing pending");
+
+    // a read in the first frame after rst_n, and a header in the first link cycle
+    chip_reset();
+    load_stream("a", a);
+    if (a < 0)
+      return;
+    play_words(symbol_start(a, 0), symbol_start(a, 1) + 1000, link_allowed_time);
+    spi_expect(REG_ID, 8'hC5, 8'hFF, "first frame after rst_n was a read");
+    spi_expect(REG_IRQ_ENABLE, 8'h00, 8'hFF, "IRQ_ENABLE after rst_n");
+    wait_play();
+    note($sformatf("first link word taken %0.2f ns after rst_n rose", play_first_time - rst_rise_time));
+    check_status(ST_SLOT_START, 8'hFF, "header in the first link cycle after rst_n");
+    spi_expect(REG_SLOT, 8'(slot_of(a)), 8'hFF, "header in the first link cycle after rst_n");
+    spi_expect(REG_SYMBOL, 8'd1, 8'hFF, "header in the first link cycle after rst_n");
+    spi_expect(REG_MOD_CURRENT, 8'h02, 8'hFF, "header in the first link cycle after rst_n");
+    clear_status("after symbol 0");
+
+    // write and read back every writable register
+    note("writable registers");
+    for (int r = 1; r < 8; r++) begin
+      spi_write(7'(r), 8'hFF);
+      spi_expect(7'(r), field[r], 8'hFF, "all ones");
+      spi_write(7'(r), 8'hA5);
+      spi_expect(7'(r), 8'hA5 & field[r], 8'hFF, "pattern A5");
+      spi_write(7'(r), 8'h5A);
+      spi_expect(7'(r), 8'h5A & field[r], 8'hFF, "pattern 5A");
+      spi_write(7'(r), 8'h00);
+      spi_expect(7'(r), 8'h00, 8'hFF, "all zeros");
+    end
+
+    // give every register its own value, to catch aliasing
+    for (int r = 1; r < 8; r++)
+      spi_write(7'(r), (8'h11 * 8'(r)) & field[r]);
+    for (int r = 1; r < 8; r++)
+      spi_expect(7'(r), (8'h11 * 8'(r)) & field[r], 8'hFF, "distinct values");
+
+    // read-only registers ignore writes, and STATUS has nothing to clear
+    note("read-only registers");
+    spi_write(REG_ID, 8'h3A);
+    spi_expect(REG_ID, 8'hC5, 8'hFF, "ID after a write");
+    for (int r = 8; r < 13; r++) begin
+      spi_write(7'(r), 8'hFF);
+      spi_expect(7'(r), 8'h00, 8'hFF, "read-only after a write of FF");
+    end
+
+    // unused addresses read 0 and ignore writes
+    note("unused addresses");
+    foreach (unused_addresses[i])
+      spi_write(7'(unused_addresses[i]), 8'hFF);
+    foreach (unused_addresses[i])
+      spi_expect(7'(unused_addresses[i]), 8'h00, 8'hFF, "unused address");
+    for (int r = 1; r < 8; r++)
+      spi_expect(7'(r), (8'h11 * 8'(r)) & field[r], 8'hFF, "after writes to unused addresses");
+    spi_write(REG_CTRL, 8'h00);
+
+    // spi_cs_n raised 10 ns after the last rising edge of a write
+    note("short chip-select hold");
+    spi_frame({1'b1, REG_AVG_DEPTH, 8'h01, 16'h0000}, 16, 10.0, unused);
+    spi_expect(REG_AVG_DEPTH, 8'h01, 8'hFF, "write with spi_cs_n raised 10 ns after the 16th edge");
+
+    // edges after the 16th of a write or the 24th of a read are ignored
+    spi_frame({1'b1, REG_LLR_SCALE, 8'h07, 1'b1, REG_SCRAMBLE_LO, 8'h00}, 32, SCLK_HALF_NS, unused);
+    spi_expect(REG_LLR_SCALE, 8'h07, 8'hFF, "write followed by a second write frame");
+    spi_expect(REG_SCRAMBLE_LO, 8'h55, 8'hFF, "register named after the 16th edge");
+    spi_frame({1'b0, REG_ID, 24'h000000}, 32, SCLK_HALF_NS, seen);
+    if (seen !== 8'hC5)
+      error($sformatf("read with extra edges returned %02h", seen));
+
+    // a frame while rst_n is low
+    note("frames during and across rst_n");
+    rst_n = 1'b0;
+    llr_quiet = 1'b1;
+    #(RST_LOW_NS);
+    spi_write(REG_MOD_NEXT, 8'h01);
+
+    // rst_n released in the middle of a write frame
+    #(CS_GAP_NS);
+    fork
+      spi_frame({1'b1, REG_MOD_NEXT, 8'h01, 16'h0000}, 16, SCLK_HALF_NS, unused);
+      begin
+        #(CS_LEAD_NS + 4 * 2 * SCLK_HALF_NS + 20.0);
+        rst_n = 1'b1;
+        llr_quiet = 1'b0;
+      end
+    join
+    spi_expect(REG_MOD_NEXT, 8'h02, 8'hFF, "writes during rst_n and across its release");
+
+    // rst_n released in the middle of a read frame
+    rst_n = 1'b0;
+    llr_quiet = 1'b1;
+    #(RST_LOW_NS);
+    fork
+      spi_frame({1'b0, REG_ID, 24'h000000}, 24, SCLK_HALF_NS, seen);
+      begin
+        #(CS_LEAD_NS + 3 * 2 * SCLK_HALF_NS + 20.0);
+        rst_n = 1'b1;
+        llr_quiet = 1'b0;
+      end
+    join
+    if (seen !== 8'h00)
+      error($sformatf("read frame across the release of rst_n returned %02h", seen));
+    spi_expect(REG_ID, 8'hC5, 8'hFF, "frame after the ignored one");
+    spi_write(REG_AVG_DEPTH, 8'h03);
+    spi_expect(REG_AVG_DEPTH, 8'h03, 8'hFF, "write after the ignored frame");
+    check_irq(1'b0, "nothing pending");
+    check_lock_register(1'b0, "no reception");
+  endtask
+
+  // -------------------------------------------------------------------------------------
+  // run selection
+
+  task automatic finish_run();
+    if (finished)
+      return;
+    note($sformatf("%0d errors, %0d LLR pairs compared, %0d mismatches, %0d not drained",
+                   error_count, received_count - unchecked_count, mismatch_count, unchecked_count));
+    finished = 1'b1;
+    if (error_count == 0 && mismatch_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    note("start");
+    case (test_name)
+      "workload": run_workload();
+      "modes": run_modes();
+      "sequence": run_sequence();
+      "link_reset": run_link_reset();
+      "datapath_reset": run_datapath_reset();
+      "cs_reset": run_cs_reset();
+      "spi": run_spi();
+      default: error($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // watchdog
+  initial begin
+    #(1.0);
+    #(watchdog_ns);
+    error($sformatf("watchdog: the run has passed %0.1f us", watchdog_ns / 1000.0));
+    finish_run();
+  end
+
+endmodule
