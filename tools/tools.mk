@@ -15,5 +15,8 @@ SIM = poppy sim --threads 4
 # equivalence: a job file follows, which sets its own threads
 EQUIV = eqcheck --config
 
+# equivalence of a netlist with the RTL: synth, place, or fault for a netlist with one gate changed
+EQUIV_CHECK = tools/equiv.sh
+
 # versions for the run records
 TOOL_VERSIONS = gatesyn --version; laypnr -version; poppy --version; eqcheck --version
