@@ -4,8 +4,8 @@ Abingdon-DEMOD design review
 Concrete cases were worked through an earlier version of the design against the
 requirements. Each case below failed in that version, and the design in
 *Abingdon-DEMOD specification* carries the fix. The last column names the test or run that
-must show the fix works. No run in that column has been recorded in runs/ yet, and those
-marked planned do not exist yet.
+shows the fix works, and the table under State of the checks gives its result. Checks marked
+planned have not been run.
 
 .. list-table::
    :header-rows: 1
@@ -24,30 +24,27 @@ marked planned do not exist yet.
      - Tile storage of 4 x 4 soft bits a word, one lane write per 16QAM subcarrier and four
        soft bits per read, at most 0.3 writes and 0.5 reads per cycle in all. Head areas for
        the first two tile columns and an in-place body with stride 96^n mod 8447.
-     - cycle model over all strides (runs/ record of the deinterleaver scheduler),
-       testbench run workload
+     - cycle model over all strides, testbench run workload
    * - 2
      - Block 0 at 16QAM puts 16 consecutive soft bits in one word, so a burst of writes to
        one bank overruns the write queue.
      - serious
      - The soft bits of one 16QAM subcarrier, two QPSK or four BPSK subcarriers merge into
        one masked lane write.
-     - cycle model over all strides (runs/ record of the deinterleaver scheduler),
-       testbench run modes
+     - cycle model over all strides, testbench run modes
    * - 3
      - The last soft bit of each row is the last to arrive. Its write can still wait in the
        queue when the read of the same word, which has priority, returns the previous
        block's value.
      - serious
      - The read of a block starts only after every write of that block has issued.
-     - cycle model over all strides (runs/ record of the deinterleaver scheduler),
-       testbench run workload
+     - cycle model over all strides, testbench run workload
    * - 4
      - Nothing cleared the pilot history after reset. The recursive average kept part of
        the power-up contents, unknown in four-state simulation and wrong at the output.
      - serious
      - The first estimate of each phase after a restart is loaded without averaging.
-     - four-state simulation from reset (planned), testbench run modes
+     - four-state simulation from reset, testbench run modes
    * - 5
      - Symbols 0 and 52 of a slot are both even. Symbol 52 waited for other-phase pilots of
        a next symbol that may never come, which held the slot's last block through the gap.
@@ -68,7 +65,8 @@ marked planned do not exist yet.
      - The SPI frame logic is reset asynchronously while ``rst_n`` is low or ``spi_cs_n``
        high, and its release is timed as recovery. The write toggle is reset by ``rst_n``
        only.
-     - testbench run spi, sign-off timing and electrical checks (planned)
+     - testbench run spi, sign-off timing and electrical checks on a routed layout
+       (planned)
    * - 8
      - A reset of one side of the link FIFO alone moved its Gray pointer by several bits in
        one edge, so the other side saw phantom entries, or it replayed stale entries and
@@ -83,38 +81,40 @@ marked planned do not exist yet.
      - serious
      - No rows in the keep-out. Only TopMetal1 and TopMetal2 straps cross it, joined by
        TopVia2, and signals are blocked on every layer.
-     - floorplan check script
+     - floorplan check on run place-1
    * - 10
      - SRAM input hold at the slow corner needs about 1.0 ns on ``A_DIN`` and ``A_BM``,
        and a pin-edge flop gives about 0.3 ns.
      - minor
      - Clock the macros about 0.8 ns early, or budget about 2,800 delay cells. The choice
        is still open.
-     - sign-off timing and electrical checks (planned)
+     - hold slack of run place-1, sign-off timing and electrical checks on a routed layout
+       (planned)
    * - 11
      - 40 um channels between ten SRAMs have failed global routing on this kit.
      - minor
      - At least 80 um between macros.
-     - global-route overflow of the first placement run
+     - global-route overflow of run place-1
    * - 12
      - The utilization target had no definition, and the sign-off figure counts the
        keep-out, which makes it read about a point lower.
      - minor
      - Cells plus macros over the core less the keep-out, measured by the project's own
        script.
-     - floorplan check script
+     - floorplan check on run place-1
    * - 13
      - 10 pF on the LLR pins exceeds the Liberty capacitance limit of every output pad, and
        the transition of a 4 mA pad exceeds the period.
      - minor
      - 16 mA pads, checked from their tables with their outside pins listed as macro pins
        in the sign-off configuration.
-     - sign-off timing and electrical checks (planned)
+     - sign-off timing and electrical checks on a routed layout (planned)
    * - 14
      - No core supply pad on the west side.
      - minor
      - One ``VDD`` and ``VSS`` pair moved from the south side to the west side.
-     - pad list, sign-off timing and electrical checks (planned)
+     - pad list generated from the pad-ring script (planned), sign-off timing and
+       electrical checks on a routed layout (planned)
 
 Five more cases were found by reading the design and the requirements, and the design now
 holds each fix.
@@ -155,8 +155,8 @@ holds each fix.
        never timed.
      - serious
      - A capture mode with ``test_mode`` = 1, ``scan_en`` = 0 and every register on
-       ``core_clk`` at 20 MHz, closed for setup and hold at both corners.
-     - sign-off timing in mode capture (planned)
+       ``core_clk``, timed at the functional period for setup and hold at both corners.
+     - sign-off timing in mode capture on a routed layout (planned)
    * - 19
      - Releasing ``rst_n`` during an SPI frame made the rest of the frame look like a new
        frame.
@@ -164,3 +164,59 @@ holds each fix.
      - The frame logic stays in reset until ``spi_cs_n`` has been high, through an armed
        flag that ``rst_n`` clears.
      - testbench run spi with ``rst_n`` released mid-frame
+
+
+State of the checks
+-------------------
+
+Each run record named below holds the commands, the figures and what the run left out. The
+testbench runs have no run record of their own, and their results come from the testbench's
+logs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Check
+     - Record
+     - Result
+   * - Cycle model over all strides
+     - *Deinterleaver schedule cycle model*
+     - passes at every stride and the 16QAM, QPSK and BPSK link peaks, with no link FIFO or
+       write queue overflow and no stale or overwritten soft bit
+   * - Testbench runs workload, modes, sequence, link_reset, datapath_reset, cs_reset and spi
+     - none
+     - every run passes. Workload compares 276,480 LLR pairs, modes 3,600 and link_reset
+       72,720, all with no mismatch. Sequence, datapath_reset, cs_reset and spi compare no
+       LLR pairs.
+   * - Four-state simulation from reset
+     - *Unknown-state and scan shift checks, first run*
+     - passes, with no control output unknown in 176,922 core cycles
+   * - Scan shift and capture of the placed netlist
+     - *Unknown-state and scan shift checks, first run*
+     - passes on four chains of 1,637 flops. The capture leaves 511 flops fed by SRAM
+       outputs unknown.
+   * - Constraints, exceptions and unconstrained paths (early sign-off, ideal clocks)
+     - *First placement*
+     - passed on run place-1
+   * - Floorplan check
+     - *First placement*
+     - passed on run place-1, with 50.7% utilization and only TopMetal1, TopMetal2 and
+       TopVia2 shapes in the keep-out
+   * - Global-route overflow
+     - *First placement*
+     - 11 tracks on 10 gcell edges after placement. No routed run has been recorded, so
+       it is not known whether the 80 um channels route clean.
+   * - Hold at the SRAM inputs
+     - *First placement*
+     - -0.694 ns at the SRAM data inputs with ideal clocks, as finding 10 predicted
+   * - Sign-off timing and electrical checks on a routed layout, in modes func, shift and
+       capture
+     - none
+     - planned
+   * - Static IR drop
+     - none
+     - planned
+   * - Pad list generated from the pad-ring script
+     - none
+     - planned. The pad list in *Abingdon-DEMOD integration notes* is written by hand.

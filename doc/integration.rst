@@ -138,13 +138,23 @@ the monitor itself.
 Scan
 ----
 
-Every register is on one of four scan chains, balanced within 2%. Chain k (k = 0 to 3)
-shifts in on ``link_data[k]`` and out on ``llr_data[k]``. To shift, set ``test_mode`` and
-``scan_en`` to 1 and run ``core_clk`` at 20 MHz. With ``test_mode`` = 1 every register runs
-on ``core_clk`` and ``rst_n`` resets every register directly. Capture is done with
-``test_mode`` = 1 and ``scan_en`` = 0 at 20 MHz, a mode that is planned but not yet timed.
-The chains are stitched in the layout, which also swaps the flops for scan flops, so the
-chain lengths will be known after that step. No scan or layout run has been made yet.
+Every register is on one of four scan chains of 1,637 flops each (run place-1 in *First
+placement*). Chain k (k = 0 to 3) shifts in on ``link_data[k]`` and out on ``llr_data[k]``.
+To shift, set ``test_mode`` and ``scan_en`` to 1 and run ``core_clk`` at 20 MHz. With
+``test_mode`` = 1 every register runs on ``core_clk`` and ``rst_n`` resets every register
+directly. Capture is done with ``test_mode`` = 1 and ``scan_en`` = 0 at 20 MHz. How the
+capture mode is timed is given in *Abingdon-DEMOD specification*, section Clocks, resets and
+modes.
 
 The SRAM macros are not reached by scan. Their wrappers hold ``A_MEN`` low while ``scan_en``
 is 1 and tie the BIST inputs low, so this chip offers no memory test access at its pins.
+
+A capture leaves 511 flops unknown in simulation, every one of them among the 640 flops whose
+data input is fed by an SRAM output (*Unknown-state and scan shift checks, first run*). Those
+flops are the capture rows of the deinterleaver banks, the pilot-history word of the
+estimator and the output buffer of the symbol buffer. No scan pattern can set them, because
+the macros are off the chains. Your tester must mask the 640 SRAM-fed flops, or have each
+memory read a word of known contents before the capture.
+
+The scan shift of the placed netlist passes on all four chains in that run. Shift and
+capture timing on a routed layout have not been checked yet.

@@ -374,6 +374,12 @@ the value after ``rst_n``.
 datapath reset until the next header is taken (for ``MOD_CURRENT``, the next symbol-0
 header).
 
+The reset value of ``LLR_SCALE`` is too large for the usual link level, so you must write it
+before reception starts. *Abingdon-DEMOD specification*, section Demapper, gives the value
+for your link level. ``SCRAMBLE_INIT`` is written as two bytes, and a header taken between
+the two writes uses a half-updated value. Write both bytes while the link is idle or
+``CTRL.LINK_RESET`` is 1.
+
 
 Status, interrupt and lock
 --------------------------
@@ -390,7 +396,7 @@ Status, interrupt and lock
      - the read of a block has issued its last read, shortly before the block's last pair
        leaves the LLR port
    * - ``LOCK_LOST``
-     - lock falls from 1 to 0, for any cause, a datapath reset included
+     - lock falls from 1 to 0. Every fall sets it, including one caused by a datapath reset.
    * - ``LINK_OVERFLOW``
      - a sequence error caused by an entry with the lost flag
    * - ``SEQ_ERROR``
@@ -406,7 +412,8 @@ restart and saturate at 8. Lock rises when no sequence error has occurred since 
 and both counts have reached 2^k, with k as sampled at the last header taken. It falls at a
 sequence error, at a restart, during a datapath reset and during ``rst_n``. A normal slot
 boundary does not affect it. The ``lock`` pin is ``LOCK[0]`` and falls in the same cycle as
-``LOCK_LOST`` is set.
+``LOCK_LOST`` is set. ``rst_n`` clears ``STATUS`` together with the lock, so it leaves
+``LOCK_LOST`` at 0.
 
 
 Resets
@@ -464,7 +471,9 @@ flagged as lost.
      - in reset at once
    * - ``rst_n`` rises
      - SPI
-     - a frame may start (``spi_cs_n`` falls) 1 us later
+     - a frame may start (``spi_cs_n`` falls) 1 us later. The design needs ``spi_cs_n``
+       high for about 6 core cycles (about 71 ns) after ``rst_n`` rises, so the bound has
+       a wide margin.
    * - ``rst_n`` rises
      - link
      - words are taken from 2 us later
@@ -506,9 +515,8 @@ Where requests meet
    * - ``MOD_NEXT`` written in the middle of a slot
      - It applies to the next slot. ``MOD_CURRENT`` shows the slot being received.
    * - ``AVG_DEPTH`` or ``SCRAMBLE_INIT`` written while symbols arrive
-     - The new value applies from the next header taken. The two halves of
-       ``SCRAMBLE_INIT`` are separate writes, so a header taken between them uses half of
-       each value. Change them while ``CTRL.LINK_RESET`` is 1 to avoid that.
+     - The new value applies from the next header taken. A header taken between the two
+       bytes of ``SCRAMBLE_INIT`` uses a half-updated value, as given under Registers.
    * - ``LLR_SCALE`` written while a slot is demapped
      - The demapper uses the register as it stands, so the new scale applies from a
        subcarrier that cannot be predicted. Change it while no slot is received if you need
@@ -533,7 +541,7 @@ Where requests meet
      - The word is dropped and the next entry carries the lost flag. That entry is a
        sequence error with ``LINK_OVERFLOW``, handled as any other.
    * - The first SPI frame after ``rst_n``
-     - A frame that starts 1 us or more after ``rst_n`` rises is performed in full. A frame
+     - A frame that starts after the bound given under Resets is performed in full. A frame
        in progress when ``rst_n`` is released is ignored whole, and the next frame after
        ``spi_cs_n`` has been high for 100 ns is performed.
    * - ``spi_cs_n`` rising early after the last edge of a write (for example 10 ns after the
@@ -556,7 +564,8 @@ Scan
 ----
 
 With ``test_mode`` = 1 and ``scan_en`` = 1, the four scan chains shift on ``core_clk`` at
-20 MHz, chain k from ``link_data[k]`` to ``llr_data[k]``. In test mode every register runs on
-``core_clk``, ``rst_n`` resets every register directly, and the ``CTRL`` reset bits have no
-effect. The scan chains are stitched by the layout, so their lengths are known only after
-that step.
+20 MHz, chain k (k = 0 to 3) from ``link_data[k]`` to ``llr_data[k]``. In test mode every
+register runs on ``core_clk``, ``rst_n`` resets every register directly, and the ``CTRL``
+reset bits have no effect. With ``scan_en`` = 0 a capture cycle loads the functional input of
+every flop. The chain lengths and the flops that capture an unknown from the SRAMs are given
+in *Abingdon-DEMOD integration notes*, section Scan.

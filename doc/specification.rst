@@ -24,8 +24,8 @@ Data flow
 
 Every unit from the link FIFO to the demapper accepts one subcarrier pair (both antennas)
 per core cycle. The link brings at most one pair every four link cycles, so the link is the
-only limit on throughput. The cell counts are estimates for ``FREQ_TAPS`` = 4, and no synthesis
-has been run yet.
+only limit on throughput. The cell counts come from synthesis of each unit alone, with
+``FREQ_TAPS`` = 4, so they do not add up exactly to the count of the chip.
 
 .. list-table::
    :header-rows: 1
@@ -40,67 +40,74 @@ has been run yet.
      - ``link_rx``
      - ``link_clk``
      -
-     - 1,200
+     - 183
    * - Link FIFO (Gray pointers, 16 entries)
      - ``link_fifo``
      - ``link_clk`` to ``core_clk``
      -
-     - 1,000
+     - 1,790
    * - Descrambler and subcarrier sorter
      - ``subcarrier_sorter``
      - ``core_clk``
      -
-     - 1,500
+     - 1,279
    * - Pilot estimator (LS estimate, time averaging, time interpolation)
      - ``pilot_estimator``
      - ``core_clk``
      - ``u_pilot_hist0``, ``u_pilot_hist1`` (512x64)
-     - 3,500
+     - 3,460
    * - Symbol buffer
      - ``symbol_buffer``
      - ``core_clk``
      - ``u_symbol_buf0`` to ``u_symbol_buf2`` (1024x64)
-     - 1,000
+     - 983
    * - Frequency interpolator
      - ``freq_interp``
      - ``core_clk``
      -
-     - 9,000
+     - 8,726
    * - Equalizer and maximal-ratio combiner
      - ``equalizer``
      - ``core_clk``
      -
-     - 7,000
+     - 9,308
    * - Max-log demapper
      - ``demapper``
      - ``core_clk``
      -
-     - 2,000
+     - 1,424
    * - Deinterleaver and bank crossbar
      - ``deinterleaver``, ``bank_crossbar``
      - ``core_clk``
      - ``u_dint_bank0`` to ``u_dint_bank4`` (2048x64)
-     - 4,500
+     - 4,779
    * - LLR port
      - ``llr_tx``
      - ``core_clk``
      -
-     - 300
+     - 16
    * - SPI slave and register file
      - ``spi_slave``, ``reg_file``
      - ``spi_sclk``, ``core_clk``
      -
-     - 1,200
+     - not synthesized alone
    * - Sequencing, lock, interrupt, resets, test control
      - ``demod_ctrl`` and wrappers
      - all
      -
-     - 500
+     - not synthesized alone
 
-The total is 32,700 cells. The memories are ``RM_IHPSG13_1P_512x64_c2_bm_bist``,
-``RM_IHPSG13_1P_1024x64_c2_bm_bist`` and ``RM_IHPSG13_1P_2048x64_c2_bm_bist``, each behind
-its own wrapper (``sram_512x64``, ``sram_1024x64``, ``sram_2048x64``). The wrappers tie the
-BIST inputs low and ``A_DLY`` high, and hold ``A_MEN`` low while ``scan_en`` is asserted.
+Synthesis of the whole chip gives 31,703 cells without buffers and ties and 33,393 in all,
+counting the 68 pad cells and the ten macros (run synth-2 in *First synthesis and the size
+parameter*). Two units are larger than estimated before synthesis. The link FIFO (1,000
+estimated) stores 16 entries of 50 bits, which alone take 800 flops. The equalizer (7,000
+estimated) uses three multiplies per antenna for the complex product, and the channel power
+adds a square of each of the four channel components, ten multipliers in all.
+
+The memories are ``RM_IHPSG13_1P_512x64_c2_bm_bist``, ``RM_IHPSG13_1P_1024x64_c2_bm_bist``
+and ``RM_IHPSG13_1P_2048x64_c2_bm_bist``, each behind its own wrapper (``sram_512x64``,
+``sram_1024x64``, ``sram_2048x64``). The wrappers tie the BIST inputs low and ``A_DLY`` high,
+and hold ``A_MEN`` low while ``scan_en`` is asserted.
 Clock gates (``clock_gate`` on ``sg13g2_slgcp_1``), synchronizers (``sync_2ff``), reset
 synchronizers (``reset_sync``) and test clock multiplexers (``clock_mux``) are wrappers too.
 
@@ -188,8 +195,9 @@ s_Q = 1 - 2*o_(2m+1). For each antenna the descrambled value is
    y_I = x_I*s_I + x_Q*s_Q
    y_Q = x_Q*s_I - x_I*s_Q
 
-in 13 bits. The result is exact for every input except I and Q both at -2048 with the
-signs that make +4096, which wraps to -4096. Note that ``SCRAMBLE_INIT`` = 0 keeps the
+in 13 bits, from -4096 to +4095. Two sums can reach +4096, and both wrap to -4096. y_I does
+so when x_I = x_Q = -2048 and s_I = s_Q = -1, and y_Q when x_I = x_Q = -2048, s_I = -1 and
+s_Q = +1. Every other input gives the exact value. Note that ``SCRAMBLE_INIT`` = 0 keeps the
 register at zero, so every sign is +1 and the link values pass unchanged.
 
 Because a scattered pilot is 1+0j, its least-squares channel estimate is its descrambled
@@ -211,7 +219,7 @@ Number formats
      - signed integer
    * - Descrambled value y
      - 13
-     - signed integer, wraps as above
+     - signed integer, +4096 wraps to -4096 (see Descrambling)
    * - Pilot estimate e, average A, grid point G
      - 16
      - signed, 3 fractional bits (e = 8y)
@@ -304,8 +312,10 @@ The estimator sends the frequency interpolator one 128-bit item per position, in
 increasing p, 384 a symbol. An item holds the even and odd grid points of both antennas
 (I and Q, 16 bits each) and is tagged with first (p = 0), last (p = 383), the symbol
 number, slot start (symbol 0 of a slot) and the slot's modulation. At a restart that cuts a
-symbol it sends an abort item instead, which carries the number of that symbol's data words
-that the sorter had written to the symbol buffer (0 to 2,610).
+symbol, or that finds a complete symbol still waiting for its grid, it sends an abort item in
+place of the grid items that will not come. The abort item carries the skip count defined
+under Frequency interpolation. Restarts that follow one another before the item is sent add
+their counts into one item.
 
 
 Symbol buffer
@@ -387,8 +397,17 @@ up to the position p of clamp(k + j_max). For each data subcarrier the interpola
 on H and y of both antennas, the slot-start tag (on the first data subcarrier of symbol 0)
 and the slot's modulation.
 
-When an abort item arrives, the rest of the held symbol's words are discarded, and then the
-number of words that the item carries.
+A symbol is held by the interpolator once the first grid item of that symbol has arrived.
+When an abort item arrives, the interpolator processes the held symbol as far as its grid has
+arrived, discards the rest of that symbol's data words, and then discards as many further words
+as the skip count. The skip count is every data word in the symbol buffer after the held
+symbol's rest, made up of
+
+* the data words of the cut symbol that the sorter had written to the symbol buffer, and
+* 2,610 more when a complete symbol was owed its grid but none of that grid had been sent,
+  because that symbol was never held.
+
+With no symbol held, only the skip count is discarded.
 
 
 Equalizer and combiner
@@ -443,11 +462,14 @@ d >= 138,240 (the last 90 of symbol 52) are dropped, so each slot carries exactl
 4 blocks, and soft bit i of the slot goes to block i div 138,240. The demapper passes up to
 four soft bits a beat to the deinterleaver, with their count and the slot-start tag.
 
-You choose ``LLR_SCALE`` from the signal level. At a link level of about -12 dBFS RMS per
-component, with pilots and data of unit power, y is about 1,000 and H about 8,200 per
-antenna, so Z is about 2^24 times the transmitted amplitude over both antennas. A scale near
-21 then uses the 4-bit range, while the reset value of 24 leaves most 16QAM soft bits at 0
-or -1.
+You choose ``LLR_SCALE`` from the signal level and write it before reception starts. At a
+link level of about -12 dBFS RMS per component, with pilots and data of unit power, y is about
+1,000 and H about 8,200 per antenna, so Z is about 2^24 times the transmitted amplitude over
+both antennas. The test vectors use 21 for 16QAM and 22 for QPSK and BPSK at that level,
+which spread the soft bits over the 4-bit range. The reset value of 24 (0x18) leaves most
+16QAM soft bits at 0 or -1 there. Both y and H follow the link level, so Z grows with its
+square. For a level 3 dB higher you raise ``LLR_SCALE`` by one, and for a level 3 dB lower you
+reduce it by one.
 
 
 Deinterleaver
@@ -497,8 +519,10 @@ earlier block is being read. The head delays the first body write by 3,072 soft 
 
 **Banks.** The five banks hold 10,240 words, room for one block and 18% more, which is why
 the block is deinterleaved in place. Word a is held in bank (a mod 5 + f(a div 5)) mod 5 at
-index a div 5. The function f is chosen with the cycle model of the scheduler. Until the
-model reports, f(x) = x mod 5, defined once in ``demod_pkg`` (``bank_of``, ``bank_index``).
+index a div 5. The function f(x) = x mod 5 was chosen with the cycle model of the scheduler,
+because it gave fewer bank conflicts than f(x) = 0 at every modulation (*Deinterleaver
+schedule cycle model*, section Bank function). It is defined once in ``demod_pkg``
+(``bank_of``, ``bank_index``).
 The highest word is 8,831, at index 1,766.
 
 **Scheduling.** Writes wait in a queue. At most one write issues per cycle, the oldest
@@ -507,17 +531,20 @@ of the write issued in that cycle and the LLR buffer has room. Reads issue in or
 never delayed after issue. Writes go first at a bank because the LLR port can pause and the
 link cannot. At the link peak the banks see at most 0.3 writes and 0.5 reads per cycle in
 all, so the schedule holds even when every access of a stretch falls in one bank. The cycle
-model must run every stride at the 16QAM, QPSK and BPSK link peaks with the real pilot
-pattern and show that neither a queue nor the link FIFO overflows and that every read returns
-the soft bit written for it. It comes before the deinterleaver RTL, and no run of it has
-been recorded yet.
+model ran every stride at the 16QAM, QPSK and BPSK link peaks with the real pilot pattern.
+Neither the write queue nor the link FIFO overflowed, every read returned the soft bit written
+for it, and at most one write waited in the queue (*Deinterleaver schedule cycle model*,
+section Results). The write queue holds four entries (``WRITE_QUEUE_DEPTH``).
 
-**Crossbar.** The crossbar registers each request and drives every bank over 64-bit write
-data, 64-bit mask and 11-bit address buses to a register row at the bank's pin edge. Each
-bank's ``A_DOUT`` is captured by a register row at its pin edge with no logic in between and
-returns over a 64-bit bus. Read data reach the crossbar output register exactly 7 cycles
-after the address leaves the crossbar address register, for all five banks. That latency is
-to be measured in simulation.
+**Crossbar.** The crossbar registers each request in its address register and passes it
+along the spine to a register row at each bank's pin edge. The rows take 16-bit write data, a
+4-bit lane mask and the 11-bit address, and the lane is fanned out to the 64 ``A_DIN`` and
+``A_BM`` pins at the bank wrapper. Each bank's ``A_DOUT`` is captured by a register row at its
+pin edge with no logic in between and returns over a 64-bit bus. Spine stages on the request
+path pad the latency, so that read data reach the crossbar output register exactly 7 cycles
+after the address register for all five banks (``BANK_LATENCY``). The deinterleaver unit
+test measured 7 cycles for each of the five banks. It fails when a bank takes more than 7
+cycles or differs from bank 0.
 
 **Restart.** If a slot start arrives while the current block is unfinished, which happens
 only after a reception restart that cut a slot, the block starts again at its beginning with
@@ -542,7 +569,7 @@ Clocks, resets and modes
      - Notes
    * - ``core_clk``
      - pad ``core_clk``
-     - 11.76 ns (func), 50 ns (shift)
+     - 11.76 ns (func and capture), 50 ns (shift)
      - every register in test mode
    * - ``link_clk``
      - pad ``link_clk``
@@ -608,17 +635,23 @@ and what the ports show meanwhile is specified in *Abingdon-DEMOD interface*.
    * - ``shift``
      - ``test_mode`` = 1, ``scan_en`` = 1
      - scan shift at 20 MHz on ``core_clk``
-   * - ``capture`` (planned)
+   * - ``capture``
      - ``test_mode`` = 1, ``scan_en`` = 0
-     - scan capture, every register on ``core_clk`` at 20 MHz
+     - scan capture at 20 MHz, every register on ``core_clk``
 
 With ``test_mode`` = 1 the ``clock_mux`` wrappers put the ``link_clk`` and ``spi_sclk``
 registers on ``core_clk``, every asynchronous reset becomes ``rst_n`` directly (the reset
 synchronizers are bypassed and the SPI frame reset is ``rst_n``), and the ``CTRL`` reset
 bits are masked. The clock gates take ``scan_en`` on their test enable. Every register is
-scanned, in four chains balanced within 2%, with inputs on ``link_data[3:0]`` and outputs on
-``llr_data[3:0]``. The sign-off modes are ``func`` and ``shift``, and ``capture`` is to be
-closed for setup and hold at both corners.
+scanned in four chains that the layout stitches. Chain k (k = 0 to 3) runs from
+``link_data[k]`` to ``llr_data[k]`` through the scan output multiplexers of the LLR port
+(``u_core/u_llr_tx/u_scan_mux0`` to ``u_scan_mux3``). The chain lengths and the capture rules
+for a tester are given in *Abingdon-DEMOD integration notes*, section Scan.
+
+The sign-off modes are ``func``, ``shift`` and ``capture``. The capture mode is timed at the
+functional period of 11.76 ns, because the sign-off limits give it no clock entry of its own.
+Meeting setup there covers the tester's 20 MHz capture, and hold does not depend on the
+period.
 
 
 Floorplan
@@ -656,7 +689,8 @@ on every layer. Only the TopMetal1 and TopMetal2 straps of the grid cross it, jo
 TopVia2, with no followpin, Metal5 strap or lower via. The floorplan script finds the
 macros, pins and blockages by query.
 
-The sizes below are derived from the macro views and the cell estimate.
+The sizes below are derived from the macro views and the cell estimate made before
+synthesis. The placed cell area is given beside the estimate.
 
 .. list-table::
    :header-rows: 1
@@ -678,8 +712,8 @@ The sizes below are derived from the macro views and the cell estimate.
      - 3.550 mm²
      -
    * - Standard cells
-     - about 0.8 mm²
-     - 32,700 cells at about 25 um² each
+     - about 0.8 mm² estimated, 0.720 mm² placed
+     - estimate 32,700 cells at about 25 um² each, placed area of run place-1 without fill
    * - Keep-out
      - 400 x 400 um, 0.160 mm²
      - south-east corner of the core
@@ -703,15 +737,15 @@ The sizes below are derived from the macro views and the cell estimate.
      - 1,416.6 - 80 - 336.46 - 191.34 - 20
 
 The pilot-history row spans the two western bank columns and ends 484 um short of the
-keep-out. With the estimates above, the 2.93 mm core gives 51.6%. The die is
-core-limited, since 17 pads of 80 um take only 1,360 um of the 3,050 um between the corner
-cells.
+keep-out. With the placed cell area, the 2.93 mm core gives 50.7% (run place-1 in *First
+placement*). The die is core-limited, since 17 pads of 80 um take only 1,360 um of the
+3,050 um between the corner cells.
 
 The utilization is the standard-cell area (without fill, decap and tap cells) plus the macro
 area, divided by the core area less the keep-out, which can hold nothing. The target is 52%
 on the routed design, measured by the project's own script. The sign-off figure
-``utilisation_pct`` counts the whole core and reads about one point lower (50.7% with the
-estimates). The die is fixed at RTL freeze from the measured area.
+``utilisation_pct`` counts the whole core and reads about one point lower. The die is fixed at
+RTL freeze from the measured area.
 
 
 Power grid
@@ -763,7 +797,8 @@ the access time itself.
    * - Path
      - Budget
    * - Bank bus, spine to the farthest bank pin
-     - one register stage each way, one full cycle each
+     - one full cycle each way, from the last spine stage to the bank row and from the
+       capture row to the crossbar output register
    * - 16x16 multiply
      - two pipeline stages
    * - Logic between flops
@@ -777,7 +812,7 @@ the access time itself.
    * - Placed timing at the slow corner, with scan flops, clock gates, 5% OCV and the
        uncertainty
      - within 5% of the period (0.59 ns) before routing is judged, with long paths fixed
-       in the RTL
+       in the RTL. Run place-1 meets the period with +0.489 ns (*First placement*).
 
 The port budgets (link input, LLR output, SPI) are given with the ports in
 *Abingdon-DEMOD interface*.
@@ -787,9 +822,35 @@ Size parameter ``FREQ_TAPS``
 ----------------------------
 
 ``FREQ_TAPS`` sets the number of taps T of the frequency interpolator, from 2 to 6. Each tap
-costs about 2,100 cells (four 16x10 multipliers, for two antennas and I and Q). It is
-planned at 4, and after the first synthesis you set it within 2 to 6 to come nearest 32,000
-cells. With the estimates, 3 taps give 30,600 cells, 4 give 32,700 and 5 give 34,800.
+adds four 16x10 multipliers (two antennas, I and Q). It was set after the first synthesis to
+bring the chip nearest 32,000 cells, and 4 taps were chosen. The interpolator synthesized
+alone at each tap count gives the chip counts below (without buffers and ties), from
+*First synthesis and the size parameter*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Taps
+     - Interpolator cells
+     - Chip cells
+   * - 2
+     - 3,542
+     - 26,519
+   * - 3
+     - 5,483
+     - 28,460
+   * - 4
+     - 8,726
+     - 31,703 (run synth-2)
+   * - 5
+     - 9,929
+     - 32,906
+   * - 6
+     - 12,549
+     - 35,526
+
+The other chip counts add the difference of the interpolator counts to that of synth-2.
 Throughput does not depend on T. Only the number of grid points that must have arrived
 before a subcarrier is processed grows with it (j_max = 1 for T = 2 and 3, 2 for T = 4
 and 5, 3 for T = 6). Note that for T = 5 the rounded rows for delta = 1 and 3 add up to
@@ -821,13 +882,18 @@ Known weaknesses
 * The order of the soft bits (L0 to L3) and the sign convention have not been checked
   against the constellation mapping of the standard.
 * The reset value of ``LLR_SCALE`` (24) is too large for a link level of -12 dBFS RMS, as
-  shown under Demapper.
+  shown under Demapper, so you must write the register before reception.
 * The pilot average runs on across slot boundaries, also when the next slot taken is not
   the next one in time. After a gap of a frame, the channel of the earlier slot keeps a
   weight of (1 - 2^-k)^n in the average after n symbols of a phase.
-* The bank function f and the claim that the deinterleaver schedule never overflows rest on
-  the cycle model, and no run of it has been recorded. The bank latency has not been
-  measured.
-* The fix for the SRAM input hold (early macro clock or delay cells) is not chosen yet.
-* Every cell count, area and utilization figure here is an estimate derived by arithmetic.
-  None comes from a synthesis, placement or sign-off run.
+* The claim that the deinterleaver schedule never overflows rests on the cycle model, which
+  ran at the link peaks only. It leaves out link pauses, sequence errors, block restarts, a
+  datapath reset inside a block and the inside of the crossbar (*Deinterleaver schedule cycle
+  model*, section What the model leaves out).
+* The fix for the SRAM input hold (early macro clock or delay cells) is not chosen yet. Run
+  place-1 shows -0.694 ns of hold slack at the SRAM data inputs with ideal clocks.
+* The unit cell counts come from synthesis of each unit alone, and only the interpolator's
+  is kept in a run record. The SPI, register file and control logic were not synthesized
+  alone.
+* The area and utilization figures come from placement. No run with a clock tree, routing
+  or sign-off has been recorded yet, so the routed figures are not known.
