@@ -7,3 +7,7 @@ read_def $layout
 file mkdir $results/export
 write_db $results/export/$design.odb
 puts "export: wrote $results/export/$design.odb from $layout"
+
+# write the placed, scan-stitched netlist
+write_verilog $results/export/$design.v
+puts "export: wrote $results/export/$design.v"

@@ -16,12 +16,25 @@ foreach memory $memories {
   read_lef $platform/lef/$memory.lef
 }
 
-# read the slow corner
-# The SRAM views are the build's copies with a usable A_DOUT capacitance limit.
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-foreach memory $memories {
-  read_liberty $results/views/${memory}_slow_1p08V_125C.lib
+# read the slow and fast corners
+# The SRAM views are the build's copies with a usable A_DOUT capacitance limit. The kit has no
+# SRAM view at -40 C, so the fast corner takes the SRAMs' -55 C view. A session that sets
+# timing_corner first reads that corner alone: with both corners in one session, OpenROAD mixes
+# them in the forwarded clock's latency and reports the LLR port some nanoseconds off.
+set slow_corner slow_1p08V_125C
+set fast_corner fast_1p32V_m40C
+set corner_views [dict create \
+  $slow_corner {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C} \
+  $fast_corner {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C}]
+set corners [expr {[info exists timing_corner] ? [list $timing_corner] : [list $slow_corner $fast_corner]}]
+define_corners {*}$corners
+foreach corner $corners {
+  lassign [dict get $corner_views $corner] cells pads memory_corner
+  read_liberty -corner $corner $platform/lib/$cells.lib
+  read_liberty -corner $corner $platform/lib/$pads.lib
+  foreach memory $memories {
+    read_liberty -corner $corner $results/views/${memory}_$memory_corner.lib
+  }
 }
 
 # cells that repair and placement must not pick
@@ -39,9 +52,33 @@ set keepout_size 400.0
 # placement
 set place_density 0.60
 
+# clock tree
+# Liberty's fanout limit of 8 binds the leaves of the tree too. The SRAMs are clocked about
+# 0.8 ns before their pin-edge register rows to meet their input hold, which also widens every
+# read budget. The forwarded clock leaves near the root, so that the LLR data need less delay
+# for the receiver's hold at the fast corner.
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_tap_buffer sg13g2_buf_8
+set clock_cluster_size 8
+set sram_clock_advance 0.8
+set forwarded_clock_advance 1.5
+
+# timing repair
+# Setup keeps 0.3 ns in hand for the routes. Hold keeps the 0.1 ns that the SRAM inputs need.
+set setup_margin 0.3
+set hold_margin 0.1
+
 # routing
 # Global routing leaves most of Metal1 to the cells, and crowds Metal2 and Metal3 less, which
 # spares the detailed router on this kit.
 set signal_layers Metal1-TopMetal2
 set clock_layers Metal2-TopMetal1
 set layer_adjustments {Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15 TopMetal2 0.15}
+set route_threads 8
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+
+# fill
+# Decap cells break the kit's rule M1.b, so the rows are filled with plain fill cells alone.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

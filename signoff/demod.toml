@@ -2,12 +2,13 @@
 include = "signoff/demod.limits.toml"
 design = "design.json"
 
-# The layout is the placed design until the flow reaches routing. It is given as a database that
-# OpenROAD wrote from the flow's DEF, because sign-off reads a DEF without the pad views.
+# The layout is the routed design. It is given as the database that OpenROAD wrote from the
+# router's DEF (build/flow/finish/demod_chip.def), because sign-off reads a DEF without the pad
+# views. The GDS is streamed from that DEF with the seal ring and metal fill.
 [files]
 synth = "build/flow/synth/demod_chip.v"
-odb = "build/flow/export/demod_chip.odb"
-gds = "build/flow/final/demod_chip.gds"
+odb = "build/flow/finish/demod_chip.odb"
+gds = "build/flow/gds/demod_chip.gds"
 
 # The pads' Liberty views join the kit's cells at every corner.
 [[corner]]
