@@ -165,3 +165,18 @@ tools-present:
 
 ci:
 	tests/run_ci.sh
+
+# slack of the deinterleaver banks' SRAM, read and bus paths, and their places, one corner a session
+.PHONY: bank-paths
+bank-paths: $(BUILD)/finish/$(DESIGN).odb
+	@status=0; for corner in $(CORNERS); do \
+	  TIMING_CORNER=$$corner openroad -no_splash -exit -threads 4 flow/bank_paths.tcl > $(BUILD)/finish/bank_paths_$$corner.log 2>&1 \
+	    || { status=1; tail -5 $(BUILD)/finish/bank_paths_$$corner.log; }; \
+	  grep '^bank_paths:' $(BUILD)/finish/bank_paths_$$corner.log; \
+	done; exit $$status
+
+# DC current density of the supply nets against the technology LEF's limits
+SIGNOFF_RUN ?= build/signoff/full1
+.PHONY: em
+em:
+	python3 tests/em/check_em.py $(SIGNOFF_RUN)
