@@ -184,11 +184,17 @@ logs.
      - *Deinterleaver schedule cycle model*
      - passes at every stride and the 16QAM, QPSK and BPSK link peaks, with no link FIFO or
        write queue overflow and no stale or overwritten soft bit
-   * - Testbench runs workload, modes, sequence, link_reset, datapath_reset, cs_reset and spi
+   * - Testbench runs workload, modes, sequence, link_reset, datapath_reset, cs_reset, spi
+       and test_mode
      - none
      - every run passes. Workload compares 276,480 LLR pairs, modes 3,600 and link_reset
-       72,720, all with no mismatch. Sequence, datapath_reset, cs_reset and spi compare no
-       LLR pairs.
+       76,320, all with no mismatch. Sequence, datapath_reset, cs_reset, spi and test_mode
+       compare no LLR pairs.
+   * - Mutation check of the testbench
+     - *Mutation check, first survivors*
+     - 27 of 30 mutants caught over all modules and 17 of 20 in control logic. No legal
+       stimulus reaches five of the six survivors, and the sixth only by a cycle
+       coincidence.
    * - Four-state simulation from reset
      - *Unknown-state and scan shift checks, first run*
      - passes, with no control output unknown in 176,922 core cycles

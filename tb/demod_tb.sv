@@ -10,6 +10,10 @@ module demod_tb;
   localparam real CS_LEAD_NS = 50.0;
   localparam real CS_GAP_NS = 100.0;
 
+  // test mode: the tester's 20 MHz core_clk, and inputs 2 ns after its rising edges
+  localparam real TEST_PERIOD_NS = 50.0;
+  localparam real TEST_INPUT_NS = 2.0;
+
   // Reset bounds at the pins, from the rise of rst_n or from the 16th rising spi_sclk edge
   // of the write that sets or clears a CTRL bit. The first access after a reset is placed
   // exactly on its bound.
@@ -120,14 +124,27 @@ module demod_tb;
   endtask
 
   // clocks
-  initial begin
-    void'($value$plusargs("period_ns=%f", core_period_ns));
-    forever #(core_period_ns / 2.0) core_clk = ~core_clk;
-  end
+  // A held core_clk stays low and keeps its phase, so that it rises again on the grid.
+  bit core_clock_held = 1'b0;
+  bit core_phase = 1'b0;
 
   initial begin
-    #(LINK_PHASE_NS);
-    forever #(LINK_PERIOD_NS / 2.0) link_clk = ~link_clk;
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    if ($test$plusargs("test=test_mode"))
+      core_period_ns = TEST_PERIOD_NS;
+    forever begin
+      #(core_period_ns / 2.0);
+      core_phase = ~core_phase;
+      core_clk = core_phase & ~core_clock_held;
+    end
+  end
+
+  // hold link_clk low in test mode, where the link logic runs on core_clk
+  initial begin
+    if (!$test$plusargs("test=test_mode")) begin
+      #(LINK_PHASE_NS);
+      forever #(LINK_PERIOD_NS / 2.0) link_clk = ~link_clk;
+    end
   end
 
   // -------------------------------------------------------------------------------------
@@ -332,12 +349,26 @@ module demod_tb;
   realtime first_word_time = 0.0;
   realtime last_word_time = 0.0;
 
-  // Words are driven just after a rising link_clk edge and taken by the chip at the next one.
+  // In test mode the link words follow core_clk.
+  bit link_on_core = 1'b0;
+  real link_period_ns = LINK_PERIOD_NS;
+
+  // Words are driven just after a rising edge of the link's clock and taken by the chip at the next one.
   always @(posedge link_clk) begin
-    if (play_pending && $realtime + LINK_PERIOD_NS >= play_not_before) begin
+    if (!link_on_core)
+      drive_link();
+  end
+
+  always @(posedge core_clk) begin
+    if (link_on_core)
+      drive_link();
+  end
+
+  task automatic drive_link();
+    if (play_pending && $realtime + link_period_ns >= play_not_before) begin
       play_pending = 1'b0;
       play_active = 1'b1;
-      play_first_time = $realtime + LINK_PERIOD_NS;
+      play_first_time = $realtime + link_period_ns;
     end
     if (play_active && !(gap_permille > 0 && $urandom_range(999) < gap_permille)) begin
       logic [15:0] word;
@@ -373,7 +404,14 @@ module demod_tb;
       link_sym_start <= idle_noise ? 1'($urandom) : 1'b0;
       link_data <= idle_noise ? 12'($urandom) : 12'h000;
     end
-  end
+  endtask
+
+  task automatic link_edge();
+    if (link_on_core)
+      @(posedge core_clk);
+    else
+      @(posedge link_clk);
+  endtask
 
   // play words [first, last) from the first link edge at or after not_before
   task automatic play_words(input int first, input int last, input realtime not_before);
@@ -400,7 +438,7 @@ module demod_tb;
   task automatic wait_play();
     if (play_active || play_pending)
       wait (!play_active && !play_pending);
-    @(posedge link_clk);
+    link_edge();
   endtask
 
   // wait until the word at index has been driven, or the play has ended
@@ -714,6 +752,52 @@ module demod_tb;
       expected_count = received_count;
   endtask
 
+  // Assert rst_n in test mode, 2 ns after a rising core_clk edge, and release it 2 ns after
+  // the third edge instant. With hold_clock the edges while it is low are left out, so that
+  // no register is clocked in reset.
+  task automatic test_reset(input bit hold_clock);
+    @(posedge core_clk);
+    #(TEST_INPUT_NS);
+    core_clock_held = hold_clock;
+    rst_n = 1'b0;
+    llr_quiet = 1'b1;
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    track_lock(-1);
+    monitor_on = 1'b1;
+    #(3 * core_period_ns);
+    rst_n = 1'b1;
+    core_clock_held = 1'b0;
+    llr_quiet = 1'b0;
+    rst_rise_time = $realtime;
+    link_allowed_time = rst_rise_time + LINK_AFTER_RST_NS;
+    if (received_count < expected_count)
+      expected_count = received_count;
+  endtask
+
+  // Run the one SPI frame of a test-mode reset at once: core_clk edge e after the release of
+  // rst_n is its rising edge e. spi_mosi changes 2 ns after an edge, and spi_miso is sampled
+  // 2 ns before the next, where the host takes it.
+  task automatic test_frame(input logic [31:0] bits, output logic [7:0] data);
+    logic sample;
+    data = 8'h00;
+    spi_cs_n = 1'b0;
+    spi_mosi = bits[31];
+    for (int e = 1; e <= 24; e++) begin
+      @(posedge core_clk);
+      #(TEST_INPUT_NS);
+      spi_mosi = bits[31 - e];
+      #(core_period_ns - 2.0 * TEST_INPUT_NS);
+      sample = spi_miso;
+      if (e >= 16 && e <= 23)
+        data[23 - e] = sample;
+      else if (sample !== 1'b0)
+        error($sformatf("spi_miso is %b after core_clk edge %0d of the frame, outside the data byte", sample, e));
+    end
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+  endtask
+
   // clear the held STATUS bits and check that nothing is left
   task automatic clear_status(input string label);
     spi_write(REG_STATUS, 8'hFF);
@@ -947,13 +1031,15 @@ module demod_tb;
   endtask
 
   // LINK_RESET alone while a block is read out, and a QPSK slot that restarts the
-  // unfinished block while that read goes on
+  // unfinished block while that read goes on. Then DATAPATH_RESET while that block is read
+  // out in turn, and block 0 of a 16QAM slot after it.
   task automatic run_link_reset();
     bit ok;
     int a;
+    realtime set_edge;
     realtime release_edge;
 
-    watchdog_ns = 7_000_000.0;
+    watchdog_ns = 10_000_000.0;
     chip_reset();
     load_case(CASE_SLOT, ok);
     if (!ok)
@@ -1015,6 +1101,58 @@ module demod_tb;
     if (block_starts != 2)
       error($sformatf("%0d block starts, expected 2", block_starts));
     check_lock_register(1'b1, "after the link reset");
+
+    // Set DATAPATH_RESET in symbol 28, while symbol 27 goes through the equalizer and demapper
+    // and block 1 is read out. A freed count left over from that read would stall the next block.
+    clear_status("before the datapath reset");
+    check_irq(1'b0, "status cleared");
+    track_lock(-1);
+    play_words(symbol_start(a, 28), symbol_start(a, 28) + 3000, 0.0);
+    wait_word(symbol_start(a, 28) + 2000);
+    spi_write(REG_CTRL, 8'h02);
+    set_edge = last_write_edge_time;
+    note("DATAPATH_RESET set");
+    #(set_edge + CTRL_RESET_ACTS_NS - $realtime);
+    llr_quiet = 1'b1;
+    track_lock(0);
+    if (block_starts != 2 || received_count >= 2 * PAIRS_PER_BLOCK)
+      error($sformatf("block 1 was not being read when the datapath reset acted (%0d pairs out)", received_count));
+    else
+      note($sformatf("%0d pairs of block 1 were out when the datapath reset acted", received_count - PAIRS_PER_BLOCK));
+    check_irq(1'b1, "lock lost enabled");
+    wait_play();
+
+    // the rest of block 1 is lost
+    expected_count = received_count;
+    check_status(ST_LOCK_LOST, 8'hFF, "during the datapath reset");
+    spi_expect(REG_SYMBOL, 8'h00, 8'hFF, "during the datapath reset");
+    spi_expect(REG_MOD_CURRENT, 8'h00, 8'hFF, "during the datapath reset");
+    check_lock_register(1'b0, "during the datapath reset");
+    clear_status("during the datapath reset");
+
+    // settings of the next slot
+    load_case(CASE_SLOT, ok);
+    if (!ok)
+      return;
+    configure();
+
+    // release, and start a slot in the first link cycle allowed
+    spi_write(REG_CTRL, 8'h00);
+    release_edge = last_write_edge_time;
+    llr_quiet = 1'b0;
+    note("DATAPATH_RESET cleared");
+    expect_case(CASE_SLOT, TAIL_PAIRS);
+    track_lock_from_restart(a, 0, case_depth);
+    play_words(symbol_start(a, 0), symbol_start(a, 14) + 8000, release_edge + LINK_AFTER_CTRL_RESET_NS);
+    wait_word(symbol_start(a, 1) + 1000);
+    check_status(ST_SLOT_START, 8'hFF, "first header after the datapath reset");
+    spi_expect(REG_MOD_CURRENT, 8'(case_mod[0]), 8'hFF, "after the datapath reset");
+    wait_play();
+    wait_llr_done();
+    if (block_starts != 3)
+      error($sformatf("%0d block starts, expected 3", block_starts));
+    check_status(ST_SLOT_START, 8'hFF & ~ST_BLOCK_DONE, "block 0 after the datapath reset");
+    check_lock_register(1'b1, "after the datapath reset");
   endtask
 
   // DATAPATH_RESET alone in mid-symbol, and reception from the next symbol 0 with no event
@@ -1269,6 +1407,50 @@ module demod_tb;
     check_lock_register(1'b0, "no reception");
   endtask
 
+  // Test mode with scan_en low, where the link and SPI logic run on core_clk and rst_n resets
+  // every register directly. The SPI frame logic is then reset by rst_n alone, so each rst_n
+  // gives one frame, counted from its release.
+  task automatic run_test_mode();
+    int a;
+    logic [7:0] seen;
+
+    watchdog_ns = 3_000_000.0;
+    #(1.0);
+    rst_n = 1'b0;
+    test_mode = 1'b1;
+    link_on_core = 1'b1;
+    link_period_ns = core_period_ns;
+    load_stream("a", a);
+    if (a < 0)
+      return;
+
+    // write AVG_DEPTH 0, which lets lock rise after symbols 0 and 1 taken on core_clk
+    note("write frame, and symbols 0 to 2 at one word per core_clk cycle");
+    test_reset(1'b0);
+    test_frame({1'b1, REG_AVG_DEPTH, 8'h00, 16'h0000}, seen);
+    track_lock_from_restart(a, 0, 0);
+    play_words(symbol_start(a, 0), symbol_start(a, 2) + 2 * LOCK_MARGIN_WORDS, link_allowed_time);
+    wait_play();
+    if (lock !== 1'b1)
+      error($sformatf("lock is %b after symbol 2 with AVG_DEPTH written 0", lock));
+    check_irq(1'b0, "no interrupt enabled");
+
+    // read a register
+    note("read frame");
+    test_reset(1'b0);
+    test_frame({1'b0, REG_ID, 24'h000000}, seen);
+    if (seen !== 8'hC5)
+      error($sformatf("ID reads %02h in test mode", seen));
+
+    // hold core_clk low for the whole of rst_n, then read another register
+    note("read frame after rst_n with core_clk held low");
+    test_reset(1'b1);
+    test_frame({1'b0, REG_MOD_NEXT, 24'h000000}, seen);
+    if (seen !== 8'h02)
+      error($sformatf("MOD_NEXT reads %02h after rst_n with core_clk held", seen));
+    check_irq(1'b0, "after the last frame");
+  endtask
+
   // -------------------------------------------------------------------------------------
   // run selection
 
@@ -1296,6 +1478,7 @@ module demod_tb;
       "datapath_reset": run_datapath_reset();
       "cs_reset": run_cs_reset();
       "spi": run_spi();
+      "test_mode": run_test_mode();
       default: error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
