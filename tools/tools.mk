@@ -12,6 +12,9 @@ CHECK_LOG = tools/check_log.sh
 # simulation: sources and options follow
 SIM = poppy sim --threads 4
 
+# compiled two-state simulation for unit benches that start from random contents: options and sources follow
+SIM_COMPILE = poppy verilate -j 4
+
 # equivalence: a job file follows, which sets its own threads
 EQUIV = eqcheck --config
 
