@@ -10,6 +10,8 @@ taps_list=${TAPS:-"2 4 6"}
 mkdir -p "$build"
 
 sources=(
+  "$cells/sg13g2_udp.v"
+  "$cells/sg13g2_stdcell.v"
   "$rtl/demod_pkg.sv"
   "$rtl/clock_gate.sv"
   "$rtl/freq_interp.sv"
@@ -17,24 +19,15 @@ sources=(
   "$rtl/demapper.sv"
   "$root/tests/unit/backend_tb.sv"
 )
+printf '%s\n' "${sources[@]}" > "$build/backend.f"
 
-# build each tap count, split into small C++ files with light optimisation to keep the build short
-for taps in $taps_list; do
-  echo "building FREQ_TAPS $taps"
-  verilator --binary --timing --assert -j 4 --output-split 3000 --top-module backend_tb -GFREQ_TAPS="$taps" \
-    --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
-    -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
-    --Mdir "$build/obj_taps$taps" -o backend_tb \
-    "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" "${sources[@]}" \
-    > "$build/build_taps$taps.log" 2>&1 || { echo "FAIL build, see $build/build_taps$taps.log"; exit 1; }
-done
-
-# run each, and pass only if every run prints PASS
+# run each tap count, and pass only if every run prints PASS
 status=0
 for taps in $taps_list; do
-  echo "running FREQ_TAPS $taps"
+  echo "simulating FREQ_TAPS $taps"
   log=$build/run_taps$taps.log
-  if ! "$build/obj_taps$taps/backend_tb" +verilator+seed+$((taps * 7 + 1)) 2>&1 | tee "$log" | grep -E 'done|rate|values|saturated|ERROR|PASS|FAIL'; then
+  if ! "$root/tools/simulate.sh" unit "$build/backend.f" backend_tb "$log" "FREQ_TAPS=$taps" "seed=$((taps * 7 + 1))" \
+    | grep -E 'done|rate|values|saturated|ERROR|PASS|FAIL'; then
     status=1
   fi
   grep -q '^PASS' "$log" || status=1

@@ -10,29 +10,27 @@ mkdir -p "$build"
 # CROSSBAR may name another crossbar source, to see the latency check fail
 crossbar=${CROSSBAR:-$root/rtl/bank_crossbar.sv}
 
-echo "run_deinterleaver: building in $build"
-verilator --binary --timing -j 4 --assert -Wno-fatal --timescale 1ns/1ps -DFUNCTIONAL \
-  --top-module deinterleaver_tb --Mdir "$build/obj" \
-  "$root/rtl/demod_pkg.sv" \
-  "$root/rtl/clock_gate.sv" \
-  "$root/rtl/sram_2048x64.sv" \
-  "$crossbar" \
-  "$root/rtl/deinterleaver.sv" \
-  "$root/tests/unit/deinterleaver_tb.sv" \
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_2048x64_c2_bm_bist.v" \
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-  -v "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
-  -v "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" > "$build/build.log" 2>&1 || {
-  tail -n 30 "$build/build.log"
-  echo "run_deinterleaver: FAIL (build)"
-  exit 1
-}
+# list the sources and the kit's SRAM and cell models
+list="$build/dint.f"
+{
+  echo "$root/rtl/demod_pkg.sv"
+  echo "$root/rtl/clock_gate.sv"
+  echo "$root/rtl/sram_2048x64.sv"
+  echo "$crossbar"
+  echo "$root/rtl/deinterleaver.sv"
+  echo "$root/tests/unit/deinterleaver_tb.sv"
+  echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_2048x64_c2_bm_bist.v"
+  echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+  echo "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
+  echo "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
+} > "$list"
 
-echo "run_deinterleaver: running"
-"$build/obj/Vdeinterleaver_tb" | tee "$build/run.log"
-if grep -q "deinterleaver_tb: PASS" "$build/run.log"; then
+echo "run_deinterleaver: simulating in $build"
+status=0
+"$root/tools/simulate.sh" unit "$list" deinterleaver_tb "$build/run.log" || status=$?
+if [ $status -eq 0 ] && grep -q "deinterleaver_tb: PASS" "$build/run.log"; then
   echo "run_deinterleaver: PASS"
 else
-  echo "run_deinterleaver: FAIL"
+  echo "run_deinterleaver: FAIL (exit status $status, log in $build/run.log)"
   exit 1
 fi

@@ -27,24 +27,28 @@ sources=(
   "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
   "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
 )
+printf '%s\n' "${sources[@]}" > "$build/frontend.f"
 
-# build
-echo "front-end test: building in $build"
-verilator --binary --timing -j 4 --assert -DFUNCTIONAL \
-  --timescale 1ns/1ps --x-assign unique --x-initial unique \
-  -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
-  --top-module frontend_tb -Mdir "$build/obj" -o frontend_tb \
-  "${sources[@]}" > "$build/build.log" 2>&1 || {
-  grep -A4 "%Error" "$build/build.log" | head -n 40
-  echo "FAIL"
-  exit 1
-}
+# run from unknown, then from random SRAM and register contents
+# The unknown start shows a read of unwritten state as X at the checked outputs, and the random
+# one also takes the branches that an unknown condition would skip.
+failed=0
+for start in unknown random; do
+  echo "front-end test: simulating from $start contents"
+  log=$build/frontend_$start.log
+  mode=unit
+  if [ "$start" = random ]; then
+    mode=unit-random
+  fi
+  status=0
+  "$root/tools/simulate.sh" "$mode" "$build/frontend.f" frontend_tb "$log" seed=7 || status=$?
+  if [ "$status" -ne 0 ] || ! grep -qx PASS "$log" || grep -qx FAIL "$log"; then
+    echo "front-end test: FAIL from $start contents (exit status $status, log in $log)"
+    failed=1
+  fi
+done
 
-# run from random SRAM and register contents
-echo "front-end test: running"
-status=0
-"$build/obj/frontend_tb" +verilator+rand+reset+2 +verilator+seed+7 | tee "$build/frontend.log" || status=$?
-if [ "$status" -ne 0 ] || ! grep -qx PASS "$build/frontend.log" || grep -qx FAIL "$build/frontend.log"; then
+if [ "$failed" -ne 0 ]; then
   echo "front-end test: FAIL"
   exit 1
 fi

@@ -4,28 +4,31 @@ set -e
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build="$root/build/unit_spi"
+kit="$PDK_ROOT/ihp-sg13g2/libs.ref"
 mkdir -p "$build"
 
-echo "run_spi: building in $build"
-verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps \
-  -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 \
-  --top-module spi_tb --Mdir "$build/obj" \
-  "$root/rtl/sync_2ff.sv" \
-  "$root/rtl/reset_sync.sv" \
-  "$root/rtl/spi_slave.sv" \
-  "$root/rtl/reg_file.sv" \
-  "$root/rtl/demod_ctrl.sv" \
-  "$root/tests/unit/spi_tb.sv" > "$build/build.log" 2>&1 || {
-  tail -n 30 "$build/build.log"
-  echo "run_spi: FAIL (build)"
-  exit 1
-}
+# list the sources and the cell models of the reset bypass
+list="$build/spi.f"
+{
+  echo "$root/rtl/sync_2ff.sv"
+  echo "$root/rtl/reset_sync.sv"
+  echo "$root/rtl/spi_slave.sv"
+  echo "$root/rtl/reg_file.sv"
+  echo "$root/rtl/demod_ctrl.sv"
+  echo "$root/tests/unit/spi_tb.sv"
+  echo "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
+  echo "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
+} > "$list"
 
-echo "run_spi: running"
-"$build/obj/Vspi_tb" | tee "$build/run.log"
-if grep -q "spi_tb: PASS" "$build/run.log"; then
+# simulate from registers at zero
+# The bench holds rst_n low from time 0 without a falling edge, and spi_sclk is idle in that
+# reset, so the SPI slave's flops would stay unknown until the second reset.
+echo "run_spi: simulating in $build"
+status=0
+"$root/tools/simulate.sh" unit-zero "$list" spi_tb "$build/run.log" || status=$?
+if [ $status -eq 0 ] && grep -q "spi_tb: PASS" "$build/run.log"; then
   echo "run_spi: PASS"
 else
-  echo "run_spi: FAIL"
+  echo "run_spi: FAIL (exit status $status, log in $build/run.log)"
   exit 1
 fi
