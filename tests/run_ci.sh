@@ -37,7 +37,7 @@ check unit-deinterleaver tests/unit/run_deinterleaver.sh
 check unit-spi tests/unit/run_spi.sh
 
 # sign-off of the RTL and the bench
-check signoff-rtl signoff_check signoff/demod.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+check signoff-rtl signoff_check signoff/demod.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 # the flow through placement and its checks
 check place make place
