@@ -176,7 +176,6 @@ foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
 connect_by_abutment
 place_bondpad -bond bondpad_70x70 -offset {5.0 -70.0} $placed
 remove_io_rows
-place_io_terminals u_pad_*/pad
 global_connect
 
 # swap in scan flops before the grid

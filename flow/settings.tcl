@@ -42,9 +42,12 @@ foreach corner $corners {
 set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # floorplan
-set die_size 3550.0
-set core_size 2930.0
-set pad_ring_offset 70.0
+# The die is fixed at RTL freeze: a 2,900 um core gives 52% utilization on the routed design
+# (cells plus macros over the core less the keep-out). The pad ring starts 125 um in, so that the
+# bond pads in front of the pads stay clear of the seal ring, which takes the outer 42 um.
+set die_size 3630.0
+set core_size 2900.0
+set pad_ring_offset 125.0
 set macro_spacing 80.0
 set spine_height 240.0
 set keepout_size 400.0
