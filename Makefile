@@ -118,7 +118,7 @@ $(BUILD)/gds/$(DESIGN).gds: $(BUILD)/gds/inputs.sha256
 	@grep '^gds:' $(@D)/gds.log
 
 # pad list from the placed pad ring
-doc/pad_list.rst: flow/padlist.tcl flow/pads.tcl | $(BUILD)/floorplan/$(DESIGN).odb
+doc/pad_list.rst: flow/padlist.tcl flow/pads.tcl $(BUILD)/floorplan/$(DESIGN).odb
 	$(PNR) -log $(BUILD)/floorplan/padlist.log flow/padlist.tcl > /dev/null || { tail -20 $(BUILD)/floorplan/padlist.log; exit 1; }
 	@grep '^padlist:' $(BUILD)/floorplan/padlist.log
 

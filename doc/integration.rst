@@ -2,7 +2,7 @@ Abingdon-DEMOD integration notes
 ================================
 
 Abingdon-DEMOD is a companion die between a tuner-and-FFT front end and an LDPC decoder. It
-is a 3.55 mm square die in IHP SG13G2 with a ring of 68 pads, 17 on each side, for a 68-pin
+is a 3.63 mm square die in IHP SG13G2 with a ring of 68 pads, 17 on each side, for a 68-pin
 QFN. The core runs on ``VDD`` at 1.2 V and the pad ring on ``IOVDD`` at 3.3 V (the corners of
 the PDK's I/O library are 1.08 to 1.32 V and 3.0 to 3.6 V). The floorplan and the derivation
 of the die size are in *Abingdon-DEMOD specification*, and the pin timing is in

@@ -689,8 +689,9 @@ on every layer. Only the TopMetal1 and TopMetal2 straps of the grid cross it, jo
 TopVia2, with no followpin, Metal5 strap or lower via. The floorplan script finds the
 macros, pins and blockages by query.
 
-The sizes below are derived from the macro views and the cell estimate made before
-synthesis. The placed cell area is given beside the estimate.
+The RTL was frozen at commit 17d4ebe, the last change to ``rtl/``; the runs since have called
+for no further RTL change. The die was then fixed from the routed area of run route-1, as
+below. A later RTL change needs a reason from a report, a review or a failing test.
 
 .. list-table::
    :header-rows: 1
@@ -711,41 +712,39 @@ synthesis. The placed cell area is given beside the estimate.
    * - All macros
      - 3.550 mm²
      -
-   * - Standard cells
-     - about 0.8 mm² estimated, 0.720 mm² placed
-     - estimate 32,700 cells at about 25 um² each, placed area of run place-1 without fill
+   * - Standard cells, routed
+     - 0.740 mm²
+     - run route-1, without fill, with clock and repair buffers and scan flops
    * - Keep-out
      - 400 x 400 um, 0.160 mm²
      - south-east corner of the core
    * - Core at 52%
-     - 2.92 mm square, set to 2.93 mm
-     - (3.550 + 0.8) / 0.52 + 0.160 = 8.53 mm²
-   * - Die, inside the seal ring
-     - 3.55 mm square
-     - 2.93 + 2 x (0.070 bond pads + 0.180 I/O cells + 0.060 core ring and clearance)
+     - 2,900 um square
+     - (3.550 + 0.740) / 0.52 + 0.160 = 8.410 mm², whose root is 2,900 um
+   * - Ring around the core
+     - 365 um a side
+     - 0.125 mm to the pad row (0.070 bond pads and 0.055 clear of the seal ring's outer 42 um)
+       + 0.180 I/O cells + 0.060 core ring and clearance
+   * - Die
+     - 3,630 um square, die_area_um2 = 13,176,900
+     - 2,900 + 2 x 365
    * - Bank columns
      - 3 x 784.48 + 2 x 80 = 2,513.4 um
-     - 20 um from the east core edge, 396.6 um left in the west for SPI and link logic
+     - 20 um from the east core edge, 366.6 um left in the west for SPI and link logic
    * - Bank rows and spine
      - 626.70 + 240 + 626.70 = 1,493.4 um
-     - spine at least 200 um, 240 um used, 20 um from the north core edge
+     - spine at least 200 um, 238.9 um used, 20 um from the north core edge
    * - South band
-     - 1,416.6 um high below the MX row
+     - 1,386.6 um high below the MX row
      - symbol buffers 80 um below the MX row, pilot history 20 um above the south core edge
-   * - Sorter and estimator strip
-     - 788.8 um
-     - 1,416.6 - 80 - 336.46 - 191.34 - 20
 
-The pilot-history row spans the two western bank columns and ends 484 um short of the
-keep-out. With the placed cell area, the 2.93 mm core gives 50.7% (run place-1 in *First
-placement*). The die is core-limited, since 17 pads of 80 um take only 1,360 um of the
-3,050 um between the corner cells.
+On the frozen die the routed design of run route-2 measures 52.1% by the project's floorplan
+check (0.751 mm² of cells and 3.550 mm² of macros over 8.248 mm²). The die is core-limited,
+since 17 pads of 80 um take only 1,360 um of the 2,660 um between the corner cells.
 
 The utilization is the standard-cell area (without fill, decap and tap cells) plus the macro
-area, divided by the core area less the keep-out, which can hold nothing. The target is 52%
-on the routed design, measured by the project's own script. The sign-off figure
-``utilisation_pct`` counts the whole core and reads about one point lower. The die is fixed at
-RTL freeze from the measured area.
+area, divided by the core area less the keep-out, which can hold nothing. The sign-off figure
+``utilisation_pct`` counts the whole core and reads about one point lower.
 
 
 Power grid

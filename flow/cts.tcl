@@ -196,6 +196,20 @@ foreach {iterm net} $test_inputs {
     $mux $tap [expr {[get_property [get_pins $mux/A1] arrival_max_rise] + $behind}] $core_rows]
 }
 
+# join the test inputs of the multiplexers that the tree builder cloned
+# The clones were made while the test inputs were open, so each takes its original's tap.
+foreach {iterm net} $test_inputs {
+  set mux [[$iterm getInst] getName]
+  set pattern "clone_*_[string map {. _ / _} $mux]"
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      [$inst findITerm A1] connect [$iterm getNet]
+      puts "cts: [$inst getName]/A1 joined to [[$iterm getNet] getName]"
+    }
+  }
+}
+estimate_parasitics -placement
+
 # send the forwarded clock out early against the LLR data registers
 set llr_data [get_fanin -to [get_ports {llr_data[*] llr_valid llr_block_start}] -startpoints_only -flat]
 set rows [mean_arrival $llr_data]

@@ -61,11 +61,11 @@ At the slow corner (``slow_1p08V_125C``):
 ====  ============  ===========  ==========  =========  =========  ========
 Bank  Inputs setup  Inputs hold  Read setup  Read hold  Bus setup  Bus hold
 ====  ============  ===========  ==========  =========  =========  ========
-0     8.693         0.283        2.059       7.726      9.237      0.644
-1     9.419         0.231        1.930       7.692      9.288      0.693
-2     8.869         0.367        1.999       7.746      8.928      0.927
-3     9.216         0.200        2.073       7.690      9.076      0.688
-4     9.009         0.311        1.769       7.722      9.023      0.860
+0     8.703         0.335        1.856       7.713      9.191      0.687
+1     9.372         0.301        2.076       7.619      9.278      0.641
+2     8.774         0.378        1.752       7.657      8.520      1.010
+3     9.292         0.252        2.149       7.574      9.109      0.607
+4     8.884         0.244        1.427       7.634      8.795      0.917
 ====  ============  ===========  ==========  =========  =========  ========
 
 At the fast corner (``fast_1p32V_m40C``):
@@ -73,35 +73,25 @@ At the fast corner (``fast_1p32V_m40C``):
 ====  ============  ===========  ==========  =========  =========  ========
 Bank  Inputs setup  Inputs hold  Read setup  Read hold  Bus setup  Bus hold
 ====  ============  ===========  ==========  =========  =========  ========
-0     10.289        0.132        7.988       2.780      10.521     0.227
-1     10.500        0.122        7.950       2.753      10.573     0.246
-2     10.363        0.161        7.960       2.790      10.420     0.341
-3     10.464        0.103        8.012       2.751      10.495     0.243
-4     10.411        0.138        7.878       2.783      10.429     0.307
+0     10.281        0.157        7.909       2.765      10.538     0.243
+1     10.518        0.151        8.001       2.714      10.575     0.233
+2     10.310        0.174        7.863       2.748      10.252     0.372
+3     10.476        0.123        8.038       2.698      10.507     0.216
+4     10.355        0.122        7.733       2.738      10.365     0.318
 ====  ============  ===========  ==========  =========  =========  ========
 
 Every bank path meets timing at both corners. Two figures bind. The read from ``A_DOUT`` at the
-slow corner has the least setup slack, 1.769 ns into ``bank_dout_q[4][10]``, because the macro
-takes 9.48 ns from ``A_CLK`` to ``A_DOUT[10]`` there. The SRAM inputs at the fast corner have the
-least hold slack, 0.103 ns at bank 3's ``A_BM[15]``. The macros are clocked 0.80 to 0.94 ns
-before their register rows to meet that hold, as the clock-tree log shows, and the earlier
+slow corner has the least setup slack, 1.427 ns at bank 4, because the macro
+takes about 9.5 ns from ``A_CLK`` to ``A_DOUT`` there. The SRAM inputs at the fast corner have the
+least hold slack, 0.122 ns at bank 4. The macros are clocked ahead of their register rows to meet that hold, as the clock-tree log shows, and the earlier
 launch also adds to the read path's setup slack:
 
 .. code-block:: text
 
-   cts: u_core.u_deinterleaver.u_bank_crossbar.u_dint_bank3.u_macro clocked 0.94 ns before its rows (1.77 against 2.72 ns) from clkbuf_4_1_0__00661_/X
-   cts: u_core.u_deinterleaver.u_bank_crossbar.u_dint_bank4.u_macro clocked 0.83 ns before its rows (1.90 against 2.73 ns) from clkbuf_4_1_0__00661_/X
+   cts: u_core.u_deinterleaver.u_bank_crossbar.u_dint_bank3.u_macro clocked 1.05 ns before its rows (1.77 against 2.82 ns) from clkbuf_4_0_0__00661_/X
+   cts: u_core.u_deinterleaver.u_bank_crossbar.u_dint_bank4.u_macro clocked 0.92 ns before its rows (1.89 against 2.81 ns) from clkbuf_4_0_0__00661_/X
 
-Some lines of the worst hold path, from ``build/flow/finish/fast_1p32V_m40C/bank_paths.txt``:
-
-.. code-block:: text
-
-                     0.03    0.00    0.95 ^ u_core.u_deinterleaver.u_bank_crossbar.bank_mask[3][0]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
-        2    0.02    0.05    0.15    1.09 ^ u_core.u_deinterleaver.u_bank_crossbar.bank_mask[3][0]$_DFF_P_/Q (sg13g2_sdfrbpq_1)
-                     0.07    0.00    1.10 ^ u_core.u_deinterleaver.u_bank_crossbar.u_dint_bank3.u_macro/A_BM[15] (RM_IHPSG13_1P_2048x64_c2_bm_bist)
-                     0.02    0.00    0.66 ^ u_core.u_deinterleaver.u_bank_crossbar.u_dint_bank3.u_macro/A_CLK (RM_IHPSG13_1P_2048x64_c2_bm_bist)
-                             0.36    0.99   library hold time
-                                     0.10   slack (MET)
+The worst path of each check is kept in ``build/flow/finish/<corner>/bank_paths.txt``.
 
 Placement
 ---------
@@ -113,25 +103,24 @@ lies within 0.26 um of its lower edge in its own view.
 =====  =================  ===========  ==============  ====================================
 Bank   Origin (um)        Orientation  Status          Pin edge
 =====  =================  ===========  ==============  ====================================
-0      706.08, 2593.08    R0 (N)       FIRM            lower edge, facing the spine below
-1      1570.56, 2593.08   R0 (N)       FIRM            lower edge, facing the spine below
-2      2435.04, 2593.08   R0 (N)       FIRM            lower edge, facing the spine below
-3      1570.56, 1727.46   MX (FS)      FIRM            upper edge, facing the spine above
-4      2435.04, 1727.46   MX (FS)      FIRM            upper edge, facing the spine above
+0      731.52, 2615.76    R0 (N)       FIRM            lower edge, facing the spine below
+1      1596.00, 2615.76   R0 (N)       FIRM            lower edge, facing the spine below
+2      2460.48, 2615.76   R0 (N)       FIRM            lower edge, facing the spine below
+3      1596.00, 1750.14   MX (FS)      FIRM            upper edge, facing the spine above
+4      2460.48, 1750.14   MX (FS)      FIRM            upper edge, facing the spine above
 =====  =================  ===========  ==============  ====================================
 
 Banks 0 to 2 form the upper row and banks 3 and 4 the lower row, which is mirrored so that both
-rows face the spine between y = 2354.16 um and y = 2593.08 um (238.92 um).
+rows face the spine between y = 2376.84 um and y = 2615.76 um (238.92 um).
 
 Run
 ---
 
-This run is bank-paths-1. It read the routed layout of run route-1 (*First clock tree, routing
-and GDS*), which was built from commit ``aebaf1b`` with the working tree's ``design.json``, whose
-change adds a testbench test and no logic. Every stage stamp from synthesis to
-``build/flow/finish`` matched the files on disk when the script ran, and the database was written
-by ``make finish`` on 20 December 2026 at 16:29 UTC. It is the database that the full sign-off
-run ``full1`` reads. ``make bank-paths`` took under two minutes for both corners.
+This run is bank-paths-2. It read the routed layout of run route-2 on the die fixed at RTL freeze
+(3,630 um, core 2,900 um), built from commit ``648f6ae``'s flow settings and the frozen RTL.
+The first run, bank-paths-1 on the 3,550 um die of route-1, gave the same picture: all paths met,
+the least read setup slack was 1.769 ns and the least SRAM input hold slack 0.103 ns.
+``make bank-paths`` takes under two minutes for both corners.
 
 The script was seen to fail twice on bad inputs. With a copy of the constraints in which
 ``core_clk`` has a 9.0 ns period, every bank's read path missed setup at the slow corner (bank 4
