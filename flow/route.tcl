@@ -42,6 +42,16 @@ if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $hold_margin} {
   report_slack "repaired global route"
 }
 
+# repair capacitance on the global routes
+# Sign-off's extraction read up to 13% more load than the global routes on two SRAM outputs, so
+# slew and capacitance are repaired here with a margin.
+global_route -start_incremental
+repair_design -cap_margin $route_cap_margin -slew_margin $route_slew_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $results/route/congestion.rpt
+estimate_parasitics -global_routing
+report_slack "global route after capacitance repair"
+
 # judge the global route
 # Detailed routing starts only where timing is within 1% of the period.
 set setup_limit [expr {-0.01 * [get_property [get_clocks core_clk] period]}]

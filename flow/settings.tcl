@@ -72,6 +72,11 @@ set forwarded_clock_advance 1.5
 set setup_margin 0.3
 set hold_margin 0.1
 
+# Capacitance and slew are repaired on the global routes with margins in percent, since the
+# extracted load of a long SRAM output ran 13% over the global route's estimate.
+set route_cap_margin 20
+set route_slew_margin 10
+
 # routing
 # Global routing leaves most of Metal1 to the cells, and crowds Metal2 and Metal3 less, which
 # spares the detailed router on this kit.
