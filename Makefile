@@ -166,6 +166,11 @@ tools-present:
 ci:
 	tests/run_ci.sh
 
+# whole sign-off of the rebuilt chip and the project's own checks
+.PHONY: signoff
+signoff: gds padlist
+	tests/run_signoff.sh
+
 # slack of the deinterleaver banks' SRAM, read and bus paths, and their places, one corner a session
 .PHONY: bank-paths
 bank-paths: $(BUILD)/finish/$(DESIGN).odb
@@ -176,7 +181,7 @@ bank-paths: $(BUILD)/finish/$(DESIGN).odb
 	done; exit $$status
 
 # DC current density of the supply nets against the technology LEF's limits
-SIGNOFF_RUN ?= build/signoff/full1
+SIGNOFF_RUN ?= build/signoff/demod
 .PHONY: em
 em:
 	python3 tests/em/check_em.py $(SIGNOFF_RUN)

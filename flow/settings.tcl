@@ -1,6 +1,10 @@
 # Layout settings
 set design demod_chip
+# Results go to build/flow; FLOW_RESULTS names another folder for a trial beside it.
 set results build/flow
+if {[info exists ::env(FLOW_RESULTS)]} {
+  set results $::env(FLOW_RESULTS)
+}
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set memories {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_2048x64_c2_bm_bist}
 set_thread_count 4
@@ -72,9 +76,10 @@ set forwarded_clock_advance 1.5
 set setup_margin 0.3
 set hold_margin 0.1
 
-# Capacitance and slew are repaired on the global routes with margins in percent, since the
-# extracted load of a long SRAM output ran 13% over the global route's estimate.
-set route_cap_margin 20
+# Capacitance and slew are repaired on the global routes with margins in percent. Detailed
+# routing and sign-off's extraction added up to 37% to the global route's estimate of a long SRAM
+# output (51 fF estimated, 69.9 fF at sign-off), so the capacitance margin is 50%.
+set route_cap_margin 50
 set route_slew_margin 10
 
 # routing
