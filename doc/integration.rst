@@ -23,8 +23,8 @@ west and the west side from north to south. The ring number counts the same way 
 and is the bond order around the die. The LLR pads sit level with the crossbar spine at a
 100 um pitch, centred on ``llr_clk``. The pads of the other sides are spread evenly.
 
-This pad list is written by hand from the current pad order. It will be replaced by the list
-that the pad-ring script generates, with the bond order, once that output exists.
+The pad list with the bond order and each pad's position is *Abingdon-DEMOD pad list*, which
+``make padlist`` generates from the placed pad ring.
 
 ====  =====  ========  =======================  =========================  ===================
 Ring  Side   Position  Pad cell                 Instance                   Signal or supply

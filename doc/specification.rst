@@ -738,8 +738,8 @@ below. A later RTL change needs a reason from a report, a review or a failing te
      - 1,386.6 um high below the MX row
      - symbol buffers 80 um below the MX row, pilot history 20 um above the south core edge
 
-On the frozen die the routed design of run route-2 measures 52.1% by the project's floorplan
-check (0.751 mm² of cells and 3.550 mm² of macros over 8.248 mm²). The die is core-limited,
+On the frozen die the routed design of run route-3 measures 52.2% by the project's floorplan
+check (0.754 mm² of cells and 3.550 mm² of macros over 8.248 mm²). The die is core-limited,
 since 17 pads of 80 um take only 1,360 um of the 2,660 um between the corner cells.
 
 The utilization is the standard-cell area (without fill, decap and tap cells) plus the macro

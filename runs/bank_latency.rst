@@ -61,11 +61,11 @@ At the slow corner (``slow_1p08V_125C``):
 ====  ============  ===========  ==========  =========  =========  ========
 Bank  Inputs setup  Inputs hold  Read setup  Read hold  Bus setup  Bus hold
 ====  ============  ===========  ==========  =========  =========  ========
-0     8.703         0.335        1.856       7.713      9.191      0.687
-1     9.372         0.301        2.076       7.619      9.278      0.641
-2     8.774         0.378        1.752       7.657      8.520      1.010
-3     9.292         0.252        2.149       7.574      9.109      0.607
-4     8.884         0.244        1.427       7.634      8.795      0.917
+0     8.654         0.332        1.654       7.717      9.124      0.705
+1     9.378         0.303        1.670       7.623      9.308      0.652
+2     8.764         0.373        1.447       7.661      8.632      1.026
+3     9.294         0.248        1.983       7.575      9.252      0.605
+4     9.026         0.310        1.508       7.641      8.658      0.914
 ====  ============  ===========  ==========  =========  =========  ========
 
 At the fast corner (``fast_1p32V_m40C``):
@@ -73,17 +73,17 @@ At the fast corner (``fast_1p32V_m40C``):
 ====  ============  ===========  ==========  =========  =========  ========
 Bank  Inputs setup  Inputs hold  Read setup  Read hold  Bus setup  Bus hold
 ====  ============  ===========  ==========  =========  =========  ========
-0     10.281        0.157        7.909       2.765      10.538     0.243
-1     10.518        0.151        8.001       2.714      10.575     0.233
-2     10.310        0.174        7.863       2.748      10.252     0.372
-3     10.476        0.123        8.038       2.698      10.507     0.216
-4     10.355        0.122        7.733       2.738      10.365     0.318
+0     10.261        0.156        7.829       2.764      10.516     0.251
+1     10.520        0.150        7.840       2.716      10.591     0.236
+2     10.308        0.171        7.740       2.749      10.293     0.376
+3     10.477        0.121        7.968       2.701      10.564     0.215
+4     10.406        0.147        7.767       2.742      10.309     0.316
 ====  ============  ===========  ==========  =========  =========  ========
 
 Every bank path meets timing at both corners. Two figures bind. The read from ``A_DOUT`` at the
-slow corner has the least setup slack, 1.427 ns at bank 4, because the macro
+slow corner has the least setup slack, 1.447 ns at bank 2, because the macro
 takes about 9.5 ns from ``A_CLK`` to ``A_DOUT`` there. The SRAM inputs at the fast corner have the
-least hold slack, 0.122 ns at bank 4. The macros are clocked ahead of their register rows to meet that hold, as the clock-tree log shows, and the earlier
+least hold slack, 0.121 ns at bank 3. The macros are clocked ahead of their register rows to meet that hold, as the clock-tree log shows, and the earlier
 launch also adds to the read path's setup slack:
 
 .. code-block:: text
@@ -116,8 +116,8 @@ rows face the spine between y = 2376.84 um and y = 2615.76 um (238.92 um).
 Run
 ---
 
-This run is bank-paths-2. It read the routed layout of run route-2 on the die fixed at RTL freeze
-(3,630 um, core 2,900 um), built from commit ``648f6ae``'s flow settings and the frozen RTL.
+This run is bank-paths-3. It read the routed layout of run route-3 on the die fixed at RTL freeze
+(3,630 um, core 2,900 um), built from commit ``c6987be`` and the frozen RTL.
 The first run, bank-paths-1 on the 3,550 um die of route-1, gave the same picture: all paths met,
 the least read setup slack was 1.769 ns and the least SRAM input hold slack 0.103 ns.
 ``make bank-paths`` takes under two minutes for both corners.
