@@ -216,8 +216,8 @@ logs.
    * - Sign-off timing and electrical checks on a routed layout, in modes func, shift and
        capture
      - *First whole sign-off runs*
-     - met at all three corners in run final; DRC density and LVS on the frozen die are
-       open, as ``signoff/pending`` lists
+     - met at all three corners in run final, and LVS clean in final2; DRC on the frozen die
+       is open, as ``signoff/pending`` lists
    * - Static IR drop
      - *First whole sign-off runs*
      - 0.13% (1.59 mV) against 3% in run final

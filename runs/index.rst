@@ -6,15 +6,15 @@ specification's uncertainty, unless the cell names the fast corner; hold before 
 with ideal clocks. Area is the standard-cell area without fill, plus the macros. The record named
 in the last column has the paths, the diagnosis and what followed.
 
-==========  ===========================  ================  ========  =====================  =========  =============  =====================  =================
-Run         Stage reached                WNS (ns)          TNS (ns)  Hold (ns)              Overflow   DRC            Area                   Record
-==========  ===========================  ================  ========  =====================  =========  =============  =====================  =================
-dint-sweep  cycle model                  n/a               n/a       n/a                    n/a        n/a            n/a                    dint_schedule.rst
-synth-1     synthesis                    not kept          not kept  n/a                    n/a        n/a            35,482 cells           synth_first.rst
-synth-2     synthesis                    -2.51 (estimate)  -58.1     n/a                    n/a        n/a            31,703 cells           synth_first.rst
-place-1     detailed placement           +0.489            0         -0.694 (ideal clocks)  11 tracks  n/a            0.720 mm2 + 3.550 mm2  place_first.rst
-route-1     GDS                          +0.372            0         +0.075 (fast)          0          router 0       0.740 mm2 + 3.550 mm2  route_first.rst
-route-2     GDS, frozen die              met (full3)       0         met (full3)            0          router 0       0.751 mm2 + 3.550 mm2  signoff_first.rst
-route-3     GDS, sign-off without decks  +0.383            0         +0.080 (fast)          0          router 0       0.754 mm2 + 3.550 mm2  signoff_first.rst
-full1       whole sign-off of route-1    +0.372            0         +0.054 (fast, shift)   0          density fails  0.740 mm2 + 3.550 mm2  signoff_first.rst
-==========  ===========================  ================  ========  =====================  =========  =============  =====================  =================
+==========  =========================  ================  ========  =====================  =========  =============  =====================  =================
+Run         Stage reached              WNS (ns)          TNS (ns)  Hold (ns)              Overflow   DRC            Area                   Record
+==========  =========================  ================  ========  =====================  =========  =============  =====================  =================
+dint-sweep  cycle model                n/a               n/a       n/a                    n/a        n/a            n/a                    dint_schedule.rst
+synth-1     synthesis                  not kept          not kept  n/a                    n/a        n/a            35,482 cells           synth_first.rst
+synth-2     synthesis                  -2.51 (estimate)  -58.1     n/a                    n/a        n/a            31,703 cells           synth_first.rst
+place-1     detailed placement         +0.489            0         -0.694 (ideal clocks)  11 tracks  n/a            0.720 mm2 + 3.550 mm2  place_first.rst
+route-1     GDS                        +0.372            0         +0.075 (fast)          0          router 0       0.740 mm2 + 3.550 mm2  route_first.rst
+route-2     GDS, frozen die            met (full3)       0         met (full3)            0          router 0       0.751 mm2 + 3.550 mm2  signoff_first.rst
+route-3     GDS; all sign-off but DRC  +0.383            0         +0.080 (fast)          0          router 0       0.754 mm2 + 3.550 mm2  signoff_first.rst
+full1       whole sign-off of route-1  +0.372            0         +0.054 (fast, shift)   0          density fails  0.740 mm2 + 3.550 mm2  signoff_first.rst
+==========  =========================  ================  ========  =====================  =========  =============  =====================  =================

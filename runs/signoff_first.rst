@@ -55,8 +55,7 @@ found two SRAM outputs over their capacitance limit::
 The flow repaired capacitance with a 20% margin on global-route estimates, but detailed routing
 and sign-off's extraction at the slow corner's maximum RC added up to 37%. The margin is now
 50%. full3 was stopped before its DRC and LVS decks had finished, since they would have run past
-the end of the working session; DRC and LVS on the frozen die are therefore not run yet and
-stand in ``signoff/pending``.
+the end of the working session.
 
 final: route-3 with the 50% margin
 ----------------------------------
@@ -95,5 +94,18 @@ IR drop                    0.132% (1.59 mV)
 DC current density         worst segment at 0.143 of its limit (``make em``)
 =========================  =====================================
 
-The RTL-level checks (lock, design, bench, coverage and mutants) passed in full3 and in CI on
-the same RTL; gatesim and rtl passed in full1 and full3 on earlier layouts of the same RTL.
+A second run on route-3 (``--only gatesim,rtl,lvs,goals``) passed the gate-level simulation of
+every bench run on the final netlist, the comparison of the final netlist with the RTL, and LVS,
+which found nothing but the pending row for itself::
+
+    PASS  gatesim      16 of 16 items passed, 240 s
+    PASS  rtl          7 of 7 items passed, 1101 s
+    FAIL  lvs          26 of 27 items passed, 2415 s
+            fail pending/*: nothing fails under the pending row demod:lvs: remove the row
+    ERROR goals        0 of 1 items passed, 0 s
+            error bench_pairs_per_ms: this run measured no figure bench_pairs_per_ms; it has none
+
+The row was removed. The goals check needs the bench in the same run; the bench's figure of
+24,998 pairs/ms comes from full3 and CI. The RTL-level checks (lock, design, bench, coverage
+and mutants) passed in full3 and in CI on the same RTL. Only the DRC decks have not been run on
+the frozen die.

@@ -18,8 +18,8 @@ process-monitor keep-out (yellow).*
 ## Targets and results
 
 Each figure names the run that made it; the records are in `runs/` (`runs/signoff_first.rst`
-for the sign-off runs). Run final checked the landed layout, route-3, with every layout check but
-the DRC and LVS decks; full1 ran every check on the first die.
+for the sign-off runs). Runs final and final2 checked the landed layout, route-3, with every check but the
+DRC decks; full1 ran every check on the first die.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
@@ -34,13 +34,14 @@ the DRC and LVS decks; full1 ran every check on the first die.
 | Static IR drop | 3% per core rail | 0.13% (1.59 mV) | final (c6987be) |
 | DC electromigration | technology LEF limits | worst segment at 0.143 of its limit | `make em` on final (c6987be) |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.8% and 99.8%; 27 of 30 and 17 of 20 | CI (c6987be) |
-| DRC, LVS | clean | not run on the frozen die; on the first die the density rules failed (Activ 32.4% against 35%) and LVS failed where the seal ring met the bond pads, since moved | full1 (c7e2371) |
+| LVS | clean | clean on the frozen die | final2 on route-3 (c6987be) |
+| DRC | clean | not run on the frozen die; on the first die only the density rules failed (Activ 32.4% against 35%, Metal1 30.4%) | full1 (c7e2371) |
 
 ## Status
 
-The design is not signed off. Every check that reads the landed layout passes except the DRC
-and LVS decks, which have not been run on the frozen die; the metal and Activ fill must be
-redone to meet the kit's density rules. `signoff/pending` lists each miss with its figure and
+The design is not signed off. Every check passes on the landed layout except DRC, which has not
+been run on the frozen die; the metal and Activ fill must be redone to meet the kit's density
+rules. `signoff/pending` lists each miss with its figure and
 cause. The last whole run (full1, on the first die) took 2 h 12 min, most of it in the density
 deck. The RTL is frozen at commit
 17d4ebe, and the die is fixed at 3,630 um square around a 2,900 um core (die_area_um2 =
