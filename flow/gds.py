@@ -64,44 +64,6 @@ keepout = pya.Box(core.right - int(keepout_size / layout.dbu), core.bottom,
 report(f"die {die[2] - die[0]:.0f} x {die[3] - die[1]:.0f} um, core {core.width() * layout.dbu:.0f} x "
        f"{core.height() * layout.dbu:.0f} um, {macros.count()} macros")
 
-# fill each metal in tiles
-# Fill keeps out of the macros, the keep-out and everything outside the core, and keeps the
-# platform's distances to other metal and to other fill. A placed cell blocks a layer with its
-# whole outline if it draws on it, which spares flattening some million cell shapes.
-with open(os.path.join(platform, "fill.json")) as channel:
-    fill_rules = json.load(channel)["layers"]
-placed = {}
-for instance in top.each_inst():
-    placed.setdefault(instance.cell_index, []).append(instance.bbox())
-for name, rule in fill_rules.items():
-    metal = layout.find_layer(rule["layer"], rule["datatype"])
-    blocked = pya.Region()
-    if metal is not None:
-        wires = top.begin_shapes_rec(metal)
-        wires.unselect_cells("sg13g2_*")
-        wires.unselect_cells("RM_IHPSG13_*")
-        wires.unselect_cells("bondpad_*")
-        blocked.insert(wires)
-        for index, boxes in placed.items():
-            if not layout.cell(index).bbox_per_layer(metal).empty():
-                for box in boxes:
-                    blocked.insert(box)
-    tile = rule["non-opc"]
-    width = int(round(tile["width"][0] / layout.dbu))
-    height = int(round(tile["height"][0] / layout.dbu))
-    space = int(round(tile["space_to_fill"] / layout.dbu))
-    margin = int(round(tile["space_to_non_fill"] / layout.dbu))
-    free = pya.Region(core) - (blocked + macros + pya.Region(keepout)).sized(margin)
-    grid = pya.Region()
-    for x in range(core.left, core.right - width, width + space):
-        for y in range(core.bottom, core.top - height, height + space):
-            grid.insert(pya.Box(x, y, x + width, y + height))
-    tiles = (grid & free).with_area(width * height, None, False)
-    cell = layout.create_cell(f"fill_{name}")
-    cell.shapes(layout.layer(rule["layer"], tile["datatype"])).insert(tiles)
-    top.insert(pya.CellInstArray(cell.cell_index(), pya.Trans()))
-    report(f"filled {name} with {tiles.count()} tiles of {tile['width'][0]} x {tile['height'][0]} um")
-
 # make the seal ring with the kit's script
 sealring = os.path.join(os.path.dirname(output), "sealring.gds")
 subprocess.run(["klayout", "-n", "sg13g2", "-zz", "-r", os.path.join(kit_scripts, "sealring.py"),
@@ -113,7 +75,113 @@ ring.read(sealring)
 ring_cell = layout.create_cell("sealring")
 ring_cell.copy_tree(ring.top_cell())
 top.insert(pya.CellInstArray(ring_cell.cell_index(), pya.Trans()))
-report(f"added the seal ring from {sealring}")
+ring_shapes = pya.Region(ring_cell.begin_shapes_rec(layout.layer(8, 0)))
+die_box = pya.Box(*[int(round(value / layout.dbu)) for value in die])
+inside = max((pya.Region(die_box) - ring_shapes.merged()).each(), key=lambda polygon: polygon.area()).bbox()
+report(f"added the seal ring from {sealring}, {inside.width() * layout.dbu:.1f} um wide inside")
+
+# fill in tiles
+# Fill covers the die inside the seal ring less a margin: the core, the channels between the
+# macros, the space on both sides of the pad ring, Metal5 and the top metals over the macros,
+# and the Metal1 space between the rails of the row fillers. Each layer keeps the rule's
+# distance plus a margin to every other shape: placed cells, wires and vias by their own shapes
+# on metal, and by their outlines on Activ; pads, pad fillers, bond pads and SRAMs by their
+# outlines on each layer they draw. A tile is cut where it meets such a distance, and a cut
+# piece stays only where it is at least the rule's minimum width. The tiles in the
+# process-monitor keep-out stand in a cell of their own, which the monitor's insertion deletes.
+fill_plans = {
+    # layer: (drawn layer, fill datatype, tile um, pitch um, distance um, least width um)
+    "Activ": ((1, 0), 22, 4.0, 5.0, 1.1, 1.2),
+    "Metal1": ((8, 0), 22, 4.0, 5.0, 0.5, 1.2),
+    "Metal2": ((10, 0), 22, 3.6, 5.0, 0.5, 1.2),
+    "Metal3": ((30, 0), 22, 3.6, 5.0, 0.5, 1.2),
+    "Metal4": ((50, 0), 22, 3.6, 5.0, 0.5, 1.2),
+    "Metal5": ((67, 0), 22, 3.0, 5.0, 0.5, 1.2),
+    "TopMetal1": ((126, 0), 22, 6.0, 10.0, 4.9, 5.2),
+    "TopMetal2": ((134, 0), 22, 6.0, 10.0, 4.9, 5.2),
+}
+# Activ fill keeps its distance to every front-end layer of a cell (Activ, GatPoly, Cont, pSD,
+# nSD, NWell, nBuLay, TRANS and the rest), so a cell's outline stands for all of them.
+front_end = [(1, 0), (5, 0), (6, 0), (7, 0), (14, 0), (26, 0), (28, 0), (29, 0), (31, 0), (32, 0), (46, 0)]
+hard_prefixes = ("RM_IHPSG13_", "sg13g2_IOPad", "sg13g2_Filler", "sg13g2_Corner", "bondpad_")
+seal_margin = 10.0
+# the kit's manufacturing grid in database units
+grid_step = 5
+fill_threads = int(os.environ.get("FILL_THREADS", "4"))
+
+
+def to_dbu(value):
+    return int(round(value / layout.dbu))
+
+
+def draws(cell_index, layers):
+    cell = layout.cell(cell_index)
+    for pair in layers:
+        index = layout.find_layer(*pair)
+        if index is not None and not cell.bbox_per_layer(index).empty():
+            return True
+    return False
+
+
+fill_area = pya.Region(inside.enlarged(-to_dbu(seal_margin), -to_dbu(seal_margin)))
+instances = [(instance.cell_index, instance.bbox()) for instance in top.each_inst()
+             if instance.cell_index != ring_cell.cell_index()]
+keepout_region = pya.Region(keepout)
+keepout_cell = layout.create_cell("fill_monitor_keepout")
+top.insert(pya.CellInstArray(keepout_cell.cell_index(), pya.Trans()))
+for name, (drawn, datatype, tile, pitch, distance, minimum) in fill_plans.items():
+    drawn_index = layout.layer(*drawn)
+    hard = pya.Region()
+    if name == "Activ":
+        cached = {}
+        for index, box in instances:
+            if index not in cached:
+                cached[index] = draws(index, front_end)
+            if cached[index] or layout.cell(index).name.startswith(hard_prefixes):
+                hard.insert(box)
+        soft = pya.Region()
+    else:
+        for index, box in instances:
+            name_of = layout.cell(index).name
+            if name_of.startswith("bondpad_") or (name_of.startswith(hard_prefixes) and draws(index, [drawn])):
+                hard.insert(box)
+        soft = top.begin_shapes_rec(drawn_index)
+        for prefix in hard_prefixes:
+            soft.unselect_cells(prefix + "*")
+        soft.unselect_cells("sealring")
+    grid = pya.Region()
+    step = to_dbu(pitch)
+    side = to_dbu(tile)
+    for x in range(inside.left, inside.right, step):
+        for y in range(inside.bottom, inside.top, step):
+            grid.insert(pya.Box(x, y, x + side, y + side))
+    # tiles of 50 pitches, on the grid's origin, so that no grid square is cut between threads
+    processor = pya.TilingProcessor()
+    processor.dbu = layout.dbu
+    processor.threads = fill_threads
+    processor.tile_origin(inside.left * layout.dbu, inside.bottom * layout.dbu)
+    processor.tile_size(50 * pitch, 50 * pitch)
+    processor.tile_border(2 * distance + tile, 2 * distance + tile)
+    processor.input("soft", soft)
+    processor.input("hard", hard)
+    processor.input("area", fill_area)
+    processor.input("grid", grid)
+    target = layout.layer(drawn[0], datatype)
+    cell = layout.create_cell(f"fill_{name}")
+    top.insert(pya.CellInstArray(cell.cell_index(), pya.Trans()))
+    processor.output("tiles", layout, cell.cell_index(), target)
+    processor.var("distance", to_dbu(distance))
+    processor.var("half", to_dbu(minimum) // 2 - grid_step)
+    processor.queue("var free = (area & _tile) - (soft + hard).sized(distance);"
+                    "_output(tiles, (grid & free).sized(-half).sized(half) & free)")
+    processor.execute(f"fill {name}")
+    tiles = pya.Region(cell.shapes(target)).snapped(grid_step, grid_step)
+    held = tiles.interacting(keepout_region)
+    cell.shapes(target).clear()
+    cell.shapes(target).insert(tiles - held)
+    keepout_cell.shapes(target).insert(held)
+    report(f"filled {name}: {tiles.count()} tiles of up to {tile} um on a {pitch} um pitch, "
+           f"{tiles.area() * layout.dbu ** 2 / 1e6:.3f} mm2, {held.count()} of them in the keep-out")
 
 # write the stream
 layout.write(output)
