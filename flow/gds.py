@@ -123,7 +123,16 @@ def draws(cell_index, layers):
     return False
 
 
-fill_area = pya.Region(inside.enlarged(-to_dbu(seal_margin), -to_dbu(seal_margin)))
+# The ring's chamfered corners reach into the box inside it, so the ring itself is kept out too.
+seal_shapes = pya.Region()
+for index in layout.layer_indexes():
+    layer_shapes = pya.Region(ring_cell.begin_shapes_rec(index)).merged()
+    # a layer drawn as a whole-die outline is not part of the ring
+    reach = (layer_shapes & pya.Region(inside)).area()
+    if 0 < reach < inside.area() // 20:
+        seal_shapes += layer_shapes & pya.Region(inside)
+fill_area = (pya.Region(inside.enlarged(-to_dbu(seal_margin), -to_dbu(seal_margin)))
+             - seal_shapes.sized(to_dbu(seal_margin)))
 instances = [(instance.cell_index, instance.bbox()) for instance in top.each_inst()
              if instance.cell_index != ring_cell.cell_index()]
 keepout_region = pya.Region(keepout)
