@@ -1,4 +1,5 @@
 name,figure,value
+demod,bench_pairs_per_ms,24998
 demod,cell_area_um2,754369
 demod,core_area_um2,8.40832e+06
 demod,die_area_um2,1.31769e+07
