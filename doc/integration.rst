@@ -127,12 +127,19 @@ Process-monitor keep-out
 ------------------------
 
 A 400 x 400 um area at the south-east corner of the core is kept free for the process
-monitor that the test team adds at tape-out. With the core placed 309.12 um from the die
-edge, it spans x = 2,839.04 to 3,239.04 um and y = 309.12 to 709.12 um from the south-west
-corner of the die. It has no rows, a placement blockage and a routing blockage for signals on
-every layer. Only the TopMetal1 and TopMetal2 straps of the core grid cross it, joined by
-TopVia2. No pad of this list is reserved for the monitor, so its connections must come from
-the monitor itself.
+monitor that the test team adds at tape-out. With the core placed 364.80 um from the west
+and 362.88 um from the south die edge, it spans x = 2,864.96 to 3,264.96 um and y = 362.88
+to 762.88 um from the south-west corner of the die. It has no rows, a placement blockage and
+a routing blockage for signals on every layer. Only the TopMetal1 and TopMetal2 straps of the
+core grid cross it, joined by TopVia2. No pad of this list is reserved for the monitor, so
+its connections must come from the monitor itself.
+
+The GDS fills the keep-out like the rest of the die with floating Activ and metal tiles, so
+that the 800 um density windows over it meet the kit's minimum coverage. Those tiles stand
+alone in the cell ``fill_monitor_keepout``, placed once at the top; deleting that instance
+clears the area for the monitor. The monitor's layout must then bring its own density: on
+the first die, whose GDS had no fill in the keep-out, the window over it held 23.7% Activ
+against the kit's 25% (run full1).
 
 
 Scan

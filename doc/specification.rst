@@ -743,7 +743,7 @@ check (0.754 mm² of cells and 3.550 mm² of macros over 8.248 mm²). The die is
 since 17 pads of 80 um take only 1,360 um of the 2,660 um between the corner cells.
 
 The utilization is the standard-cell area (without fill, decap and tap cells) plus the macro
-area, divided by the core area less the keep-out, which can hold nothing. The sign-off figure
+area, divided by the core area less the keep-out, which holds no cells. The sign-off figure
 ``utilisation_pct`` counts the whole core and reads about one point lower.
 
 
@@ -755,6 +755,24 @@ TopMetal2 straps over the whole core, Metal1 followpins in the rows, and Metal5 
 the Metal4 supply pins of the macros. Signals use Metal1 to TopMetal2. The static IR drop
 is at most 3% on ``VDD`` and on ``VSS`` (36 mV at 1.20 V), and DC electromigration stays
 within the technology limits.
+
+
+Fill
+----
+
+The GDS carries floating fill tiles on Activ and on Metal1 to TopMetal2 over the whole die
+inside the seal ring, so that every layer meets the kit's global density rules and its 800 um
+window rules: the core, the channels between the macros, both sides of the pad ring, Metal5
+and the top metals over the macros, and on Metal1 the space between the rails of the row
+fillers. The tiles are squares of 4 um on Activ and Metal1, 3.6 um on Metal2 to Metal4,
+3 um on Metal5 (all on a 5 um pitch) and 6 um on the top metals (10 um pitch). Each keeps
+the kit's distance to other shapes, with a margin: 0.5 um on Metal1 to Metal5, 4.9 um on the
+top metals, 1.1 um on Activ from any cell's outline, and 10 um from the seal ring. A tile that
+meets such a distance is cut, and kept only where it is still 1.2 um wide (5.2 um on the top
+metals). GatPoly takes no fill, because the dummy poly of the row fillers meets the kit's
+global minimum. The tiles in the process-monitor keep-out stand in a cell of their own, so
+that the monitor's insertion can delete them (*Abingdon-DEMOD integration notes*, section
+Process-monitor keep-out).
 
 
 Budgets

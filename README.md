@@ -17,35 +17,39 @@ process-monitor keep-out (yellow).*
 
 ## Targets and results
 
-Each figure names the run that made it; the records are in `runs/` (`runs/signoff_first.rst`
-for the sign-off runs). Runs final and final2 checked the landed layout, route-3, with every check but the
-DRC decks; full1 ran every check on the first die.
+Each figure names the run that made it; the records are in `runs/` (`runs/signoff_frozen.rst`
+for the whole sign-off runs on the frozen die, `runs/signoff_first.rst` for the earlier ones).
+Run full4 ran every check on the landed layout, route-3, with its GDS and fill.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
 | Throughput | at least 24,900 pairs/ms (link peak 24,998) | 24,998 pairs/ms, every LLR equal to the model | bench workload, CI (c6987be) |
 | Size | about 32,000 cells, `FREQ_TAPS` 2 to 6 | 31,703 cells without buffers and ties at `FREQ_TAPS` = 4 | synth-2 (672fd10) |
 | Bank latency | at most 7 cycles, equal for all five banks | 7, 7, 7, 7, 7 cycles; routed bank paths met at both corners | bank-paths-3 (c6987be) |
-| Core clock, slow corner, 5% OCV | 11.76 ns, no negative slack | setup +0.383 ns in func | final (c6987be) |
-| Hold, slow and fast corners | no negative slack | +0.080 ns worst over func, shift and capture | final (c6987be) |
-| Modes | func, shift (20 MHz), scan capture | all three timed at three corners, slack met | final (c6987be) |
-| Port budgets | link 0.8 to 4.0 ns, LLR -1.0 to 5.3 ns at 10 pF, SPI 50 ns | met (sdc, constrained, slack) | final (c6987be) |
+| Core clock, slow corner, 5% OCV | 11.76 ns, no negative slack | setup +0.383 ns in func | full4 (2e10488) |
+| Hold, slow and fast corners | no negative slack | +0.080 ns worst over func, shift and capture | full4 (2e10488) |
+| Modes | func, shift (20 MHz), scan capture | all three timed at three corners, slack met | full4 (2e10488) |
+| Port budgets | link 0.8 to 4.0 ns, LLR -1.0 to 5.3 ns at 10 pF, SPI 50 ns | met (sdc, constrained, slack) | full4 (2e10488) |
 | Utilization | 52% routed, square die | 52.2% (cells plus macros over the core less the keep-out) | route-3 (c6987be) |
-| Static IR drop | 3% per core rail | 0.13% (1.59 mV) | final (c6987be) |
-| DC electromigration | technology LEF limits | worst segment at 0.143 of its limit | `make em` on final (c6987be) |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.8% and 99.8%; 27 of 30 and 17 of 20 | CI (c6987be) |
-| LVS | clean | clean on the frozen die | final2 on route-3 (c6987be) |
-| DRC | clean | not run on the frozen die; on the first die only the density rules failed (Activ 32.4% against 35%, Metal1 30.4%) | full1 (c7e2371) |
+| Static IR drop | 3% per core rail | 0.13% (1.59 mV) | full4 (2e10488) |
+| DC electromigration | technology LEF limits | worst segment at 0.143 of its limit | `make em` on full4 (2e10488) |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.8% and 99.8%; 27 of 30 and 17 of 20 | full4 (2e10488) |
+| LVS | clean | clean on the frozen die | full4 (2e10488) |
+| DRC | clean | main and density decks clean on the frozen die (Pad.fR inside the pads, not counted) | full4 (2e10488) |
 
 ## Status
 
-The design is not signed off. Every check passes on the landed layout except DRC, which has not
-been run on the frozen die; the metal and Activ fill must be redone to meet the kit's density
-rules. `signoff/pending` lists each miss with its figure and
-cause. The last whole run (full1, on the first die) took 2 h 12 min, most of it in the density
-deck. The RTL is frozen at commit
-17d4ebe, and the die is fixed at 3,630 um square around a 2,900 um core (die_area_um2 =
-13,176,900), derived in *Abingdon-DEMOD specification*, section Floorplan.
+Every check of the whole sign-off passes on the landed layout. Run full4 (2 h 22 min, most of
+it in the density deck) ran every check on it and failed only on the ten DRC rows of
+`signoff/pending`, under which nothing failed any more; they are gone, and nothing is pending.
+Run full5 repeats the whole run without them, for the SIGNOFF PASS verdict itself; its result is
+in `runs/signoff_frozen.rst`. The RTL is frozen at commit 17d4ebe, and the die is fixed at
+3,630 um square around a 2,900 um core (die_area_um2 = 13,176,900), derived in
+*Abingdon-DEMOD specification*, section Floorplan.
+
+Known weaknesses, each listed in `doc/design_review.rst`: the bench checks QPSK after a restart
+rather than from reset; the process monitor's insertion must delete the keep-out's fill cell
+and bring its own density.
 
 The design is one flat level, so flat timing across a hierarchy does not apply: every path is
 timed in one view by sign-off.
