@@ -18,4 +18,5 @@ route-2     GDS, frozen die            met (full3)       0         met (full3)  
 route-3     GDS; all sign-off but DRC  +0.383            0         +0.080 (fast)          0          router 0       0.754 mm2 + 3.550 mm2  signoff_first.rst
 full1       whole sign-off of route-1  +0.372            0         +0.054 (fast, shift)   0          density fails  0.740 mm2 + 3.550 mm2  signoff_first.rst
 full4       whole sign-off of route-3  +0.383            0         +0.080 (fast)          0          0              0.754 mm2 + 3.550 mm2  signoff_frozen.rst
+full5       SIGNOFF PASS of route-3    +0.383            0         +0.080 (fast)          0          0              0.754 mm2 + 3.550 mm2  signoff_frozen.rst
 ==========  =========================  ================  ========  =====================  =========  =============  =====================  =================

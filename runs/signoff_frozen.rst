@@ -2,7 +2,7 @@ Whole sign-off on the frozen die
 ================================
 
 Two whole runs of ``signoff run signoff/demod.toml -j 12 --record`` ran on the frozen die with
-the layout of route-3 and a new fill. The console lines below are quoted from their output.
+the layout of route-3 and a new fill; the second, full5, signed it off. The console lines below are quoted from their output.
 
 
 The fill
@@ -90,9 +90,23 @@ LVS                              clean
 
 ``runs/signoff.csv`` holds the figures that full4 recorded.
 
+Beside sign-off's antenna check, the kit's antenna deck was run by hand on full4's GDS as a
+probe, in a stricter form in which a diode that only a higher metal joins protects nothing. It ran for 4 h 31 min and reported no marker. The probe is not
+part of ``make``.
+
 
 full5
 -----
 
 full5 is the same whole run with the pending rows removed, from commit 0ab9849, started at
-once after full4.
+once after full4. It took 2 h 23 min and ended with the sign-off verdict::
+
+    PASS  slack        57 of 57 items passed, 312 s
+    PASS  routing      5 of 5 items passed, 1481 s
+    PASS  lvs          26 of 26 items passed, 3023 s
+    PASS  drc          3 of 3 items passed, 8556 s
+            note: not counted: 977 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+    SIGNOFF PASS demod: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its 14 recorded figures equal full4's (setup slack 0.38268 ns, hold slack 0.079654 ns, power
+39.783 mW, 754,369 um² of cells), and ``runs/signoff.csv`` is unchanged by it.

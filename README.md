@@ -19,7 +19,8 @@ process-monitor keep-out (yellow).*
 
 Each figure names the run that made it; the records are in `runs/` (`runs/signoff_frozen.rst`
 for the whole sign-off runs on the frozen die, `runs/signoff_first.rst` for the earlier ones).
-Run full4 ran every check on the landed layout, route-3, with its GDS and fill.
+Runs full4 and full5 ran every check on the landed layout, route-3, with its GDS and fill; full5
+ended SIGNOFF PASS with the same figures.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
@@ -35,17 +36,16 @@ Run full4 ran every check on the landed layout, route-3, with its GDS and fill.
 | DC electromigration | technology LEF limits | worst segment at 0.143 of its limit | `make em` on full4 (2e10488) |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.8% and 99.8%; 27 of 30 and 17 of 20 | full4 (2e10488) |
 | LVS | clean | clean on the frozen die | full4 (2e10488) |
-| DRC | clean | main and density decks clean on the frozen die (Pad.fR inside the pads, not counted) | full4 (2e10488) |
+| DRC | clean | main and density decks clean on the frozen die (Pad.fR inside the pads, not counted); SIGNOFF PASS | full4 (2e10488), full5 (0ab9849) |
 
 ## Status
 
-Every check of the whole sign-off passes on the landed layout. Run full4 (2 h 22 min, most of
-it in the density deck) ran every check on it and failed only on the ten DRC rows of
-`signoff/pending`, under which nothing failed any more; they are gone, and nothing is pending.
-Run full5 repeats the whole run without them, for the SIGNOFF PASS verdict itself; its result is
-in `runs/signoff_frozen.rst`. The RTL is frozen at commit 17d4ebe, and the die is fixed at
-3,630 um square around a 2,900 um core (die_area_um2 = 13,176,900), derived in
-*Abingdon-DEMOD specification*, section Floorplan.
+The design is signed off: run full5 (commit 0ab9849, 2 h 23 min, most of it in the density deck)
+ended SIGNOFF PASS with every check run on the landed layout, route-3, and its GDS, and nothing
+pending. Run full4 before it had passed every check too but failed drc on ten pending rows under
+which nothing failed any more, which were then removed. The RTL is frozen at commit 17d4ebe, and
+the die is fixed at 3,630 um square around a 2,900 um core (die_area_um2 = 13,176,900), derived
+in *Abingdon-DEMOD specification*, section Floorplan.
 
 Known weaknesses, each listed in `doc/design_review.rst`: the bench checks QPSK after a restart
 rather than from reset; the process monitor's insertion must delete the keep-out's fill cell
