@@ -193,5 +193,8 @@ for name, (drawn, datatype, tile, pitch, distance, minimum) in fill_plans.items(
            f"{tiles.area() * layout.dbu ** 2 / 1e6:.3f} mm2, {held.count()} of them in the keep-out")
 
 # write the stream
-layout.write(output)
+# The stream carries no dates, so a rebuild from the same database gives the same file.
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(output, options)
 report(f"wrote {output}")
