@@ -225,6 +225,61 @@ module deinterleaver_tb;
     di_slot_start = 1'b0;
   endtask
 
+  // measure the waits of the writer, behind the read of an earlier block or not
+  // Only the freed rule can refuse beats for long, because the write queue otherwise drains a
+  // write every cycle and reads never hold a write.
+  localparam int LONG_WAIT = 32;
+
+  int writing_block = -1;
+  int refused_run = 0;
+  int long_waits_behind_read = 0;
+  int long_waits_alone = 0;
+  int longest_wait = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && di_valid && !di_ready) begin
+      refused_run++;
+      if (refused_run == LONG_WAIT) begin
+        if (block_out < writing_block) begin
+          long_waits_behind_read++;
+        end else begin
+          long_waits_alone++;
+        end
+      end
+      if (refused_run > longest_wait) begin
+        longest_wait = refused_run;
+      end
+    end else begin
+      refused_run = 0;
+    end
+  end
+
+  task automatic start_waits(input int block);
+    writing_block = block;
+    long_waits_behind_read = 0;
+    long_waits_alone = 0;
+    longest_wait = 0;
+  endtask
+
+  task automatic report_waits();
+    $display("deinterleaver_tb: block %0d written by cycle %0d, %0d waits of %0d cycles or more behind an earlier read, %0d without one, longest %0d",
+             writing_block, cycle, long_waits_behind_read, LONG_WAIT, long_waits_alone, longest_wait);
+  endtask
+
+  // check that the last segment waited for freed tiles, or never waited
+  // These print past the cap of fail, because the data errors of a missing interlock come first.
+  task automatic require_waits(input bit expected);
+    if (expected && long_waits_behind_read == 0) begin
+      errors++;
+      $display("deinterleaver_tb: ERROR block %0d never waited for the read of block %0d to free its tiles",
+               writing_block, writing_block - 1);
+    end
+    if (!expected && long_waits_behind_read + long_waits_alone != 0) begin
+      errors++;
+      $display("deinterleaver_tb: ERROR block %0d waited with no tile to free", writing_block);
+    end
+  endtask
+
   // send a whole block and expect it
   task automatic send_block(input int count, input logic [1:0] modulation, input bit slot_start,
                             input int gap_percent);
@@ -237,8 +292,10 @@ module deinterleaver_tb;
     for (int index = 0; index < BLOCK_SOFT_BITS; index++) begin
       expected[blocks_expected][index] = segment[index];
     end
+    start_waits(blocks_expected);
     blocks_expected++;
     send(count, modulation, slot_start, 0, BLOCK_SOFT_BITS, gap_percent);
+    report_waits();
   endtask
 
   // send the start of a block that a later slot start cuts
@@ -247,7 +304,9 @@ module deinterleaver_tb;
     $display("deinterleaver_tb: writing %0d soft bits of block %0d, then cutting it", soft_bits,
              blocks_expected);
     draw_segment();
+    start_waits(blocks_expected);
     send(count, modulation, slot_start, 0, soft_bits, gap_percent);
+    report_waits();
   endtask
 
   // check every pair against the row-order reference
@@ -307,10 +366,15 @@ module deinterleaver_tb;
     measure_latency();
 
     // send a 16QAM slot of three whole blocks and a fourth cut in its body
+    // Block 0 finds every tile free after the reset. Block 1 and the cut block 3 outrun the read
+    // of the block before, so their body writes must wait for its freed tiles.
     send_block(4, MOD_QAM16, 1'b1, 0);
+    require_waits(1'b0);
     send_block(4, MOD_QAM16, 1'b0, 20);
+    require_waits(1'b1);
     send_block(4, MOD_QAM16, 1'b0, 60);
     send_cut_block(4, MOD_QAM16, 1'b0, 70_000, 30);
+    require_waits(1'b1);
 
     // restart the cut block with a QPSK slot
     send_block(2, MOD_QPSK, 1'b1, 10);
@@ -319,9 +383,11 @@ module deinterleaver_tb;
     // send a BPSK slot
     send_block(1, MOD_BPSK, 1'b1, 0);
 
-    // cut a slot inside a lane in the head of its first block, and restart it
+    // cut a slot inside a lane in the head of its first block, and restart it at full rate
+    // The restart must keep the freed count of the read of block 5.
     send_cut_block(2, MOD_QPSK, 1'b1, 1_002, 50);
-    send_block(4, MOD_QAM16, 1'b1, 40);
+    send_block(4, MOD_QAM16, 1'b1, 0);
+    require_waits(1'b1);
 
     // drain the reads
     wait (block_out == blocks_expected || errors > 20);

@@ -20,6 +20,7 @@ module frontend_tb;
   localparam int ACT_GRID_STALL = 6;
   localparam int ACT_GAPS = 7;
   localparam int ACT_PHASE = 8;
+  localparam int ACT_READER_HOLD = 9;
 
   localparam int CONTINUAL_LIST [82] = '{
     0, 22, 78, 92, 168, 174, 244, 274, 278, 344, 382, 424, 426, 496, 500, 564, 608, 650, 688, 712,
@@ -307,6 +308,12 @@ module frontend_tb;
     add_action(ACT_PHASE, 4);
     add_action(ACT_GAPS, 0);
     for (int s = 0; s <= LAST_SYMBOL; s++) begin
+      // fill the buffer and hold the sorter on it
+      // 24 cycles bring about seven entries into the 16-entry link FIFO at the peak, so none is
+      // dropped and every refused word must still reach the buffer.
+      if (s == 20) begin
+        add_action(ACT_READER_HOLD, 24);
+      end
       if (s == LAST_SYMBOL) begin
         add_header(12, s);
         add_pairs(PAIRS - 1);
@@ -369,6 +376,10 @@ module frontend_tb;
   bit  stream_done = 1'b0;
   int  drops = 0;
   int  drops_at_stop = 0;
+  int  hold_target = 0;
+  int  hold_waits = 0;
+  int  drops_at_hold = 0;
+  int  hold_drops = -1;
 
   task automatic wait_drained();
     do begin
@@ -403,6 +414,12 @@ module frontend_tb;
         $display("%0t buffer reader stopped", $time);
         drops_at_stop = drops;
         reader_stop = 1'b1;
+      end
+      ACT_READER_HOLD: begin
+        $display("%0t buffer reader held until the sorter has waited %0d cycles on a full buffer", $time, argument);
+        drops_at_hold = drops;
+        hold_waits = 0;
+        hold_target = argument;
       end
       ACT_GRID_STALL: grid_stall = argument;
       ACT_GAPS: gap_percent = argument;
@@ -461,7 +478,13 @@ module frontend_tb;
       reader_stop = 1'b0;
       $display("%0t buffer reader resumed after %0d dropped entries", $time, drops - drops_at_stop);
     end
-    sbr_ready <= !reader_stop && ($urandom_range(99) < 85);
+    if (hold_target > 0 && hold_waits >= hold_target) begin
+      hold_target = 0;
+      hold_drops = drops - drops_at_hold;
+      $display("%0t buffer reader resumed after the sorter waited %0d cycles, %0d dropped entries", $time,
+               hold_waits, hold_drops);
+    end
+    sbr_ready <= !reader_stop && hold_target == 0 && ($urandom_range(99) < 85);
     if (grid_stall > 0) begin
       grid_stall--;
       grid_ready <= 1'b0;
@@ -820,6 +843,9 @@ module frontend_tb;
   int  seq_errors = 0;
   int  overflows = 0;
   int  lock_cycles = 0;
+  int  sorter_waits = 0;
+  bit  word_offered = 1'b0;
+  logic [63:0] word_held;
 
   always @(negedge datapath_rst_n) begin
     resync = 1'b1;
@@ -953,6 +979,19 @@ module frontend_tb;
         grid_seen++;
       end
 
+      // check that a refused data word stays until the buffer takes it
+      if (word_offered && (!sbw_valid || sbw_word !== word_held)) begin
+        fail($sformatf("data word %h changed before the symbol buffer took it", word_held));
+      end
+      word_offered = sbw_valid && !sbw_ready;
+      word_held = sbw_word;
+      if (sbw_valid && !sbw_ready) begin
+        sorter_waits++;
+        if (hold_target > 0) begin
+          hold_waits++;
+        end
+      end
+
       // measure the buffer fill and bank clashes
       occupancy += int'(sbw_valid && sbw_ready) - int'(sbr_valid && sbr_ready);
       if (occupancy > max_occupancy) begin
@@ -972,6 +1011,7 @@ module frontend_tb;
       end
     end else begin
       occupancy = 0;
+      word_offered = 1'b0;
     end
   end
 
@@ -1002,6 +1042,7 @@ module frontend_tb;
     $display("link: %0d dropped entries, %0d lost entries, %0d marked skips", drops, lost_entries, marked_skips);
     $display("buffer: max fill %0d words (%0d with the output stage), %0d full cycles, %0d bank clashes",
              max_buffer_fill, max_occupancy, full_cycles, clash_cycles);
+    $display("sorter: %0d cycles waiting on the full buffer", sorter_waits);
     $display("estimator: %0d cycles of pilots waiting for the read pass", pass_waits);
     $display("descrambled values wrapped from +4096 %0d", wraps);
     require(expected_words.size() == 0, $sformatf("%0d data words never came", expected_words.size()));
@@ -1009,6 +1050,7 @@ module frontend_tb;
     require(entry_index == sent_entries.size(), "link entries missing at the end");
     require(max_buffer_fill == BUFFER_WORDS && full_cycles > 0, "symbol buffer never filled to 3,072 words");
     require(max_occupancy <= BUFFER_WORDS + 3, "symbol buffer held more than 3,072 words and its output stage");
+    require(hold_drops == 0, "the sorter never waited on the full buffer with no entry dropped");
     require(drops > 0 && marked_skips > 0, "no FIFO overflow marked the next entry lost");
     require(overflows > 0 && seq_errors > 0, "sequence error or overflow event missing");
     require(aborts_seen >= 3, "fewer than three ABORT items");

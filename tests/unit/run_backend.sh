@@ -4,7 +4,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 rtl=${RTL_DIR:-$root/rtl}
-build=$root/build/unit_backend
+build=${UNIT_BUILD:-$root/build}/unit_backend
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 taps_list=${TAPS:-"2 4 6"}
 mkdir -p "$build"

@@ -3,21 +3,22 @@
 set -e
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build="$root/build/unit_dint"
+rtl=${RTL_DIR:-$root/rtl}
+build=${UNIT_BUILD:-$root/build}/unit_dint
 kit="$PDK_ROOT/ihp-sg13g2/libs.ref"
 mkdir -p "$build"
 
 # CROSSBAR may name another crossbar source, to see the latency check fail
-crossbar=${CROSSBAR:-$root/rtl/bank_crossbar.sv}
+crossbar=${CROSSBAR:-$rtl/bank_crossbar.sv}
 
 # list the sources and the kit's SRAM and cell models
 list="$build/dint.f"
 {
-  echo "$root/rtl/demod_pkg.sv"
-  echo "$root/rtl/clock_gate.sv"
-  echo "$root/rtl/sram_2048x64.sv"
+  echo "$rtl/demod_pkg.sv"
+  echo "$rtl/clock_gate.sv"
+  echo "$rtl/sram_2048x64.sv"
   echo "$crossbar"
-  echo "$root/rtl/deinterleaver.sv"
+  echo "$rtl/deinterleaver.sv"
   echo "$root/tests/unit/deinterleaver_tb.sv"
   echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_2048x64_c2_bm_bist.v"
   echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"

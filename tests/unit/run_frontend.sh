@@ -3,23 +3,24 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=$root/build/unit_front
+rtl=${RTL_DIR:-$root/rtl}
+build=${UNIT_BUILD:-$root/build}/unit_front
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 mkdir -p "$build"
 
 sources=(
-  "$root/rtl/demod_pkg.sv"
-  "$root/rtl/clock_gate.sv"
-  "$root/rtl/sync_2ff.sv"
-  "$root/rtl/reset_sync.sv"
-  "$root/rtl/output_fifo.sv"
-  "$root/rtl/sram_512x64.sv"
-  "$root/rtl/sram_1024x64.sv"
-  "$root/rtl/link_rx.sv"
-  "$root/rtl/link_fifo.sv"
-  "$root/rtl/subcarrier_sorter.sv"
-  "$root/rtl/pilot_estimator.sv"
-  "$root/rtl/symbol_buffer.sv"
+  "$rtl/demod_pkg.sv"
+  "$rtl/clock_gate.sv"
+  "$rtl/sync_2ff.sv"
+  "$rtl/reset_sync.sv"
+  "$rtl/output_fifo.sv"
+  "$rtl/sram_512x64.sv"
+  "$rtl/sram_1024x64.sv"
+  "$rtl/link_rx.sv"
+  "$rtl/link_fifo.sv"
+  "$rtl/subcarrier_sorter.sv"
+  "$rtl/pilot_estimator.sv"
+  "$rtl/symbol_buffer.sv"
   "$root/tests/unit/frontend_tb.sv"
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v"

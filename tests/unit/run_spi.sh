@@ -3,18 +3,19 @@
 set -e
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build="$root/build/unit_spi"
+rtl=${RTL_DIR:-$root/rtl}
+build=${UNIT_BUILD:-$root/build}/unit_spi
 kit="$PDK_ROOT/ihp-sg13g2/libs.ref"
 mkdir -p "$build"
 
 # list the sources and the cell models of the reset bypass
 list="$build/spi.f"
 {
-  echo "$root/rtl/sync_2ff.sv"
-  echo "$root/rtl/reset_sync.sv"
-  echo "$root/rtl/spi_slave.sv"
-  echo "$root/rtl/reg_file.sv"
-  echo "$root/rtl/demod_ctrl.sv"
+  echo "$rtl/sync_2ff.sv"
+  echo "$rtl/reset_sync.sv"
+  echo "$rtl/spi_slave.sv"
+  echo "$rtl/reg_file.sv"
+  echo "$rtl/demod_ctrl.sv"
   echo "$root/tests/unit/spi_tb.sv"
   echo "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
   echo "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
