@@ -9,7 +9,7 @@ SRAM_VIEWS := $(foreach words,512 1024 2048,$(BUILD)/views/RM_IHPSG13_1P_$(words
 FAST_SRAM_VIEWS := $(foreach words,512 1024 2048,$(BUILD)/views/RM_IHPSG13_1P_$(words)x64_c2_bm_bist_fast_1p32V_m55C.lib)
 LAYOUT_SETTINGS := flow/settings.tcl constraints/demod_func.sdc $(SRAM_VIEWS) $(FAST_SRAM_VIEWS)
 
-.PHONY: synth floorplan place export cts route finish gds padlist check-floorplan clean FORCE
+.PHONY: synth floorplan place export cts route eco finish gds padlist check-floorplan clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth/$(DESIGN).v
@@ -18,6 +18,7 @@ place: $(BUILD)/place/$(DESIGN).odb
 export: $(BUILD)/export/$(DESIGN).odb
 cts: $(BUILD)/cts/$(DESIGN).odb
 route: $(BUILD)/route/$(DESIGN).odb
+eco: $(BUILD)/eco/$(DESIGN).odb
 finish: $(BUILD)/finish/$(DESIGN).odb
 gds: $(BUILD)/gds/$(DESIGN).gds
 padlist: doc/pad_list.rst
@@ -91,11 +92,72 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha256
 	@grep '^route:' $(@D)/route.log
 	@$(CHECK_LOG) $(@D)/route.log
 
+# timing ECO
+# The routed layout is extracted and timed like sign-off, one corner and mode a session, three
+# sessions at a time. Only a corner and mode that miss get a repair round in the router, each on
+# the last round's layout. Without one, the router's files go on unchanged, byte for byte.
+CORNERS := slow_1p08V_125C fast_1p32V_m40C
+MODES := func shift capture
+ECO_CONFIGS = $(shell python3 -c 'import tomllib; include = tomllib.load(open("signoff/demod.toml", "rb")).get("include", []); print("signoff/demod.toml", *([include] if isinstance(include, str) else include))')
+ECO_LISTED_PINS = $(shell python3 -c 'import sys, tomllib; print(*(name for path in sys.argv[1:] for pin in tomllib.load(open(path, "rb")).get("timing", {}).get("macro_pin", []) for name in pin["name"]))' $(ECO_CONFIGS))
+ECO_OPENROAD = ECO_LISTED_PINS='$(ECO_LISTED_PINS)' openroad -no_splash -exit
+
+# extraction and judgement of a layout: a label, then its DEF
+eco_judge = ECO_STEP=extract ECO_LABEL=$(1) ECO_LAYOUT=$(2) $(ECO_OPENROAD) -threads 4 flow/eco.tcl \
+	  > $(@D)/$(1).extract.log 2>&1 || { tail -20 $(@D)/$(1).extract.log; exit 1; }; \
+	grep '^eco:' $(@D)/$(1).extract.log; \
+	status=0; for corner in $(CORNERS); do \
+	  pids=; for mode in $(MODES); do \
+	    ECO_STEP=judge ECO_LABEL=$(1) ECO_MODE=$$mode TIMING_CORNER=$$corner $(ECO_OPENROAD) -threads 1 flow/eco.tcl \
+	      > $(@D)/$(1).judge_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || status=1; done; \
+	  for mode in $(MODES); do \
+	    grep '^eco:' $(@D)/$(1).judge_$${mode}_$$corner.log || tail -20 $(@D)/$(1).judge_$${mode}_$$corner.log; \
+	  done; \
+	  [ $$status -eq 0 ] || break; \
+	done; [ $$status -eq 0 ]
+
+$(BUILD)/eco/inputs.sha256: FORCE | $(BUILD)/route/$(DESIGN).odb
+	$(call stamp,$(BUILD)/route/$(DESIGN).def $(BUILD)/route/$(DESIGN).odb $(LAYOUT_SETTINGS) constraints/demod_shift.sdc constraints/demod_capture.sdc $(ECO_CONFIGS) flow/eco.tcl,openroad $(PNR))
+
+$(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha256
+	@rm -rf $(@D)/before $(@D)/after $(@D)/round_* $(@D)/*.log
+	@$(call eco_judge,before,$(BUILD)/route/$(DESIGN).def)
+	@layout=$(BUILD)/route/$(DESIGN); parasitics=$(@D)/before; round=0; \
+	for corner in $(CORNERS); do for mode in $(MODES); do \
+	  grep -q '^violated' $(@D)/before/$${mode}_$$corner.verdict || continue; \
+	  if [ $$round -gt 0 ]; then \
+	    ECO_STEP=extract ECO_LABEL=round_$$round ECO_LAYOUT=$$layout.def $(ECO_OPENROAD) -threads 4 flow/eco.tcl \
+	      > $(@D)/round_$$round.extract.log 2>&1 || { tail -20 $(@D)/round_$$round.extract.log; exit 1; }; \
+	    parasitics=$(@D)/round_$$round; \
+	  fi; \
+	  round=$$((round + 1)); \
+	  ECO_STEP=repair ECO_LABEL=round_$$round ECO_MODE=$$mode TIMING_CORNER=$$corner ECO_INPUT=$$layout.odb \
+	    ECO_SPEF=$$parasitics/$$corner.spef ECO_VERDICT=$(@D)/before/$${mode}_$$corner.verdict \
+	    ECO_LISTED_PINS='$(ECO_LISTED_PINS)' $(PNR) -log $(@D)/round_$$round.repair.log flow/eco.tcl > /dev/null \
+	    || { grep '^eco:' $(@D)/round_$$round.repair.log; tail -20 $(@D)/round_$$round.repair.log; exit 1; }; \
+	  grep '^eco:' $(@D)/round_$$round.repair.log; \
+	  layout=$(@D)/round_$$round/$(DESIGN); \
+	done; done; \
+	cp $$layout.def $(@D)/$(DESIGN).def.new; cp $$layout.odb $(@D)/$(DESIGN).odb.new; \
+	if [ $$round -eq 0 ]; then \
+	  echo "eco: no violation at any corner or mode, 0 cells added, the routed layout goes on unchanged"; \
+	else \
+	  echo "eco: $$round repair rounds, the layout of round $$round goes on"; \
+	fi
+	@if [ -d $(@D)/round_1 ]; then \
+	  $(call eco_judge,after,$(@D)/$(DESIGN).def.new); \
+	  ! grep -l '^violated' $(@D)/after/*.verdict || { echo "eco: violations remain after repair"; exit 1; }; \
+	fi
+	@cat $(@D)/*.log > $(@D)/eco.log
+	@$(CHECK_LOG) $(@D)/eco.log
+	@mv $(@D)/$(DESIGN).def.new $(@D)/$(DESIGN).def; mv $(@D)/$(DESIGN).odb.new $@
+
 # sign-off database, DEF, netlists and parasitics, written by OpenROAD itself, and the extracted
 # timing, one corner a session
-CORNERS := slow_1p08V_125C fast_1p32V_m40C
-$(BUILD)/finish/inputs.sha256: FORCE | $(BUILD)/route/$(DESIGN).odb
-	$(call stamp,$(BUILD)/route/$(DESIGN).def $(LAYOUT_SETTINGS) flow/finish.tcl flow/timing.tcl,openroad)
+$(BUILD)/finish/inputs.sha256: FORCE | $(BUILD)/eco/$(DESIGN).odb
+	$(call stamp,$(BUILD)/eco/$(DESIGN).def $(LAYOUT_SETTINGS) flow/finish.tcl flow/timing.tcl,openroad)
 
 $(BUILD)/finish/$(DESIGN).odb: $(BUILD)/finish/inputs.sha256
 	@mkdir -p $(@D)
@@ -106,6 +168,86 @@ $(BUILD)/finish/$(DESIGN).odb: $(BUILD)/finish/inputs.sha256
 	    || { tail -20 $(@D)/timing_$$corner.log; exit 1; }; \
 	  grep '^timing: at' $(@D)/timing_$$corner.log; \
 	done
+
+# functional ECO
+# The series in eco/series lists source patches, applied in order to a copy of the frozen sources,
+# and layout scripts, applied in order to the released routed layout. Synthesis of the copy gives
+# the netlist that sign-off proves the ECO's layout against.
+ECO_BUILD := build/eco
+ECO_SERIES = $(shell sed 's/#.*//' eco/series)
+ECO_PATCHES = $(addprefix eco/,$(filter %.patch,$(ECO_SERIES)))
+ECO_SCRIPTS = $(addprefix eco/,$(filter %.tcl,$(ECO_SERIES)))
+ECO_RELEASED = $(BUILD)/eco/$(DESIGN).def
+ECO_SIGNOFF ?= build/signoff/demod-eco
+.PHONY: eco-functional eco-gds eco-frozen
+
+eco-functional: $(ECO_BUILD)/finish/$(DESIGN).odb
+eco-gds: $(ECO_BUILD)/gds/$(DESIGN).gds
+
+# patched copy of the sources
+$(ECO_BUILD)/source.sha256: FORCE
+	$(call stamp,eco/series $(ECO_PATCHES) design.json $(RTL) $(shell find tb tests constraints -type f),patch -p1)
+
+$(ECO_BUILD)/source/design.json: $(ECO_BUILD)/source.sha256
+	rm -rf $(ECO_BUILD)/source
+	mkdir -p $(ECO_BUILD)/source
+	cp -r design.json rtl tb tests constraints $(ECO_BUILD)/source
+	@for patch in $(ECO_PATCHES); do \
+	  echo "eco: applying $$patch"; patch -d $(ECO_BUILD)/source -p1 --batch --quiet < $$patch || exit 1; \
+	done
+	@echo "eco: $(words $(ECO_PATCHES)) patches applied to $(ECO_BUILD)/source"
+
+# SRAM views of the released flow
+$(ECO_BUILD)/views/%.lib: $(BUILD)/views/%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+# synthesis of the patched sources
+ECO_VIEWS = $(patsubst $(BUILD)/%,$(ECO_BUILD)/%,$(SRAM_VIEWS) $(FAST_SRAM_VIEWS))
+$(ECO_BUILD)/synth/inputs.sha256: FORCE | $(ECO_BUILD)/source/design.json $(ECO_VIEWS)
+	$(call stamp,$(ECO_BUILD)/source.sha256 tools/synth.tcl $(ECO_VIEWS),$(SYNTH))
+
+$(ECO_BUILD)/synth/$(DESIGN).v: $(ECO_BUILD)/synth/inputs.sha256
+	@mkdir -p $(@D)
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_BUILD)/source/design.json \
+	  | sed 's|^|$(ECO_BUILD)/source/|' > $(@D)/rtl.f
+	$(SYNTH) $(DESIGN) $(@D)/rtl.f $(ECO_BUILD)/source/constraints/demod_func.sdc $(ECO_BUILD)/views $(@D) \
+	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep '^synth:' $(@D)/synth.log
+
+# layout scripts on the released layout
+$(ECO_BUILD)/eco/inputs.sha256: FORCE | $(ECO_BUILD)/synth/$(DESIGN).v
+	$(call stamp,$(ECO_RELEASED) eco/series $(ECO_SCRIPTS) eco/layout.tcl flow/settings.tcl,$(PNR))
+
+$(ECO_BUILD)/eco/$(DESIGN).def: $(ECO_BUILD)/eco/inputs.sha256
+	FLOW_RESULTS=$(ECO_BUILD) ECO_RELEASED=$(ECO_RELEASED) ECO_SCRIPTS='$(ECO_SCRIPTS)' \
+	  $(PNR) -log $(@D)/layout.log eco/layout.tcl > /dev/null || { grep '^eco:' $(@D)/layout.log; tail -20 $(@D)/layout.log; exit 1; }
+	@grep '^eco:' $(@D)/layout.log
+	@$(CHECK_LOG) $(@D)/layout.log
+
+# sign-off database of the ECO
+$(ECO_BUILD)/finish/inputs.sha256: FORCE | $(ECO_BUILD)/eco/$(DESIGN).def
+	$(call stamp,$(ECO_BUILD)/eco/$(DESIGN).def flow/settings.tcl flow/finish.tcl,openroad)
+
+$(ECO_BUILD)/finish/$(DESIGN).odb: $(ECO_BUILD)/finish/inputs.sha256
+	FLOW_RESULTS=$(ECO_BUILD) openroad -no_splash -exit -threads 4 flow/finish.tcl > $(@D)/finish.log 2>&1 \
+	  || { tail -20 $(@D)/finish.log; exit 1; }
+	@grep '^finish:' $(@D)/finish.log
+
+# GDS of the ECO
+$(ECO_BUILD)/gds/$(DESIGN).gds: $(ECO_BUILD)/finish/$(DESIGN).odb flow/gds.py
+	@mkdir -p $(@D)
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
+	  klayout -n sg13g2 -zz -r flow/gds.py -rd routed=$(ECO_BUILD)/finish/$(DESIGN).def -rd output=$@ \
+	  > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+	@grep '^gds:' $(@D)/gds.log
+
+# lock and frozen checks of the ECO
+# Sign-off passes the lock for a configuration that includes a copy of the locked limits, with a
+# note, so the note fails the target.
+eco-frozen: $(ECO_BUILD)/finish/$(DESIGN).odb
+	signoff run signoff/demod_eco.toml --only lock,frozen --out $(ECO_SIGNOFF)
+	@! grep -q 'includes no locked' $(ECO_SIGNOFF)/report.json || { echo "eco: signoff/demod_eco.toml does not include the locked limits"; exit 1; }
 
 # GDS with the kit's cells, SRAMs and pads, the seal ring and metal fill
 $(BUILD)/gds/inputs.sha256: FORCE | $(BUILD)/finish/$(DESIGN).odb
@@ -129,7 +271,7 @@ check-floorplan: $(BUILD)/place/$(DESIGN).odb
 
 clean:
 	rm -rf $(BUILD)/views $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/export \
-	  $(BUILD)/cts $(BUILD)/route $(BUILD)/finish $(BUILD)/gds
+	  $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/finish $(BUILD)/gds
 
 # unknown-state check of the RTL from reset
 .PHONY: xcheck scan-shift

@@ -2,7 +2,7 @@
 # OpenROAD reads the routed DEF and writes the database, DEF and netlists that sign-off reads, so
 # every view of the pads and SRAMs is in the database.
 source flow/settings.tcl
-set layout $results/route/$design.def
+set layout $results/eco/$design.def
 read_def $layout
 file mkdir $results/finish
 

@@ -2,14 +2,6 @@
 # Shared by the sign-off configurations of the chip, which include this file beside the locked limits.
 design = "design.json"
 
-# The layout is the routed design. It is given as the database that OpenROAD wrote from the
-# router's DEF (build/flow/finish/demod_chip.def), because sign-off reads a DEF without the pad
-# views. The GDS is streamed from that DEF with the seal ring and metal fill.
-[files]
-synth = "build/flow/synth/demod_chip.v"
-odb = "build/flow/finish/demod_chip.odb"
-gds = "build/flow/gds/demod_chip.gds"
-
 # The pads' Liberty views join the kit's cells at every corner.
 [[corner]]
 name = "slow_1p08V_125C"

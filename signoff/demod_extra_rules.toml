@@ -4,5 +4,10 @@
 include = ["signoff/demod.limits.toml", "signoff/demod.common.toml"]
 name = "demod-extra"
 
+[files]
+synth = "build/flow/synth/demod_chip.v"
+odb = "build/flow/finish/demod_chip.odb"
+gds = "build/flow/gds/demod_chip.gds"
+
 [decks]
 extra_rules = true
