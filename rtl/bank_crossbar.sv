@@ -282,4 +282,35 @@ module bank_crossbar
   assert property (@(posedge clk) disable iff (!rst_n)
     !(address_write_valid && address_read_valid && address_write_bank == address_read_bank));
 
+  // check the return of every read
+  // The data are compared with the bank's A_DOUT two edges earlier, so a late return or one from
+  // another bank fails even when its tag matches. The compare is exact in four states, because
+  // an unwritten word reads as unknown.
+  bank0_latency: assert property (@(posedge clk) disable iff (!rst_n)
+    $past(address_read_select[0], BANK_LATENCY) |-> return_valid
+      && return_tag == $past(address_read_tag, BANK_LATENCY) && return_data === $past(bank_dout[0], 2));
+  bank1_latency: assert property (@(posedge clk) disable iff (!rst_n)
+    $past(address_read_select[1], BANK_LATENCY) |-> return_valid
+      && return_tag == $past(address_read_tag, BANK_LATENCY) && return_data === $past(bank_dout[1], 2));
+  bank2_latency: assert property (@(posedge clk) disable iff (!rst_n)
+    $past(address_read_select[2], BANK_LATENCY) |-> return_valid
+      && return_tag == $past(address_read_tag, BANK_LATENCY) && return_data === $past(bank_dout[2], 2));
+  bank3_latency: assert property (@(posedge clk) disable iff (!rst_n)
+    $past(address_read_select[3], BANK_LATENCY) |-> return_valid
+      && return_tag == $past(address_read_tag, BANK_LATENCY) && return_data === $past(bank_dout[3], 2));
+  bank4_latency: assert property (@(posedge clk) disable iff (!rst_n)
+    $past(address_read_select[4], BANK_LATENCY) |-> return_valid
+      && return_tag == $past(address_read_tag, BANK_LATENCY) && return_data === $past(bank_dout[4], 2));
+
+  // count the checked reads of each bank
+  bank0_checked: cover property (@(posedge clk) disable iff (!rst_n) $past(address_read_select[0], BANK_LATENCY));
+  bank1_checked: cover property (@(posedge clk) disable iff (!rst_n) $past(address_read_select[1], BANK_LATENCY));
+  bank2_checked: cover property (@(posedge clk) disable iff (!rst_n) $past(address_read_select[2], BANK_LATENCY));
+  bank3_checked: cover property (@(posedge clk) disable iff (!rst_n) $past(address_read_select[3], BANK_LATENCY));
+  bank4_checked: cover property (@(posedge clk) disable iff (!rst_n) $past(address_read_select[4], BANK_LATENCY));
+
+  // see a read issued beside a write to another bank
+  read_beside_write: cover property (@(posedge clk) disable iff (!rst_n)
+    address_read_valid && address_write_valid && address_read_bank != address_write_bank);
+
 endmodule

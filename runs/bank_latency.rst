@@ -33,6 +33,107 @@ The test simulates the RTL with the kit's functional SRAM model, so it counts cy
 nothing about delays. The seven cycles are ``BANK_LATENCY`` of *Abingdon-DEMOD specification*,
 section Deinterleaver.
 
+The unit test reads each bank alone while the crossbar is idle, and the deinterleaver matches
+returns to reads by their tag. A crossbar that took 8 cycles, or held a read behind a write to
+another bank, would therefore still give the right LLRs in the testbench. The crossbar itself
+checks every read for that reason.
+
+Latency in the testbench
+------------------------
+
+The crossbar holds one assertion for each bank, ``bank0_latency`` to ``bank4_latency``. When a
+read of the bank stands in the address register, the output register must hold
+``return_valid``, the read's tag and the data that the bank's ``A_DOUT`` gave to the capture
+row, exactly ``BANK_LATENCY`` (7) cycles later. The data are compared in four states, so an
+unwritten word that reads as unknown returns as unknown. The assertions run in every testbench
+run, in the deinterleaver unit test and in the four-state check from reset. The cover points
+``bank0_checked`` to ``bank4_checked`` count the reads that the assertions checked, and
+``read_beside_write`` counts the reads issued in the same cycle as a write to another bank.
+
+``make bank-latency`` runs ``tests/banklat/run.py``. The script builds the testbench with
+Verilator, with the options of sign-off's testbench check and the cover points counted, and
+runs every plusargs entry of ``design.json``. It sums the counts of each run's coverage file and
+fails when a run fails, when a count is missing and when a bank or the read beside a write was
+never counted. ``BANKLAT_BUILD`` sets its folder (``build/banklat`` by default), and
+``CROSSBAR`` names another crossbar source.
+
+Run bank-latency-1 ran ``make bank-latency`` on the RTL of commit ``3313996`` with the
+assertions added to the crossbar, and that commit's testbench. It took 191 s, 160 s of them to
+build:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 12 12 12 12 18
+
+   * - Testbench run
+     - Bank 0
+     - Bank 1
+     - Bank 2
+     - Bank 3
+     - Bank 4
+     - Beside a write
+   * - workload
+     - 27,648
+     - 27,656
+     - 27,648
+     - 27,640
+     - 27,648
+     - 23,390
+   * - modes
+     - 1,531
+     - 1,530
+     - 1,528
+     - 1,528
+     - 1,527
+     - 195
+   * - link_reset
+     - 8,160
+     - 8,162
+     - 8,169
+     - 8,146
+     - 8,130
+     - 3,852
+   * - all eight runs
+     - 37,339
+     - 37,348
+     - 37,345
+     - 37,314
+     - 37,305
+     - 27,437
+
+The runs sequence, datapath_reset, cs_reset, spi and test_mode read no bank. Every run passed,
+so each of the 186,651 reads returned in exactly 7 cycles with its own bank's data, 27,437 of
+them issued beside a write to another bank.
+
+The assertions were seen to fail on a copy of the crossbar with a fourth spine stage, in which
+every bank returns in 8 cycles (``CROSSBAR`` named the copy). The runs workload, modes and
+link_reset stopped on the assertion of bank 2, and the script failed:
+
+.. code-block:: text
+
+   bank_latency: run test=workload FAILED in 2.5 s (exit 1), [1764406000] %Error: bank_crossbar.sv:295: Assertion failed in demod_tb.dut.u_core.u_deinterleaver.u_bank_crossbar.bank2_latency: 'assert' failed.
+   bank_latency: run test=modes FAILED in 8.9 s (exit 1), [6563085000] %Error: bank_crossbar.sv:295: Assertion failed in demod_tb.dut.u_core.u_deinterleaver.u_bank_crossbar.bank2_latency: 'assert' failed.
+   bank_latency: run test=link_reset FAILED in 2.4 s (exit 1), [1764359000] %Error: bank_crossbar.sv:295: Assertion failed in demod_tb.dut.u_core.u_deinterleaver.u_bank_crossbar.bank2_latency: 'assert' failed.
+   bank_latency: FAIL 3 of 8 runs failed or gave no counts: test=workload, test=modes, test=link_reset
+
+The same copy without the assertions passed all eight runs with every LLR equal to the model,
+which is the gap that the assertions close. The script was also seen to fail on that copy,
+because no count could be read, and on a copy in which the cover point of bank 4 could never be
+reached (``no count above zero for bank4_checked``). The sign-off fault ``bank_latency_8``
+plants the fourth stage in the crossbar and expects the testbench check to fail.
+
+The assertions do not change the design. The edited RTL was synthesized into a folder of its
+own and gave a netlist byte for byte equal to ``build/flow/synth/demod_chip.v``, with equal
+cell counts, timing report, equivalence hints and stages. Both netlists have this sha256:
+
+.. code-block:: text
+
+   08769ba180369f8caf38b1544a6f4b3b2d62c065cc5a3a522d21ca77c744cc37
+
+The equivalence reference written from the edited RTL was equal to the one written from the RTL
+without them. Sign-off's design, testbench and coverage checks passed on the edited RTL, with
+line and branch coverage unchanged at 99.8%.
+
 Slack of the bank paths
 -----------------------
 
@@ -141,3 +242,15 @@ What was not checked
 - The SRAMs' ``A_DOUT`` capacitance limit and the slew at the macro pins are not judged here.
 - The simulation counts cycles in the RTL. No gate-level simulation of the bank latency with
   layout delays was run.
+- The assertions do not run in sign-off's gate-level simulations. The netlists are flat and
+  have no crossbar module, and the testbench may not reach inside the design, so nothing can
+  hold them there. Sign-off's rtl check, which compares the final netlist with the RTL register
+  by register, stands in for them, because a crossbar with another stage would not match.
+- The assertions take a reset to last at least 7 core cycles. A shorter pulse of ``rst_n`` that
+  clears a read in flight would fail the assertion of its bank although the design behaves as
+  specified. The testbench holds ``rst_n`` low for 150 ns (12 core cycles) and the ``CTRL``
+  resets for whole SPI frames, and the interface sets no shortest ``rst_n`` pulse.
+- Sign-off's mutation and gate-level checks were not run again with the assertions. Mutants read
+  the RTL without assertions, and the synthesized netlist is unchanged.
+- The counts come from Verilator alone. The four-state runs of the unit test and the check from
+  reset execute the assertions but report no count.
