@@ -278,9 +278,9 @@ clean:
 xcheck:
 	SIM='$(SIM)' tests/xcheck/run.sh
 
-# scan shift and capture on the placed netlist
-scan-shift: $(BUILD)/place/$(DESIGN).odb
-	SIM='$(SIM)' PNR='$(PNR)' tests/scan/run.sh
+# scan shift and capture on the finished netlist, with the chains of the scan description
+scan-shift: scan-description
+	SIM='$(SIM)' tests/scan/run.sh
 
 # equivalence of the synthesized and placed netlists with the RTL, and of a placed copy with one
 # gate changed, which must not pass
@@ -294,11 +294,16 @@ equiv-place: $(BUILD)/export/$(DESIGN).odb | $(BUILD)/synth/$(DESIGN).v
 equiv-fault: $(BUILD)/export/$(DESIGN).odb | $(BUILD)/synth/$(DESIGN).v
 	$(EQUIV_CHECK) fault
 
-# layout picture of the placed design
-.PHONY: picture
+# layout pictures of the placed and the routed design
+.PHONY: picture picture-routed
+PICTURE_KEEPOUT = $$(sed -n 's/^floorplan: keep-out \([0-9.]*\) to \([0-9.]*\) x \([0-9.]*\) to \([0-9.]*\) um/\1 \3 \2 \4/p' $(BUILD)/floorplan/floorplan.log)
 picture: $(BUILD)/place/$(DESIGN).odb
-	PICTURE_KEEPOUT="$$(sed -n 's/^floorplan: keep-out \([0-9.]*\) to \([0-9.]*\) x \([0-9.]*\) to \([0-9.]*\) um/\1 \3 \2 \4/p' $(BUILD)/floorplan/floorplan.log)" \
+	PICTURE_KEEPOUT="$(PICTURE_KEEPOUT)" \
 	  klayout -zz -r flow/picture.py -rd def_file=$(BUILD)/place/$(DESIGN).def -rd out=doc/images/demod_placed.png
+
+picture-routed: $(BUILD)/finish/$(DESIGN).odb
+	PICTURE_KEEPOUT="$(PICTURE_KEEPOUT)" \
+	  klayout -zz -r flow/picture.py -rd def_file=$(BUILD)/finish/$(DESIGN).def -rd straps=1 -rd out=doc/images/demod_routed.png
 
 # continuous integration: every check of tests/run_ci.sh, with a count at the end
 .PHONY: ci tools-present
@@ -327,3 +332,86 @@ SIGNOFF_RUN ?= build/signoff/demod
 .PHONY: em
 em:
 	python3 tests/em/check_em.py $(SIGNOFF_RUN)
+
+# unit tests, each on its own testbench
+.PHONY: unit-frontend unit-backend unit-deinterleaver unit-spi
+unit-frontend:
+	SIM='$(SIM)' SIM_COMPILE='$(SIM_COMPILE)' tests/unit/run_frontend.sh
+
+unit-backend:
+	SIM='$(SIM)' SIM_COMPILE='$(SIM_COMPILE)' tests/unit/run_backend.sh
+
+unit-deinterleaver:
+	SIM='$(SIM)' SIM_COMPILE='$(SIM_COMPILE)' tests/unit/run_deinterleaver.sh
+
+unit-spi:
+	SIM='$(SIM)' SIM_COMPILE='$(SIM_COMPILE)' tests/unit/run_spi.sh
+
+# bank latency assertions over every testbench run, with the count of checked reads per bank
+.PHONY: bank-latency
+bank-latency:
+	python3 tests/banklat/run.py
+
+# floorplan check of the placed database as it stands, with nothing rebuilt
+.PHONY: check-floorplan-only fault-keepout-cell
+check-floorplan-only:
+	@$(PNR) -log $(BUILD)/place/check.log flow/check_floorplan.tcl > /dev/null; status=$$?; \
+	  grep '^check:' $(BUILD)/place/check.log; exit $$status
+
+# placed database with one cell moved into the keep-out, for the fault check
+fault-keepout-cell:
+	@$(PNR) -log $(BUILD)/place/keepout_cell.log tests/faults/keepout_cell.tcl > /dev/null \
+	  || { tail -5 $(BUILD)/place/keepout_cell.log; exit 1; }
+	@grep '^fault:' $(BUILD)/place/keepout_cell.log
+
+# hand-off views and scan description of the signed-off layout
+VIEWS := build/views
+VIEW_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+VIEW_MODES := func shift capture
+VIEWS_SIGNOFF ?= build/signoff/demod
+
+# The finish database, netlist and GDS are named by their absolute paths, for which make has no
+# rule. So a view never reruns a flow stage, and a missing input stops the build.
+VIEW_DATABASE := $(abspath $(BUILD)/finish/$(DESIGN).odb)
+VIEW_NETLIST := $(abspath $(BUILD)/finish/$(DESIGN).v)
+VIEW_GDS := $(abspath $(BUILD)/gds/$(DESIGN).gds)
+VIEW_FILES := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_supplies.v \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS)/demod_$(mode).sdc) $(VIEWS)/$(DESIGN)_scan.txt
+
+.PHONY: views scan-description
+
+# check every view against the pad list and the signed-off run
+views: $(VIEW_FILES)
+	@openroad -no_splash -exit -threads 4 flow/check_views.tcl > $(VIEWS)/check.log 2>&1; status=$$?; \
+	  grep '^views:' $(VIEWS)/check.log; [ $$status -eq 0 ] && grep -q '^views: read-back PASS' $(VIEWS)/check.log
+	@python3 flow/check_views.py $(VIEWS) $(VIEWS_SIGNOFF)
+
+# abstract, netlists and parasitics, in one session
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_supplies.v $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef) &: \
+    $(VIEW_DATABASE) flow/settings.tcl flow/views.tcl
+	@mkdir -p $(VIEWS)
+	openroad -no_splash -exit -threads 4 flow/views.tcl > $(VIEWS)/views.log 2>&1 || { tail -20 $(VIEWS)/views.log; exit 1; }
+	@grep '^views:' $(VIEWS)/views.log
+
+# timing model of the functional mode, one corner a session
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.spef $(VIEW_DATABASE) flow/settings.tcl flow/views_timing.tcl constraints/demod_func.sdc
+	TIMING_CORNER=$* openroad -no_splash -exit -threads 4 flow/views_timing.tcl > $(VIEWS)/timing_$*.log 2>&1 \
+	  || { tail -20 $(VIEWS)/timing_$*.log; exit 1; }
+	@grep '^views:' $(VIEWS)/timing_$*.log
+
+# GDS with seal ring and fill, and each mode's constraints, as sign-off read them
+$(VIEWS)/$(DESIGN).gds: $(VIEW_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/demod_%.sdc: constraints/demod_%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# scan chains and test settings, which the scan shift check reads
+scan-description: $(VIEWS)/$(DESIGN)_scan.txt
+
+$(VIEWS)/$(DESIGN)_scan.txt: $(VIEW_NETLIST) flow/scan_description.py constraints/demod_shift.sdc \
+    constraints/demod_capture.sdc $(wildcard signoff/demod*.toml)
+	python3 flow/scan_description.py $(BUILD)/finish/$(DESIGN).v signoff/demod.toml $@

@@ -1,5 +1,5 @@
 # Layout picture
-# Run as: klayout -zz -r flow/picture.py -rd def_file=DEF -rd out=PNG
+# Run as: klayout -zz -r flow/picture.py -rd def_file=DEF -rd out=PNG [-rd straps=1]
 import os
 import pya
 
@@ -35,7 +35,7 @@ picture = pya.Layout()
 picture.dbu = source.dbu
 canvas = picture.create_cell("picture")
 layers = {}
-for kind in ("die", "cell", "macro", "pad", "keepout"):
+for kind in ("die", "cell", "macro", "pad", "strap", "keepout"):
     layers[kind] = picture.layer(len(layers) + 1, 0, kind)
 canvas.shapes(layers["die"]).insert(top.bbox())
 for instance in top.each_inst():
@@ -52,6 +52,18 @@ for instance in top.each_inst():
         kind = "cell"
     canvas.shapes(layers[kind]).insert(box)
 
+# draw the top-metal supply straps of a routed design
+# Signal wires on the top metals are narrow, so only shapes of 5 um and wider are drawn.
+if globals().get("straps", "0") == "1":
+    for layer_index in source.layer_indexes():
+        info = source.get_info(layer_index)
+        if info.name not in ("TopMetal1", "TopMetal2"):
+            continue
+        for shape in top.shapes(layer_index).each():
+            box = shape.bbox()
+            if min(box.width(), box.height()) * source.dbu >= 5.0:
+                canvas.shapes(layers["strap"]).insert(box)
+
 # mark the keep-out
 keepout = os.environ.get("PICTURE_KEEPOUT")
 if keepout:
@@ -59,7 +71,8 @@ if keepout:
     canvas.shapes(layers["keepout"]).insert(pya.DBox(x0, y0, x1, y1))
 
 # draw each kind in its own colour
-colors = {"die": 0xc8c8c8, "cell": 0x3070c0, "macro": 0xc04040, "pad": 0x30a030, "keepout": 0xe0a000}
+colors = {"die": 0xc8c8c8, "cell": 0x3070c0, "macro": 0xc04040, "pad": 0x30a030, "keepout": 0xe0a000,
+          "strap": 0x404040}
 view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
@@ -72,8 +85,8 @@ for kind, color in colors.items():
     properties.source = f"{info.layer}/{info.datatype}"
     properties.fill_color = color
     properties.frame_color = color
-    properties.dither_pattern = 1 if kind == "die" else 0
-    properties.transparent = kind == "die"
+    properties.dither_pattern = {"die": 1, "strap": 2}.get(kind, 0)
+    properties.transparent = kind in ("die", "strap")
     view.insert_layer(view.end_layers(), properties)
 view.max_hier()
 view.zoom_fit()

@@ -45,6 +45,7 @@ check check-floorplan make check-floorplan
 check equivalence make equiv-place
 check signoff-early signoff_check signoff/demod.toml --early build/flow/place/demod_chip.def
 check xcheck make xcheck
+check finish make finish
 check scan-shift make scan-shift
 
 echo "ci: failed: ${failures[*]:-none}"

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Scan chains of a placed netlist."""
+"""Scan chains of the scan description, and broken copies for the shift check."""
 
 import re
 import sys
@@ -8,7 +8,6 @@ CHAINS = 4
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\(\s*(.*?)\s*\)(?=\s*[,)]|\s*$)", re.S)
 OUTPUTS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO", "p2c", "A_DOUT"}
-SCAN_MUX = ".u_llr_tx.u_scan_mux"
 
 
 def fail(message):
@@ -30,82 +29,49 @@ def read_cells(path):
         if master in ("module", "input", "output", "wire", "inout"):
             continue
         pins = {pin: nets_of(net.strip()) for pin, net in PIN.findall(body)}
-        cells[name.strip()] = (master, pins, match.start(3), match.end(3))
+        cells[name.strip().lstrip("\\")] = (master, pins, match.start(3), match.end(3))
     if not cells:
         fail(f"no cells in {path}")
     return text, cells
 
 
 def index_nets(cells):
-    loads = {}
     drivers = {}
     for name, (master, pins, _, _) in cells.items():
         for pin, nets in pins.items():
             for net in nets:
                 if pin in OUTPUTS:
                     drivers[net] = (name, pin)
-                else:
-                    loads.setdefault(net, []).append((name, pin))
-    return loads, drivers
+    return drivers
 
 
-def trace(cells, loads):
-    # follow buffers and inverter pairs to the next scan input
-    def next_scan_input(start):
-        found = []
-        pending = [(start, 0)]
-        seen = set()
-        while pending:
-            net, inversions = pending.pop()
-            if net in seen:
+def read_description(path):
+    # chains as lists of (flop, capture) in scan order, scan input first
+    lengths = {}
+    chains = [[] for _ in range(CHAINS)]
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if not fields or fields[0] in ("#", "design", "netlist", "mode"):
                 continue
-            seen.add(net)
-            for name, pin in loads.get(net, []):
-                master, pins, _, _ = cells[name]
-                if pin == "SCD" or (pin == "A1" and SCAN_MUX in name):
-                    found.append((name, inversions))
-                elif master.startswith("sg13g2_buf_") and pin == "A":
-                    pending.extend((out, inversions) for out in pins["X"])
-                elif master.startswith("sg13g2_inv_") and pin == "A":
-                    pending.extend((out, inversions + 1) for out in pins["Y"])
-        return found
-
-    chains = []
+            if fields[0] == "chain" and fields[-2] == "length":
+                lengths[int(fields[1])] = int(fields[-1])
+            elif fields[0] == "flop" and len(fields) == 7:
+                k, position = int(fields[1]), int(fields[2])
+                if k >= CHAINS or position != len(chains[k]):
+                    fail(f"{path}:{number}: flop {k} {position} is out of order")
+                chains[k].append((fields[3], fields[6]))
+            elif not fields[0].startswith("#"):
+                fail(f"{path}:{number}: cannot read {line.strip()}")
     for k in range(CHAINS):
-        pad = cells.get(f"u_pad_link_data_{k}")
-        if pad is None or not pad[1].get("p2c"):
-            fail(f"no pad u_pad_link_data_{k} with a core net")
-        net = pad[1]["p2c"][0]
-        flops = []
-        visited = set()
-        while True:
-            found = next_scan_input(net)
-            if len(found) != 1:
-                fail(f"chain {k} after {len(flops)} flops: net {net} reaches {len(found)} scan inputs {found[:4]}")
-            name, inversions = found[0]
-            if inversions % 2:
-                fail(f"chain {k} inverts before {name}")
-            if SCAN_MUX in name:
-                if not name.endswith(f"u_scan_mux{k}.u_cell"):
-                    fail(f"chain {k} ends at {name}")
-                break
-            if name in visited:
-                fail(f"chain {k} loops at {name}")
-            visited.add(name)
-            flops.append(name)
-            outputs = cells[name][1].get("Q")
-            if not outputs:
-                fail(f"{name} drives no net from Q")
-            net = outputs[0]
-        chains.append(flops)
+        if lengths.get(k) != len(chains[k]) or not chains[k]:
+            fail(f"{path}: chain {k} has length {lengths.get(k)} and {len(chains[k])} flops")
     return chains
 
 
 def sram_fed(cells, drivers):
     # mark nets whose combinational fan-in reaches an SRAM output
-    # Flops, pads and ties end the cone, so each mark covers the logic of one capture cycle.
     memo = {}
-    busy = set()
 
     def cone_inputs(net):
         driver = drivers.get(net)
@@ -121,6 +87,7 @@ def sram_fed(cells, drivers):
 
     def reaches(start):
         stack = [(start, False)]
+        busy = set()
         while stack:
             net, expanded = stack.pop()
             if net in memo:
@@ -141,45 +108,81 @@ def sram_fed(cells, drivers):
     return reaches
 
 
-def main():
-    if len(sys.argv) < 4 or sys.argv[1] not in ("trace", "swap", "cut", "open"):
-        fail("usage: chains.py trace NETLIST ORDER, or chains.py swap|cut|open NETLIST OUT POSITION")
-    command, netlist, out = sys.argv[1], sys.argv[2], sys.argv[3]
-    text, cells = read_cells(netlist)
-    loads, drivers = index_nets(cells)
-    chains = trace(cells, loads)
+def gated(flop, cells, drivers):
+    # tell whether a clock gate lies between the flop and its clock pad
+    net = cells[flop][1]["CLK"][0]
+    while net in drivers:
+        name, _ = drivers[net]
+        master, pins, _, _ = cells[name]
+        if master.startswith("sg13g2_slgcp"):
+            return True
+        if not master.startswith(("sg13g2_buf_", "sg13g2_inv_", "sg13g2_mux2")):
+            return False
+        net = pins["A0" if master.startswith("sg13g2_mux2") else "A"][0]
+    return False
 
-    # write the order with the flops that capture an SRAM output
-    if command == "trace":
-        reaches = sram_fed(cells, drivers)
-        marked = 0
-        with open(out, "w") as handle:
-            for k, flops in enumerate(chains):
-                for position, name in enumerate(flops):
-                    fed = int(any(reaches(net) for net in cells[name][1].get("D", [])))
-                    marked += fed
-                    handle.write(f"{k} {position} {fed} {name}\n")
-        print("chains: lengths " + " ".join(str(len(flops)) for flops in chains))
-        print(f"chains: {marked} flops capture logic fed by an SRAM output")
-        return
 
+def write_flops(chains, cells, order, module):
+    # write the order for the testbench, and a module that brings out every flop's Q
+    missing = [name for flops in chains for name, _ in flops if name not in cells or "Q" not in cells[name][1]]
+    if missing:
+        fail(f"{len(missing)} flops of the description have no cell with Q in the netlist, the first {missing[0]}")
+    with open(order, "w") as handle:
+        for k, flops in enumerate(chains):
+            for position, (name, capture) in enumerate(flops):
+                handle.write(f"{k} {position} {int(capture == 'sram')} {name}\n")
+    with open(module, "w") as handle:
+        handle.write("// Scan flop outputs in the order of the scan description\n")
+        handle.write("module scan_flops;\n")
+        for k, flops in enumerate(chains):
+            handle.write(f"  wire [{len(flops) - 1}:0] chain_{k};\n")
+            for position, (name, _) in enumerate(flops):
+                handle.write(f"  assign chain_{k}[{position}] = scan_tb.dut.\\{name} .Q;\n")
+        handle.write("endmodule\n")
+    marked = sum(capture == "sram" for flops in chains for _, capture in flops)
+    print("chains: lengths " + " ".join(str(len(flops)) for flops in chains))
+    print(f"chains: {marked} flops capture logic fed by an SRAM output")
+
+
+def misorder(path, out, position):
+    # swap two neighbouring flops of chain 0 in a copy of the description
+    lines = open(path).read().splitlines(keepends=True)
+    index = {}
+    for number, line in enumerate(lines):
+        fields = line.split()
+        if fields[:1] == ["flop"] and fields[1] == "0" and int(fields[2]) in (position, position + 1):
+            index[int(fields[2])] = (number, fields)
+    if len(index) != 2:
+        fail(f"no flops {position} and {position + 1} of chain 0 in {path}")
+    (first, one), (second, other) = index[position], index[position + 1]
+    one[3:], other[3:] = other[3:], one[3:]
+    lines[first] = " ".join(one) + "\n"
+    lines[second] = " ".join(other) + "\n"
+    with open(out, "w") as handle:
+        handle.writelines(lines)
+    print(f"chains: swapped flops {position} and {position + 1} of chain 0 in {out}")
+
+
+def rewire(text, cells, chains, command, position):
     # rewire a copy, the later instance first, so that the earlier offsets stay valid
     # The open data input goes to a net that nothing drives, and the flop is the first at or
-    # after the position in chain 3 that no SRAM output reaches.
-    position = int(sys.argv[4])
+    # after the position in chain 3 that no SRAM output reaches and no clock gate holds, so
+    # that the capture clocks it for certain.
     if command == "swap":
-        first, second = chains[0][position], chains[1][position]
+        first, second = chains[0][position][0], chains[1][position][0]
         edits = [(first, "SCD", cells[second][1]["SCD"][0]), (second, "SCD", cells[first][1]["SCD"][0])]
         note = f"swapped the scan inputs of {first} and {second}"
     elif command == "cut":
-        first = chains[2][position]
+        first = chains[2][position][0]
         edits = [(first, "SCD", "1'b0")]
         note = f"tied the scan input of {first} low"
     else:
+        drivers = index_nets(cells)
         reaches = sram_fed(cells, drivers)
-        candidates = [name for name in chains[3][position:] if not any(reaches(net) for net in cells[name][1]["D"])]
+        candidates = [name for name, _ in chains[3][position:]
+                      if not any(reaches(net) for net in cells[name][1]["D"]) and not gated(name, cells, drivers)]
         if not candidates:
-            fail(f"no flop in chain 3 from {position} on is free of SRAM outputs")
+            fail(f"no flop in chain 3 from {position} on is free of SRAM outputs and clock gates")
         first = candidates[0]
         edits = [(first, "D", "scan_open_data")]
         note = f"left the data input of {first} open"
@@ -188,9 +191,30 @@ def main():
         pattern = r"\." + pin + r"\(\s*.*?\s*\)(?=\s*[,)]|\s*$)"
         body = re.sub(pattern, lambda _: f".{pin}({net} )", text[start:end], count=1, flags=re.S)
         text = text[:start] + body + text[end:]
-    with open(out, "w") as handle:
-        handle.write(text)
-    print(f"chains: {note} in {out}")
+    return text, note
+
+
+def main():
+    usage = ("usage: chains.py flops DESCRIPTION NETLIST ORDER MODULE, chains.py misorder DESCRIPTION OUT POSITION, "
+             "or chains.py swap|cut|open DESCRIPTION NETLIST OUT POSITION")
+    if len(sys.argv) < 5:
+        fail(usage)
+    command = sys.argv[1]
+    if command == "flops" and len(sys.argv) == 6:
+        chains = read_description(sys.argv[2])
+        _, cells = read_cells(sys.argv[3])
+        write_flops(chains, cells, sys.argv[4], sys.argv[5])
+    elif command == "misorder" and len(sys.argv) == 5:
+        misorder(sys.argv[2], sys.argv[3], int(sys.argv[4]))
+    elif command in ("swap", "cut", "open") and len(sys.argv) == 6:
+        chains = read_description(sys.argv[2])
+        text, cells = read_cells(sys.argv[3])
+        text, note = rewire(text, cells, chains, command, int(sys.argv[5]))
+        with open(sys.argv[4], "w") as handle:
+            handle.write(text)
+        print(f"chains: {note} in {sys.argv[4]}")
+    else:
+        fail(usage)
 
 
 if __name__ == "__main__":

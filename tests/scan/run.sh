@@ -1,12 +1,11 @@
 #!/bin/sh
-# Scan shift check of the placed netlist
+# Scan shift check of the routed netlist
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=$root/build/scan
+build=${SCAN_BUILD:-$root/build/scan}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-layout=build/flow/place/demod_chip.def
-report=build/flow/place/place.log
-mode=${1:-placed}
+description=${SCAN_DESCRIPTION:-build/views/demod_chip_scan.txt}
+mode=${1:-routed}
 cd "$root"
 mkdir -p "$build"
 start=$(date +%s.%N)
@@ -16,72 +15,80 @@ elapsed() {
 }
 
 case $mode in
-  placed | swap | cut | open) ;;
+  routed | swap | cut | open | misorder) ;;
   *)
-    echo "scan: FAIL unknown mode $mode (placed, or swap, cut or open for a broken copy)"
+    echo "scan: FAIL unknown mode $mode (routed, or swap, cut, open or misorder for a broken copy)"
     exit 1
     ;;
 esac
-for file in "$layout" "$report" "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"; do
-  if [ ! -f "$file" ]; then
+for file in "$description" "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"; do
+  if [ ! -s "$file" ]; then
     echo "scan: FAIL no $file"
     exit 1
   fi
 done
-if [ -z "$PNR" ]; then
-  PNR=$(sed -n 's/^PNR = //p' tools/tools.mk)
-fi
 
-# write the placed netlist
-netlist=$build/demod_chip.v
-echo "scan: writing the netlist of $layout"
-if ! SCAN_NETLIST=$netlist $PNR -log "$build/netlist.log" tests/scan/netlist.tcl > /dev/null 2>&1; then
-  tail -5 "$build/netlist.log"
-  echo "scan: FAIL the netlist was not written"
+# swap two neighbours in a copy of the description
+# The netlist stays right, so only the check of each flop against its position can catch it.
+if [ "$mode" = misorder ]; then
+  python3 tests/scan/chains.py misorder "$description" "$build/misorder.txt" 800
+  description=$build/misorder.txt
+fi
+echo "scan: reading $description"
+
+# find the netlist that the description was made from
+set -- $(awk '$1 == "netlist" { print $2, $3 }' "$description")
+netlist=$1
+recorded=$2
+if [ -z "$netlist" ] || [ ! -s "$netlist" ]; then
+  echo "scan: FAIL $description names no netlist that exists (${netlist:-none})"
+  exit 1
+fi
+if [ "$(sha256sum "$netlist" | cut -d' ' -f1)" != "$recorded" ]; then
+  echo "scan: FAIL $netlist has changed since $description was made from it"
   exit 1
 fi
 
-# read the chain lengths that the layout reported
-lengths=$(sed -n 's/^scan: [0-9]* flops in chains of //p' "$report" | tail -1)
+# read the chain lengths and the test settings
+lengths=$(awk '$1 == "chain" && $(NF - 1) == "length" { print $NF }' "$description")
 if [ "$(echo $lengths | wc -w)" -ne 4 ]; then
-  echo "scan: FAIL $report gives no four chain lengths"
+  echo "scan: FAIL $description gives no four chain lengths"
   exit 1
 fi
-echo "scan: the layout reports chains of $lengths"
+setting() {
+  awk -v mode="$1" -v kind="$2" -v name="$3" -v field="$4" \
+    '$1 == "mode" && $2 == mode && $3 == kind && $4 == name { print $field; found = 1 } END { exit !found }' "$description" \
+    || { echo "scan: FAIL $description has no $1 $2 $3" >&2; exit 1; }
+}
+shift_period=$(setting shift clock core_clk 8)
+capture_period=$(setting capture clock core_clk 8)
+shift_test_mode=$(setting shift pin test_mode 5)
+shift_scan_en=$(setting shift pin scan_en 5)
+shift_rst_n=$(setting shift pin rst_n 5)
+capture_test_mode=$(setting capture pin test_mode 5)
+capture_scan_en=$(setting capture pin scan_en 5)
+echo "scan: chains of $(echo $lengths), shift at $shift_period ns with test_mode $shift_test_mode and scan_en $shift_scan_en," \
+  "capture at $capture_period ns with scan_en $capture_scan_en"
 
-# trace the chains in the netlist and compare
-python3 tests/scan/chains.py trace "$netlist" "$build/order.txt" | tee "$build/trace.log"
-traced=$(sed -n 's/^chains: lengths //p' "$build/trace.log")
-if [ "$traced" != "$(echo $lengths)" ]; then
-  echo "scan: FAIL the netlist has chains of ${traced:-no length}, the layout reports $lengths"
-  exit 1
-fi
+# write the flop order and the module that shows each flop's output
+python3 tests/scan/chains.py flops "$description" "$netlist" "$build/order.txt" "$build/scan_flops.sv" \
+  | tee "$build/flops.log"
 
 # break a copy of the netlist
 # Flops 800 of chains 0 and 1 swap their scan inputs, so both chains keep their length. The cut
 # ties the scan input of flop 900 of chain 2 low. The open copy leaves the data input of a flop
 # near position 400 of chain 3 undriven, which only the capture can show.
 case $mode in
-  swap)
-    python3 tests/scan/chains.py swap "$netlist" "$build/swap.v" 800
-    netlist=$build/swap.v
-    ;;
-  cut)
-    python3 tests/scan/chains.py cut "$netlist" "$build/cut.v" 900
-    netlist=$build/cut.v
-    ;;
-  open)
-    python3 tests/scan/chains.py open "$netlist" "$build/open.v" 400
-    netlist=$build/open.v
+  swap | cut | open)
+    python3 tests/scan/chains.py "$mode" "$description" "$netlist" "$build/$mode.v" \
+      "$(case $mode in swap) echo 800 ;; cut) echo 900 ;; open) echo 400 ;; esac)"
+    netlist=$build/$mode.v
     ;;
 esac
-if [ "$mode" != placed ]; then
-  python3 tests/scan/chains.py trace "$netlist" /dev/null || echo "scan: the trace of the $mode copy fails"
-fi
 
 # give each flop 100 ps from clock to Q in a copy of the cell models
-# Without a clock tree delay, a flop behind a clock gate or multiplexer could otherwise take its
-# neighbour's new bit in the same time step.
+# Without a delay, a flop behind a clock gate, a test clock multiplexer or a clock tree buffer
+# could otherwise take its neighbour's new bit in the same time step.
 models=$build/sg13g2_stdcell_q_delay.v
 sed -e 's/^\(\s*\)buf (Q, int_fwire_IQ);/\1buf #(0.1) (Q, int_fwire_IQ);/' \
     -e 's/^\(\s*\)buf (Q_N, int_fwire_IQN);/\1buf #(0.1) (Q_N, int_fwire_IQN);/' \
@@ -103,21 +110,25 @@ list=$build/$mode.f
   echo "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
   echo "$models"
   echo "$netlist"
+  echo "$build/scan_flops.sv"
   echo "tests/scan/scan_tb.sv"
 } > "$list"
 
-# shift, capture and unload
+# shift, check the order, capture and unload
 set -- $lengths
 echo "scan: simulating $(basename "$netlist") after $(elapsed) s"
 status=0
 tools/simulate.sh netlist "$list" scan_tb "$build/$mode.log" \
   "+length0=$1" "+length1=$2" "+length2=$3" "+length3=$4" "+order=$build/order.txt" \
+  "+shift_period=$shift_period" "+capture_period=$capture_period" \
+  "+shift_test_mode=$shift_test_mode" "+shift_scan_en=$shift_scan_en" "+shift_rst_n=$shift_rst_n" \
+  "+capture_test_mode=$capture_test_mode" "+capture_scan_en=$capture_scan_en" \
   "+unknown=$build/$mode.unknown.txt" || status=$?
 grep -E '^(\[[0-9. ]+us\] )?scan:' "$build/$mode.log" || true
 echo "scan: $(elapsed) s, log in $build/$mode.log"
 
 # judge the run
-if [ "$mode" = placed ]; then
+if [ "$mode" = routed ]; then
   if [ $status -eq 0 ] && grep -q '^scan: PASS$' "$build/$mode.log"; then
     echo "scan: PASS"
     exit 0

@@ -1,11 +1,11 @@
-// Scan shift and capture on the placed netlist
+// Scan shift and capture on the routed netlist
 `timescale 1ns/1ps
 
 module scan_tb;
 
-  localparam real HALF_NS = 25.0;
   localparam int CHAINS = 4;
   localparam int REPORT_LIMIT = 10;
+  localparam int ORDER_CHECKS = 16;
 
   // pins
   logic core_clk = 1'b0;
@@ -42,7 +42,7 @@ module scan_tb;
     .llr_clk(llr_clk)
   );
 
-  // chain lengths from the layout's report
+  // chain lengths from the scan description
   int length [CHAINS];
   int longest = 0;
   int failures = 0;
@@ -53,31 +53,63 @@ module scan_tb;
       $display("[%0.3f us] scan: FAIL %s", $realtime / 1000.0, message);
   endtask
 
-  // bit t of the stream shifted into chain k
+  // streams shifted into the chains
   // Three stretches of one chain length each: alternating bits, a walking one at a place of
-  // the chain's own, and a 16-bit LFSR seeded by the chain. No two chains carry the same stream.
-  function automatic logic stream_bit(input int k, input int t);
+  // the chain's own, and a 16-bit LFSR seeded by the chain, which runs on for the order check.
+  // No two chains carry the same stream.
+  bit stream [CHAINS][$];
+
+  task automatic make_streams(input int count);
     logic [15:0] state;
-    int n;
-    if (t < length[k])
-      return 1'((t + k) % 2);
-    if (t < 2 * length[k])
-      return 1'(t == length[k] + 1 + 37 * k);
-    state = 16'hACE1 ^ 16'(k * 16'h1357);
-    n = t - 2 * length[k];
-    for (int i = 0; i <= n; i++)
-      state = {state[14:0], state[15] ^ state[13] ^ state[12] ^ state[10]};
-    return state[0];
+    for (int k = 0; k < CHAINS; k++) begin
+      state = 16'hACE1 ^ 16'(k * 16'h1357);
+      for (int t = 0; t < count; t++) begin
+        if (t < length[k]) begin
+          stream[k].push_back(1'((t + k) % 2));
+        end else if (t < 2 * length[k]) begin
+          stream[k].push_back(t == length[k] + 1 + 37 * k);
+        end else begin
+          state = {state[14:0], state[15] ^ state[13] ^ state[12] ^ state[10]};
+          stream[k].push_back(state[0]);
+        end
+      end
+    end
+  endtask
+
+  function automatic logic stream_bit(input int k, input int t);
+    return stream[k][t];
   endfunction
 
+  // flop outputs in the description's order
+  scan_flops flops();
+
+  function automatic logic flop_q(input int k, input int position);
+    case (k)
+      0: return flops.chain_0[position];
+      1: return flops.chain_1[position];
+      2: return flops.chain_2[position];
+      default: return flops.chain_3[position];
+    endcase
+  endfunction
+
+  // test settings from the scan description
+  real period_ns;
+  real shift_period_ns;
+  real capture_period_ns;
+  int shift_test_mode;
+  int shift_scan_en;
+  int shift_rst_n;
+  int capture_test_mode;
+  int capture_scan_en;
+
   // run one core_clk cycle from a falling edge
-  // The scan inputs change and the outputs are read half a cycle from the rising edge, as a
-  // tester would at 20 MHz.
+  // The scan inputs change and the outputs are read half a cycle from the rising edge. The
+  // netlist runs without delays, so the tester's budgets are left to the timing of each mode.
   task automatic cycle(input logic [3:0] scan_in);
     link_data[3:0] = scan_in;
-    #(HALF_NS);
+    #(period_ns / 2);
     core_clk = 1'b1;
-    #(HALF_NS);
+    #(period_ns / 2);
     core_clk = 1'b0;
   endtask
 
@@ -91,6 +123,8 @@ module scan_tb;
   int output_unknown = 0;
   int shifts;
   bit sram_fed [int];
+  string flop_name [int];
+  int misplaced [CHAINS];
   string order_path;
   int unknown_file = 0;
   string unknown_path;
@@ -112,11 +146,32 @@ module scan_tb;
       fail($sformatf("cannot read %s", order_path));
       return;
     end
-    while ($fscanf(fd, "%d %d %d %s", k, position, fed, name) == 4)
+    while ($fscanf(fd, "%d %d %d %s", k, position, fed, name) == 4) begin
+      flop_name[k * 1_000_000 + position] = name;
       if (fed != 0)
         sram_fed[k * 1_000_000 + position] = 1'b1;
+    end
     $fclose(fd);
     $display("scan: %0d flops capture logic fed by an SRAM output", sram_fed.num());
+  endtask
+
+  // every flop against the bit that the description's order puts there
+  // After t shifts, flop p of chain k holds bit t - 1 - p of its stream. Sixteen checks in a row
+  // in the LFSR stretch give each position a pattern of its own, so two flops in the wrong order
+  // are found wherever they stand.
+  task automatic check_order(input int t);
+    logic expected;
+    for (int k = 0; k < CHAINS; k++)
+      for (int position = 0; position < length[k]; position++) begin
+        expected = stream_bit(k, t - 1 - position);
+        if (flop_q(k, position) !== expected) begin
+          misplaced[k]++;
+          if (misplaced[k] <= 3)
+            fail($sformatf("chain %0d flop %0d (%s) holds %b after %0d shifts, expected %b", k, position,
+                           flop_name.exists(k * 1_000_000 + position) ? flop_name[k * 1_000_000 + position] : "?",
+                           flop_q(k, position), t, expected));
+        end
+      end
   endtask
 
   // other outputs once every flop holds a shifted bit
@@ -140,19 +195,33 @@ module scan_tb;
         longest = length[k];
       first_known[k] = -1;
       mismatches[k] = 0;
+      misplaced[k] = 0;
       unknown[k] = 0;
       masked[k] = 0;
       ones[k] = 0;
     end
+    if (!$value$plusargs("shift_period=%f", shift_period_ns) || !$value$plusargs("capture_period=%f", capture_period_ns)
+        || !$value$plusargs("shift_test_mode=%d", shift_test_mode) || !$value$plusargs("shift_scan_en=%d", shift_scan_en)
+        || !$value$plusargs("shift_rst_n=%d", shift_rst_n) || !$value$plusargs("capture_test_mode=%d", capture_test_mode)
+        || !$value$plusargs("capture_scan_en=%d", capture_scan_en)) begin
+      $display("scan: FAIL the test settings are missing");
+      $error("scan: test settings missing");
+      $finish;
+    end
     read_order();
-    $display("scan: chain lengths %0d %0d %0d %0d, test_mode 1, scan_en 1, core_clk at 20 MHz",
-             length[0], length[1], length[2], length[3]);
+    period_ns = shift_period_ns;
+    test_mode = 1'(shift_test_mode);
+    scan_en = 1'(shift_scan_en);
+    rst_n = 1'(shift_rst_n);
+    $display("scan: chain lengths %0d %0d %0d %0d, test_mode %0d, scan_en %0d, rst_n %0d, core_clk period %0.1f ns",
+             length[0], length[1], length[2], length[3], test_mode, scan_en, rst_n, period_ns);
 
     // shift three chain lengths from the unknown power-up state
     // Cycle t shows the bit shifted in at t - length after t rising edges; before that the
     // output holds the power-up state and must still be unknown.
-    shifts = 3 * longest;
-    #(HALF_NS);
+    shifts = 3 * longest + ORDER_CHECKS;
+    make_streams(shifts);
+    #(period_ns / 2);
     for (int t = 0; t < shifts; t++) begin
       for (int k = 0; k < CHAINS; k++)
         in_bits[k] = stream_bit(k, t);
@@ -169,6 +238,8 @@ module scan_tb;
       end
       if (t >= longest)
         check_outputs(t);
+      if (t >= 3 * longest)
+        check_order(t);
       cycle(in_bits);
       if ((t + 1) % 1000 == 0)
         $display("[%0.3f us] scan: %0d of %0d shifts", $realtime / 1000.0, t + 1, shifts);
@@ -178,15 +249,22 @@ module scan_tb;
     for (int k = 0; k < CHAINS; k++) begin
       $display("scan: chain %0d first known output after %0d shifts (length %0d), %0d mismatches in %0d checked bits",
                k, first_known[k], length[k], mismatches[k], shifts - length[k]);
+      $display("scan: chain %0d order checked %0d times on %0d flops, %0d flop values differ from the description",
+               k, ORDER_CHECKS, length[k], misplaced[k]);
       if (first_known[k] != length[k])
         fail($sformatf("chain %0d shows its first known bit after %0d shifts, not %0d", k, first_known[k], length[k]));
     end
 
-    // capture once with scan_en low
-    scan_en = 1'b0;
+    // capture once in the capture mode's settings
+    test_mode = 1'(capture_test_mode);
+    scan_en = 1'(capture_scan_en);
+    period_ns = capture_period_ns;
     cycle(4'b0000);
-    scan_en = 1'b1;
-    $display("[%0.3f us] scan: captured with scan_en 0", $realtime / 1000.0);
+    test_mode = 1'(shift_test_mode);
+    scan_en = 1'(shift_scan_en);
+    period_ns = shift_period_ns;
+    $display("[%0.3f us] scan: captured with test_mode %0d, scan_en %0d, core_clk period %0.1f ns",
+             $realtime / 1000.0, capture_test_mode, capture_scan_en, capture_period_ns);
 
     // shift the captured state out and look for unknown bits
     // Each unknown bit is listed by chain and position, scan input first, for diagnosis.
