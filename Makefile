@@ -415,3 +415,9 @@ scan-description: $(VIEWS)/$(DESIGN)_scan.txt
 $(VIEWS)/$(DESIGN)_scan.txt: $(VIEW_NETLIST) flow/scan_description.py constraints/demod_shift.sdc \
     constraints/demod_capture.sdc $(wildcard signoff/demod*.toml)
 	python3 flow/scan_description.py $(BUILD)/finish/$(DESIGN).v signoff/demod.toml $@
+
+# long testbench regression: every sign-off bench run, every modulation from reset over a whole
+# slot with every LLR compared, and the 16QAM slot at seven more link pauses
+.PHONY: regress
+regress:
+	tests/regress/run.sh

@@ -43,7 +43,7 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=modes", "+test=sequence", "+test=link_reset", "+test=datapath_reset",
-                 "+test=cs_reset", "+test=spi", "+test=test_mode"]
+                 "+test=spi", "+test=test_mode", "+test=pin_reset"]
   },
   "spec": "doc/specification.rst",
   "model": "model/demod_model.py",

@@ -441,12 +441,12 @@ SPI frames are ignored and ``llr_valid`` stays 0.
        (``LINK_OVERFLOW``, and lock falls), and reception restarts at the next symbol 0, or
        at once when the entry is a symbol-0 header.
    * - ``CTRL.DATAPATH_RESET``
-     - every core datapath unit and both pointers of the link FIFO. The block count and
-       stride start again at 0 and 1.
+     - every core datapath unit and both pointers of the link FIFO
      - Link words are dropped. SPI works normally and the registers keep their values.
        ``llr_valid`` goes to 0 and the block being sent is lost. Lock falls, which sets
        ``LOCK_LOST`` if it was high. After the release reception starts at the next symbol-0
-       header, with no error event.
+       header, with no error event, and the LLR port sends that slot's soft bits exactly as
+       after ``rst_n``.
    * - ``spi_cs_n`` high
      - the SPI frame logic
      - Nothing outside the SPI port. A write whose 16th rising edge has passed is still
@@ -454,44 +454,74 @@ SPI frames are ignored and ``llr_valid`` stays 0.
 
 If you want to stop reception without a ``LINK_OVERFLOW`` event, set both ``CTRL`` bits.
 
-The bounds below tell a testbench when a port is certain to be in reset and when it is
-certain to accept a transfer again. The end of a write frame is its 16th rising ``spi_sclk``
-edge. Between the two bounds a link word may be taken or dropped, and a dropped word is
-flagged as lost.
+Every reset asserts at once and is released by a synchronizer on the clock of the logic
+behind the port, so the first transfer that a port accepts falls on an exact edge of that
+clock. The edges are counted from the instant at which the reset ends, edge 1 being the
+first rising edge at which the release meets the recovery time of the synchronizer.
+
+* ``rst_n`` ends when the pin rises. The sign-off constraints bound its path to every reset
+  synchronizer at 10 ns, recovery included, so edge 1 is the first or the second rising
+  edge after the pin rises, depending on the delay of the board and the chip.
+* A ``CTRL`` bit changes on edge W of ``core_clk``, the third rising edge after the 16th
+  rising ``spi_sclk`` edge of the write. The count starts at the first ``core_clk`` edge
+  that the write meets with setup, which sign-off bounds at one core cycle after the
+  ``spi_sclk`` edge. A reset of the link side ends at W. The datapath reset ends two
+  ``core_clk`` edges after W, at W + 2, and the write side of the link FIFO follows it
+  through its own synchronizer on ``link_clk``.
+
+A simulation without delays sees edge 1 as the first rising edge after the instant, and must
+keep the instant 1 ns clear of clock edges so that no edge races it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 14 50
+   :widths: 28 10 62
 
-   * - Event
+   * - Reset ends
      - Port
-     - Bound
-   * - ``rst_n`` falls
-     - all
-     - in reset at once
+     - First transfer accepted
+   * - ``rst_n`` rises
+     - link
+     - the word sampled on ``link_clk`` edge 3. Words up to edge 2 are dropped.
    * - ``rst_n`` rises
      - SPI
-     - a frame may start (``spi_cs_n`` falls) 1 us later. The design needs ``spi_cs_n``
-       high for about 6 core cycles (about 71 ns) after ``rst_n`` rises, so the bound has
-       a wide margin.
-   * - ``rst_n`` rises
-     - link
-     - words are taken from 2 us later
-   * - ``CTRL.LINK_RESET`` written 1
-     - link
-     - words are dropped from 1 us after the end of the write frame
+     - a frame whose ``spi_cs_n`` falls after ``core_clk`` edge 3, at which ``spi_cs_n`` must
+       still be high. A frame whose ``spi_cs_n`` is low at edge 3 is ignored whole.
    * - ``CTRL.LINK_RESET`` written 0
      - link
-     - words are taken from 2 us after the end of the write frame
-   * - ``CTRL.DATAPATH_RESET`` written 1
-     - link, LLR
-     - words are dropped and ``llr_valid`` is 0 from 1 us after the end of the write frame
+     - the word sampled on ``link_clk`` edge 3 after W. Words up to edge 2 are dropped.
    * - ``CTRL.DATAPATH_RESET`` written 0
      - link
-     - words are taken from 2 us after the end of the write frame
+     - the word sampled on ``link_clk`` edge 3 after W + 2. Words up to edge 2 are dropped.
    * - ``spi_cs_n`` rises
      - SPI
-     - the next frame may start after 100 ns
+     - a frame whose ``spi_cs_n`` falls at least 100 ns later, with its first rising
+       ``spi_sclk`` edge at least 50 ns after that
+
+The SPI port is armed after ``rst_n`` by a flag that is set on ``core_clk`` edge 5 once
+``spi_cs_n`` has been seen high on edge 3, and this is before the first ``spi_sclk`` edge
+of a frame that starts after edge 3. After ``rst_n`` the write side of the link FIFO opens
+only two ``link_clk`` edges after the datapath reset ends on ``core_clk`` edge 2, and the
+link receiver holds the one entry formed meanwhile. At 85 MHz and 100 MHz this happens
+before the first pair after a header on edge 3 is complete, so no word is lost.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - Reset starts
+     - Port
+     - Transfers refused
+   * - ``rst_n`` falls
+     - all
+     - at once
+   * - ``CTRL.LINK_RESET`` written 1
+     - link
+     - words sampled from ``link_clk`` edge 1 after W, and every entry that the core has not
+       yet taken from the link FIFO
+   * - ``CTRL.DATAPATH_RESET`` written 1
+     - link, LLR
+     - words sampled from ``link_clk`` edge 1 after W. ``llr_valid`` is 0 from W, so the
+       receiver samples 0 on ``llr_clk`` edge 1 after W, and ``lock`` falls on that edge.
 
 The LLR port sends again once the first block after a reset is complete.
 

@@ -29,6 +29,21 @@ module demod_tb;
   localparam real LLR_LIMIT_NS = 1_500_000.0;
   localparam real RELEASE_LIMIT_NS = 300_000.0;
 
+  // Link pauses in the slots, as residues of the 32 link cycles between grid positions at the
+  // peak. Each position releases its data subcarriers to the demapper on five or more
+  // consecutive core cycles, and a pause before a header moves every later subcarrier by its
+  // length. With workload at 0, the slots' residues lie at most 6 link cycles (5.1 core cycles)
+  // apart, so some slot has a subcarrier in every core cycle of the pattern at any fixed time
+  // after its slot start. The two 16QAM slots that compare only 20 rows pause 256 link cycles
+  // longer, so that a subcarrier lost at such a time lies before the block's last column.
+  localparam int PAUSE_SYMBOL = 2;
+  localparam int PAUSE_LATER_SYMBOL = 20;
+  localparam int PAUSE_BPSK = 5;
+  localparam int PAUSE_BPSK_LATER = 6;
+  localparam int PAUSE_QPSK = 16;
+  localparam int PAUSE_RESTART = 256 + 21;
+  localparam int PAUSE_AFTER_DATAPATH_RESET = 256 + 27;
+
   // blocks, and the rows checked of a block that a run does not drain
   localparam int PAIRS_PER_BLOCK = 69120;
   localparam int PAIRS_PER_ROW = 180;
@@ -336,6 +351,11 @@ module demod_tb;
   int wake_index = -1;
   event wake_event;
 
+  // link pauses: link_valid held low for pause_cycles[k] link cycles before word pause_at[k]
+  localparam int PAUSE_CAPACITY = 4;
+  int pause_at [0:PAUSE_CAPACITY-1];
+  int pause_cycles [0:PAUSE_CAPACITY-1] = '{default: 0};
+
   // lock expected at word positions: -1 free, 0 low, 1 high
   int lock_expect = -1;
   int lock_free_at = -1;
@@ -365,12 +385,20 @@ module demod_tb;
   end
 
   task automatic drive_link();
+    bit paused;
     if (play_pending && $realtime + link_period_ns >= play_not_before) begin
       play_pending = 1'b0;
       play_active = 1'b1;
       play_first_time = $realtime + link_period_ns;
     end
-    if (play_active && !(gap_permille > 0 && $urandom_range(999) < gap_permille)) begin
+    paused = 1'b0;
+    for (int k = 0; k < PAUSE_CAPACITY; k++) begin
+      if (play_active && !paused && pause_cycles[k] > 0 && play_index == pause_at[k]) begin
+        pause_cycles[k]--;
+        paused = 1'b1;
+      end
+    end
+    if (play_active && !paused && !(gap_permille > 0 && $urandom_range(999) < gap_permille)) begin
       logic [15:0] word;
       word = stream_words[play_index];
       if (play_index == symbol_override_index)
@@ -433,6 +461,18 @@ module demod_tb;
   // play segment k of the current case
   task automatic play_segment(input int k);
     play_words(segment_start(k), segment_end(k), link_allowed_time);
+  endtask
+
+  // hold link_valid low for cycles link cycles before the word at index, once
+  task automatic pause_before(input int index, input int cycles);
+    for (int k = 0; k < PAUSE_CAPACITY; k++) begin
+      if (pause_cycles[k] == 0) begin
+        pause_at[k] = index;
+        pause_cycles[k] = cycles;
+        return;
+      end
+    end
+    error("no free link pause");
   endtask
 
   task automatic wait_play();
@@ -805,6 +845,128 @@ module demod_tb;
   endtask
 
   // -------------------------------------------------------------------------------------
+  // exact reset edges
+
+  // Edges are counted on the named clock from the instant that ends a reset, edge 1 being the
+  // first rising edge after it. Every such instant is kept 1 ns clear of both clocks' edges,
+  // so that no edge of the zero-delay model races it.
+  localparam int LINK_TAKE_EDGE = 3;
+  localparam int SPI_ARM_EDGE = 3;
+  localparam int WRITE_CORE_EDGE = 3;
+  localparam int DATAPATH_RELEASE_EDGE = 2;
+  localparam real EDGE_CLEARANCE_NS = 1.0;
+
+  // pairs of block 0 out when pin_reset pulls rst_n low
+  localparam int PIN_RESET_PAIRS = 500;
+
+  // word of symbol 2 at which test_mode holds core_clk through rst_n
+  localparam int TEST_HELD_WORD = 251;
+
+  realtime last_core_edge = 0.0;
+  realtime last_link_edge = 0.0;
+
+  always @(posedge core_clk)
+    last_core_edge = $realtime;
+
+  always @(posedge link_clk)
+    last_link_edge = $realtime;
+
+  // rising edge n of a running clock after instant t (edge 0 is the last one at or before t)
+  function automatic realtime edge_after(input realtime t, input realtime seen, input real period, input int n);
+    return seen + period * ($floor((t - seen) / period) + n);
+  endfunction
+
+  function automatic bit clear_of(input realtime t, input realtime seen, input real period);
+    real phase;
+    phase = (t - seen) - period * $floor((t - seen) / period);
+    return phase >= EDGE_CLEARANCE_NS && phase <= period - EDGE_CLEARANCE_NS;
+  endfunction
+
+  // first instant from t clear of core_clk and link_clk edges
+  function automatic realtime clear_instant(input realtime t);
+    while (!clear_of(t, last_core_edge, core_period_ns) || !clear_of(t, last_link_edge, LINK_PERIOD_NS))
+      t += 0.5;
+    return t;
+  endfunction
+
+  // Pick the start of the next write frame, so that its 16th rising spi_sclk edge, the core_clk
+  // edge on which the write acts and the datapath release after it are clear of edges. The
+  // next spi_frame starts there.
+  task automatic plan_write(output realtime write_edge);
+    realtime start;
+    realtime last_sclk;
+    start = cs_rise_time + CS_GAP_NS;
+    if (start < $realtime + 1.0)
+      start = $realtime + 1.0;
+    forever begin
+      last_sclk = start + CS_LEAD_NS + 30.0 * SCLK_HALF_NS;
+      write_edge = edge_after(last_sclk, last_core_edge, core_period_ns, WRITE_CORE_EDGE);
+      if (clear_of(last_sclk, last_core_edge, core_period_ns) && clear_of(write_edge, last_link_edge, LINK_PERIOD_NS)
+          && clear_of(write_edge + DATAPATH_RELEASE_EDGE * core_period_ns, last_link_edge, LINK_PERIOD_NS))
+        break;
+      start += 0.5;
+    end
+    cs_rise_time = start - CS_GAP_NS;
+  endtask
+
+  // Jump the running link play to the header of symbol k, so that the header is the word
+  // sampled on link edge n after instant reset_end, and end the play at word last.
+  task automatic header_on_edge(input realtime reset_end, input int n, input int id, input int k, input int last);
+    realtime jump_time;
+    jump_time = edge_after(reset_end, last_link_edge, LINK_PERIOD_NS, n - 2) + LINK_PERIOD_NS / 2.0;
+    if (jump_time < $realtime) begin
+      error($sformatf("link edge %0d after %0.3f ns has passed", n, reset_end));
+      return;
+    end
+    #(jump_time - $realtime);
+    if (!play_active) begin
+      error("the link play ended before the header could be placed");
+      return;
+    end
+    play_index = symbol_start(id, k);
+    play_end = last;
+  endtask
+
+  // Write CTRL while the link play runs, with the header of symbol 0 of stream id on link edge
+  // n after the link side comes out of reset: the write's core_clk edge for LINK_RESET, the
+  // datapath release two core_clk edges later for DATAPATH_RESET.
+  task automatic ctrl_with_header(input logic [7:0] value, input bit datapath, input int n, input int id, input int last,
+                                  output realtime write_edge);
+    realtime reset_end;
+    plan_write(write_edge);
+    reset_end = datapath ? write_edge + DATAPATH_RELEASE_EDGE * core_period_ns : write_edge;
+    fork
+      spi_write(REG_CTRL, value);
+      header_on_edge(reset_end, n, id, 0, last);
+    join
+  endtask
+
+  // pull rst_n low at once, with the SPI pins idle
+  task automatic rst_assert();
+    rst_n = 1'b0;
+    llr_quiet = 1'b1;
+    spi_cs_n = 1'b1;
+    spi_sclk = 1'b0;
+    spi_mosi = 1'b0;
+    track_lock(-1);
+  endtask
+
+  // Release rst_n at instant reset_end. The next frame starts 1 ns after the core_clk edge that
+  // arms the SPI port, and a play waiting for link_allowed_time has its first word sampled on
+  // the first link edge allowed.
+  task automatic rst_release(input realtime reset_end);
+    if (reset_end > $realtime)
+      #(reset_end - $realtime);
+    rst_n = 1'b1;
+    llr_quiet = 1'b0;
+    rst_rise_time = $realtime;
+    cs_rise_time = edge_after(reset_end, last_core_edge, core_period_ns, SPI_ARM_EDGE) + EDGE_CLEARANCE_NS - CS_GAP_NS;
+    link_allowed_time = edge_after(reset_end, last_link_edge, LINK_PERIOD_NS, LINK_TAKE_EDGE) - LINK_PERIOD_NS / 2.0;
+    if (received_count < expected_count)
+      expected_count = received_count;
+  endtask
+
+  // -------------------------------------------------------------------------------------
   // runs
 
   // one 16QAM slot at the link's peak
@@ -888,9 +1050,11 @@ module demod_tb;
     spi_write(REG_IRQ_ENABLE, ST_SLOT_START);
     expect_case(CASE_TWO_SLOTS, TAIL_PAIRS);
 
-    // first slot from reset
+    // first slot from reset, with two link pauses
     note($sformatf("slot %0d with MOD_NEXT %0d", slot_of(a), case_mod[0]));
     track_lock_from_restart(a, 0, case_depth);
+    pause_before(symbol_start(a, PAUSE_SYMBOL), PAUSE_BPSK);
+    pause_before(symbol_start(a, PAUSE_LATER_SYMBOL), PAUSE_BPSK_LATER);
     play_segment(0);
 
     // request the next modulation in the middle of the slot
@@ -992,7 +1156,7 @@ module demod_tb;
 
     // a symbol other than 0 is discarded, and takes no header
     spi_read(REG_SYMBOL, symbol_before);
-    play_symbols(a, 1, 1);
+    play_words(symbol_start(a, 1), symbol_start(a, 1) + 2000, 0.0);
     wait_play();
     check_status(8'h00, 8'hFF, "symbol 1 while discarding");
     spi_expect(REG_SYMBOL, symbol_before, 8'hFF, "symbol 1 while discarding");
@@ -1030,9 +1194,9 @@ module demod_tb;
     check_lock_register(1'b0, "pair after the 3,076th");
   endtask
 
-  // LINK_RESET alone while a block is read out, and a QPSK slot that restarts the
-  // unfinished block while that read goes on. Then DATAPATH_RESET while that block is read
-  // out in turn, and block 0 of a 16QAM slot after it.
+  // QPSK block 0 from reset, LINK_RESET alone while it is read out, and a 16QAM slot that
+  // restarts the unfinished block while that read goes on. Then DATAPATH_RESET while that block
+  // is read out in turn, and block 0 of a 16QAM slot after it.
   task automatic run_link_reset();
     bit ok;
     int a;
@@ -1041,26 +1205,27 @@ module demod_tb;
 
     watchdog_ns = 10_000_000.0;
     chip_reset();
-    load_case(CASE_SLOT, ok);
+    load_case(CASE_QPSK, ok);
     if (!ok)
       return;
     a = segment_stream[0];
     configure();
     spi_write(REG_IRQ_ENABLE, ST_LOCK_LOST);
-    expect_case(CASE_SLOT, PAIRS_PER_BLOCK);
+    expect_case(CASE_QPSK, PAIRS_PER_BLOCK);
     lock_irq_check = 1'b1;
     idle_noise = 1'b1;
 
-    // reception up to the middle of symbol 15, while block 0 is read out
+    // reception up to the middle of symbol 28, while block 0 is read out
     track_lock_from_restart(a, 0, case_depth);
-    play_words(symbol_start(a, 0), symbol_start(a, 15) + 4000, link_allowed_time);
+    pause_before(symbol_start(a, PAUSE_SYMBOL), PAUSE_QPSK);
+    play_words(symbol_start(a, 0), symbol_start(a, 28) + 4000, link_allowed_time);
     wait_play();
-    clear_status("symbol 15");
-    check_lock_register(1'b1, "symbol 15");
+    clear_status("symbol 28");
+    check_lock_register(1'b1, "symbol 28");
 
     // set LINK_RESET while the symbol goes on
     track_lock(1);
-    play_words(symbol_start(a, 15) + 4000, symbol_start(a, 16), 0.0);
+    play_words(symbol_start(a, 28) + 4000, symbol_start(a, 28) + 6000, 0.0);
     spi_write(REG_CTRL, 8'h01);
     note("LINK_RESET set");
     #(CTRL_RESET_ACTS_NS);
@@ -1069,14 +1234,14 @@ module demod_tb;
     // a slot start on the link while it is held in reset is dropped
     play_words(symbol_start(a, 0), symbol_start(a, 0) + 4000, 0.0);
     wait_play();
-    spi_expect(REG_SYMBOL, 8'd15, 8'hFF, "header sent during the link reset");
+    spi_expect(REG_SYMBOL, 8'd28, 8'hFF, "header sent during the link reset");
     check_status(8'h00, 8'hFF & ~ST_BLOCK_DONE, "during the link reset");
     check_lock_register(1'b1, "during the link reset");
     if (received_count == 0 || received_count >= PAIRS_PER_BLOCK)
       note($sformatf("block 0 was not being read during the link reset (%0d pairs out)", received_count));
 
     // settings of the next slot
-    load_case(CASE_QPSK, ok);
+    load_case(CASE_SLOT, ok);
     if (!ok)
       return;
     configure();
@@ -1085,9 +1250,10 @@ module demod_tb;
     spi_write(REG_CTRL, 8'h00);
     release_edge = last_write_edge_time;
     note("LINK_RESET cleared");
-    expect_case(CASE_QPSK, TAIL_PAIRS);
+    expect_case(CASE_SLOT, TAIL_PAIRS);
     track_lock_from_restart(a, 0, case_depth);
-    play_words(symbol_start(a, 0), symbol_start(a, 28), release_edge + LINK_AFTER_CTRL_RESET_NS);
+    pause_before(symbol_start(a, PAUSE_SYMBOL), PAUSE_RESTART);
+    play_words(symbol_start(a, 0), symbol_start(a, 15), release_edge + LINK_AFTER_CTRL_RESET_NS);
     wait_word(symbol_start(a, 0) + 1);
     note($sformatf("first word taken %0.2f ns after the end of the releasing frame, %0d pairs of block 0 out",
                    play_first_time - release_edge, received_count));
@@ -1102,13 +1268,13 @@ module demod_tb;
       error($sformatf("%0d block starts, expected 2", block_starts));
     check_lock_register(1'b1, "after the link reset");
 
-    // Set DATAPATH_RESET in symbol 28, while symbol 27 goes through the equalizer and demapper
+    // Set DATAPATH_RESET in symbol 15, while symbol 14 goes through the equalizer and demapper
     // and block 1 is read out. A freed count left over from that read would stall the next block.
     clear_status("before the datapath reset");
     check_irq(1'b0, "status cleared");
     track_lock(-1);
-    play_words(symbol_start(a, 28), symbol_start(a, 28) + 3000, 0.0);
-    wait_word(symbol_start(a, 28) + 2000);
+    play_words(symbol_start(a, 15), symbol_start(a, 15) + 3000, 0.0);
+    wait_word(symbol_start(a, 15) + 2000);
     spi_write(REG_CTRL, 8'h02);
     set_edge = last_write_edge_time;
     note("DATAPATH_RESET set");
@@ -1143,6 +1309,7 @@ module demod_tb;
     note("DATAPATH_RESET cleared");
     expect_case(CASE_SLOT, TAIL_PAIRS);
     track_lock_from_restart(a, 0, case_depth);
+    pause_before(symbol_start(a, PAUSE_SYMBOL), PAUSE_AFTER_DATAPATH_RESET);
     play_words(symbol_start(a, 0), symbol_start(a, 14) + 8000, release_edge + LINK_AFTER_CTRL_RESET_NS);
     wait_word(symbol_start(a, 1) + 1000);
     check_status(ST_SLOT_START, 8'hFF, "first header after the datapath reset");
@@ -1155,131 +1322,31 @@ module demod_tb;
     check_lock_register(1'b1, "after the datapath reset");
   endtask
 
-  // DATAPATH_RESET alone in mid-symbol, and reception from the next symbol 0 with no event
+  // DATAPATH_RESET set on an idle link, and a slot start sent while it holds
   task automatic run_datapath_reset();
     int a;
-    realtime set_edge;
-    realtime release_edge;
 
-    watchdog_ns = 2_000_000.0;
+    watchdog_ns = 500_000.0;
     chip_reset();
     load_stream("a", a);
     if (a < 0)
       return;
-    spi_write(REG_AVG_DEPTH, 8'h00);
-    spi_write(REG_IRQ_ENABLE, ST_LOCK_LOST);
-    lock_irq_check = 1'b1;
-    idle_noise = 1'b1;
-
-    // lock on symbols 0 and 1
-    track_lock_from_restart(a, 0, 0);
-    play_words(symbol_start(a, 0), symbol_start(a, 2) + 2000, link_allowed_time);
-    wait_play();
-    clear_status("symbol 2");
-    check_lock_register(1'b1, "symbol 2");
-
-    // set DATAPATH_RESET while the symbol goes on
-    track_lock(-1);
-    play_words(symbol_start(a, 2) + 2000, symbol_start(a, 3), 0.0);
     spi_write(REG_CTRL, 8'h02);
-    set_edge = last_write_edge_time;
-    note("DATAPATH_RESET set");
-    #(set_edge + CTRL_RESET_ACTS_NS - $realtime);
-    llr_quiet = 1'b1;
-    track_lock(0);
-    check_irq(1'b1, "lock lost enabled");
+    #(CTRL_RESET_ACTS_NS);
+    note("DATAPATH_RESET set, slot start sent");
+    play_words(symbol_start(a, 0), symbol_start(a, 0) + 1000, 0.0);
     wait_play();
-
-    // a slot start on the link while the datapath is held in reset is dropped
-    play_words(symbol_start(a, 0), symbol_start(a, 0) + 4000, 0.0);
-    wait_play();
-    spi_expect(REG_CTRL, 8'h02, 8'hFF, "during the datapath reset");
-    spi_expect(REG_AVG_DEPTH, 8'h00, 8'hFF, "registers kept");
-    spi_expect(REG_IRQ_ENABLE, ST_LOCK_LOST, 8'hFF, "registers kept");
-    spi_expect(REG_SLOT, 8'h00, 8'hFF, "during the datapath reset");
-    spi_expect(REG_SYMBOL, 8'h00, 8'hFF, "during the datapath reset");
-    spi_expect(REG_MOD_CURRENT, 8'h00, 8'hFF, "during the datapath reset");
-    check_lock_register(1'b0, "during the datapath reset");
-    check_status(ST_LOCK_LOST, 8'hFF, "during the datapath reset");
-    clear_status("during the datapath reset");
-    check_irq(1'b0, "status cleared");
-    spi_write(REG_MOD_NEXT, 8'h01);
-
-    // release, and start a slot in the first link cycle allowed
     spi_write(REG_CTRL, 8'h00);
-    release_edge = last_write_edge_time;
-    llr_quiet = 1'b0;
-    note("DATAPATH_RESET cleared");
-    track_lock_from_restart(a, 0, 0);
-    play_words(symbol_start(a, 0), symbol_start(a, 2) + 2 * LOCK_MARGIN_WORDS, release_edge + LINK_AFTER_CTRL_RESET_NS);
-    wait_word(symbol_start(a, 0) + 1);
-    note($sformatf("first word taken %0.2f ns after the end of the releasing frame", play_first_time - release_edge));
-    wait_word(symbol_start(a, 1) + 1000);
-    check_status(ST_SLOT_START, 8'hFF, "first header after the datapath reset");
-    spi_expect(REG_SLOT, 8'(slot_of(a)), 8'hFF, "after the datapath reset");
-    spi_expect(REG_SYMBOL, 8'd1, 8'hFF, "after the datapath reset");
-    spi_expect(REG_MOD_CURRENT, 8'h01, 8'hFF, "after the datapath reset");
-    wait_play();
-    check_lock_register(1'b1, "after the datapath reset");
-  endtask
-
-  // SPI frames cut by spi_cs_n while symbols arrive, each followed at once by a full frame
-  task automatic run_cs_reset();
-    int a;
-    logic [7:0] seen;
-    logic [7:0] unused;
-
-    watchdog_ns = 2_000_000.0;
-    chip_reset();
-    load_stream("a", a);
-    if (a < 0)
-      return;
-    spi_write(REG_AVG_DEPTH, 8'h00);
-    spi_write(REG_IRQ_ENABLE, ST_SEQ_ERROR | ST_LOCK_LOST | ST_LINK_OVERFLOW);
-    idle_noise = 1'b1;
-    track_lock_from_restart(a, 0, 0);
-    play_symbols(a, 0, 4);
-    wait_word(symbol_start(a, 2) + LOCK_MARGIN_WORDS);
-    track_lock(1);
-
-    // writes cut after 15 edges perform nothing
-    note("writes cut after 15 edges");
-    spi_frame({1'b1, REG_CTRL, 8'h03, 16'h0000}, 15, SCLK_HALF_NS, unused);
-    spi_expect(REG_CTRL, 8'h00, 8'hFF, "write of CTRL cut");
-    spi_frame({1'b1, REG_MOD_NEXT, 8'h00, 16'h0000}, 15, SCLK_HALF_NS, unused);
-    spi_write(REG_IRQ_ENABLE, ST_SEQ_ERROR | ST_LOCK_LOST);
-    spi_frame({1'b1, REG_IRQ_ENABLE, 8'h1F, 16'h0000}, 15, SCLK_HALF_NS, unused);
-    spi_expect(REG_IRQ_ENABLE, ST_SEQ_ERROR | ST_LOCK_LOST, 8'hFF, "write right after a cut frame");
-    spi_expect(REG_MOD_NEXT, 8'h02, 8'hFF, "write of MOD_NEXT cut");
-    spi_frame({1'b1, REG_STATUS, 8'hFF, 16'h0000}, 15, SCLK_HALF_NS, unused);
-    check_status(ST_SLOT_START, 8'hFF, "write of STATUS cut");
-    check_irq(1'b0, "write of IRQ_ENABLE cut");
-
-    // frames cut at other edges, each followed by a read
-    note("frames cut at other edges");
-    for (int edges = 1; edges < 24; edges += 2) begin
-      spi_frame({1'b1, REG_SCRAMBLE_HI, 8'h0F, 16'h0000}, (edges < 16) ? edges : edges - 9, SCLK_HALF_NS, unused);
-      spi_frame({1'b0, REG_ID, 24'h000000}, edges, SCLK_HALF_NS, unused);
-      spi_read(REG_SCRAMBLE_LO, seen);
-      if (seen !== 8'h01)
-        error($sformatf("read after a frame cut at edge %0d returned %02h", edges, seen));
-    end
-    spi_expect(REG_SCRAMBLE_HI, 8'h00, 8'hFF, "writes of SCRAMBLE_INIT_HI cut");
-
-    // spi_cs_n raised 10 ns after the last edge of a write and of a read
-    spi_frame({1'b1, REG_IRQ_ENABLE, 8'h14, 16'h0000}, 16, 10.0, unused);
-    spi_frame({1'b0, REG_IRQ_ENABLE, 24'h000000}, 24, 10.0, seen);
-    if (seen !== 8'h14)
-      error($sformatf("IRQ_ENABLE reads %02h after a write with a short chip-select hold", seen));
-    check_lock_register(1'b1, "after the cut frames");
-    check_status(ST_SLOT_START, 8'hFF, "after the cut frames");
-    check_irq(1'b0, "after the cut frames");
-    wait_play();
+    #(LINK_AFTER_CTRL_RESET_NS);
+    check_status(8'h00, 8'hFF, "slot start sent during the datapath reset");
+    spi_expect(REG_SLOT, 8'h00, 8'hFF, "slot start sent during the datapath reset");
+    spi_expect(REG_MOD_CURRENT, 8'h00, 8'hFF, "slot start sent during the datapath reset");
   endtask
 
   // registers, reset values and frame rules
   task automatic run_spi();
     int a;
+    realtime reset_end;
     logic [7:0] seen;
     logic [7:0] unused;
     logic [7:0] reset_value [0:12];
@@ -1292,28 +1359,54 @@ module demod_tb;
     unused_addresses = '{13, 14, 15, 16, 17, 18, 19, 20, 21, 22, 23, 24, 31, 32, 63, 64, 65, 66, 67, 68, 69, 70, 71, 72,
                          73, 74, 75, 76, 96, 127};
 
-    // a write in the first frame after rst_n
+    // a write frame that starts 1 ns before the core_clk edge that arms the SPI port is ignored
     chip_reset();
+    rst_assert();
+    rst_release(clear_instant($realtime + RST_LOW_NS));
+    cs_rise_time -= 2.0 * EDGE_CLEARANCE_NS;
     spi_write(REG_IRQ_ENABLE, 8'h0A);
-    note("first frame after rst_n was a write");
+    note("write frame started 1 ns before core_clk edge 3 after rst_n");
+    spi_expect(REG_IRQ_ENABLE, 8'h00, 8'hFF, "write started before the SPI port was armed");
+
+    // a write in the first frame allowed, 1 ns after that edge
+    rst_assert();
+    rst_release(clear_instant($realtime + RST_LOW_NS));
+    spi_write(REG_IRQ_ENABLE, 8'h0A);
+    note("write frame started 1 ns after core_clk edge 3 after rst_n");
     for (int r = 0; r < 13; r++)
       spi_expect(7'(r), (r == 7) ? 8'h0A : reset_value[r], 8'hFF, "reset value");
     check_irq(1'b0, "nothing pending");
 
-    // a read in the first frame after rst_n, and a header in the first link cycle
-    chip_reset();
+    // data words through a release of rst_n, and a header on link edge 2, which is dropped
     load_stream("a", a);
     if (a < 0)
       return;
-    play_words(symbol_start(a, 0), symbol_start(a, 1) + 1000, link_allowed_time);
+    rst_assert();
+    reset_end = clear_instant($realtime + RST_LOW_NS);
+    play_words(symbol_start(a, 1) + 1, symbol_start(a, 2), 0.0);
+    fork
+      rst_release(reset_end);
+      header_on_edge(reset_end, LINK_TAKE_EDGE - 1, a, 0, symbol_start(a, 0) + 1000);
+    join
+    wait_play();
+    check_status(8'h00, 8'hFF, "header on link edge 2 after rst_n");
+    spi_expect(REG_SLOT, 8'h00, 8'hFF, "header on link edge 2 after rst_n");
+
+    // the same with the header on link edge 3, and a read in the first frame allowed
+    rst_assert();
+    reset_end = clear_instant($realtime + RST_LOW_NS);
+    play_words(symbol_start(a, 1) + 1, symbol_start(a, 2), 0.0);
+    fork
+      rst_release(reset_end);
+      header_on_edge(reset_end, LINK_TAKE_EDGE, a, 0, symbol_start(a, 1) + 1000);
+    join
     spi_expect(REG_ID, 8'hC5, 8'hFF, "first frame after rst_n was a read");
     spi_expect(REG_IRQ_ENABLE, 8'h00, 8'hFF, "IRQ_ENABLE after rst_n");
     wait_play();
-    note($sformatf("first link word taken %0.2f ns after rst_n rose", play_first_time - rst_rise_time));
-    check_status(ST_SLOT_START, 8'hFF, "header in the first link cycle after rst_n");
-    spi_expect(REG_SLOT, 8'(slot_of(a)), 8'hFF, "header in the first link cycle after rst_n");
-    spi_expect(REG_SYMBOL, 8'd1, 8'hFF, "header in the first link cycle after rst_n");
-    spi_expect(REG_MOD_CURRENT, 8'h02, 8'hFF, "header in the first link cycle after rst_n");
+    check_status(ST_SLOT_START, 8'hFF, "header on link edge 3 after rst_n");
+    spi_expect(REG_SLOT, 8'(slot_of(a)), 8'hFF, "header on link edge 3 after rst_n");
+    spi_expect(REG_SYMBOL, 8'd1, 8'hFF, "header on link edge 3 after rst_n");
+    spi_expect(REG_MOD_CURRENT, 8'h02, 8'hFF, "header on link edge 3 after rst_n");
     clear_status("after symbol 0");
 
     // write and read back every writable register
@@ -1429,11 +1522,22 @@ module demod_tb;
     test_reset(1'b0);
     test_frame({1'b1, REG_AVG_DEPTH, 8'h00, 16'h0000}, seen);
     track_lock_from_restart(a, 0, 0);
-    play_words(symbol_start(a, 0), symbol_start(a, 2) + 2 * LOCK_MARGIN_WORDS, link_allowed_time);
-    wait_play();
+    play_words(symbol_start(a, 0), symbol_start(a, 2) + TEST_HELD_WORD + 2 * LOCK_MARGIN_WORDS, link_allowed_time);
+    wait_word(symbol_start(a, 2) + 2 * LOCK_MARGIN_WORDS);
     if (lock !== 1'b1)
       error($sformatf("lock is %b after symbol 2 with AVG_DEPTH written 0", lock));
     check_irq(1'b0, "no interrupt enabled");
+
+    // Hold core_clk low for the whole of rst_n while symbol 1 passes the equalizer, so that no
+    // register is clocked in reset, then read a register. Nothing of the symbol may come out.
+    wait_word(symbol_start(a, 2) + TEST_HELD_WORD);
+    note("read frame after rst_n with core_clk held low, in mid-symbol");
+    test_reset(1'b1);
+    track_lock(0);
+    test_frame({1'b0, REG_MOD_NEXT, 24'h000000}, seen);
+    if (seen !== 8'h02)
+      error($sformatf("MOD_NEXT reads %02h after rst_n with core_clk held", seen));
+    wait_play();
 
     // read a register
     note("read frame");
@@ -1441,14 +1545,243 @@ module demod_tb;
     test_frame({1'b0, REG_ID, 24'h000000}, seen);
     if (seen !== 8'hC5)
       error($sformatf("ID reads %02h in test mode", seen));
-
-    // hold core_clk low for the whole of rst_n, then read another register
-    note("read frame after rst_n with core_clk held low");
-    test_reset(1'b1);
-    test_frame({1'b0, REG_MOD_NEXT, 24'h000000}, seen);
-    if (seen !== 8'h02)
-      error($sformatf("MOD_NEXT reads %02h after rst_n with core_clk held", seen));
     check_irq(1'b0, "after the last frame");
+  endtask
+
+  // rst_n in mid-slot while block 0 is sent, with link words, a slot start and writes during
+  // it, and the slot again from the first link edge and SPI frame allowed. Before it, SPI
+  // frames cut by spi_cs_n while locked. After it, LINK_RESET and DATAPATH_RESET alone in
+  // mid-symbol, each released with the link driven through it and a symbol-0 header on the
+  // first link edge allowed or the edge before.
+  task automatic run_pin_reset();
+    bit ok;
+    int a;
+    int symbol;
+    int pairs_before;
+    logic [7:0] seen;
+    logic [7:0] unused;
+    realtime reset_end;
+    realtime write_edge;
+    realtime wait_end;
+
+    watchdog_ns = 6_000_000.0;
+    chip_reset();
+    load_case(CASE_SLOT, ok);
+    if (!ok)
+      return;
+    a = segment_stream[0];
+    configure();
+    spi_write(REG_IRQ_ENABLE, ST_SEQ_ERROR | ST_LOCK_LOST | ST_LINK_OVERFLOW);
+    expect_case(CASE_SLOT, PAIRS_PER_BLOCK);
+    idle_noise = 1'b1;
+    track_lock_from_restart(a, 0, case_depth);
+    play_words(symbol_start(a, 0), symbol_start(a, 20), link_allowed_time);
+    wait_word(symbol_start(a, 2 * (1 << case_depth)) + LOCK_MARGIN_WORDS);
+    track_lock(1);
+
+    // writes cut after 15 edges perform nothing
+    note("writes cut after 15 edges");
+    spi_frame({1'b1, REG_CTRL, 8'h03, 16'h0000}, 15, SCLK_HALF_NS, unused);
+    spi_expect(REG_CTRL, 8'h00, 8'hFF, "write of CTRL cut");
+    spi_frame({1'b1, REG_MOD_NEXT, 8'h00, 16'h0000}, 15, SCLK_HALF_NS, unused);
+    spi_write(REG_IRQ_ENABLE, ST_SEQ_ERROR | ST_LOCK_LOST);
+    spi_frame({1'b1, REG_IRQ_ENABLE, 8'h1F, 16'h0000}, 15, SCLK_HALF_NS, unused);
+    spi_expect(REG_IRQ_ENABLE, ST_SEQ_ERROR | ST_LOCK_LOST, 8'hFF, "write right after a cut frame");
+    spi_expect(REG_MOD_NEXT, 8'h02, 8'hFF, "write of MOD_NEXT cut");
+    spi_frame({1'b1, REG_STATUS, 8'hFF, 16'h0000}, 15, SCLK_HALF_NS, unused);
+    check_status(ST_SLOT_START, 8'hFF, "write of STATUS cut");
+    check_irq(1'b0, "write of IRQ_ENABLE cut");
+
+    // frames cut at other edges, each followed by a read
+    note("frames cut at other edges");
+    for (int edges = 1; edges < 24; edges += 2) begin
+      spi_frame({1'b1, REG_SCRAMBLE_HI, 8'h0F, 16'h0000}, (edges < 16) ? edges : edges - 9, SCLK_HALF_NS, unused);
+      spi_frame({1'b0, REG_ID, 24'h000000}, edges, SCLK_HALF_NS, unused);
+      spi_read(REG_SCRAMBLE_LO, seen);
+      if (seen !== 8'h01)
+        error($sformatf("read after a frame cut at edge %0d returned %02h", edges, seen));
+    end
+    spi_expect(REG_SCRAMBLE_HI, 8'h00, 8'hFF, "writes of SCRAMBLE_INIT_HI cut");
+
+    // spi_cs_n raised 10 ns after the last edge of a write and of a read
+    spi_frame({1'b1, REG_IRQ_ENABLE, 8'h14, 16'h0000}, 16, 10.0, unused);
+    spi_frame({1'b0, REG_IRQ_ENABLE, 24'h000000}, 24, 10.0, seen);
+    if (seen !== 8'h14)
+      error($sformatf("IRQ_ENABLE reads %02h after a write with a short chip-select hold", seen));
+    check_lock_register(1'b1, "after the cut frames");
+    check_status(ST_SLOT_START, 8'hFF, "after the cut frames");
+    check_irq(1'b0, "after the cut frames");
+
+    // reception until block 0 is being sent
+    wait_end = $realtime + 2.0 * LLR_LIMIT_NS;
+    while (received_count < PIN_RESET_PAIRS && $realtime < wait_end)
+      #(100.0);
+    if (received_count < PIN_RESET_PAIRS) begin
+      error($sformatf("only %0d pairs of block 0 out", received_count));
+      return;
+    end
+    symbol = 0;
+    while (symbol_start(a, symbol + 1) <= play_index)
+      symbol++;
+    note($sformatf("rst_n low with %0d pairs of block 0 out, word %0d of symbol %0d on the link", received_count,
+                   play_index - symbol_start(a, symbol), symbol));
+
+    // a slot start on the link and two writes while rst_n is low
+    pairs_before = received_count;
+    rst_assert();
+    @(posedge link_clk);
+    #(LINK_PERIOD_NS / 2.0);
+    play_index = symbol_start(a, 0);
+    spi_write(REG_CTRL, 8'h03);
+    spi_write(REG_MOD_NEXT, 8'h00);
+
+    // release with the slot's header on the first link edge allowed, and LLR_SCALE written in
+    // the first frame allowed
+    reset_end = clear_instant($realtime + RST_LOW_NS);
+    fork
+      begin
+        rst_release(reset_end);
+        track_lock_from_restart(a, 0, case_depth);
+      end
+      header_on_edge(reset_end, LINK_TAKE_EDGE, a, 0, symbol_start(a, 14) + 8000);
+    join
+    note("rst_n released");
+    spi_write(REG_LLR_SCALE, 8'(case_scale));
+    expect_case(CASE_SLOT, TAIL_PAIRS);
+    spi_expect(REG_CTRL, 8'h00, 8'hFF, "written while rst_n was low");
+    spi_expect(REG_MOD_NEXT, 8'h02, 8'hFF, "written while rst_n was low");
+    spi_write(REG_IRQ_ENABLE, ST_LOCK_LOST);
+    lock_irq_check = 1'b1;
+    wait_word(symbol_start(a, 1) + 1000);
+    check_status(ST_SLOT_START, 8'hFF, "first header after rst_n");
+    wait_play();
+    wait_llr_done();
+    if (block_starts != 2)
+      error($sformatf("%0d block starts, expected 2", block_starts));
+    check_lock_register(1'b1, "after rst_n");
+
+    // set DATAPATH_RESET in mid-symbol while block 0 is sent, with llr_valid checked from the
+    // write's edge
+    clear_status("before the datapath reset");
+    track_lock(1);
+    play_words(symbol_start(a, 14) + 8000, symbol_start(a, 15), 0.0);
+    plan_write(write_edge);
+    fork
+      spi_write(REG_CTRL, 8'h02);
+      begin
+        #(write_edge + 0.5 - $realtime);
+        llr_quiet = 1'b1;
+        track_lock(-1);
+        #(core_period_ns);
+        track_lock(0);
+      end
+    join
+    note($sformatf("DATAPATH_RESET set with %0d pairs of block 0 out", received_count - pairs_before));
+    wait_play();
+    check_irq(1'b1, "lock lost enabled");
+
+    // a slot start on the link while the datapath is held in reset is dropped
+    play_words(symbol_start(a, 0), symbol_start(a, 0) + 1000, 0.0);
+    wait_play();
+    spi_expect(REG_CTRL, 8'h02, 8'hFF, "during the datapath reset");
+    spi_expect(REG_AVG_DEPTH, 8'(case_depth), 8'hFF, "registers kept");
+    spi_expect(REG_IRQ_ENABLE, ST_LOCK_LOST, 8'hFF, "registers kept");
+    spi_expect(REG_SLOT, 8'h00, 8'hFF, "during the datapath reset");
+    spi_expect(REG_SYMBOL, 8'h00, 8'hFF, "during the datapath reset");
+    spi_expect(REG_MOD_CURRENT, 8'h00, 8'hFF, "during the datapath reset");
+    check_lock_register(1'b0, "during the datapath reset");
+    check_status(ST_LOCK_LOST, 8'hFF, "during the datapath reset");
+    clear_status("during the datapath reset");
+    check_irq(1'b0, "status cleared");
+    spi_write(REG_MOD_NEXT, 8'h01);
+
+    // release with data words through it and the header one link edge early, which is dropped
+    play_words(symbol_start(a, 3) + 1, symbol_start(a, 4), 0.0);
+    ctrl_with_header(8'h00, 1'b1, LINK_TAKE_EDGE - 1, a, symbol_start(a, 0) + 1000, write_edge);
+    llr_quiet = 1'b0;
+    note("DATAPATH_RESET cleared, header on link edge 2 after the datapath release");
+    wait_play();
+    check_status(8'h00, 8'hFF, "header on link edge 2 after the datapath release");
+    spi_expect(REG_SLOT, 8'h00, 8'hFF, "header on link edge 2 after the datapath release");
+
+    // set it again, and release with the header on the first link edge allowed
+    play_words(symbol_start(a, 3) + 1, symbol_start(a, 4), 0.0);
+    spi_write(REG_CTRL, 8'h02);
+    ctrl_with_header(8'h00, 1'b1, LINK_TAKE_EDGE, a, symbol_start(a, 0) + 1000, write_edge);
+    note("DATAPATH_RESET cleared, header on link edge 3 after the datapath release");
+    wait_play();
+    check_status(ST_SLOT_START, 8'hFF, "header on link edge 3 after the datapath release");
+    spi_expect(REG_SLOT, 8'(slot_of(a)), 8'hFF, "after the datapath reset");
+    spi_expect(REG_MOD_CURRENT, 8'h01, 8'hFF, "after the datapath reset");
+    clear_status("after the datapath reset");
+
+    // set LINK_RESET during reception, with a symbol-0 header on the first link edge after the write
+    play_words(symbol_start(a, 0) + 1000, symbol_start(a, 1), 0.0);
+    ctrl_with_header(8'h01, 1'b0, 1, a, symbol_start(a, 0) + 1000, write_edge);
+    note("LINK_RESET set, header on link edge 1 after the write");
+    wait_play();
+    check_status(8'h00, 8'hFF, "header sent during the link reset");
+
+    // release with the header one link edge early, which is dropped with the words after it
+    play_words(symbol_start(a, 3) + 1, symbol_start(a, 4), 0.0);
+    ctrl_with_header(8'h00, 1'b0, LINK_TAKE_EDGE - 1, a, symbol_start(a, 0) + 1000, write_edge);
+    note("LINK_RESET cleared, header on link edge 2 after the write");
+    wait_play();
+    check_status(8'h00, 8'hFF, "header on link edge 2 after the link reset");
+
+    // set it again, and release with the header on the first link edge allowed
+    play_words(symbol_start(a, 3) + 1, symbol_start(a, 4), 0.0);
+    spi_write(REG_CTRL, 8'h01);
+    ctrl_with_header(8'h00, 1'b0, LINK_TAKE_EDGE, a, symbol_start(a, 0) + 1000, write_edge);
+    note("LINK_RESET cleared, header on link edge 3 after the write");
+    wait_play();
+    check_status(ST_LINK_OVERFLOW | ST_SLOT_START, 8'hFF, "header on link edge 3 after the link reset");
+  endtask
+
+  // One case from reset with every LLR pair compared, for runs outside the sign-off bench.
+  // +case names a case of one slot start, and +pause adds a link pause of that many link
+  // cycles before the header of symbol 2 of stream a.
+  task automatic run_from_reset();
+    bit ok;
+    string name;
+    int a;
+    int pause;
+    int blocks;
+
+    watchdog_ns = 12_000_000.0;
+    name = CASE_SLOT;
+    pause = 0;
+    void'($value$plusargs("case=%s", name));
+    void'($value$plusargs("pause=%d", pause));
+    chip_reset();
+    load_case(name, ok);
+    if (!ok)
+      return;
+    if (case_mod_count != 1) begin
+      error($sformatf("%s does not have exactly one slot start", name));
+      return;
+    end
+    load_stream("a", a);
+    if (a < 0)
+      return;
+    configure();
+    expect_case(name, -1);
+    blocks = expected_count / PAIRS_PER_BLOCK;
+
+    // play every segment, the slot of stream a with its pause
+    note($sformatf("%0d link segments, pause of %0d link cycles before symbol %0d", segment_count, pause, PAUSE_SYMBOL));
+    track_lock_from_restart(a, 0, case_depth);
+    if (pause > 0)
+      pause_before(symbol_start(a, PAUSE_SYMBOL), pause);
+    for (int k = 0; k < segment_count; k++)
+      play_segment(k);
+    wait_play();
+
+    // drain every block
+    wait_llr_done();
+    if (block_starts != blocks)
+      error($sformatf("%0d block starts, expected %0d", block_starts, blocks));
+    check_lock_register(1'b1, "after the slot");
   endtask
 
   // -------------------------------------------------------------------------------------
@@ -1476,9 +1809,10 @@ module demod_tb;
       "sequence": run_sequence();
       "link_reset": run_link_reset();
       "datapath_reset": run_datapath_reset();
-      "cs_reset": run_cs_reset();
       "spi": run_spi();
       "test_mode": run_test_mode();
+      "from_reset": run_from_reset();
+      "pin_reset": run_pin_reset();
       default: error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

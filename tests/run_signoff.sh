@@ -12,33 +12,51 @@ mkdir -p build/signoff
 check() {
   local name=$1
   shift
+  local start=$SECONDS
   echo "signoff: $name: $*"
   if "$@" > "build/signoff/$name.log" 2>&1; then
     passed=$((passed + 1))
-    echo "signoff: $name passed"
+    echo "signoff: $name passed in $((SECONDS - start)) s"
   else
     failed=$((failed + 1))
     failures+=("$name")
-    echo "signoff: $name FAILED; last lines of build/signoff/$name.log:"
+    echo "signoff: $name FAILED in $((SECONDS - start)) s; last lines of build/signoff/$name.log:"
     tail -25 "build/signoff/$name.log" | sed 's/^/    /'
   fi
 }
 
-# the verdict counts as passed when it is SIGNOFF PASS, or OPEN with every miss listed
-verdict() {
-  signoff run signoff/demod.toml -j "${SIGNOFF_CORES:-12}" --out "$out" | tee /dev/stderr | tail -1 \
-    | grep -Eq '^SIGNOFF (PASS|OPEN)'
-}
+# start the sign-off run
+# The project's checks that do not read its results run beside it, since most of its time is
+# spent in one DRC thread.
+echo "signoff: verdict: signoff run signoff/demod.toml --out $out"
+verdict_start=$SECONDS
+signoff run signoff/demod.toml -j "${SIGNOFF_CORES:-12}" --out "$out" > build/signoff/verdict.log 2>&1 &
+verdict_job=$!
 
-check verdict verdict
-check current-density make em SIGNOFF_RUN="$out"
+# run the checks of the layout and the testbench
 check bank-paths make bank-paths
 check floorplan-placed make check-floorplan
 check floorplan-routed env CHECK_DB=build/flow/route/demod_chip.odb make check-floorplan
 check xcheck make xcheck
 check scan-shift make scan-shift
+check bank-latency make bank-latency
+check regress make regress
 
-echo "signoff: verdict line: $(grep -h '^SIGNOFF' "build/signoff/verdict.log" | tail -1)"
+# wait for the verdict, which passes as SIGNOFF PASS, or OPEN with every miss listed
+wait "$verdict_job"
+if tail -1 build/signoff/verdict.log | grep -Eq '^SIGNOFF (PASS|OPEN)'; then
+  passed=$((passed + 1))
+  echo "signoff: verdict passed in $((SECONDS - verdict_start)) s"
+else
+  failed=$((failed + 1))
+  failures+=("verdict")
+  echo "signoff: verdict FAILED in $((SECONDS - verdict_start)) s; last lines of build/signoff/verdict.log:"
+  tail -25 build/signoff/verdict.log | sed 's/^/    /'
+fi
+check current-density make em SIGNOFF_RUN="$out"
+check views make views VIEWS_SIGNOFF="$out"
+
+echo "signoff: verdict line: $(grep -h '^SIGNOFF' build/signoff/verdict.log | tail -1)"
 echo "signoff: failed: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
