@@ -28,6 +28,7 @@ module demod_core #(
   logic         core_rst_n;
   logic         datapath_rst_n;
   logic         link_rst_n;
+  logic         link_rx_rst_n;
 
   // link to sorter
   logic         wr_valid;
@@ -160,7 +161,7 @@ module demod_core #(
   // link input
   link_rx u_link_rx (
     .clk(link_clk_int),
-    .rst_n(link_rst_n),
+    .rst_n(link_rx_rst_n),
     .scan_en(scan_en),
     .link_data(link_data),
     .link_valid(link_valid),
@@ -175,6 +176,7 @@ module demod_core #(
     .scan_en(scan_en),
     .wr_clk(link_clk_int),
     .wr_rst_n(link_rst_n),
+    .wr_side_rst_n(link_rx_rst_n),
     .wr_valid(wr_valid),
     .wr_ready(wr_ready),
     .wr_data(wr_data),

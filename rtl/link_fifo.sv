@@ -4,6 +4,7 @@ module link_fifo (
   input  logic        scan_en,
   input  logic        wr_clk,
   input  logic        wr_rst_n,
+  output logic        wr_side_rst_n,
   input  logic        wr_valid,
   output logic        wr_ready,
   input  logic [49:0] wr_data,
@@ -59,6 +60,11 @@ module link_fifo (
 
   assign write_side_rst_n = wr_rst_n & read_reset_in_write_n;
   assign read_side_rst_n = rd_rst_n & write_reset_in_read_n;
+
+  // release the word assembly with the write side
+  // An entry formed while the write side is held would otherwise wait in the assembly's output
+  // register and enter the FIFO after the release.
+  assign wr_side_rst_n = write_side_rst_n;
 
   // advance the write pointer
   sync_2ff #(

@@ -121,9 +121,11 @@ module frontend_tb;
   logic [5:0]   symbol;
   logic [1:0]   mod_current;
 
+  logic         link_rx_rst_n;
+
   link_rx u_link_rx (
     .clk(link_clk),
-    .rst_n(link_rst_n),
+    .rst_n(link_rx_rst_n),
     .scan_en(1'b0),
     .link_data(link_data),
     .link_valid(link_valid),
@@ -138,6 +140,7 @@ module frontend_tb;
     .scan_en(1'b0),
     .wr_clk(link_clk),
     .wr_rst_n(link_rst_n),
+    .wr_side_rst_n(link_rx_rst_n),
     .wr_valid(wr_valid),
     .wr_ready(wr_ready),
     .wr_data(wr_data),
