@@ -107,15 +107,25 @@ proc clock_sinks {net} {
 }
 
 # hang a sink on the tap that reaches it nearest to a latency
-# A tap is a driver in the tree that is early enough for a new buffer and its wire to follow;
-# among those, each 100 um of distance counts as 40 ps of lateness. The new buffer stands halfway.
+# A tap is a driver in the tree that is early enough for a new buffer and its wire to follow,
+# and that drives fewer loads than Liberty's fanout limit; among those, each 100 um of distance
+# counts as 40 ps of lateness. The new buffer stands halfway.
 proc hang_on_tap {sink target taps} {
-  global clock_tap_buffer dbu
+  global clock_tap_buffer clock_cluster_size dbu
   set allowance 0.25
   set sink_x [[$sink getBBox] xCenter]
   set sink_y [[$sink getBBox] yCenter]
   set best ""
   foreach tap $taps {
+    set loads 0
+    foreach iterm [[$tap getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads >= $clock_cluster_size} {
+      continue
+    }
     set spare [expr {$target - $allowance - [get_property [get_pins [pin_name $tap]] arrival_max_rise]}]
     if {$spare < 0} {
       continue

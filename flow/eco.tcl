@@ -85,7 +85,8 @@ if {$step eq "extract"} {
     if {[dict exists $kinds [string trim $line]]} {
       set kind [dict get $kinds [string trim $line]]
     } elseif {[string match "*(VIOLATED)*" $line]} {
-      if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$} $line -> pin] || $kind eq ""} {
+      # A fanout row has no slack column.
+      if {![regexp {^(\S+)\s+\S+\s+\S+(\s+\S+)?\s+\(VIOLATED\)$} $line -> pin] || $kind eq ""} {
         error "eco: unread row in $prefix.electrical.txt: $line"
       }
       incr rows
