@@ -72,7 +72,7 @@ shows the fix works, and the table under State of the checks gives its result.
      - serious
      - A reset of either side clears both pointers, each side's reset is synchronized into
        the other, and no entry moves until both are released.
-     - testbench runs link_reset, datapath_reset, cs_reset
+     - testbench runs link_reset, datapath_reset and pin_reset, fault ``link_fifo_one_side``
    * - 9
      - Rows left under the keep-out's placement blockage got followpins, and the lower grid
        put via stacks into the area reserved for the process monitor.
@@ -161,6 +161,130 @@ holds each fix.
        flag that ``rst_n`` clears.
      - testbench run spi with ``rst_n`` released mid-frame
 
+
+A reading of the signed-off design (layout route-3) against the requirements found ten more
+cases, each a gap in the tests rather than in the layout. The tests below were added for
+them, and one of them found a fault in the design, case 22, which is fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 20
+     - In normal operation ``rst_n`` was pulled only before traffic, at the start of each
+       testbench run. A pulse while link words arrive and a block is read out could leave a
+       half-written link FIFO row, a stale LLR valid or a pilot-history start, and no run
+       would see it.
+     - serious
+     - No design change. Run pin_reset pulls ``rst_n`` in symbol 14 while block 0 is sent,
+       sends a slot start and two writes while it is low, checks every output at 0 on each
+       ``core_clk`` edge of the pulse, and then compares the slot, started on the first link
+       edge and SPI frame allowed, with the model's case.
+     - testbench run pin_reset, faults ``llr_sync_reset`` and ``link_fifo_one_side``
+   * - 21
+     - No run made an access in the first cycle after a reset ends. The testbench waited
+       1 us (SPI) and 2 us (link) after every release, and *Abingdon-DEMOD interface* let
+       link words between two bounds be taken or dropped, so a reset synchronizer one stage
+       short or long, or an SPI frame logic that ignored the armed flag, passed.
+     - serious
+     - *Abingdon-DEMOD interface*, section Resets, gives the edge of each port's clock on
+       which the first transfer is accepted after ``rst_n``, ``CTRL.LINK_RESET``,
+       ``CTRL.DATAPATH_RESET`` and ``spi_cs_n``. Runs spi and pin_reset drive the link
+       through each release and place a symbol-0 header on the first link edge allowed and
+       on the edge before, and start SPI frames just after and before the ``core_clk`` edge
+       that arms the port.
+     - testbench runs spi and pin_reset, faults ``link_word_early``, ``link_word_late``,
+       ``spi_unarmed``, ``spi_arm_late``, ``fifo_write_early`` and ``fifo_write_late``
+   * - 22
+     - A symbol-0 header sent while ``CTRL.DATAPATH_RESET`` held was kept in the link
+       receiver's output register, which the datapath reset did not clear, and entered the
+       link FIFO after the release. Reception restarted on it (``SLOT_START``, ``SLOT`` 5),
+       and if more words were sent, the next entry carried the lost flag and set
+       ``LINK_OVERFLOW``. Found by run datapath_reset on the frozen RTL.
+     - serious
+     - The link receiver takes the write-side reset of the link FIFO, which also follows the
+       datapath reset through its synchronizer on ``link_clk``, so both are released together
+       after every reset (commit c2dea7d). The first link word after ``rst_n`` is now taken
+       on ``link_clk`` edge 3 after the ``core_clk`` edge that ends the datapath reset, as
+       *Abingdon-DEMOD interface*, section Resets, gives it.
+     - testbench runs datapath_reset, pin_reset and spi
+   * - 23
+     - The 7-cycle bank latency was measured only in the deinterleaver unit test, with each
+       bank read alone while the crossbar was idle. Returns are matched by their tag, so a
+       crossbar that took 8 cycles, or held a read behind a write to another bank, would still
+       give the right LLRs.
+     - serious
+     - Assertions in the crossbar check that every read of each of the five banks brings back
+       its tag and its bank's data exactly 7 cycles after the address register. A cover point
+       counts the reads issued beside a write to another bank. The gate-level simulations
+       cannot hold the assertions, because the netlists have no crossbar module and the
+       testbench may not reach inside the design.
+     - testbench runs workload, modes and link_reset, counted by ``make bank-latency``, fault
+       ``bank_latency_8``
+   * - 24
+     - A demapper whose count of the slot's subcarriers steps on every cycle (mutant 108 of
+       *Mutation check, first survivors*) drops the subcarrier that reaches it when the count
+       reads 138,240, and every later soft bit of the slot moves. Every slot of the testbench
+       ran at the link peak from its first word, so the subcarriers met the demapper in the same
+       cycles in each run, and none fell on that cycle.
+     - serious
+     - The testbench pauses the link before the header of symbol 2 (and 20) of its slots by 5,
+       11, 16, 277 and 283 link cycles beside workload's none. These lie at most 6 link cycles
+       apart modulo the 32 link cycles between grid positions, so over the runs a subcarrier
+       reaches the demapper in every cycle of its pacing.
+     - testbench runs modes and link_reset, the 16QAM slot at eight pauses in ``make regress``,
+       fault ``demapper_count_every_cycle``
+   * - 25
+     - No testbench run made a body write of the deinterleaver wait for the freed count of the
+       read before it, because at the link peak the read always frees tiles first. A frees flag
+       inverted in read candidate 1 (mutant 29) passed the testbench.
+     - serious
+     - No design change. The deinterleaver unit test writes blocks 1 and 3 at up to one beat
+       a cycle behind the read of the block before, and restarts block 6 at full rate behind
+       the read of block 5. Each must wait at least once for 32 cycles or more, block 0 must
+       never wait, and every pair is compared.
+     - deinterleaver unit test, fault ``dint_freed_interlock``
+   * - 26
+     - No run filled the symbol buffer without overflowing the link FIFO, so a sorter that
+       ignored the buffer's ready (mutant 99) failed only because the link FIFO never
+       overflowed.
+     - serious
+     - No design change. The front-end unit test holds the buffer reader at the link peak
+       until the buffer is full and the sorter has waited 24 cycles, with no link entry
+       dropped, and checks that a refused data word stays until the buffer takes it.
+     - front-end unit test, fault ``sorter_ignores_ready``
+   * - 27
+     - No run sent traffic into a reset in test mode with ``core_clk`` held, so an equalizer
+       valid that no reset clears (mutant 3) was never driven.
+     - serious
+     - No design change. Run test_mode sends traffic, pulls ``rst_n`` with ``core_clk`` held
+       in mid-symbol, and checks that lock stays 0 and no LLR pair leaves after the release.
+       Mutant 3 still passes, because the demapper drops the stale item before a slot start,
+       so no pin changes.
+     - testbench run test_mode, fault ``lock_unreset``
+   * - 28
+     - *Abingdon-DEMOD interface* promised that ``CTRL.DATAPATH_RESET`` restarts the block
+       count and stride at 0 and 1, and nothing checked it. The read of a block uses the
+       addresses of its own writes, so no soft bit at the pins depends on the count,
+       stride or head area.
+     - minor
+     - *Abingdon-DEMOD interface*, section Resets, now states only what the pins show, that
+       the slot after the release is sent exactly as after ``rst_n``. The restart itself
+       stays in *Abingdon-DEMOD specification*, section Deinterleaver.
+     - testbench run link_reset (block 0 after the datapath reset equals the model's case)
+   * - 29
+     - The testbench checked QPSK only in a block restarted after a link reset (block 1, stride
+       96, head area 1), never from reset with block 0 (stride 1, head area 0).
+     - serious
+     - Run link_reset starts with QPSK from reset and compares all of block 0, and its restart
+       after the link reset is 16QAM. ``make regress`` runs BPSK, QPSK and 16QAM from reset
+       over a whole slot and compares every LLR pair with the model.
+     - testbench run link_reset, ``make regress``
 
 State of the checks
 -------------------

@@ -466,11 +466,25 @@ first rising edge at which the release meets the recovery time of the synchroniz
   rising ``spi_sclk`` edge of the write. The count starts at the first ``core_clk`` edge
   that the write meets with setup, which sign-off bounds at one core cycle after the
   ``spi_sclk`` edge. A reset of the link side ends at W. The datapath reset ends two
-  ``core_clk`` edges after W, at W + 2, and the write side of the link FIFO follows it
-  through its own synchronizer on ``link_clk``.
+  ``core_clk`` edges after W, at W + 2.
+* The link receiver and the write side of the link FIFO are held while the link reset or
+  the datapath reset holds. The datapath reset reaches them through a synchronizer on
+  ``link_clk``, so after ``rst_n`` and after ``CTRL.DATAPATH_RESET`` their instant is the
+  ``core_clk`` edge that ends the datapath reset. This is edge 2 after ``rst_n`` rises and
+  W + 2 after a write. After ``rst_n`` it always comes later than the release of the link
+  reset itself.
+
+The two clocks are asynchronous, so in the chip ``link_clk`` edge 1 after a ``core_clk``
+edge is the first or the second rising ``link_clk`` edge after it, depending on the phase
+of the clocks. Note that neither you nor the front end can know this phase. A word sampled
+on the fourth rising ``link_clk`` edge after that ``core_clk`` edge or later is taken in
+every phase, a word sampled up to the second is dropped, and the word on the third may be
+taken or dropped.
 
 A simulation without delays sees edge 1 as the first rising edge after the instant, and must
-keep the instant 1 ns clear of clock edges so that no edge races it.
+keep the instant 1 ns clear of clock edges so that no edge races it. Where the instant is a
+``core_clk`` edge, that edge must be 1 ns clear of every ``link_clk`` edge, and the edges
+below are then exact.
 
 .. list-table::
    :header-rows: 1
@@ -481,7 +495,8 @@ keep the instant 1 ns clear of clock edges so that no edge races it.
      - First transfer accepted
    * - ``rst_n`` rises
      - link
-     - the word sampled on ``link_clk`` edge 3. Words up to edge 2 are dropped.
+     - the word sampled on ``link_clk`` edge 3 after ``core_clk`` edge 2. Words up to edge 2
+       are dropped.
    * - ``rst_n`` rises
      - SPI
      - a frame whose ``spi_cs_n`` falls after ``core_clk`` edge 3, at which ``spi_cs_n`` must
@@ -499,10 +514,9 @@ keep the instant 1 ns clear of clock edges so that no edge races it.
 
 The SPI port is armed after ``rst_n`` by a flag that is set on ``core_clk`` edge 5 once
 ``spi_cs_n`` has been seen high on edge 3, and this is before the first ``spi_sclk`` edge
-of a frame that starts after edge 3. After ``rst_n`` the write side of the link FIFO opens
-only two ``link_clk`` edges after the datapath reset ends on ``core_clk`` edge 2, and the
-link receiver holds the one entry formed meanwhile. At 85 MHz and 100 MHz this happens
-before the first pair after a header on edge 3 is complete, so no word is lost.
+of a frame that starts after edge 3. The link receiver leaves reset on the same edge as the
+write side of the link FIFO, so it forms no entry while the FIFO cannot take one, and a
+word sampled before the first allowed edge never reaches the core.
 
 .. list-table::
    :header-rows: 1

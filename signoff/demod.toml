@@ -12,3 +12,121 @@ gds = "build/flow/gds/demod_chip.gds"
 # The kit's extra DRC rules take over an hour on this die; a release of this size leaves them out too.
 [decks]
 extra_rules = false
+
+# faults planted by the faults check, each in a copy of the project
+# LLR port outputs held a cycle into rst_n
+[[fault]]
+name = "llr_sync_reset"
+patch = "tests/faults/llr_sync_reset.patch"
+fails = "bench:run/test=pin_reset"
+
+# link word taken one edge before the first allowed
+[[fault]]
+name = "link_word_early"
+patch = "tests/faults/link_word_early.patch"
+fails = "bench:run/test=spi"
+
+# link reset released one link edge late
+[[fault]]
+name = "link_word_late"
+patch = "tests/faults/link_word_late.patch"
+fails = "bench:run/test=pin_reset"
+
+# SPI frame logic ignores the armed flag
+[[fault]]
+name = "spi_unarmed"
+patch = "tests/faults/spi_unarmed.patch"
+fails = "bench:run/test=spi"
+
+# link FIFO write side released without its synchronizer
+[[fault]]
+name = "fifo_write_early"
+patch = "tests/faults/fifo_write_early.patch"
+fails = "bench:run/test=spi"
+
+# lock output register without a reset
+[[fault]]
+name = "lock_unreset"
+patch = "tests/faults/lock_unreset.patch"
+fails = "bench:run/test=test_mode"
+
+# SPI port armed one core edge late
+[[fault]]
+name = "spi_arm_late"
+patch = "tests/faults/spi_arm_late.patch"
+fails = "bench:run/test=spi"
+
+# link FIFO write side released one link edge late
+[[fault]]
+name = "fifo_write_late"
+patch = "tests/faults/fifo_write_late.patch"
+fails = "bench:run/test=spi"
+
+# demapper pacing, a subcarrier dropped at a fixed cycle
+[[fault]]
+name = "demapper_count_every_cycle"
+patch = "tests/faults/demapper_count_every_cycle.patch"
+fails = "bench:run/test=link_reset"
+
+# deinterleaver bank latency, checked by the crossbar's assertions
+[[fault]]
+name = "bank_latency_8"
+patch = "tests/faults/bank_latency_8.patch"
+fails = "bench"
+
+# held SPI write address
+[[fault]]
+name = "spi_cs_clears_address"
+patch = "tests/faults/spi_cs_clears_address.patch"
+fails = "bench:run/test=spi"
+
+# link FIFO sides reset one at a time, link receiver running through a datapath reset
+[[fault]]
+name = "link_fifo_one_side"
+patch = "tests/faults/link_fifo_one_side.patch"
+fails = "bench:run/test=datapath_reset"
+
+# MOD_NEXT taken at every header
+[[fault]]
+name = "mod_next_mid_slot"
+patch = "tests/faults/mod_next_mid_slot.patch"
+fails = "bench:run/test=modes"
+
+# restart of an unfinished block
+[[fault]]
+name = "cut_block_restart"
+patch = "tests/faults/cut_block_restart.patch"
+fails = "bench:run/test=link_reset"
+
+# The entries below are caught by the project's own tests, outside the testbench.
+
+# demapper pacing over the regression's link pauses
+[[fault]]
+name = "demapper_count_every_cycle_regress"
+patch = "tests/faults/demapper_count_every_cycle.patch"
+command = "make regress"
+says = "from_reset_a_qam16_k2_s21_24 FAILED"
+
+# deinterleaver tiles freed before the read of block 0
+[[fault]]
+name = "dint_freed_interlock"
+patch = "tests/faults/dint_freed_interlock.patch"
+command = "make unit-deinterleaver"
+says = "never waited for the read of block 0 to free its tiles"
+
+# sorter ignores the symbol buffer's ready
+[[fault]]
+name = "sorter_ignores_ready"
+patch = "tests/faults/sorter_ignores_ready.patch"
+command = "make unit-frontend"
+says = "changed before the symbol buffer took it"
+
+# process-monitor keep-out
+# The database is damaged in place and the check reads it as it stands, because make would
+# otherwise rebuild the placement from inputs that the copy may lack.
+[[fault]]
+name = "keepout_cell"
+build = "make fault-keepout-cell"
+command = "make check-floorplan-only"
+says = "lies in the keep-out"
+needs = ["build/flow/place/demod_chip.odb"]

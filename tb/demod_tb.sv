@@ -856,6 +856,9 @@ module demod_tb;
   localparam int DATAPATH_RELEASE_EDGE = 2;
   localparam real EDGE_CLEARANCE_NS = 1.0;
 
+  // symbols that workload plays, ending before block 1 is complete
+  localparam int WORKLOAD_SYMBOLS = 21;
+
   // pairs of block 0 out when pin_reset pulls rst_n low
   localparam int PIN_RESET_PAIRS = 500;
 
@@ -886,6 +889,19 @@ module demod_tb;
   function automatic realtime clear_instant(input realtime t);
     while (!clear_of(t, last_core_edge, core_period_ns) || !clear_of(t, last_link_edge, LINK_PERIOD_NS))
       t += 0.5;
+    return t;
+  endfunction
+
+  // core_clk edge that ends the datapath reset after rst_n rises at t
+  function automatic realtime datapath_end(input realtime t);
+    return edge_after(t, last_core_edge, core_period_ns, DATAPATH_RELEASE_EDGE);
+  endfunction
+
+  // first release instant of rst_n from t whose datapath release is also clear of link_clk edges
+  function automatic realtime release_instant(input realtime t);
+    t = clear_instant(t);
+    while (!clear_of(datapath_end(t), last_link_edge, LINK_PERIOD_NS))
+      t = clear_instant(t + 0.5);
     return t;
   endfunction
 
@@ -953,7 +969,7 @@ module demod_tb;
 
   // Release rst_n at instant reset_end. The next frame starts 1 ns after the core_clk edge that
   // arms the SPI port, and a play waiting for link_allowed_time has its first word sampled on
-  // the first link edge allowed.
+  // the first link edge allowed, counted from the datapath release.
   task automatic rst_release(input realtime reset_end);
     if (reset_end > $realtime)
       #(reset_end - $realtime);
@@ -961,7 +977,8 @@ module demod_tb;
     llr_quiet = 1'b0;
     rst_rise_time = $realtime;
     cs_rise_time = edge_after(reset_end, last_core_edge, core_period_ns, SPI_ARM_EDGE) + EDGE_CLEARANCE_NS - CS_GAP_NS;
-    link_allowed_time = edge_after(reset_end, last_link_edge, LINK_PERIOD_NS, LINK_TAKE_EDGE) - LINK_PERIOD_NS / 2.0;
+    link_allowed_time = edge_after(datapath_end(reset_end), last_link_edge, LINK_PERIOD_NS, LINK_TAKE_EDGE)
+                        - LINK_PERIOD_NS / 2.0;
     if (received_count < expected_count)
       expected_count = received_count;
   endtask
@@ -969,7 +986,8 @@ module demod_tb;
   // -------------------------------------------------------------------------------------
   // runs
 
-  // one 16QAM slot at the link's peak
+  // Block 0 of a 16QAM slot at the link's peak. The link runs on until the block has been read
+  // out, so that block 1 is written at the peak meanwhile, and stops before block 1 is complete.
   task automatic run_workload();
     bit ok;
     int a;
@@ -985,15 +1003,15 @@ module demod_tb;
     a = segment_stream[0];
     configure();
     spi_write(REG_IRQ_ENABLE, ST_BLOCK_DONE);
-    expect_case(CASE_SLOT, -1);
+    expect_case(CASE_SLOT, PAIRS_PER_BLOCK);
     check_llr_clk();
 
-    // play the slot back to back
+    // play the symbols back to back
     note($sformatf("slot %0d at one word per link cycle", slot_of(a)));
     words_sent = 0;
     headers_sent = 0;
     track_lock_from_restart(a, 0, case_depth);
-    play_segment(0);
+    play_symbols(a, 0, WORKLOAD_SYMBOLS);
 
     // read the position registers in mid-symbol
     wait_word(symbol_start(a, 20) + 6000);
@@ -1004,15 +1022,15 @@ module demod_tb;
     check_lock_register(1'b1, "symbol 20");
     wait_play();
     stretch_ns = last_word_time - first_word_time + LINK_PERIOD_NS;
-    note($sformatf("slot sent: %0d words in %0.2f us", words_sent, stretch_ns / 1000.0));
+    note($sformatf("symbols 0 to %0d sent: %0d words in %0.2f us", WORKLOAD_SYMBOLS - 1, words_sent, stretch_ns / 1000.0));
 
-    // drain the last block
+    // drain block 0
     wait_llr_done();
-    if (block_starts != 4)
-      error($sformatf("%0d blocks, expected 4", block_starts));
-    check_status(ST_SLOT_START | ST_BLOCK_DONE, 8'hFF, "after the slot");
+    if (block_starts != 1)
+      error($sformatf("%0d blocks, expected 1", block_starts));
+    check_status(ST_SLOT_START | ST_BLOCK_DONE, 8'hFF, "after block 0");
     check_irq(1'b1, "block done enabled");
-    check_lock_register(1'b1, "after the slot");
+    check_lock_register(1'b1, "after block 0");
 
     // report the link pairs of the full-rate stretch, counted only when every LLR matched
     pairs = (words_sent - headers_sent) / 4;
@@ -1362,7 +1380,7 @@ module demod_tb;
     // a write frame that starts 1 ns before the core_clk edge that arms the SPI port is ignored
     chip_reset();
     rst_assert();
-    rst_release(clear_instant($realtime + RST_LOW_NS));
+    rst_release(release_instant($realtime + RST_LOW_NS));
     cs_rise_time -= 2.0 * EDGE_CLEARANCE_NS;
     spi_write(REG_IRQ_ENABLE, 8'h0A);
     note("write frame started 1 ns before core_clk edge 3 after rst_n");
@@ -1370,7 +1388,7 @@ module demod_tb;
 
     // a write in the first frame allowed, 1 ns after that edge
     rst_assert();
-    rst_release(clear_instant($realtime + RST_LOW_NS));
+    rst_release(release_instant($realtime + RST_LOW_NS));
     spi_write(REG_IRQ_ENABLE, 8'h0A);
     note("write frame started 1 ns after core_clk edge 3 after rst_n");
     for (int r = 0; r < 13; r++)
@@ -1382,11 +1400,11 @@ module demod_tb;
     if (a < 0)
       return;
     rst_assert();
-    reset_end = clear_instant($realtime + RST_LOW_NS);
+    reset_end = release_instant($realtime + RST_LOW_NS);
     play_words(symbol_start(a, 1) + 1, symbol_start(a, 2), 0.0);
     fork
       rst_release(reset_end);
-      header_on_edge(reset_end, LINK_TAKE_EDGE - 1, a, 0, symbol_start(a, 0) + 1000);
+      header_on_edge(datapath_end(reset_end), LINK_TAKE_EDGE - 1, a, 0, symbol_start(a, 0) + 1000);
     join
     wait_play();
     check_status(8'h00, 8'hFF, "header on link edge 2 after rst_n");
@@ -1394,11 +1412,11 @@ module demod_tb;
 
     // the same with the header on link edge 3, and a read in the first frame allowed
     rst_assert();
-    reset_end = clear_instant($realtime + RST_LOW_NS);
+    reset_end = release_instant($realtime + RST_LOW_NS);
     play_words(symbol_start(a, 1) + 1, symbol_start(a, 2), 0.0);
     fork
       rst_release(reset_end);
-      header_on_edge(reset_end, LINK_TAKE_EDGE, a, 0, symbol_start(a, 1) + 1000);
+      header_on_edge(datapath_end(reset_end), LINK_TAKE_EDGE, a, 0, symbol_start(a, 1) + 1000);
     join
     spi_expect(REG_ID, 8'hC5, 8'hFF, "first frame after rst_n was a read");
     spi_expect(REG_IRQ_ENABLE, 8'h00, 8'hFF, "IRQ_ENABLE after rst_n");
@@ -1637,13 +1655,13 @@ module demod_tb;
 
     // release with the slot's header on the first link edge allowed, and LLR_SCALE written in
     // the first frame allowed
-    reset_end = clear_instant($realtime + RST_LOW_NS);
+    reset_end = release_instant($realtime + RST_LOW_NS);
     fork
       begin
         rst_release(reset_end);
         track_lock_from_restart(a, 0, case_depth);
       end
-      header_on_edge(reset_end, LINK_TAKE_EDGE, a, 0, symbol_start(a, 14) + 8000);
+      header_on_edge(datapath_end(reset_end), LINK_TAKE_EDGE, a, 0, symbol_start(a, 14) + 8000);
     join
     note("rst_n released");
     spi_write(REG_LLR_SCALE, 8'(case_scale));

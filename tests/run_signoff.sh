@@ -30,7 +30,10 @@ check() {
 # spent in one DRC thread.
 echo "signoff: verdict: signoff run signoff/demod.toml --out $out"
 verdict_start=$SECONDS
-signoff run signoff/demod.toml -j "${SIGNOFF_CORES:-12}" --out "$out" > build/signoff/verdict.log 2>&1 &
+# SIGNOFF_RECORD=1 writes the run's main figures to runs/signoff.csv, after a change that moves
+# them, for you to commit.
+record=${SIGNOFF_RECORD:+--record}
+signoff run signoff/demod.toml -j "${SIGNOFF_CORES:-12}" --out "$out" $record > build/signoff/verdict.log 2>&1 &
 verdict_job=$!
 
 # run the checks of the layout and the testbench
