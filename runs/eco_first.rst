@@ -133,6 +133,29 @@ lock include                      configuration including a copy of the       lo
 A configuration without the include cannot be read at all (``SIGNOFF ERROR``, no kind), and
 the name of the configuration does not matter to the lock.
 
+The layout after the link receiver's reset change
+------------------------------------------------
+
+The layout built after commit c2dea7d (route-4 in *Abingdon-DEMOD run records*) gave one
+clock buffer a fanout of 9 against Liberty's 8. The clock step had hung an SRAM's clock on a
+tap that already drove eight loads. The ECO stage judged every mode at the slow corner as
+violated and stopped on the report row, which it could not read, because a fanout row has no
+slack column::
+
+   eco: unread row in build/flow/eco/before/func_slow_1p08V_125C.electrical.txt:
+   clkbuf_4_0__f__00661_/X                   8      9        (VIOLATED)
+
+The clock step now passes over taps at the fanout limit, and the stage reads fanout rows. On
+the rebuilt route-4 the stage found no violation and added no cell::
+
+   eco: before, func at slow_1p08V_125C, setup WNS 0.538 ns, hold WNS 0.132 ns, 0 slew, 0 capacitance, 0 fanout violations (28 on listed pins), met
+   eco: before, shift at fast_1p32V_m40C, setup WNS 34.670 ns, hold WNS 0.054 ns, 0 slew, 0 capacitance, 0 fanout violations (28 on listed pins), met
+   eco: no violation at any corner or mode, 0 cells added, the routed layout goes on unchanged
+
+Since the shared sign-off settings no longer hold the file list, ``signoff/demod_eco.toml``
+includes them and is a whole configuration, with the chip's modes, port budgets, listed pins,
+crossings and scan entries.
+
 Not run or not seen to fail
 ---------------------------
 
@@ -141,13 +164,9 @@ Not run or not seen to fail
 - A round loads one corner and one mode, so a hold round at the fast corner does not see the
   slow corner's setup. The stage judges every corner and mode again after the rounds and fails
   on a miss, but it does not repair again.
-- The check that every violation row of the limit report parses, the router marker check of
-  the repair round and of ``eco/layout.tcl``, and the failure of a single judgement session
-  inside the stage were not seen to fail.
+- The router marker check of the repair round and of ``eco/layout.tcl``, and the failure of a
+  single judgement session inside the stage, were not seen to fail.
 - ``eco/layout.tcl`` has only moved a cell. No layout script has yet added or rewired logic.
-- ``signoff/demod_eco.toml`` is not a whole configuration. The chip's modes, port budgets,
-  listed pins, crossings and scan entries stand in ``signoff/demod.common.toml`` beside its
-  ``[files]``, which an including configuration cannot override.
 - The stage reads the listed pins from ``signoff/demod.toml`` and the files that it includes,
   one level deep.
 - The capacitance factors 1.12 and 0.88 are taken from sign-off's output, not from a setting of

@@ -44,6 +44,7 @@ check xcheck make xcheck
 check scan-shift make scan-shift
 check bank-latency make bank-latency
 check regress make regress
+check eco-frozen make eco-frozen
 
 # wait for the verdict, which passes as SIGNOFF PASS, or OPEN with every miss listed
 wait "$verdict_job"
