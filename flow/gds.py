@@ -59,10 +59,19 @@ for instance in top.each_inst():
     if instance.cell.name.startswith(("sg13g2_", "RM_IHPSG13_")) and not instance.cell.name.startswith(
             ("sg13g2_IOPad", "sg13g2_Filler", "sg13g2_Corner")):
         core += instance.bbox()
-keepout = pya.Box(core.right - int(keepout_size / layout.dbu), core.bottom,
-                  core.right, core.bottom + int(keepout_size / layout.dbu))
+
+# take the keep-out from the placement blockage of the DEF
+# The placed cells end on the site grid, 40 nm short of the core's edge, so their outline would
+# leave the keep-out's edge tiles in the ordinary fill.
+with open(routed) as channel:
+    blockages = re.findall(r"- PLACEMENT RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", channel.read())
+if len(blockages) != 1:
+    raise RuntimeError(f"gds: {len(blockages)} placement blockages in {routed}, expected the keep-out alone")
+keepout = pya.Box(*(int(round(float(value) / units / layout.dbu)) for value in blockages[0]))
+if max(abs(side * layout.dbu - keepout_size) for side in (keepout.width(), keepout.height())) > 0.01:
+    raise RuntimeError(f"gds: the keep-out {keepout} is not {keepout_size} um square")
 report(f"die {die[2] - die[0]:.0f} x {die[3] - die[1]:.0f} um, core {core.width() * layout.dbu:.0f} x "
-       f"{core.height() * layout.dbu:.0f} um, {macros.count()} macros")
+       f"{core.height() * layout.dbu:.0f} um, {macros.count()} macros, keep-out {keepout.to_dtype(layout.dbu)}")
 
 # make the seal ring with the kit's script
 sealring = os.path.join(os.path.dirname(output), "sealring.gds")
@@ -86,8 +95,8 @@ report(f"added the seal ring from {sealring}, {inside.width() * layout.dbu:.1f} 
 # and the Metal1 space between the rails of the row fillers. Each layer keeps the rule's
 # distance plus a margin to every other shape: placed cells, wires and vias by their own shapes
 # on metal, and by their outlines on Activ; pads, pad fillers, bond pads and SRAMs by their
-# outlines on each layer they draw. A tile is cut where it meets such a distance, and a cut
-# piece stays only where it is at least the rule's minimum width. The tiles in the
+# outlines on each layer they draw. A tile is cut where it meets such a distance, and the
+# largest rectangle of what is left stays where it is at least the rule's minimum width. The tiles in the
 # process-monitor keep-out stand in a cell of their own, which the monitor's insertion deletes.
 fill_plans = {
     # layer: (drawn layer, fill datatype, tile um, pitch um, distance um, least width um)
@@ -121,6 +130,36 @@ def draws(cell_index, layers):
         if index is not None and not cell.bbox_per_layer(index).empty():
             return True
     return False
+
+
+# keep one rectangle of each grid square
+# A cut tile can be an L, a staircase or two pieces, whose corners and notches break the kit's
+# filler width and space rules (MxFil.a1, MxFil.b), which only its extra rules check. Each square
+# keeps the largest rectangle of its pieces, moved inward onto the manufacturing grid, so every
+# tile is a rectangle of at least the least width, and tiles of two squares stand a pitch apart.
+def best_rectangles(pieces, step, least):
+    chosen = {}
+    for polygon in pieces.each():
+        if polygon.is_box():
+            boxes = [polygon.bbox()]
+        else:
+            parts = polygon.decompose_trapezoids(1) + polygon.decompose_trapezoids(2)
+            boxes = [part.bbox() for part in parts if part.is_box()]
+        for box in boxes:
+            left = -(-box.left // grid_step) * grid_step
+            bottom = -(-box.bottom // grid_step) * grid_step
+            right = box.right // grid_step * grid_step
+            top = box.top // grid_step * grid_step
+            if right - left < least or top - bottom < least:
+                continue
+            square = ((left - inside.left) // step, (bottom - inside.bottom) // step)
+            area = (right - left) * (top - bottom)
+            if square not in chosen or area > chosen[square][0]:
+                chosen[square] = (area, pya.Box(left, bottom, right, top))
+    result = pya.Region()
+    for area, box in chosen.values():
+        result.insert(box)
+    return result
 
 
 # The ring's chamfered corners reach into the box inside it, so the ring itself is kept out too.
@@ -184,7 +223,7 @@ for name, (drawn, datatype, tile, pitch, distance, minimum) in fill_plans.items(
     processor.queue("var free = (area & _tile) - (soft + hard).sized(distance);"
                     "_output(tiles, (grid & free).sized(-half).sized(half) & free)")
     processor.execute(f"fill {name}")
-    tiles = pya.Region(cell.shapes(target)).snapped(grid_step, grid_step)
+    tiles = best_rectangles(pya.Region(cell.shapes(target)), step, to_dbu(minimum))
     held = tiles.interacting(keepout_region)
     cell.shapes(target).clear()
     cell.shapes(target).insert(tiles - held)
