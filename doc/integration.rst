@@ -100,6 +100,116 @@ Ring  Side   Position  Pad cell                 Instance                   Signa
 ====  =====  ========  =======================  =========================  ===================
 
 
+Package
+-------
+
+The die goes into a 68-pin QFN with one pad for each pin. The ring number of *Abingdon-DEMOD
+pad list* is the bond order, and that list gives the centre of every bond pad in um from the
+south-west corner of the die. The bond pads are 70 x 70 um and their centres stand 90 um in
+from the die edge.
+
+Pin numbering
+~~~~~~~~~~~~~
+
+This is the proposal for the package team. The die sits in the package with its north side
+up, as drawn. Pin 1 is the top pin of the left row, and the pins count counter-clockwise seen
+from the top, as usual for a QFN. The west side then bonds to pins 1 to 17, the south side to
+pins 18 to 34, the east side to pins 35 to 51 and the north side to pins 52 to 68, so pin
+number and ring number differ by a fixed offset (pin = ring - 51 for rings 52 to 68,
+pin = ring + 17 otherwise) and no two bond wires cross. Every supply pad has a pin of its
+own, and the exposed pad is left to the package team.
+
+===  ====  ==================  ===  ====  =====  ===  ====  ===================  ===  ====  =============
+Pin  Ring  West                Pin  Ring  South  Pin  Ring  East                 Pin  Ring  North
+===  ====  ==================  ===  ====  =====  ===  ====  ===================  ===  ====  =============
+1    52    ``link_data[11]``   18   1     VDD    35   18    VSS                  52   35    VSS
+2    53    ``link_data[10]``   19   2     VSS    36   19    VDD                  53   36    IOVDD
+3    54    ``link_data[9]``    20   3     IOVSS  37   20    IOVSS                54   37    ``test_mode``
+4    55    ``link_data[8]``    21   4     VDD    38   21    IOVDD                55   38    ``scan_en``
+5    56    ``link_data[7]``    22   5     VSS    39   22    ``llr_data[0]``      56   39    VDD
+6    57    ``link_data[6]``    23   6     IOVDD  40   23    ``llr_data[1]``      57   40    ``rst_n``
+7    58    VDD                 24   7     VDD    41   24    ``llr_data[2]``      58   41    ``core_clk``
+8    59    ``link_valid``      25   8     VSS    42   25    ``llr_data[3]``      59   42    IOVSS
+9    60    ``link_clk``        26   9     IOVSS  43   26    IOVSS                60   43    ``lock``
+10   61    ``link_sym_start``  27   10    VDD    44   27    ``llr_clk``          61   44    ``irq``
+11   62    VSS                 28   11    VSS    45   28    IOVDD                62   45    IOVDD
+12   63    ``link_data[5]``    29   12    IOVDD  46   29    ``llr_data[4]``      63   46    VSS
+13   64    ``link_data[4]``    30   13    VDD    47   30    ``llr_data[5]``      64   47    ``spi_miso``
+14   65    ``link_data[3]``    31   14    VSS    48   31    ``llr_data[6]``      65   48    ``spi_mosi``
+15   66    ``link_data[2]``    32   15    IOVSS  49   32    ``llr_data[7]``      66   49    ``spi_cs_n``
+16   67    ``link_data[1]``    33   16    VDD    50   33    ``llr_valid``        67   50    ``spi_sclk``
+17   68    ``link_data[0]``    34   17    VSS    51   34    ``llr_block_start``  68   51    VDD
+===  ====  ==================  ===  ====  =====  ===  ====  ===================  ===  ====  =============
+
+Bond wires on the east side
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pads of the west, north and south sides are spread evenly along their side at a
+177.5 um pitch, from 394 to 3,236 um, so their wires fan out evenly to the leads. The east
+side is different. Its 17 pads sit at a 100 um pitch from y = 1,595 to 3,195 um, with the LLR
+pads level with the crossbar spine and centred on ``llr_clk`` at y = 2,495 um, 680 um north of
+the centre of the side (1,815 um). The east wires are therefore longer and more slanted at
+the north end of the side than anywhere else on the die. The east pads reach from 220 um
+south of the side's centre to 1,380 um north of it. The package team must check the length and angle of
+every east bond wire, and the 30 um gap between neighbouring east bond pads, against the lead
+frame and the bonder's rules.
+
+Simultaneous switching on the LLR port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 11 LLR outputs (``llr_data``, ``llr_valid``, ``llr_block_start`` and ``llr_clk``) are
+``sg13g2_IOPadOut16mA`` pads, each driving 10 pF, and they switch together on each rising
+``core_clk`` edge. On the east side they share two ``IOVSS`` pads (rings 20 and 26) and two
+``IOVDD`` pads (rings 21 and 28). ``tests/sso/estimate.py`` estimates the ground bounce from
+the pad's Liberty tables of the PDK at 10 pF. It takes the 10% to 90% output transition of
+each corner, stretches it to the full swing, and assumes a triangular output current over
+that time, so that the peak di/dt of one output is 4 C V / t². The bounce is the sum over the
+11 outputs times the inductance of the supply pads in parallel.
+
+The estimate rests on two assumptions for the package team to confirm:
+
+- 3.0 nH for each supply pad's bond wire and lead
+- a 3.3 V LVCMOS receiver on the board with VIL = 0.8 V and VIH = 2.0 V, driven with
+  VOL = 0.4 V and VOH = 2.4 V, which leaves 0.4 V of margin at each level
+
+The table gives the output of ``python3 tests/sso/estimate.py`` on the pad list of route-3,
+with 11 outputs switching together and 0.2 ns of input transition on ``c2p`` (the tables
+change by less than 1% over the core's range). Transition, peak current and di/dt are those
+of one output, and the total is that of all 11.
+
+=====================  ====  ==============  ========  ========  ===========  =========
+Corner                 Edge  Transition, ns  Peak, mA  mA/ns     Total, A/ns  Bounce, V
+=====================  ====  ==============  ========  ========  ===========  =========
+fast_1p32V_3p6V_m40C   fall  1.614           35.7      35.4      0.389        0.58
+fast_1p32V_3p6V_m40C   rise  1.730           33.3      30.8      0.339        0.51
+typ_1p2V_3p3V_25C      fall  2.265           23.3      16.5      0.181        0.27
+typ_1p2V_3p3V_25C      rise  2.446           21.6      14.1      0.155        0.23
+slow_1p08V_3p0V_125C   fall  3.545           13.5      6.1       0.067        0.10
+slow_1p08V_3p0V_125C   rise  3.749           12.8      5.5       0.060        0.09
+=====================  ====  ==============  ========  ========  ===========  =========
+
+At the fast corner the bounce is 0.58 V on ``IOVSS`` and 0.51 V on ``IOVDD``, 1.46 times the
+0.4 V margin, so a quiet LLR pin or an ``llr_clk`` edge can be seen wrongly at the receiver.
+The port stays within the margin only if each supply pad's path has at most about 2.0 nH. A third
+``IOVSS`` and ``IOVDD`` pad on the east side would bring the bounce to 0.97 of the margin at
+3.0 nH, which leaves almost nothing.
+
+A change of drive does not help. The ``sg13g2_IOPadOut4mA`` pad would keep the bounce at
+0.04 V, but at 10 pF and the slow corner its 10% to 90% transition takes 13.3 to 14.2 ns,
+longer than the 11.76 ns period of ``llr_clk``, so the port could not run at 85 MHz. The ``sg13g2_IOPadOut30mA`` pad nearly doubles the bounce (2.73 times the margin).
+
+The pad ring of the frozen die is not changed. This is an open item for the package team.
+Once the inductance per supply pad is known, either it is kept at 2.0 nH or less (short
+wires, two wires on each east I/O supply pad, or bonds to the exposed pad), or another
+``IOVSS`` and ``IOVDD`` pair is added on the east side in a later revision of the die.
+
+The figures are an estimate on the safe side. All 11 outputs are taken to switch in the same
+direction at the same instant, although the data change at least 1.0 ns after ``llr_clk``,
+and only the two east pads of each supply are counted, although the I/O supply rails join all
+six pads of each around the ring. On the other side, the mutual inductance of neighbouring
+wires and any ringing of the board trace are left out.
+
+
 Board
 -----
 
@@ -123,45 +233,530 @@ the host. Tie ``test_mode`` and ``scan_en`` low on the board, because the input 
 pull resistor.
 
 
+Power
+-----
+
+The chip draws 39.8 mW on the sign-off workload, with the LLR port's 10 pF loads taking half
+of it. The figure is sign-off's power check of run full5: the bench's workload test, 7.41 ms
+of mode func at the typical corner (1.2 V core, 3.3 V I/O, 25 C), with the activity of every
+pin annotated from simulation and the routed parasitics. The activity comes from a simulation
+without cell delays, so glitch power is left out.
+
+=========================  ==========  ======  ========================================
+Part                       Power, mW   Supply  Contents
+=========================  ==========  ======  ========================================
+Registers                  10.30       VDD     flip-flops, clock pins included
+Logic                      2.65        VDD     combinational cells
+Clock network              5.03        VDD     clock buffers and gates
+SRAM macros                2.06        VDD     the ten macros
+LLR outputs                19.69       IOVDD   ``llr_clk`` 10.52, ``llr_data`` 9.17,
+                                               ``llr_valid`` and ``llr_block_start``
+                                               below 0.01
+Other pads                 0.06        VDD     input pads; the 4 mA outputs are idle
+Total                      39.78
+=========================  ==========  ======  ========================================
+
+Leakage is 0.02 mW of the total. The LLR outputs' power is counted on ``IOVDD``, because the
+charge of the 10 pF loads and most of the pads' internal power come from it. ``llr_clk``
+alone takes 9.26 mW for its load, which is 10 pF at 3.3 V and 85 MHz.
+
+======  =======  =========  ==========  =====  ==============
+Supply  Voltage  Power, mW  Current     Pads   Current a pad
+======  =======  =========  ==========  =====  ==============
+VDD     1.2 V    20.04      16.7 mA     10     1.7 mA
+IOVDD   3.3 V    19.69      6.0 mA      6      1.0 mA
+======  =======  =========  ==========  =====  ==============
+
+The currents are averages over the workload. The LLR port draws its ``IOVDD`` current in
+short peaks through the two east ``IOVDD`` and ``IOVSS`` pads, and those peaks are estimated
+in section Package. Static IR drop on the core grid is 1.59 mV on ``VDD`` and 1.58 mV on
+``VSS`` (0.13%), and the worst DC current density of the grid is 0.143 of the technology
+LEF's limit. Both figures and their places are in *Analyses of the signed-off layout*.
+
+
 Process-monitor keep-out
 ------------------------
 
 A 400 x 400 um area at the south-east corner of the core is kept free for the process
-monitor that the test team adds at tape-out. With the core placed 364.80 um from the west
-and 362.88 um from the south die edge, it spans x = 2,864.96 to 3,264.96 um and y = 362.88
-to 762.88 um from the south-west corner of the die. It has no rows, a placement blockage and
-a routing blockage for signals on every layer. Only the TopMetal1 and TopMetal2 straps of the
-core grid cross it, joined by TopVia2. No pad of this list is reserved for the monitor, so
-its connections must come from the monitor itself.
+monitor that the test team adds to the GDS at tape-out. With the core placed 364.80 um from
+the west and 362.88 um from the south die edge, the keep-out spans x = 2,864.96 to 3,264.96 um
+and y = 362.88 to 762.88 um from the south-west corner of the die. It has no rows, a placement
+blockage and a routing blockage for signals on every layer. Only the straps of the core grid
+on TopMetal1 and TopMetal2 cross it, joined by TopVia2 where two straps of the same net meet.
+No pad of the ring is reserved for the monitor, so its connections must come from the monitor
+itself.
 
-The GDS fills the keep-out like the rest of the die with floating Activ and metal tiles, so
-that the 800 um density windows over it meet the kit's minimum coverage. Those tiles stand
-alone in the cell ``fill_monitor_keepout``, placed once at the top; deleting that instance
-clears the area for the monitor. The monitor's layout must then bring its own density: on
-the first die, whose GDS had no fill in the keep-out, the window over it held 23.7% Activ
-against the kit's 25% (run full1).
+Fill in the keep-out
+~~~~~~~~~~~~~~~~~~~~
+
+The released GDS fills the keep-out like the rest of the die with floating tiles, so that the
+800 um density windows over it meet the kit's minimum coverage. Those tiles stand alone in the
+cell ``fill_monitor_keepout``, placed once in ``demod_chip`` without a transformation. You
+must delete that instance and cell before the monitor goes in.
+
+=========  ==========  =====
+Layer      GDS layer   Tiles
+=========  ==========  =====
+Activ      1/22        6,400
+Metal1     8/22        6,567
+Metal2     10/22       6,480
+Metal3     30/22       6,480
+Metal4     50/22       6,480
+Metal5     67/22       6,480
+TopMetal1  126/22        720
+TopMetal2  134/22        760
+=========  ==========  =====
+
+The rest of the fill comes close to the keep-out edge. Tiles outside it stand 0.48 um off on
+TopMetal1, 0.56 um on Metal5 and 1.44 um on Activ and Metal1. On Metal2, Metal3 and Metal4,
+81 tiles of the rest of the fill reach 0.04 um into the keep-out along its west edge, because
+the GDS step cut the keep-out's tiles against the placed cells' outline, which ends 0.04 um
+east of the floorplan's keep-out. Keep every shape of the monitor at least 5 um inside the
+keep-out edge. This clears the kit's largest fill distance (4.9 um on the top metals) and
+those tiles, and leaves 390 x 390 um for the monitor (x = 2,869.96 to 3,259.96 um,
+y = 367.88 to 757.88 um).
+
+Supply straps
+~~~~~~~~~~~~~
+
+The monitor takes ``VDD`` and ``VSS`` from the TopMetal1 straps that run north to south across
+the whole keep-out. Drop TopVia1 from a strap onto the monitor's own Metal5, because nothing
+of the grid reaches below TopMetal1 in the keep-out. Keep the monitor's own TopMetal1 and
+TopMetal2 shapes clear of the straps by at least the kit's spacing, because a shape that
+touches a strap joins its net without any check. The technology LEF allows 1.4 mA of DC current
+per TopVia1 cut, so give each supply at least one cut per 1.4 mA that the monitor draws, and
+more than one cut in any case. Every strap is 5 um wide. Positions are strap centres, in um
+from the south-west corner of the die.
+
+=========  ===  ====================  ===============================================
+Layer      Net  Centre                Extent inside the keep-out
+=========  ===  ====================  ===============================================
+TopMetal1  VSS  x = 2,873.2           full height
+TopMetal1  VDD  x = 2,911.0           full height
+TopMetal1  VSS  x = 2,948.8           full height
+TopMetal1  VDD  x = 2,986.6           full height
+TopMetal1  VSS  x = 3,024.4           full height
+TopMetal1  VDD  x = 3,062.2           full height
+TopMetal1  VSS  x = 3,100.0           full height
+TopMetal1  VDD  x = 3,137.8           full height
+TopMetal1  VSS  x = 3,175.6           full height
+TopMetal1  VDD  x = 3,213.4           full height
+TopMetal1  VSS  x = 3,251.2           full height
+TopMetal2  VSS  y = 376.48            west edge to x = 3,253.7
+TopMetal2  VDD  y = 414.28            west edge to x = 3,215.9
+TopMetal2  VSS  y = 452.08            full width
+TopMetal2  VDD  y = 489.88            west edge to x = 3,215.9
+TopMetal2  VSS  y = 527.68            west edge to x = 3,253.7
+TopMetal2  VDD  y = 565.48            west edge to x = 3,215.9
+TopMetal2  VSS  y = 603.28            full width
+TopMetal2  VDD  y = 641.08            west edge to x = 3,215.9
+TopMetal2  VSS  y = 678.88            west edge to x = 3,253.7
+TopMetal2  VDD  y = 716.68            west edge to x = 3,215.9
+TopMetal2  VSS  y = 754.48            full width
+=========  ===  ====================  ===============================================
+
+Density that the monitor must bring
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the keep-out's fill deleted and nothing put in its place, the 800 um window from
+(2,400, 400) to (3,200, 1,200) um holds 23.46% Activ, against the kit's minimum of 25% for
+any 800 um window (rule AFil.g2). The window is 9,877 um² short. That part of the keep-out
+which lies in the window is x = 2,864.96 to 3,200 um, so the monitor must bring at least
+9,900 um² of Activ there, drawn or as its own fill (datatype 22), which is 7.4% of that part.
+Fill the rest of its free area as the die is filled around it, so that the window keeps a
+margin. The metal windows stay above their minimum without any monitor (Metal5 is the lowest
+at 28.58%), and no window over the keep-out comes near a maximum (65% on Activ, 75% on the
+metals). The global densities all hold without the keep-out's fill (Activ falls from 40.46%
+to 39.68% against the kit's 35%). These figures come from the insertion script and from the
+kit's density deck on the fill-removed GDS of run monitor-1 (*Process-monitor insertion,
+first run*), whose one marker was this AFil.g2 window.
+
+Inserting the monitor
+~~~~~~~~~~~~~~~~~~~~~
+
+The insertion is made by ``flow/monitor.py`` in KLayout. It reads the chip's GDS, deletes
+``fill_monitor_keepout``, places the monitor cell and writes a new GDS::
+
+    klayout -zz -r flow/monitor.py -rd input=demod_chip.gds -rd output=demod_chip_pm.gds \
+      -rd monitor=monitor.gds -rd cell=MONITOR -rd def=build/flow/finish/demod_chip.def \
+      -rd clip=demod_chip_pm_clip.gds
+
+The monitor's lower-left corner goes 5 um inside the keep-out's, unless ``-rd x=`` and
+``-rd y=`` give the position of its origin in um. ``def`` is optional and names the straps'
+nets in the log. ``clip`` writes the keep-out plus 100 um (``-rd clip_margin=``) as a cell
+``demod_chip_clip`` for a quick DRC. Without ``monitor`` the script deletes the fill alone.
+
+The script stops with a ``monitor: FAIL`` line and writes nothing when:
+
+- the GDS does not have ``demod_chip`` as its only top cell, or its die is not 3,630 um square
+- ``fill_monitor_keepout`` is missing, placed more than once or moved, holds other cells, or
+  does not cover the keep-out
+- a cell, macro or pad of the chip reaches into the keep-out
+- after the deletion, the keep-out holds anything but the straps, their TopVia2 and the die
+  outlines (fill tiles that reach less than 0.1 um in are reported and let through)
+- the monitor GDS has another database unit, no single top cell without ``-rd cell=``, or an
+  empty monitor cell
+- a cell name of the monitor is also a cell name of the chip
+- the monitor reaches outside the keep-out less 5 um
+- a TopMetal1 or TopMetal2 shape of the monitor touches a strap
+- an 800 um window over the keep-out falls below the kit's minimum or above its maximum on
+  Activ or Metal1 to Metal5 with the monitor in place
+
+The log lists the straps, the TopMetal1 straps that the monitor taps with TopVia1, and each
+layer's worst window over the keep-out with the area still missing.
+
+Checks after the insertion
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Because the monitor changes the GDS alone, the database, timing and sign-off's other checks
+still hold, except that the IR analysis does not include the monitor's own supply current.
+Point a copy of the sign-off configuration at the merged GDS (``files.gds``) for the sign-off
+checks below. You must then run:
+
+1. The kit's main DRC deck on the clip, which takes about 2 minutes with 2 threads (commands in
+   *Process-monitor insertion, first run*). The clip
+   cuts cells and wires at its edge, so every marker within 2 um of that edge must be set
+   aside. On the fill-removed GDS, the clip gave 2,260 markers, all of them on its edge, the
+   same count as the clip of the released GDS.
+2. Sign-off's ``drc`` check on the whole merged GDS, that is the kit's main deck and its
+   density deck. The density deck takes about 1 h 54 min on this die, single-threaded in
+   run full5 and the same with 2 threads in run monitor-1, so start it early.
+3. The monitor's own LVS against its schematic, by the test team.
+4. Sign-off's ``lvs`` check on the whole merged GDS. It compares the extracted layout with
+   the layout database, which has no monitor, and its ``devices`` item fails on any device
+   drawn outside the database's cells. The monitor must therefore be entered in the database
+   and the sign-off configuration as a macro with its GDS and SPICE netlist before this check
+   can pass. On the fill-removed GDS without a monitor it passed all 26 items in 54 minutes
+   (run monitor-1).
+
+
+Hand-off views
+--------------
+
+The views of the chip for package, board and system work are made from the signed-off layout:
+the finish database of route-3, which run full5 read and passed. ``make views`` writes them into
+``build/views`` and then checks them. No view is committed, so sign-off has no ``[[rebuilt]]``
+entry to compare and reports that check as N/A.
+
+==========================  ===================================  ====================  =========  ==============================================
+View                        File in ``build/views``              Corner                Mode       How it is made
+==========================  ===================================  ====================  =========  ==============================================
+GDS                         ``demod_chip.gds``                   none                  none       copy of the flow's GDS, streamed from the
+                                                                                                  finish DEF with the seal ring and metal fill
+LEF abstract                ``demod_chip.lef``                   none                  none       ``write_abstract_lef -bloat_occupied_layers``
+                                                                                                  on the finish database
+Liberty model               ``demod_chip_slow_1p08V_125C.lib``   slow, max RC          func       ``write_timing_model`` in a session that
+                                                                                                  holds the slow corner alone
+Liberty model               ``demod_chip_fast_1p32V_m40C.lib``   fast, min RC          func       the same, with the fast corner alone
+Netlist                     ``demod_chip.v``                     none                  none       ``write_verilog``, fill cells left out
+Netlist with supplies       ``demod_chip_supplies.v``            none                  none       ``write_verilog -include_pwr_gnd``, fill
+                                                                                                  cells left out
+Parasitics                  ``demod_chip_slow_1p08V_125C.spef``  slow, max RC          all        one extraction, ``*C_UNIT 1.12 PF``
+Parasitics                  ``demod_chip_fast_1p32V_m40C.spef``  fast, min RC          all        the same extraction, ``*C_UNIT 0.88 PF``
+Constraints                 ``demod_func.sdc``                   all                   func       copy of ``constraints/demod_func.sdc``
+Constraints                 ``demod_shift.sdc``                  all                   shift      copy of ``constraints/demod_shift.sdc``
+Constraints                 ``demod_capture.sdc``                all                   capture    copy of ``constraints/demod_capture.sdc``
+Scan description            ``demod_chip_scan.txt``              none                  shift,     generated from the finish netlist, see
+                                                                                       capture    section Scan description
+==========================  ===================================  ====================  =========  ==============================================
+
+The layout views come from ``flow/views.tcl``, the timing models from ``flow/views_timing.tcl``
+(one OpenROAD session for each corner) and the scan description from
+``flow/scan_description.py``. ``make views`` reads the finish database, netlist and GDS as
+they are and never runs a flow stage. It takes about two minutes.
+
+Abstract
+~~~~~~~~
+
+The abstract is the die, 3,630 um square, with one pin for each port and supply and one port
+for each bond pad: 36 signal pads and 32 supply pads (``VDD`` 10, ``VSS`` 10, ``IOVDD`` 6,
+``IOVSS`` 6), each a 70 x 70 um square on TopMetal2. Every routing layer from Metal1 to
+TopMetal2 is a single obstruction from 55 um inside the die edge, over the bond pads too, so the
+pins are the only places to connect.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model holds the functional mode at one corner, with propagated clocks and the corner's
+parasitics. The slow model reads the kit's cells at 1.08 V and 125 C. The fast model reads them
+at 1.32 V and -40 C, with the SRAMs' -55 C views, since the kit has no SRAM view at -40 C. The
+session that writes a model reads ``demod_func.sdc`` without its ``set_driving_cell`` line,
+because the driver would otherwise be counted into every arc. You must give the ports your own
+board drivers. ``demod_func.sdc`` assumes ``sg13g2_buf_4``.
+
+Note the following limits of the models:
+
+* ``llr_clk`` is a clock generated on an output port. Its arcs in the model refer to
+  ``llr_clk`` itself, and the timer warns about a timing group from an output port when it reads
+  them. The model gives ``core_clk`` to ``llr_data``, but not ``core_clk`` to ``llr_clk``. Time the
+  LLR port against its budget in *Abingdon-DEMOD interface*, section LLR port, and not from these
+  arcs.
+* The supplies are ordinary input pins with no capacitance, not supply pins.
+
+Parasitics
+~~~~~~~~~~
+
+The kit's extraction rules are nominal only. Sign-off takes max RC at the slow corner and min RC
+at the fast corner as the nominal capacitance times 1.12 and 0.88, and writes the factor into
+the capacitance unit of one extraction. The views are made the same way: one extraction of the
+finish database with the kit's rules, written twice with ``*C_UNIT 1.12 PF`` and
+``*C_UNIT 0.88 PF``. The resistance is the nominal one in both files. Your reader must honour a
+capacitance unit other than 1 pF (OpenSTA does). ``make views`` compares each file with
+sign-off's extraction of run full5, and the two are equal line for line but for the date.
+
+Constraints
+~~~~~~~~~~~
+
+The constraint files are those that sign-off read in each mode. ``demod_func.sdc`` uses Tcl
+(``foreach``, ``dict`` and ``all_registers -clock``) to find the scan inputs of each clock
+domain, so your timer must read SDC as Tcl.
+
+Checks
+~~~~~~
+
+``make views`` fails on the first check that fails, and on any view that is missing or empty.
+``make views VIEWS_SIGNOFF=build/signoff/RUN`` compares with another sign-off run than full5.
+
+=================  =====================================================================
+Check              Pass condition
+=================  =====================================================================
+Pad list           *Abingdon-DEMOD pad list* gives 68 pads on 36 ports and 4 supplies
+Netlist            ``demod_chip.v`` links in a new OpenROAD session, with the pad list's
+                   36 signal ports
+Abstract           read back, it is 3,630 x 3,630 um and has the pad list's number of pins
+                   for every port and supply (68 in all)
+Liberty models     read back, each has the cell ``demod_chip`` with the pad list's 40 ports
+                   and supplies, its corner's nominal voltage, an arc on every output and
+                   setup arcs
+Sign-off run       the run ended SIGNOFF PASS
+Database           the finish database's sha256 equals the run's record
+GDS                the GDS view's sha256 equals the run's record
+Constraints        each file equals its source and the run's record
+Parasitics         each file equals the run's extraction at its corner but for ``*DATE``
+Netlists           both netlists hold the same cells, and the one with supplies has
+                   ``VDD``, ``VSS``, ``IOVDD`` and ``IOVSS`` ports
+=================  =====================================================================
+
+Each check was seen to fail on a broken copy of the views: an abstract with one ``VDD`` port
+removed, a model without ``spi_mosi``, an empty constraint file, an edited constraint file, a
+parasitics file with ``*C_UNIT 1 PF``, and a run record with another database sha256.
+
+With the database of run full5, every check passes except the GDS. The flow's GDS was streamed
+again after that run, without dates in the stream, so its sha256 no longer equals the run's
+record. Hand it off only after a sign-off run has read it.
 
 
 Scan
 ----
 
-Every register is on one of four scan chains of 1,637 flops each (run place-1 in *First
-placement*). Chain k (k = 0 to 3) shifts in on ``link_data[k]`` and out on ``llr_data[k]``.
-To shift, set ``test_mode`` and ``scan_en`` to 1 and run ``core_clk`` at 20 MHz. With
-``test_mode`` = 1 every register runs on ``core_clk`` and ``rst_n`` resets every register
-directly. Capture is done with ``test_mode`` = 1 and ``scan_en`` = 0 at 20 MHz. How the
-capture mode is timed is given in *Abingdon-DEMOD specification*, section Clocks, resets and
-modes.
+The chip has four scan chains of 1,637 flops each, 6,548 flops in all. Chain k (k = 0 to 3)
+shifts in on ``link_data[k]`` and out on ``llr_data[k]``. Chain 0 starts with the 930 flops of
+the ``link_clk`` domain and the 52 of the ``spi_sclk`` domain, and every other flop is on
+``core_clk``. In test mode the test clock multiplexers put every flop on ``core_clk``. The scan
+description lists every chain flop by flop, with the pin settings, clocking and tester budgets
+of the shift and capture modes. ``make scan-description`` generates it into
+``build/views/demod_chip_scan.txt`` from the finish netlist (``build/flow/finish/demod_chip.v``),
+the two modes' constraints and the sign-off configuration. It is not committed.
 
 The SRAM macros are not reached by scan. Their wrappers hold ``A_MEN`` low while ``scan_en``
 is 1 and tie the BIST inputs low, so this chip offers no memory test access at its pins.
 
-A capture leaves 511 flops unknown in simulation, every one of them among the 640 flops whose
-data input is fed by an SRAM output (*Unknown-state and scan shift checks, first run*). Those
-flops are the capture rows of the deinterleaver banks, the pilot-history word of the
-estimator and the output buffer of the symbol buffer. No scan pattern can set them, because
-the macros are off the chains. Your tester must mask the 640 SRAM-fed flops, or have each
-memory read a word of known contents before the capture.
+Test settings
+~~~~~~~~~~~~~
 
-The scan shift of the placed netlist passes on all four chains in that run. Shift and
-capture timing on a routed layout have not been checked yet.
+=============================  ====================================  ====================================
+Setting                        Shift                                 Capture
+=============================  ====================================  ====================================
+``test_mode``                  1                                     1
+``scan_en``                    1                                     0
+``rst_n``                      1                                     driven by the tester, 5 to 20 ns
+``core_clk``                   20 MHz (50 ns), rising edge           20 MHz (50 ns), one rising edge
+``link_clk``, ``spi_sclk``     not used                              not used
+``llr_clk``                    ``core_clk`` forwarded                ``core_clk`` forwarded
+Inputs                         2 to 10 ns after the ``core_clk``     5 to 20 ns after the ``core_clk``
+                               edge                                  edge
+Outputs                        strobed 10 ns before the next edge,   strobed 10 ns before the next edge,
+                               held 0 ns after it                    held 0 ns after it
+Clock uncertainty              0.35 ns setup, 0.05 ns hold           0.35 ns setup, 0.05 ns hold
+=============================  ====================================  ====================================
+
+The inputs are ``link_data``, ``link_valid``, ``link_sym_start``, ``spi_cs_n`` and ``spi_mosi``,
+and ``rst_n`` in capture. The outputs are ``llr_data``, ``llr_valid``, ``llr_block_start``,
+``spi_miso``, ``irq`` and ``lock``. The board loads are 10 pF on the LLR port and 5 pF on
+``spi_miso``, ``irq`` and ``lock``. Both modes are timed by sign-off at the slow, typical and fast
+corners.
+
+A pattern is loaded with 1,637 shift cycles, captured with one cycle at ``scan_en`` = 0, and
+unloaded while the next pattern is loaded. The SRAMs are not on the chains and start unknown. The
+640 flops marked ``sram`` in the description capture logic fed by an SRAM output, and your
+tester must mask them, or have each memory read a word of known contents before the capture.
+
+Format
+~~~~~~
+
+The description is a text file of one record a line, with fields separated by spaces. Lines
+that begin with ``#`` are comments. Instance names are those of the netlist without the Verilog
+escape, and contain no spaces.
+
+==============================================================  ==============================================
+Record                                                          Meaning
+==============================================================  ==============================================
+``design NAME``                                                 the top cell
+``netlist PATH SHA256``                                         the netlist traced, and its sha256
+``mode MODE pin PORT VALUE``                                    a pin held at 0 or 1 in the mode
+``mode MODE clock CLOCK port PORT period NS setup NS hold NS``  a clock of the mode, with its period and
+                                                                uncertainties in ns
+``mode MODE forwarded CLOCK port PORT from CLOCK divide N``     a clock forwarded to an output
+``mode MODE input PORT clock CLOCK min NS max NS``              the tester drives the input between ``min``
+                                                                and ``max`` after the clock edge
+``mode MODE output PORT clock CLOCK min NS max NS``             the output delay, so the tester strobes
+                                                                ``max`` before the next edge and the output
+                                                                holds ``min`` after it
+``chain K in PORT pad PAD out PORT pad PAD length N``           the scan-in and scan-out ports with their pad
+                                                                instances, and the length of chain K
+``flop K POSITION INSTANCE CELL CLOCK CAPTURE``                 one flop of chain K
+==============================================================  ==============================================
+
+Position 0 is the flop next to the scan-in port. After n shift cycles, the flop at position p
+holds the bit that was on the scan-in port at cycle n - 1 - p, and the scan-out port shows the
+flop at position N - 1. ``CLOCK`` is the port of the flop's functional clock. ``CAPTURE`` is
+``known``, or ``sram`` for a flop that may capture an unknown.
+
+The generator stops without writing the file when a chain breaks, inverts or loops, when a scan
+flop is on no chain, when it cannot read a line of the shift or capture constraints, or when a
+budget of those constraints differs from the sign-off configuration's entry for the same port,
+mode or clock. Each of these was seen to fail on a broken input: a shift input budget of 3 ns
+in a copy of the configuration, a ``set_max_delay`` line in a copy of the shift constraints and
+a netlist with one scan input tied low.
+
+Scan shift check
+~~~~~~~~~~~~~~~~
+
+``make scan-shift`` generates the description first and then simulates the netlist that it
+names, so the chains that are checked always come from the layout. The check stops if that
+netlist has changed since the description was made. The testbench takes the chain lengths, the
+flop order, the ``sram`` marks and the pin settings and clock periods of both modes from the
+description, and runs without delays, so the tester budgets are left to sign-off's timing. It
+shifts each chain three chain lengths and 16 cycles more, and checks the following:
+
+* Each scan-out port stays unknown for exactly the chain length, and then shows the bit shifted
+  in one chain length earlier.
+* In the last 16 shift cycles every flop holds the bit that its position in the description
+  predicts. These bits come from a 16-bit LFSR, so each position sees a pattern of its own, and
+  any two flops out of order are found.
+* The other outputs are known once every flop holds a shifted bit.
+* After the capture, no flop unloads an unknown unless it is marked ``sram``.
+
+``tests/scan/run.sh`` with ``swap``, ``cut``, ``open`` or ``misorder`` runs a broken copy, and
+passes only if the simulation fails. The first three break the netlist, and ``misorder`` swaps
+flops 800 and 801 of chain 0 in a copy of the description.
+
+On the finish netlist of route-3 (the database of run full5):
+
+============  ======  ===========================================================================
+Run           Time    Result
+============  ======  ===========================================================================
+routed        7 s     PASS, with 0 shift mismatches and 0 misplaced flops on every chain, and 448
+                      unknown captures, all of them on flops marked ``sram``
+misorder      6 s     caught, since flops 800 and 801 of chain 0 differ from the description
+swap          10 s    caught, since chains 0 and 1 mismatch from the first unloaded bit
+cut           8 s     caught, since chain 2 shows a known bit after 737 shifts
+open          8 s     caught, since flop 422 of chain 3 captures an unknown
+============  ======  ===========================================================================
+
+The check needs the routed design, since it reads the finish netlist.
+
+
+Functional ECO
+--------------
+
+The released layout is route-3, signed off in run full5. Its RTL, constraints and layout
+scripts stay frozen after the release, and a functional change never edits them. You keep the
+change in ``eco/`` instead, and ``make eco-functional`` builds it into ``build/eco/``. The
+released build is only read, never written.
+
+The change is a series of entries in ``eco/series``, one file of ``eco/`` a line, applied in
+the order given. Text after ``#`` is a comment. The series is empty at release.
+
+==============  ==============================================  ===================================
+Entry           Applied to                                      By
+==============  ==============================================  ===================================
+``NAME.patch``  a copy of ``design.json``, ``rtl/``, ``tb/``,   ``patch -p1`` in ``build/eco/source``
+                ``tests/`` and ``constraints/``
+``NAME.tcl``    the released routed layout, read as its DEF     the router, through ``eco/layout.tcl``
+==============  ==============================================  ===================================
+
+Making a change
+~~~~~~~~~~~~~~~
+
+1. Change the RTL or the tests in a scratch copy of the project, and run the tests there.
+   Save the change as a patch with paths from the project's root (``diff -ru`` or ``git
+   diff``), put it in ``eco/`` and list it in the series.
+2. Write the layout script that makes the same change in the released database. Rewire the
+   gates that are there and the tie cells where you can, so that only the metal layers change.
+   The released layout has no spare cells, so a change that needs new logic must take room
+   from the fill cells: remove the fill cells where the new cells go, create and place the
+   cells, and connect them. Every released cell must stay where it is. The script must destroy
+   the wires of each net that it rewires (``odb::dbWire_destroy``), so that the router routes
+   that net again. List the script in the series after the patch.
+3. Run ``make eco-functional``. Synthesis of the patched copy gives the netlist that sign-off
+   proves the ECO against, and the layout scripts run on the released layout in the order of
+   the series. The layout step then routes the changed nets incrementally, and it fails if the
+   router leaves a marker.
+4. Run ``make eco-frozen``, then the other checks of ``signoff/demod_eco.toml``.
+
+===================  ==============================================================================
+Target               Result
+===================  ==============================================================================
+``eco-functional``   ``build/eco/source`` (patched copy), ``build/eco/synth`` (netlist),
+                     ``build/eco/eco`` (layout from the router), ``build/eco/finish`` (database, DEF,
+                     netlists and parasitics from OpenROAD)
+``eco-gds``          ``build/eco/gds``, the GDS with seal ring and fill
+``eco-frozen``       the lock and frozen checks of ``signoff/demod_eco.toml`` in
+                     ``build/signoff/demod-eco`` (``ECO_SIGNOFF`` names another folder)
+===================  ==============================================================================
+
+The layout scripts start from ``$(BUILD)/eco/demod_chip.def``, the layout that the finish
+stage of the released build reads. The ECO targets do not rebuild the released flow, so you
+must build it first.
+
+Sign-off of an ECO
+~~~~~~~~~~~~~~~~~~
+
+``signoff/demod_eco.toml`` is the ECO's own configuration. It includes the chip's locked
+limits, so the ECO is held to the specification's limits, and its name, ``demod-eco``, is a
+variant of the chip's. A configuration that includes a copy of the limits file from another
+path still passes the lock check, but sign-off notes that its limits are its own, and
+``make eco-frozen`` then fails.
+
+The frozen check compares the ECO's database with the released layout and keeps the ports,
+the pin shapes and their order, the die and core outline, the place of every released cell,
+and the clock trees. New and resized cells and rewired nets are allowed. When an ECO adds a
+register or must take a released cell out, list it under ``except`` in the ``[frozen]`` table
+with its reason. The figures ``cells_added``, ``cells_removed``, ``cells_resized``,
+``cells_moved`` and ``nets_rerouted`` give the size of the change.
+
+The start of the frozen check is the released DEF (``build/flow/finish/demod_chip.def``)
+rather than its database, because sign-off refuses a start that is byte for byte the final
+database, which an empty series rebuilds. To read that DEF, the configuration gives sign-off
+the views that the flow reads (``[platform]``), since the kit's own list has no pad or bond
+pad.
+
+Note that ``signoff/demod_eco.toml`` holds only what the lock and frozen checks need: the
+limits, the files, the views, the corners and the macros. Before a whole sign-off run of an
+ECO, the modes, port budgets, listed pins, crossings and scan entries of the chip's
+configuration must be added, the same as for the released chip.
+
+With the empty series, ``make eco-functional`` rebuilt the released database unchanged, and
+the frozen check passed with no change (run eco-2 in *ECO stage and functional ECO, first
+runs*).
+
+=====================================  =========================================================
+File                                   Compared with the released build
+=====================================  =========================================================
+``build/eco/synth/demod_chip.v``       equal to the released netlist (sha256)
+``build/eco/eco/demod_chip.def``       equal to the routed DEF (sha256)
+``build/eco/finish/demod_chip.odb``,   equal to the released database, DEF and netlist (sha256)
+``.def`` and ``.v``
+frozen check                           6 of 6 items passed, every change figure 0
+=====================================  =========================================================
