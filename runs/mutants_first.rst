@@ -54,7 +54,7 @@ No.    Draw     Change                                                    Outcom
 29     all      frees flag of read candidate 1 inverted                   no pin changes
 99     control  sorter ignores the symbol buffer's ready                  no pin changes
 100    control  ``u_deinterleaver.freed_count`` never reset               caught by ``link_reset``
-108    control  demapper's subcarrier count steps every cycle             only by cycle chance
+108    control  demapper's subcarrier count steps every cycle             caught by ``link_reset``
 110    control  end-of-symbol update of the estimator without ``take``    no pin changes
 =====  =======  ========================================================  ======================
 
@@ -167,3 +167,12 @@ Open points
 - The write of ``CTRL`` in test mode, whose bits the specification masks, is not checked,
   because each test-mode frame needs its own ``rst_n`` and lock would need eight symbols at the
   reset depth.
+
+Later runs
+----------
+
+Survivor 108 fails run link_reset since the slots of the testbench pause the link before symbol
+2 (*Link pacing and the long regression, first run*), and the CI run of commit 00301f4 no longer
+lists it. Survivors 29 and 99 fail the deinterleaver and front-end unit tests, which sign-off's
+mutation check does not run (*Mutation check, interlock survivors*). Survivor 3 still passes
+run test_mode, which now resets the chip under traffic with ``core_clk`` held.
