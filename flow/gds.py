@@ -137,6 +137,7 @@ def draws(cell_index, layers):
 # filler width and space rules (MxFil.a1, MxFil.b), which only its extra rules check. Each square
 # keeps the largest rectangle of its pieces, moved inward onto the manufacturing grid, so every
 # tile is a rectangle of at least the least width, and tiles of two squares stand a pitch apart.
+# The squares are taken in order, so the stream does not depend on the order of the threads.
 def best_rectangles(pieces, step, least):
     chosen = {}
     for polygon in pieces.each():
@@ -153,12 +154,12 @@ def best_rectangles(pieces, step, least):
             if right - left < least or top - bottom < least:
                 continue
             square = ((left - inside.left) // step, (bottom - inside.bottom) // step)
-            area = (right - left) * (top - bottom)
-            if square not in chosen or area > chosen[square][0]:
-                chosen[square] = (area, pya.Box(left, bottom, right, top))
+            rank = ((right - left) * (top - bottom), left, bottom, right, top)
+            if square not in chosen or rank > chosen[square]:
+                chosen[square] = rank
     result = pya.Region()
-    for area, box in chosen.values():
-        result.insert(box)
+    for square in sorted(chosen):
+        result.insert(pya.Box(*chosen[square][1:]))
     return result
 
 
