@@ -39,7 +39,7 @@ if crossbar:
     say("crossbar taken from %s" % crossbar)
 models = [os.path.join(kit, "RM_IHPSG13_1P_%dx64_c2_bm_bist.v" % words) for words in (512, 1024, 2048)]
 models.append(os.path.join(kit, "RM_IHPSG13_1P_core_behavioral_bm_bist.v"))
-models.append("tests/banklat/cells.sv")
+models.append("tests/models/cells.sv")
 for path in models + sources + bench["files"]:
     if not os.path.isfile(path):
         fail("no source %s" % path)

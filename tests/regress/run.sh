@@ -19,7 +19,7 @@ models=()
 for words in 1024 2048 512; do
   models+=("$kit_views/RM_IHPSG13_1P_${words}x64_c2_bm_bist.v")
 done
-models+=("$kit_core" tests/regress/cells.sv)
+models+=("$kit_core" tests/models/cells.sv)
 for model in "${models[@]}"; do
   [ -f "$model" ] || fail "no SRAM model $model"
 done

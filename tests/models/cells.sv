@@ -1,4 +1,4 @@
-// Pad and cell models for the regression
+// Pad and cell models for the testbench in Verilator
 
 // input and output pads pass the signal, supply pads are empty
 module sg13g2_IOPadIn (output wire p2c, input wire pad);
