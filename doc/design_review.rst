@@ -353,13 +353,23 @@ logs.
 Known weaknesses
 ----------------
 
-- The testbench checks QPSK after a restart of the datapath rather than from reset with
-  block 0; BPSK and 16QAM run from reset. The eight runs take 37.2 s together (run full4)
-  against sign-off's 40 s for all of them, and each run that carries a whole block takes
-  10 to 12 s.
+- The bank-latency assertions run wherever the crossbar's RTL is simulated (the testbench,
+  sign-off's bench, coverage and mutant runs, ``make bank-latency`` and ``make regress``), but
+  not in the gate-level simulations, whose netlists have no crossbar module.
+- Mutant 3 survives run test_mode with its reset under traffic, because the demapper drops the
+  stale item before a slot start. Mutants 29 and 99 fail only the unit tests, which sign-off's
+  mutation check does not run.
+- The first link edge taken after ``rst_n`` comes from a release that crosses from
+  ``core_clk`` into ``link_clk``, so at the pins it is known to one ``link_clk`` edge only;
+  the testbench checks it for one phase of the two clocks.
+- The sign-off bench compares block 0 of the workload slot, to stay within its 40 s. The whole
+  16QAM slot at the link peak, and BPSK and QPSK over a whole slot from reset, run only in
+  ``make regress``, which ``make signoff`` runs and CI does not.
+- The simultaneous switching of the LLR port exceeds the receiver's noise margin at the
+  assumed 3 nH a supply pad (*Abingdon-DEMOD integration notes*, section Package). The pad ring
+  is unchanged, and the package team must confirm the inductance.
 - The fill in the process-monitor keep-out stands in its own cell. When the test team inserts
-  the monitor and deletes that cell, the 800 um windows over the keep-out lose their fill and
-  rest on the monitor's own density: without fill there, the window held 23.7% Activ against
-  25% on the first die (run full1).
+  the monitor and deletes that cell, the 800 um Activ window over the keep-out falls to 23.55%
+  against 25% (run monitor-2) until the monitor brings its own density.
 - GatPoly has no fill; the dummy poly of the row fillers meets the kit's global minimum, which
   leaves little margin should the fillers be swapped for other cells.

@@ -172,7 +172,7 @@ The estimate rests on two assumptions for the package team to confirm:
 - a 3.3 V LVCMOS receiver on the board with VIL = 0.8 V and VIH = 2.0 V, driven with
   VOL = 0.4 V and VOH = 2.4 V, which leaves 0.4 V of margin at each level
 
-The table gives the output of ``python3 tests/sso/estimate.py`` on the pad list of route-3,
+The table gives the output of ``python3 tests/sso/estimate.py`` on the pad list of release 1.0,
 with 11 outputs switching together and 0.2 ns of input transition on ``c2p`` (the tables
 change by less than 1% over the core's range). Transition, peak current and di/dt are those
 of one output, and the total is that of all 11.
@@ -196,7 +196,8 @@ The port stays within the margin only if each supply pad's path has at most abou
 
 A change of drive does not help. The ``sg13g2_IOPadOut4mA`` pad would keep the bounce at
 0.04 V, but at 10 pF and the slow corner its 10% to 90% transition takes 13.3 to 14.2 ns,
-longer than the 11.76 ns period of ``llr_clk``, so the port could not run at 85 MHz. The ``sg13g2_IOPadOut30mA`` pad nearly doubles the bounce (2.73 times the margin).
+longer than the 11.76 ns period of ``llr_clk``, so the port could not run at 85 MHz. The
+``sg13g2_IOPadOut30mA`` pad nearly doubles the bounce (2.73 times the margin).
 
 The pad ring of the frozen die is not changed. This is an open item for the package team.
 Once the inductance per supply pad is known, either it is kept at 2.0 nH or less (short
@@ -292,29 +293,27 @@ Fill in the keep-out
 The released GDS fills the keep-out like the rest of the die with floating tiles, so that the
 800 um density windows over it meet the kit's minimum coverage. Those tiles stand alone in the
 cell ``fill_monitor_keepout``, placed once in ``demod_chip`` without a transformation. You
-must delete that instance and cell before the monitor goes in.
+must delete that instance and cell before the monitor goes in. The tile counts below are those
+of the release 1.0 GDS (run monitor-2).
 
 =========  ==========  =====
 Layer      GDS layer   Tiles
 =========  ==========  =====
 Activ      1/22        6,400
-Metal1     8/22        6,567
-Metal2     10/22       6,480
-Metal3     30/22       6,480
-Metal4     50/22       6,480
+Metal1     8/22        6,561
+Metal2     10/22       6,559
+Metal3     30/22       6,560
+Metal4     50/22       6,559
 Metal5     67/22       6,480
 TopMetal1  126/22        720
 TopMetal2  134/22        760
 =========  ==========  =====
 
-The rest of the fill comes close to the keep-out edge. Tiles outside it stand 0.48 um off on
-TopMetal1, 0.56 um on Metal5 and 1.44 um on Activ and Metal1. On Metal2, Metal3 and Metal4,
-81 tiles of the rest of the fill reach 0.04 um into the keep-out along its west edge, because
-the GDS step cut the keep-out's tiles against the placed cells' outline, which ends 0.04 um
-east of the floorplan's keep-out. Keep every shape of the monitor at least 5 um inside the
-keep-out edge. This clears the kit's largest fill distance (4.9 um on the top metals) and
-those tiles, and leaves 390 x 390 um for the monitor (x = 2,869.96 to 3,259.96 um,
-y = 367.88 to 757.88 um).
+The rest of the fill comes close to the keep-out edge, and every tile that touches the
+keep-out stands in ``fill_monitor_keepout``. Keep every shape of the monitor at least 5 um
+inside the keep-out edge. This clears the kit's largest fill distance (4.9 um on the top
+metals), and leaves 390 x 390 um for the monitor (x = 2,869.96 to 3,259.96 um, y = 367.88 to
+757.88 um).
 
 Supply straps
 ~~~~~~~~~~~~~
@@ -359,17 +358,18 @@ Density that the monitor must bring
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 With the keep-out's fill deleted and nothing put in its place, the 800 um window from
-(2,400, 400) to (3,200, 1,200) um holds 23.46% Activ, against the kit's minimum of 25% for
-any 800 um window (rule AFil.g2). The window is 9,877 um² short. That part of the keep-out
-which lies in the window is x = 2,864.96 to 3,200 um, so the monitor must bring at least
-9,900 um² of Activ there, drawn or as its own fill (datatype 22), which is 7.4% of that part.
-Fill the rest of its free area as the die is filled around it, so that the window keeps a
-margin. The metal windows stay above their minimum without any monitor (Metal5 is the lowest
-at 28.58%), and no window over the keep-out comes near a maximum (65% on Activ, 75% on the
-metals). The global densities all hold without the keep-out's fill (Activ falls from 40.46%
-to 39.68% against the kit's 35%). These figures come from the insertion script and from the
-kit's density deck on the fill-removed GDS of run monitor-1 (*Process-monitor insertion,
-first run*), whose one marker was this AFil.g2 window.
+(2,400, 400) to (3,200, 1,200) um holds 23.55% Activ on the release 1.0 GDS, against the kit's
+minimum of 25% for any 800 um window (rule AFil.g2). The window is 9,293 um² short. That part
+of the keep-out which lies in the window is x = 2,864.96 to 3,200 um, so the monitor must bring
+at least 9,300 um² of Activ there, drawn or as its own fill (datatype 22), which is 7% of that
+part. Fill the rest of its free area as the die is filled around it, so that the window keeps
+a margin. The metal windows stay above their minimum without any monitor (Metal5 is the lowest
+at 28.12%), and no window over the keep-out comes near a maximum (65% on Activ, 75% on the
+metals). These figures come from the insertion script on the release GDS (run monitor-2). On
+route-3's GDS (run monitor-1, *Process-monitor insertion, first run*) the kit's density deck
+confirmed the script's window figure (23.46% there) as its one marker, and every global
+density held without the keep-out's fill (Activ fell from 40.46% to 39.68% against the kit's
+35%).
 
 Inserting the monitor
 ~~~~~~~~~~~~~~~~~~~~~
@@ -416,8 +416,8 @@ checks below. You must then run:
 1. The kit's main DRC deck on the clip, which takes about 2 minutes with 2 threads (commands in
    *Process-monitor insertion, first run*). The clip
    cuts cells and wires at its edge, so every marker within 2 um of that edge must be set
-   aside. On the fill-removed GDS, the clip gave 2,260 markers, all of them on its edge, the
-   same count as the clip of the released GDS.
+   aside. On route-3's fill-removed GDS (run monitor-1), the clip gave 2,260 markers, all of
+   them on its edge, the same count as the clip of that GDS with its fill.
 2. Sign-off's ``drc`` check on the whole merged GDS, that is the kit's main deck and its
    density deck. The density deck takes about 1 h 54 min on this die, single-threaded in
    run full5 and the same with 2 threads in run monitor-1, so start it early.
