@@ -57,7 +57,7 @@ fails when a run fails, when a count is missing and when a bank or the read besi
 never counted. ``BANKLAT_BUILD`` sets its folder (``build/banklat`` by default), and
 ``CROSSBAR`` names another crossbar source.
 
-Run bank-latency-1 ran ``make bank-latency`` on the RTL of commit ``3313996`` with the
+Run banklat-1 ran ``make bank-latency`` on the RTL of commit ``3313996`` with the
 assertions added to the crossbar, and that commit's testbench. It took 191 s, 160 s of them to
 build:
 
@@ -254,3 +254,61 @@ What was not checked
   the RTL without assertions, and the synthesized netlist is unchanged.
 - The counts come from Verilator alone. The four-state runs of the unit test and the check from
   reset execute the assertions but report no count.
+
+Release 1.0
+-----------
+
+``make signoff`` of run clean1 ran ``make bank-latency`` on commit a5a449b (layout route-4),
+with the testbench whose workload run ends after block 0 and with the new run pin_reset. It
+passed in 263 s:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 12 12 12 12 18
+
+   * - Testbench run
+     - Bank 0
+     - Bank 1
+     - Bank 2
+     - Bank 3
+     - Bank 4
+     - Beside a write
+   * - workload
+     - 6,912
+     - 6,912
+     - 6,912
+     - 6,912
+     - 6,912
+     - 7,230
+   * - modes
+     - 1,531
+     - 1,530
+     - 1,528
+     - 1,528
+     - 1,527
+     - 191
+   * - link_reset
+     - 8,411
+     - 8,419
+     - 8,426
+     - 8,403
+     - 8,377
+     - 6,546
+   * - pin_reset
+     - 543
+     - 553
+     - 571
+     - 543
+     - 524
+     - 559
+   * - all eight runs
+     - 17,397
+     - 17,414
+     - 17,437
+     - 17,386
+     - 17,340
+     - 14,526
+
+The runs sequence, datapath_reset, spi and test_mode read no bank. The routed bank paths of
+route-4 (``make bank-paths`` in the same run) kept at least 1.544 ns of setup and 0.184 ns of
+hold at the slow corner, and 7.796 ns and 0.100 ns at the fast corner, over the five banks.

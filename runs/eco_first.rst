@@ -134,7 +134,7 @@ A configuration without the include cannot be read at all (``SIGNOFF ERROR``, no
 the name of the configuration does not matter to the lock.
 
 The layout after the link receiver's reset change
-------------------------------------------------
+-------------------------------------------------
 
 The layout built after commit c2dea7d (route-4 in *Abingdon-DEMOD run records*) gave one
 clock buffer a fanout of 9 against Liberty's 8. The clock step had hung an SRAM's clock on a

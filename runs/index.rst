@@ -19,4 +19,21 @@ route-3     GDS; all sign-off but DRC  +0.383            0         +0.080 (fast)
 full1       whole sign-off of route-1  +0.372            0         +0.054 (fast, shift)   0          density fails  0.740 mm2 + 3.550 mm2  signoff_first.rst
 full4       whole sign-off of route-3  +0.383            0         +0.080 (fast)          0          0              0.754 mm2 + 3.550 mm2  signoff_frozen.rst
 full5       SIGNOFF PASS of route-3    +0.383            0         +0.080 (fast)          0          0              0.754 mm2 + 3.550 mm2  signoff_frozen.rst
+eco-1       ECO stage on route-3       +0.383            0         +0.080 (fast)          n/a        n/a            0 cells added          eco_first.rst
+extra1      extra DRC rules, route-3   n/a               n/a       n/a                    n/a        525 filler     n/a                    signoff_release.rst
+route-4     GDS, reset fix             +0.538            0         +0.054 (fast, shift)   0          router 0       0.743 mm2 + 3.550 mm2  signoff_release.rst
+early4      sign-off of route-4 but    +0.538            0         +0.054 (fast, shift)   0          not run        0.743 mm2 + 3.550 mm2  signoff_release.rst
+            DRC and function
+banklat-1   latency assertions, bench   n/a               n/a       n/a                    n/a        n/a            n/a                    bank_latency.rst
+regress-1   long regression            n/a               n/a       n/a                    n/a        n/a            n/a                    regress_first.rst
+mutants-2   unit tests, interlocks     n/a               n/a       n/a                    n/a        n/a            n/a                    mutants_second.rst
+monitor-1   keep-out fill removed,     n/a               n/a       n/a                    n/a        1 AFil.g2      n/a                    monitor_first.rst
+            route-3
+monitor-2   keep-out fill removed,     n/a               n/a       n/a                    n/a        not run        n/a                    integration notes
+            route-4
+clean1      SIGNOFF PASS of route-4,   +0.538            0         +0.054 (fast, shift)   0          0              0.743 mm2 + 3.550 mm2  signoff_release.rst
+            make signoff, clean clone
+release1    SIGNOFF PASS of route-4    +0.538            0         +0.054 (fast, shift)   0          0              0.743 mm2 + 3.550 mm2  signoff_release.rst
+            at the release bars
+extra5      extra DRC rules, route-4   n/a               n/a       n/a                    n/a        5 of 6 parts   n/a                    signoff_release.rst
 ==========  =========================  ================  ========  =====================  =========  =============  =====================  =================
