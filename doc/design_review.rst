@@ -289,9 +289,11 @@ them, and one of them found a fault in the design, case 22, which is fixed.
 State of the checks
 -------------------
 
-Each run record named below holds the commands, the figures and what the run left out. The
-testbench runs have no run record of their own, and their results come from the testbench's
-logs.
+Each run record named below holds the commands, the figures and what the run left out. Unless
+a row says otherwise, the results are those of run clean1, one ``make signoff`` from a clean
+checkout of commit a5a449b (release 1.0, layout route-4), recorded in *Whole sign-off of release
+1.0*. The testbench runs have no run record of their own, and their results come from the
+testbench's logs.
 
 .. list-table::
    :header-rows: 1
@@ -304,50 +306,54 @@ logs.
      - *Deinterleaver schedule cycle model*
      - passes at every stride and the 16QAM, QPSK and BPSK link peaks, with no link FIFO or
        write queue overflow and no stale or overwritten soft bit
-   * - Testbench runs workload, modes, sequence, link_reset, datapath_reset, cs_reset, spi
+   * - Testbench runs workload, modes, link_reset, sequence, datapath_reset, pin_reset, spi
        and test_mode
-     - none
-     - every run passes. Workload compares 276,480 LLR pairs, modes 3,600 and link_reset
-       76,320, all with no mismatch. Sequence, datapath_reset, cs_reset, spi and test_mode
-       compare no LLR pairs.
+     - *Whole sign-off of release 1.0*
+     - every run passes, 32.0 s of simulation in all. Workload compares 69,120 LLR pairs,
+       link_reset 76,320 and pin_reset 4,100, all with no mismatch.
+   * - Long regression
+     - *Link pacing and the long regression, first run*
+     - 18 runs passed in 339 s, with BPSK, QPSK and 16QAM over a whole slot from reset and
+       the 16QAM slot at eight link pauses
+   * - Bank latency assertions
+     - *Deinterleaver bank latency and bank paths*
+     - 17,340 to 17,437 reads a bank returned in exactly 7 cycles, 14,526 of them beside a write
+       to another bank
    * - Mutation check of the testbench
-     - *Mutation check, first survivors*
-     - 27 of 30 mutants caught over all modules and 17 of 20 in control logic. No legal
-       stimulus reaches five of the six survivors, and the sixth only by a cycle
-       coincidence.
+     - *Mutation check, first survivors*, *Mutation check, interlock survivors*
+     - 27 of 30 mutants caught over all modules and 18 of 20 in control logic. Survivors 3, 11,
+       29, 99 and 110 remain; 29 and 99 fail the unit tests.
+   * - Faults planted by sign-off
+     - *Whole sign-off of release 1.0*
+     - each of the 18 faults failed the check or test that it names, in runs clean1 and
+       release1
    * - Four-state simulation from reset
      - *Unknown-state and scan shift checks, first run*
-     - passes, with no control output unknown in 176,922 core cycles
-   * - Scan shift and capture of the placed netlist
-     - *Unknown-state and scan shift checks, first run*
-     - passes on four chains of 1,637 flops. The capture leaves 511 flops fed by SRAM
-       outputs unknown.
-   * - Constraints, exceptions and unconstrained paths (early sign-off, ideal clocks)
-     - *First placement*
-     - passed on run place-1
+     - passes, with no control output unknown after reset
+   * - Scan shift and capture of the finished netlist
+     - *Abingdon-DEMOD integration notes*, section Scan
+     - passes on four chains of 1,637, 1,636, 1,639 and 1,634 flops. The capture leaves 448
+       flops fed by SRAM outputs unknown, all of them marked in the scan description.
    * - Floorplan check
      - *First placement*
-     - passed on run place-1, with 50.7% utilization and only TopMetal1, TopMetal2 and
-       TopVia2 shapes in the keep-out
-   * - Global-route overflow
-     - *First placement*
-     - 11 tracks on 10 gcell edges after placement; the routed runs route-1 to route-3
-       left no edge over its real tracks and no router marker (*First clock tree, routing
-       and GDS*)
-   * - Hold at the SRAM inputs
-     - *First placement*
-     - -0.694 ns at the SRAM data inputs with ideal clocks, as finding 10 predicted
-   * - Sign-off timing and electrical checks on a routed layout, in modes func, shift and
-       capture
-     - *Whole sign-off on the frozen die*
-     - met at all three corners in run full4, with LVS clean and the main and density DRC
-       decks clean on the frozen die with its fill
+     - passes on the placed and the routed database, with 52.0% utilization and only
+       TopMetal1, TopMetal2 and TopVia2 shapes in the keep-out
+   * - Timing ECO stage
+     - *ECO stage and functional ECO, first runs*
+     - no violation at any corner or mode on route-4, no cell added
+   * - Sign-off timing and electrical checks, in modes func, shift and capture
+     - *Whole sign-off of release 1.0*
+     - met at all three corners: setup +0.538 ns (func, slow), hold +0.054 ns (shift, fast)
    * - Static IR drop
-     - *Whole sign-off on the frozen die*
-     - 0.13% (1.59 mV) against 3% in run full4
+     - *Analyses of release 1.0*
+     - 0.134% (1.61 mV) against 3%
+   * - DRC and LVS
+     - *Whole sign-off of release 1.0*
+     - LVS clean. The kit's main and density decks clean, but for the Pad.fR markers inside
+       the pads, which sign-off does not count. The extra rules: see run extra5.
    * - Pad list generated from the pad-ring script
      - *Abingdon-DEMOD pad list*
-     - generated by ``make padlist`` from the placed pad ring
+     - generated by ``make padlist`` from the placed pad ring, with bond pad centres
 
 
 Known weaknesses

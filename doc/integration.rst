@@ -237,8 +237,10 @@ pull resistor.
 Power
 -----
 
-The chip draws 39.8 mW on the sign-off workload, with the LLR port's 10 pF loads taking half
-of it. The figure is sign-off's power check of run full5: the bench's workload test, 7.41 ms
+The chip draws 37.7 mW on the sign-off workload of release 1.0 (run clean1, *Analyses of
+release 1.0*), with the LLR port's 10 pF loads taking 17.1 mW of it. The table below gives
+the parts of the 39.8 mW of route-3's longer workload, sign-off's power check of run full5:
+the bench's workload test, 7.41 ms
 of mode func at the typical corner (1.2 V core, 3.3 V I/O, 25 C), with the activity of every
 pin annotated from simulation and the routed parasitics. The activity comes from a simulation
 without cell delays, so glitch power is left out.
@@ -434,7 +436,7 @@ Hand-off views
 --------------
 
 The views of the chip for package, board and system work are made from the signed-off layout:
-the finish database of route-3, which run full5 read and passed. ``make views`` writes them into
+the finish database of route-4, which run clean1 read and passed. ``make views`` writes them into
 ``build/views`` and then checks them. No view is committed, so sign-off has no ``[[rebuilt]]``
 entry to compare and reports that check as N/A.
 
@@ -502,7 +504,8 @@ the capacitance unit of one extraction. The views are made the same way: one ext
 finish database with the kit's rules, written twice with ``*C_UNIT 1.12 PF`` and
 ``*C_UNIT 0.88 PF``. The resistance is the nominal one in both files. Your reader must honour a
 capacitance unit other than 1 pF (OpenSTA does). ``make views`` compares each file with
-sign-off's extraction of run full5, and the two are equal line for line but for the date.
+sign-off's extraction of the run, and in run clean1 the two were equal line for line but for
+the date.
 
 Constraints
 ~~~~~~~~~~~
@@ -515,7 +518,8 @@ Checks
 ~~~~~~
 
 ``make views`` fails on the first check that fails, and on any view that is missing or empty.
-``make views VIEWS_SIGNOFF=build/signoff/RUN`` compares with another sign-off run than full5.
+It compares with the run of ``make signoff`` (``build/signoff/demod``), and
+``make views VIEWS_SIGNOFF=build/signoff/RUN`` with another sign-off run.
 
 =================  =====================================================================
 Check              Pass condition
@@ -541,16 +545,16 @@ Each check was seen to fail on a broken copy of the views: an abstract with one 
 removed, a model without ``spi_mosi``, an empty constraint file, an edited constraint file, a
 parasitics file with ``*C_UNIT 1 PF``, and a run record with another database sha256.
 
-With the database of run full5, every check passes except the GDS. The flow's GDS was streamed
-again after that run, without dates in the stream, so its sha256 no longer equals the run's
-record. Hand it off only after a sign-off run has read it.
+``make signoff`` builds and checks the views after the sign-off run, and in run clean1 every
+check passed in 106 s, the GDS with sha256 0297fea5507d8fee653694d78b4eff5a30ed31dfbf2249f4839775be98833bbb.
 
 
 Scan
 ----
 
-The chip has four scan chains of 1,637 flops each, 6,548 flops in all. Chain k (k = 0 to 3)
-shifts in on ``link_data[k]`` and out on ``llr_data[k]``. Chain 0 starts with the 930 flops of
+The chip has four scan chains of 1,637, 1,636, 1,639 and 1,634 flops, 6,546 flops in all
+(layout route-4). Chain k (k = 0 to 3) shifts in on ``link_data[k]`` and out on
+``llr_data[k]``. Chain 0 starts with the 930 flops of
 the ``link_clk`` domain and the 52 of the ``spi_sclk`` domain, and every other flop is on
 ``core_clk``. In test mode the test clock multiplexers put every flop on ``core_clk``. The scan
 description lists every chain flop by flop, with the pin settings, clocking and tester budgets
@@ -586,7 +590,8 @@ and ``rst_n`` in capture. The outputs are ``llr_data``, ``llr_valid``, ``llr_blo
 ``spi_miso``, ``irq`` and ``lock``. Both modes are timed by sign-off at the slow, typical and fast
 corners.
 
-A pattern is loaded with 1,637 shift cycles, captured with one cycle at ``scan_en`` = 0, and
+A pattern is loaded with 1,639 shift cycles (the longest chain), captured with one cycle at
+``scan_en`` = 0, and
 unloaded while the next pattern is loaded. The SRAMs are not on the chains and start unknown. The
 640 flops marked ``sram`` in the description capture logic fed by an SRAM output, and your
 tester must mask them, or have each memory read a word of known contents before the capture.
@@ -651,13 +656,14 @@ shifts each chain three chain lengths and 16 cycles more, and checks the followi
 passes only if the simulation fails. The first three break the netlist, and ``misorder`` swaps
 flops 800 and 801 of chain 0 in a copy of the description.
 
-On the finish netlist of route-3 (the database of run full5):
+The broken copies ran on the finish netlist of route-3 (the database of run full5), and the
+routed check on that of route-4 in run clean1 (``make signoff``):
 
 ============  ======  ===========================================================================
 Run           Time    Result
 ============  ======  ===========================================================================
-routed        7 s     PASS, with 0 shift mismatches and 0 misplaced flops on every chain, and 448
-                      unknown captures, all of them on flops marked ``sram``
+routed        7 s     PASS on route-4, with 0 shift mismatches and 0 misplaced flops on every
+                      chain, and 448 unknown captures, all of them on flops marked ``sram``
 misorder      6 s     caught, since flops 800 and 801 of chain 0 differ from the description
 swap          10 s    caught, since chains 0 and 1 mismatch from the first unloaded bit
 cut           8 s     caught, since chain 2 shows a known bit after 737 shifts
@@ -670,7 +676,7 @@ The check needs the routed design, since it reads the finish netlist.
 Functional ECO
 --------------
 
-The released layout is route-3, signed off in run full5. Its RTL, constraints and layout
+The released layout is route-4, signed off in run clean1. Its RTL, constraints and layout
 scripts stay frozen after the release, and a functional change never edits them. You keep the
 change in ``eco/`` instead, and ``make eco-functional`` builds it into ``build/eco/``. The
 released build is only read, never written.
@@ -742,14 +748,15 @@ database, which an empty series rebuilds. To read that DEF, the configuration gi
 the views that the flow reads (``[platform]``), since the kit's own list has no pad or bond
 pad.
 
-Note that ``signoff/demod_eco.toml`` holds only what the lock and frozen checks need: the
-limits, the files, the views, the corners and the macros. Before a whole sign-off run of an
-ECO, the modes, port budgets, listed pins, crossings and scan entries of the chip's
-configuration must be added, the same as for the released chip.
+``signoff/demod_eco.toml`` includes the chip's shared sign-off settings
+(``signoff/demod.common.toml``) beside the locked limits, so its modes, port budgets, listed
+pins, crossings and scan entries are the released chip's, and it can run a whole sign-off of
+an ECO.
 
 With the empty series, ``make eco-functional`` rebuilt the released database unchanged, and
 the frozen check passed with no change (run eco-2 in *ECO stage and functional ECO, first
-runs*).
+runs*, on route-3). ``make signoff`` runs ``make eco-frozen`` on every build, and in run clean1
+it passed on route-4.
 
 =====================================  =========================================================
 File                                   Compared with the released build

@@ -768,8 +768,10 @@ fillers. The tiles are squares of 4 um on Activ and Metal1, 3.6 um on Metal2 to 
 3 um on Metal5 (all on a 5 um pitch) and 6 um on the top metals (10 um pitch). Each keeps
 the kit's distance to other shapes, with a margin: 0.5 um on Metal1 to Metal5, 4.9 um on the
 top metals, 1.1 um on Activ from any cell's outline, and 10 um from the seal ring. A tile that
-meets such a distance is cut, and kept only where it is still 1.2 um wide (5.2 um on the top
-metals). GatPoly takes no fill, because the dummy poly of the row fillers meets the kit's
+meets such a distance is cut, and only the largest rectangle of what is left stays, where it is
+still 1.2 um wide (5.2 um on the top metals), so that every tile is a rectangle and meets the
+kit's filler width and space rules (1.0 um and 0.42 um on Activ and Metal1 to Metal5, 5 um and
+3 um on the top metals). GatPoly takes no fill, because the dummy poly of the row fillers meets the kit's
 global minimum. The tiles in the process-monitor keep-out stand in a cell of their own, so
 that the monitor's insertion can delete them (*Abingdon-DEMOD integration notes*, section
 Process-monitor keep-out).

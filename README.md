@@ -8,58 +8,93 @@ deinterleaves them, 384 x 360 soft bits a block, for the LDPC decoder. The datap
 85 MHz on about 32,000 cells and ten SRAM macros inside a 68-pad ring on a 3.63 mm die, and an
 SPI register file controls it.
 
-<img src="doc/images/demod_placed.png" width="360" alt="Placed design on the frozen die">
+<img src="doc/images/demod_routed.png" width="360" alt="Routed design on the frozen die">
 
-*The placed design on the frozen die (the placement of run route-3): the five
-deinterleaver banks (red) around the crossbar spine, the symbol-buffer and pilot-history banks in
-the south band, standard cells (blue), the pad ring with its bond pads (green) and the
-process-monitor keep-out (yellow).*
+*The routed design of release 1.0 (layout route-4): the five deinterleaver banks (red) around
+the crossbar spine, the symbol-buffer and pilot-history banks in the south band, standard cells
+(blue), the pad ring with its bond pads (green), the TopMetal1 and TopMetal2 supply straps
+(grey) and the process-monitor keep-out (yellow), which only the straps cross.*
 
 ## Targets and results
 
-Each figure names the run that made it; the records are in `runs/` (`runs/signoff_frozen.rst`
-for the whole sign-off runs on the frozen die, `runs/signoff_first.rst` for the earlier ones).
-Runs full4 and full5 ran every check on the landed layout, route-3, with its GDS and fill; full5
-ended SIGNOFF PASS with the same figures.
+Every figure comes from commit a5a449b (release 1.0) unless the row says otherwise: from run
+clean1, one `make signoff` from a clean checkout of that commit, and run release1, sign-off at
+the release bars on the same build. The records are `runs/signoff_release.rst` and
+`runs/index.rst`.
 
-| Target | Specification | Measured | Run (commit) |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | at least 24,900 pairs/ms (link peak 24,998) | 24,998 pairs/ms, every LLR equal to the model | bench workload, CI (c6987be) |
-| Size | about 32,000 cells, `FREQ_TAPS` 2 to 6 | 31,703 cells without buffers and ties at `FREQ_TAPS` = 4 | synth-2 (672fd10) |
-| Bank latency | at most 7 cycles, equal for all five banks | 7, 7, 7, 7, 7 cycles; routed bank paths met at both corners | bank-paths-3 (c6987be) |
-| Core clock, slow corner, 5% OCV | 11.76 ns, no negative slack | setup +0.383 ns in func | full4 (2e10488) |
-| Hold, slow and fast corners | no negative slack | +0.080 ns worst over func, shift and capture | full4 (2e10488) |
-| Modes | func, shift (20 MHz), scan capture | all three timed at three corners, slack met | full4 (2e10488) |
-| Port budgets | link 0.8 to 4.0 ns, LLR -1.0 to 5.3 ns at 10 pF, SPI 50 ns | met (sdc, constrained, slack) | full4 (2e10488) |
-| Utilization | 52% routed, square die | 52.2% (cells plus macros over the core less the keep-out) | route-3 (c6987be) |
-| Static IR drop | 3% per core rail | 0.13% (1.59 mV) | full4 (2e10488) |
-| DC electromigration | technology LEF limits | worst segment at 0.143 of its limit | `make em` on full4 (2e10488) |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.8% and 99.8%; 27 of 30 and 17 of 20 | full4 (2e10488) |
-| LVS | clean | clean on the frozen die | full4 (2e10488) |
-| DRC | clean | main and density decks clean on the frozen die (Pad.fR inside the pads, not counted); SIGNOFF PASS | full4 (2e10488), full5 (0ab9849) |
+| Throughput | at least 24,900 pairs/ms (link peak 24,998) | 24,998 pairs/ms; block 0 of the workload slot equal to the model pair by pair, the whole slot in `make regress` | release1 |
+| Size | about 32,000 cells, `FREQ_TAPS` 2 to 6 | 31,691 logic cells (33,231 after synthesis) at `FREQ_TAPS` = 4 | release1 |
+| Bank latency | at most 7 cycles, equal for all five banks | 7 cycles for every read in the testbench (17,340 to 17,437 reads a bank checked by assertion); routed bank paths met at both corners (at least +1.544 ns setup, +0.100 ns hold) | clean1 (`make bank-latency`, `make bank-paths`) |
+| Core clock, slow corner, 5% OCV | 11.76 ns, no negative slack | setup +0.538 ns in func | release1 |
+| Hold, slow and fast corners | no negative slack | +0.054 ns worst over func, shift and capture | release1 |
+| Modes | func, shift (20 MHz), scan capture | all three timed at three corners, slack met | release1 |
+| Port budgets | link 0.8 to 4.0 ns, LLR -1.0 to 5.3 ns at 10 pF, SPI 50 ns | met (sdc, constrained, slack) | release1 |
+| Utilization | 52% routed, square die | 52.0% (cells plus macros over the core less the keep-out) | clean1 (`make check-floorplan`) |
+| Static IR drop | 3% per core rail | 0.134% (1.61 mV) | release1 |
+| DC electromigration | technology LEF limits | worst segment at 0.164 of its limit | clean1 (`make em`) |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.8% and 99.8%; 27 of 30 and 18 of 20 | release1 |
+| Planted faults | each fails its check | 18 of 18 | release1 |
+| LVS | clean | clean | release1 |
+| DRC | clean | main and density decks clean (Pad.fR inside the pads, not counted); the kit's extra rules, which a release of this size leaves out, ran in five of their six parts on the release GDS with no marker, the sixth part unfinished | release1, extra5 |
 
 ## Status
 
-The design is signed off: run full5 (commit 0ab9849, 2 h 23 min, most of it in the density deck)
-ended SIGNOFF PASS with every check run on the landed layout, route-3, and its GDS, and nothing
-pending. Run full4 before it had passed every check too but failed drc on ten pending rows under
-which nothing failed any more, which were then removed. The RTL is frozen at commit 17d4ebe, and
-the die is fixed at 3,630 um square around a 2,900 um core (die_area_um2 = 13,176,900), derived
-in *Abingdon-DEMOD specification*, section Floorplan.
+Release 1.0 is signed off at commit a5a449b. Run clean1 rebuilt the chip from a clean checkout
+of that commit and ended SIGNOFF PASS with every project script passing (2 h 57 min, 12 minutes of it to rebuild the chip), and run
+release1 on the same build ended SIGNOFF PASS at the release bars (`signoff run signoff/demod.toml --release`, 31 passed, 2 h 55 min). Nothing is pending. The layout is route-4: the
+frozen RTL with one fix, which run datapath_reset showed to be needed (case 22 of
+`doc/design_review.rst`), on the die fixed at RTL freeze (3,630 um square around a 2,900 um core).
 
-Known weaknesses, each listed in `doc/design_review.rst`: the bench checks QPSK after a restart
-rather than from reset; the process monitor's insertion must delete the keep-out's fill cell
-and bring its own density.
+The kit's extra DRC rules, which the release bars leave out at this size, ran once on the
+release GDS in a drc run of their own (run extra5, `signoff/demod_extra_rules.toml`). On
+route-3's GDS they had found 525 filler width and space markers, which the fill now avoids.
+On the release GDS five of their six parts, the filler rules among them, ended with no marker;
+the sixth part had run for 1 h 42 min without an end, so it is not checked.
+
+Open items and known weaknesses, with their reasons, are listed in `doc/release_notes.rst` and
+`doc/design_review.rst`. In short: the LLR port's simultaneous switching exceeds the receiver's
+noise margin at the assumed package inductance (for the package team to confirm); the process
+monitor must bring its own Activ density to the window over the keep-out; the bank-latency
+assertions cannot run in the gate-level simulations; mutant 3 still survives; the scan
+capture of the 640 SRAM-fed flops must be masked.
 
 The design is one flat level, so flat timing across a hierarchy does not apply: every path is
 timed in one view by sign-off.
 
-Sign-off is the installed `signoff` command (`signoff run signoff/demod.toml`). The project's own
-scripts cover what it does not measure: the scan shift simulation through all four chains
-(`make scan-shift`), the four-state check that no control output is unknown after reset
-(`make xcheck`), the floorplan and scan targets (`make check-floorplan`), the bank latency with
-the routed bank paths' slack (`make bank-paths`) and DC electromigration from sign-off's segment
-currents (`make em`).
+Sign-off is the installed `signoff` command (`signoff run signoff/demod.toml`), and only its
+SIGNOFF PASS counts as signed off. The project's own scripts cover what it does not measure:
+the scan shift simulation through all four chains (`make scan-shift`), the four-state check
+that no control output is unknown after reset (`make xcheck`), the floorplan and scan targets
+(`make check-floorplan`), the bank latency with the routed bank paths' slack
+(`make bank-paths`) and the count of checked bank reads (`make bank-latency`), DC
+electromigration from sign-off's segment currents (`make em`), the long regression
+(`make regress`), the empty-patch functional ECO with its frozen check (`make eco-frozen`) and
+the checks of the hand-off views (`make views`). `make signoff` runs them all.
+
+## Testbench runs
+
+The testbench `tb/demod_tb.sv` selects a run with `+test=NAME`. The eight runs that
+`design.json` lists form the sign-off bench, which sign-off builds with Verilator and times
+against its 40 s for all runs together (32.0 s in run clean1). `make ci` runs it through
+sign-off. Other runs take plusargs that `design.json` does not list, and only the long
+regression `make regress` runs them; `make signoff` runs the regression, and CI does not.
+
+| Run | In the sign-off bench | What it checks |
+|---|---|---|
+| `workload` | yes | 16QAM slot from reset at the link peak, block 0 compared pair by pair, the throughput figure and the activity for power |
+| `modes` | yes | BPSK slot from reset (first 20 rows), `MOD_NEXT` written in mid-slot, a second slot that is not the next one in time |
+| `link_reset` | yes | QPSK block 0 from reset, every pair compared, `CTRL.LINK_RESET` while it is read out, a 16QAM restart, `CTRL.DATAPATH_RESET` and 16QAM block 0 after it |
+| `sequence` | yes | sequence errors and the restart at the next symbol 0 |
+| `datapath_reset` | yes | link words and a symbol-0 header sent while `CTRL.DATAPATH_RESET` holds are dropped |
+| `pin_reset` | yes | `rst_n` pulled in mid-slot while block 0 is sent, every output at 0, the slot after the release equal to the model, the first link edge and SPI frame allowed after each reset |
+| `spi` | yes | SPI frames, early `spi_cs_n`, `rst_n` released mid-frame, the first transfer after `rst_n` |
+| `test_mode` | yes | the capture mode at 20 MHz, and a reset with `core_clk` held under traffic |
+| `from_reset +case=NAME [+pause=N]` | no | one whole slot from reset, every LLR pair compared; `make regress` runs BPSK, QPSK and 16QAM, and the 16QAM slot at eight link pauses |
+
+The slots of `modes` and `link_reset` pause the link for a few link cycles, so that over the
+sign-off bench a subcarrier reaches the demapper in every cycle of its pacing.
 
 ## Using the repository
 
@@ -70,21 +105,30 @@ names them.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test, unit tests, sign-off of lock, design, bench, coverage and mutants, the flow through placement with its floorplan check, equivalence of the placed netlist, the early sign-off run, and the four-state and scan checks |
+| `make ci` | the test command: model self-test, unit tests, sign-off of lock, design, bench, coverage and mutants, the flow through placement with its floorplan check, equivalence of the placed netlist, the early sign-off run, the four-state check, and the flow to the finished netlist with the scan shift check |
 | `make synth`, `make place` | synthesis, then floorplan, scan flops, placement and scan chains |
-| `make gds` | clock trees, routing, extraction and the GDS with seal ring and fill |
+| `make gds` | clock trees, routing, the timing ECO stage, extraction and the GDS with seal ring and fill |
 | `make padlist` | the pad list in `doc/pad_list.rst`, generated from the placed pad ring |
-| `make signoff` | rebuilds the chip and runs the whole sign-off and the project's own scripts |
+| `make signoff` | rebuilds the chip and runs the whole sign-off and the project's own scripts (`SIGNOFF_RECORD=1` records the run's figures in `runs/signoff.csv`) |
+| `make views` | the hand-off views in `build/views`, checked against the sign-off run |
+| `make scan-description` | the scan chains and test settings for the tester, from the finished netlist |
+| `make regress` | the long testbench regression |
+| `make eco-functional`, `make eco-frozen` | a functional ECO from the series in `eco/`, and its frozen check |
+| `make unit-frontend` (and `-backend`, `-deinterleaver`, `-spi`) | one unit test |
+| `make picture-routed` | the routed picture of this page |
 | `python3 model/gen_cases.py` | writes the testbench vectors in `tests/cases/` |
 | `python3 model/dint_schedule.py` | the deinterleaver schedule sweep of `runs/dint_schedule.rst` |
 
 Every result goes under `build/`, which may be a link to a larger disk. A stage reruns only when
-the content of its inputs changes.
+the content of its inputs changes, and a rebuild at a fixed thread count repeats the database
+and the GDS stream byte for byte.
 
 ## Documents
 
 - `doc/specification.rst`: the plan and specification, with formats, floorplan and clocking.
 - `doc/interface.rst`: ports, link and LLR formats, SPI frames, registers, resets.
-- `doc/integration.rst` and `doc/pad_list.rst`: pads in bond order, board, test access.
+- `doc/integration.rst` and `doc/pad_list.rst`: pads in bond order with their coordinates, the
+  package, board, power, process-monitor insertion, hand-off views, scan and functional ECO.
 - `doc/design_review.rst`: the review's findings, fixes and the tests that cover them.
+- `doc/release_notes.rst`: what release 1.0 contains, and its open items.
 - `runs/index.rst`: the table of runs and their records.
