@@ -7,7 +7,9 @@ Release 1.0
 Release 1.0 is the chip as signed off at commit a5a449b: layout route-4, rebuilt from a clean
 checkout of that commit by ``make signoff`` in run clean1, which ended SIGNOFF PASS with every
 project script passing, and run release1 at sign-off's release bars on the same build, which ended
-SIGNOFF PASS. *Whole sign-off of release 1.0* in ``runs/`` holds the report lines and figures.
+SIGNOFF PASS. The commits after a5a449b change documents and run records, and one (4dc74d2)
+merges two identical files of Verilator cell models, after which ``make bank-latency`` and
+``make regress`` passed again. *Whole sign-off of release 1.0* in ``runs/`` holds the report lines and figures.
 
 What the release contains
 ~~~~~~~~~~~~~~~~~~~~~~~~~

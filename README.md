@@ -46,6 +46,9 @@ of that commit and ended SIGNOFF PASS with every project script passing (2 h 57 
 release1 on the same build ended SIGNOFF PASS at the release bars (`signoff run signoff/demod.toml --release`, 31 passed, 2 h 55 min). Nothing is pending. The layout is route-4: the
 frozen RTL with one fix, which run datapath_reset showed to be needed (case 22 of
 `doc/design_review.rst`), on the die fixed at RTL freeze (3,630 um square around a 2,900 um core).
+The commits after a5a449b change documents and run records, and one (4dc74d2) merges two
+identical files of Verilator cell models of the bank-latency count and the regression, after
+which `make bank-latency` and `make regress` passed again.
 
 The kit's extra DRC rules, which the release bars leave out at this size, ran once on the
 release GDS in a drc run of their own (run extra5, `signoff/demod_extra_rules.toml`). On
