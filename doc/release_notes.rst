@@ -85,13 +85,18 @@ Simultaneous switching of the LLR port             the estimate gives 0.58 V of 
                                                    made in this release. The package team must
                                                    confirm the inductance first.
 Activ density over the keep-out after insertion    without the keep-out's fill, one 800 um
-                                                   window holds 23.5% Activ against 25%; the
-                                                   monitor must bring about 9,900 um2 of Activ
+                                                   window holds 23.55% Activ against 25% (run
+                                                   monitor-2); the monitor must bring about
+                                                   9,300 um2 of Activ
 LVS with the monitor                               sign-off's LVS compares devices with the
                                                    database, so the monitor must enter the
                                                    database as a macro
-The kit's extra DRC rules                          five of their six parts ran on the release
-                                                   GDS with no marker; the sixth (181 rules)
-                                                   had not ended after 1 h 42 min in run
-                                                   extra5, nor in run extra1 on route-3
+Bond pad to seal ring (Pad.dR, recommended)        each of the 68 bond pads' openings stands
+                                                   20.7 um from the seal ring, where the kit's
+                                                   extra rules recommend 25 um for wedge
+                                                   bonding (run extra5); the required 7.5 um
+                                                   holds. Moving the pads in needs a new pad
+                                                   ring and sign-off; the package team's
+                                                   bonding procedure decides whether it is
+                                                   needed.
 =================================================  ============================================

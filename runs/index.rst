@@ -35,5 +35,5 @@ clean1      SIGNOFF PASS of route-4,   +0.538            0         +0.054 (fast,
             make signoff, clean clone
 release1    SIGNOFF PASS of route-4    +0.538            0         +0.054 (fast, shift)   0          0              0.743 mm2 + 3.550 mm2  signoff_release.rst
             at the release bars
-extra5      extra DRC rules, route-4   n/a               n/a       n/a                    n/a        5 of 6 parts   n/a                    signoff_release.rst
+extra5      extra DRC rules, route-4   n/a               n/a       n/a                    n/a        68 Pad.dR      n/a                    signoff_release.rst
 ==========  =========================  ================  ========  =====================  =========  =============  =====================  =================

@@ -75,11 +75,21 @@ same sha256, as did the stream of run clean1.
 Run extra5 ran the extra rules on the release GDS of run clean1 (``signoff run
 signoff/demod_extra_rules.toml --only drc -j 6``, started at 06:16). Four of its six parts
 ended with no marker, the filler part among them (``Number of DRC errors for maximum rule set:
-0`` after 1,207 s). The fifth part ended without a marker after 94 minutes. The sixth part (``extra0``, the
-largest, 181 rules) and the density deck were still running when this record was written,
-after 1 h 42 min, and the run had given no verdict. Run extra1 on route-3 had not ended that
-part either, after 1 h 36 min. The extra rules are therefore checked on the release GDS in
-five of their six parts, with no marker in any of them, and the sixth part is not checked. An earlier start on the same GDS, extra3, was ended by the
+0`` after 1,207 s). The fifth part ended without a marker after 94 minutes. The sixth part
+(181 rules) ended after 2 h 31 min with 68 markers of one recommended rule, and the run ended
+after 2 h 51 min::
+
+    FAIL  drc          3 of 4 items passed, 10230 s
+            fail rule/Pad.dR: 68 of 'Min. recommended Pad to EdgeSeal space (Distance of Pad opening to EdgeSeal strongly depends on bonding procedure. For flip chip bonding via' at (1637.00, 3583.23) in demod_chip, (1282.00, 3583.23) in demod_chip, (1104.00, 3583.23) in demod_chip and 65 more
+    SIGNOFF FAIL demod-extra (not signed off): 0 passed; failed: drc
+
+Pad.dR recommends 25 um from a pad's passivation opening to the edge seal, for wedge bonding,
+and says that the distance depends on the bonding procedure. Each of the 68 bond pads stands
+20.7 um from the seal ring (one marker a pad). The required rule, Pad.d (7.5 um), holds, and
+so does every other extra rule. Meeting Pad.dR needs the bond pads 4.3 um or more further in,
+a change of the pad ring that rebuilds the layout and its sign-off. It was not made in release
+1.0 and stands as an open item for the package team, whose bonding procedure decides whether
+the recommendation applies. An earlier start on the same GDS, extra3, was ended by the
 kernel's out-of-memory killer after 49 minutes, while the whole sign-off and the release run
 held 12 GB each; one part had passed. The start after it, extra4 with two threads, ran the
 extra rules as one deck and was stopped, because it could not end in time.

@@ -37,7 +37,7 @@ the release bars on the same build. The records are `runs/signoff_release.rst` a
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.8% and 99.8%; 27 of 30 and 18 of 20 | release1 |
 | Planted faults | each fails its check | 18 of 18 | release1 |
 | LVS | clean | clean | release1 |
-| DRC | clean | main and density decks clean (Pad.fR inside the pads, not counted); the kit's extra rules, which a release of this size leaves out, ran in five of their six parts on the release GDS with no marker, the sixth part unfinished | release1, extra5 |
+| DRC | clean | main and density decks clean (Pad.fR inside the pads, not counted); the kit's extra rules, which a release of this size leaves out, found 68 markers of the recommended rule Pad.dR (bond pad to seal ring 20.7 um against a recommended 25 um) and nothing else | release1, extra5 |
 
 ## Status
 
@@ -53,11 +53,14 @@ which `make bank-latency` and `make regress` passed again.
 The kit's extra DRC rules, which the release bars leave out at this size, ran once on the
 release GDS in a drc run of their own (run extra5, `signoff/demod_extra_rules.toml`). On
 route-3's GDS they had found 525 filler width and space markers, which the fill now avoids.
-On the release GDS five of their six parts, the filler rules among them, ended with no marker;
-the sixth part had run for 1 h 42 min without an end, so it is not checked.
+On the release GDS they took 2 h 51 min and found only 68
+markers of the recommended rule Pad.dR: each bond pad's opening stands 20.7 um from the seal
+ring, where the kit recommends 25 um for wedge bonding. The required distance (7.5 um) holds.
+Moving the pads in needs a new pad ring and sign-off, so this stands as an open item.
 
 Open items and known weaknesses, with their reasons, are listed in `doc/release_notes.rst` and
-`doc/design_review.rst`. In short: the LLR port's simultaneous switching exceeds the receiver's
+`doc/design_review.rst`. In short: the bond pads miss the recommended 25 um to the seal ring
+(Pad.dR) by 4.3 um; the LLR port's simultaneous switching exceeds the receiver's
 noise margin at the assumed package inductance (for the package team to confirm); the process
 monitor must bring its own Activ density to the window over the keep-out; the bank-latency
 assertions cannot run in the gate-level simulations; mutant 3 still survives; the scan
