@@ -105,8 +105,9 @@ Package
 
 The die goes into a 68-pin QFN with one pad for each pin. The ring number of *Abingdon-DEMOD
 pad list* is the bond order, and that list gives the centre of every bond pad in um from the
-south-west corner of the die. The bond pads are 70 x 70 um and their centres stand 90 um in
-from the die edge.
+south-west corner of the die. The bond pads are 70 x 70 um and their centres stand 95 um in
+from the die edge. Their openings stand 25.7 um from the seal ring, which meets the kit's
+recommended 25 um for wedge bonding (rule Pad.dR).
 
 Pin numbering
 ~~~~~~~~~~~~~
@@ -145,7 +146,7 @@ Bond wires on the east side
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The pads of the west, north and south sides are spread evenly along their side at a
-177.5 um pitch, from 394 to 3,236 um, so their wires fan out evenly to the leads. The east
+177.1 um pitch, from 399 to 3,231 um, so their wires fan out evenly to the leads. The east
 side is different. Its 17 pads sit at a 100 um pitch from y = 1,595 to 3,195 um, with the LLR
 pads level with the crossbar spine and centred on ``llr_clk`` at y = 2,495 um, 680 um north of
 the centre of the side (1,815 um). The east wires are therefore longer and more slanted at
@@ -296,7 +297,7 @@ The released GDS fills the keep-out like the rest of the die with floating tiles
 800 um density windows over it meet the kit's minimum coverage. Those tiles stand alone in the
 cell ``fill_monitor_keepout``, placed once in ``demod_chip`` without a transformation. You
 must delete that instance and cell before the monitor goes in. The tile counts below are those
-of the release 1.0 GDS (run monitor-2).
+of the release 1.1 GDS (run monitor-3), and equal those of release 1.0.
 
 =========  ==========  =====
 Layer      GDS layer   Tiles

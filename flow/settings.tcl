@@ -47,11 +47,12 @@ set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # floorplan
 # The die is fixed at RTL freeze: a 2,900 um core gives 52% utilization on the routed design
-# (cells plus macros over the core less the keep-out). The pad ring starts 125 um in, so that the
-# bond pads in front of the pads stay clear of the seal ring, which takes the outer 42 um.
+# (cells plus macros over the core less the keep-out). The pad ring starts 130 um in, so that the
+# openings of the bond pads in front of the pads stand 25.7 um from the seal ring, which takes
+# the outer 42 um: the kit recommends 25 um for wedge bonding (Pad.dR) and requires 7.5 um.
 set die_size 3630.0
 set core_size 2900.0
-set pad_ring_offset 125.0
+set pad_ring_offset 130.0
 set macro_spacing 80.0
 set spine_height 240.0
 set keepout_size 400.0
