@@ -28,12 +28,18 @@ check() {
 # start the sign-off run
 # The project's checks that do not read its results run beside it, since most of its time is
 # spent in one DRC thread.
-echo "signoff: verdict: signoff run signoff/demod.toml --out $out"
 verdict_start=$SECONDS
 # SIGNOFF_RECORD=1 writes the run's main figures to runs/signoff.csv, after a change that moves
-# them, for you to commit.
+# them, for you to commit. SIGNOFF_RELEASE=1 judges at the release bars, where nothing may be
+# open and the figures are compared with runs/signoff.csv; the two don't go together.
 record=${SIGNOFF_RECORD:+--record}
-signoff run signoff/demod.toml -j "${SIGNOFF_CORES:-12}" --out "$out" $record > build/signoff/verdict.log 2>&1 &
+release=${SIGNOFF_RELEASE:+--release}
+if [ -n "$record" ] && [ -n "$release" ]; then
+  echo "signoff: SIGNOFF_RECORD and SIGNOFF_RELEASE exclude each other" >&2
+  exit 2
+fi
+echo "signoff: verdict: signoff run signoff/demod.toml $release $record --out $out"
+signoff run signoff/demod.toml -j "${SIGNOFF_CORES:-12}" --out "$out" $release $record > build/signoff/verdict.log 2>&1 &
 verdict_job=$!
 
 # run the checks of the layout and the testbench
@@ -46,9 +52,12 @@ check bank-latency make bank-latency
 check regress make regress
 check eco-frozen make eco-frozen
 
-# wait for the verdict, which passes as SIGNOFF PASS, or OPEN with every miss listed
+# wait for the verdict, which passes as SIGNOFF PASS, or OPEN with every miss listed; at the
+# release bars only SIGNOFF PASS
 wait "$verdict_job"
-if tail -1 build/signoff/verdict.log | grep -Eq '^SIGNOFF (PASS|OPEN)'; then
+verdicts='^SIGNOFF (PASS|OPEN)'
+[ -n "$release" ] && verdicts='^SIGNOFF PASS'
+if tail -1 build/signoff/verdict.log | grep -Eq "$verdicts"; then
   passed=$((passed + 1))
   echo "signoff: verdict passed in $((SECONDS - verdict_start)) s"
 else
