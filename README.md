@@ -10,57 +10,54 @@ SPI register file controls it.
 
 <img src="doc/images/demod_routed.png" width="360" alt="Routed design on the frozen die">
 
-*The routed design of release 1.0 (layout route-4): the five deinterleaver banks (red) around
+*The routed design of release 1.1 (layout route-5): the five deinterleaver banks (red) around
 the crossbar spine, the symbol-buffer and pilot-history banks in the south band, standard cells
 (blue), the pad ring with its bond pads (green), the TopMetal1 and TopMetal2 supply straps
 (grey) and the process-monitor keep-out (yellow), which only the straps cross.*
 
 ## Targets and results
 
-Every figure comes from commit a5a449b (release 1.0) unless the row says otherwise: from run
-clean1, one `make signoff` from a clean checkout of that commit, and run release1, sign-off at
-the release bars on the same build. The records are `runs/signoff_release.rst` and
-`runs/index.rst`.
+Every figure comes from run clean2 unless the row says otherwise: one
+`SIGNOFF_RELEASE=1 make signoff` from a clean checkout of commit 977b34d (release 1.1), which
+rebuilt the chip and ran sign-off at the release bars with every project script. The records
+are `runs/signoff_release2.rst` and `runs/index.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | at least 24,900 pairs/ms (link peak 24,998) | 24,998 pairs/ms; block 0 of the workload slot equal to the model pair by pair, the whole slot in `make regress` | release1 |
-| Size | about 32,000 cells, `FREQ_TAPS` 2 to 6 | 31,691 logic cells (33,231 after synthesis) at `FREQ_TAPS` = 4 | release1 |
-| Bank latency | at most 7 cycles, equal for all five banks | 7 cycles for every read in the testbench (17,340 to 17,437 reads a bank checked by assertion); routed bank paths met at both corners (at least +1.544 ns setup, +0.100 ns hold) | clean1 (`make bank-latency`, `make bank-paths`) |
-| Core clock, slow corner, 5% OCV | 11.76 ns, no negative slack | setup +0.538 ns in func | release1 |
-| Hold, slow and fast corners | no negative slack | +0.054 ns worst over func, shift and capture | release1 |
-| Modes | func, shift (20 MHz), scan capture | all three timed at three corners, slack met | release1 |
-| Port budgets | link 0.8 to 4.0 ns, LLR -1.0 to 5.3 ns at 10 pF, SPI 50 ns | met (sdc, constrained, slack) | release1 |
-| Utilization | 52% routed, square die | 52.0% (cells plus macros over the core less the keep-out) | clean1 (`make check-floorplan`) |
-| Static IR drop | 3% per core rail | 0.134% (1.61 mV) | release1 |
-| DC electromigration | technology LEF limits | worst segment at 0.164 of its limit | clean1 (`make em`) |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.8% and 99.8%; 27 of 30 and 18 of 20 | release1 |
-| Planted faults | each fails its check | 18 of 18 | release1 |
-| LVS | clean | clean | release1 |
-| DRC | clean | main and density decks clean (Pad.fR inside the pads, not counted); the kit's extra rules, which a release of this size leaves out, found 68 markers of the recommended rule Pad.dR (bond pad to seal ring 20.7 um against a recommended 25 um) and nothing else | release1, extra5 |
+| Throughput | at least 24,900 pairs/ms (link peak 24,998) | 24,998 pairs/ms; block 0 of the workload slot equal to the model pair by pair, the whole slot in `make regress` | clean2 |
+| Size | about 32,000 cells, `FREQ_TAPS` 2 to 6 | 31,691 logic cells (33,231 after synthesis) at `FREQ_TAPS` = 4 | clean2 |
+| Bank latency | at most 7 cycles, equal for all five banks | 7 cycles for every read in the testbench (17,340 to 17,437 reads a bank checked by assertion); routed bank paths met at both corners (at least +1.573 ns setup, +0.104 ns hold) | clean2 (`make bank-latency`, `make bank-paths`) |
+| Core clock, slow corner, 5% OCV | 11.76 ns, no negative slack | setup +0.603 ns in func | clean2 |
+| Hold, slow and fast corners | no negative slack | +0.085 ns worst over func, shift and capture | clean2 |
+| Modes | func, shift (20 MHz), scan capture | all three timed at three corners, slack met | clean2 |
+| Port budgets | link 0.8 to 4.0 ns, LLR -1.0 to 5.3 ns at 10 pF, SPI 50 ns | met (sdc, constrained, slack) | clean2 |
+| Utilization | 52% routed, square die | 52.1% (cells plus macros over the core less the keep-out) | clean2 (`make check-floorplan`) |
+| Static IR drop | 3% per core rail | 0.151% (1.81 mV) | clean2 |
+| DC electromigration | technology LEF limits | worst segment at 0.198 of its limit | clean2 (`make em`) |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.8% and 99.8%; 27 of 30 and 18 of 20 | clean2 |
+| Planted faults | each fails its check | 18 of 18 | clean2 |
+| LVS | clean | clean | clean2 |
+| DRC | clean | main and density decks clean (Pad.fR inside the pads, not counted); the kit's extra rules, which a release of this size leaves out, clean in a run of their own | clean2, extra6 |
 
 ## Status
 
-Release 1.0 is signed off at commit a5a449b. Run clean1 rebuilt the chip from a clean checkout
-of that commit and ended SIGNOFF PASS with every project script passing (2 h 57 min, 12 minutes of it to rebuild the chip), and run
-release1 on the same build ended SIGNOFF PASS at the release bars (`signoff run signoff/demod.toml --release`, 31 passed, 2 h 55 min). Nothing is pending. The layout is route-4: the
+Release 1.1 is signed off at commit 977b34d. Run clean2 rebuilt the chip from a clean checkout
+of that commit in 8 minutes and ran `signoff run signoff/demod.toml --release` beside the
+project's own scripts: SIGNOFF PASS (31 passed), and every project script passed, in 2 h 57 min.
+Nothing is pending. The layout is route-5, which differs from release 1.0 (route-4, signed off
+at commit a5a449b) only in the pad ring. The ring stands 5 um further in, so that every bond
+pad's opening meets the kit's recommended 25 um to the seal ring (rule Pad.dR). The RTL is the
 frozen RTL with one fix, which run datapath_reset showed to be needed (case 22 of
-`doc/design_review.rst`), on the die fixed at RTL freeze (3,630 um square around a 2,900 um core).
-The commits after a5a449b change documents and run records, and one (4dc74d2) merges two
-identical files of Verilator cell models of the bank-latency count and the regression, after
-which `make bank-latency` and `make regress` passed again.
+`doc/design_review.rst`), on the die fixed at RTL freeze (3,630 um square around a 2,900 um
+core). The commits after 977b34d change documents and run records only.
 
-The kit's extra DRC rules, which the release bars leave out at this size, ran once on the
-release GDS in a drc run of their own (run extra5, `signoff/demod_extra_rules.toml`). On
-route-3's GDS they had found 525 filler width and space markers, which the fill now avoids.
-On the release GDS they took 2 h 51 min and found only 68
-markers of the recommended rule Pad.dR: each bond pad's opening stands 20.7 um from the seal
-ring, where the kit recommends 25 um for wedge bonding. The required distance (7.5 um) holds.
-Moving the pads in needs a new pad ring and sign-off, so this stands as an open item.
+The kit's extra DRC rules, which the release bars leave out at this size, ran on the same GDS
+in a drc run of their own (run extra6, `signoff/demod_extra_rules.toml`, 2 h 45 min) and found
+no marker. On release 1.0 they had found 68 markers of Pad.dR (run extra5), and on route-3 525
+filler width and space markers, both fixed since.
 
 Open items and known weaknesses, with their reasons, are listed in `doc/release_notes.rst` and
-`doc/design_review.rst`. In short: the bond pads miss the recommended 25 um to the seal ring
-(Pad.dR) by 4.3 um; the LLR port's simultaneous switching exceeds the receiver's
+`doc/design_review.rst`. In short: the LLR port's simultaneous switching exceeds the receiver's
 noise margin at the assumed package inductance (for the package team to confirm); the process
 monitor must bring its own Activ density to the window over the keep-out; the bank-latency
 assertions cannot run in the gate-level simulations; mutant 3 still survives; the scan
@@ -83,7 +80,7 @@ the checks of the hand-off views (`make views`). `make signoff` runs them all.
 
 The testbench `tb/demod_tb.sv` selects a run with `+test=NAME`. The eight runs that
 `design.json` lists form the sign-off bench, which sign-off builds with Verilator and times
-against its 40 s for all runs together (32.0 s in run clean1). `make ci` runs it through
+against its 40 s for all runs together (32.7 s in run clean2). `make ci` runs it through
 sign-off. Other runs take plusargs that `design.json` does not list, and only the long
 regression `make regress` runs them; `make signoff` runs the regression, and CI does not.
 
@@ -136,5 +133,5 @@ and the GDS stream byte for byte.
 - `doc/integration.rst` and `doc/pad_list.rst`: pads in bond order with their coordinates, the
   package, board, power, process-monitor insertion, hand-off views, scan and functional ECO.
 - `doc/design_review.rst`: the review's findings, fixes and the tests that cover them.
-- `doc/release_notes.rst`: what release 1.0 contains, and its open items.
+- `doc/release_notes.rst`: what releases 1.0 and 1.1 contain, and their open items.
 - `runs/index.rst`: the table of runs and their records.
