@@ -285,14 +285,23 @@ them, and one of them found a fault in the design, case 22, which is fixed.
        after the link reset is 16QAM. ``make regress`` runs BPSK, QPSK and 16QAM from reset
        over a whole slot and compares every LLR pair with the model.
      - testbench run link_reset, ``make regress``
+   * - 30
+     - The kit's extra DRC rules, which a release of this size leaves out of sign-off, found
+       every bond pad's opening 20.7 um from the seal ring on release 1.0 (run extra5), where
+       the kit recommends 25 um for wedge bonding (Pad.dR). A wedge bonder could then damage
+       the seal ring.
+     - minor
+     - The pad ring starts 130 um from the die edge instead of 125 um, so that the openings
+       stand 25.7 um from the seal ring (release 1.1). The core is unchanged.
+     - run extra6, the kit's extra rules on the GDS of release 1.1
 
 State of the checks
 -------------------
 
 Each run record named below holds the commands, the figures and what the run left out. Unless
-a row says otherwise, the results are those of run clean1, one ``make signoff`` from a clean
-checkout of commit a5a449b (release 1.0, layout route-4), recorded in *Whole sign-off of release
-1.0*. The testbench runs have no run record of their own, and their results come from the
+a row says otherwise, the results are those of run clean2, one ``make signoff`` at the release
+bars from a clean checkout of commit 977b34d (release 1.1, layout route-5), recorded in *Whole
+sign-off of release 1.1*. The testbench runs have no run record of their own, and their results come from the
 testbench's logs.
 
 .. list-table::
@@ -308,12 +317,12 @@ testbench's logs.
        write queue overflow and no stale or overwritten soft bit
    * - Testbench runs workload, modes, link_reset, sequence, datapath_reset, pin_reset, spi
        and test_mode
-     - *Whole sign-off of release 1.0*
-     - every run passes, 32.0 s of simulation in all. Workload compares 69,120 LLR pairs,
+     - *Whole sign-off of release 1.1*
+     - every run passes, 32.7 s of simulation in all. Workload compares 69,120 LLR pairs,
        link_reset 76,320 and pin_reset 4,100, all with no mismatch.
    * - Long regression
      - *Link pacing and the long regression, first run*
-     - 18 runs passed in 339 s, with BPSK, QPSK and 16QAM over a whole slot from reset and
+     - 18 runs passed in 273 s, with BPSK, QPSK and 16QAM over a whole slot from reset and
        the 16QAM slot at eight link pauses
    * - Bank latency assertions
      - *Deinterleaver bank latency and bank paths*
@@ -324,34 +333,35 @@ testbench's logs.
      - 27 of 30 mutants caught over all modules and 18 of 20 in control logic. Survivors 3, 11,
        29, 99 and 110 remain; 29 and 99 fail the unit tests.
    * - Faults planted by sign-off
-     - *Whole sign-off of release 1.0*
+     - *Whole sign-off of release 1.1*
      - each of the 18 faults failed the check or test that it names, in runs clean1 and
-       release1
+       release1 (release 1.0) and clean2
    * - Four-state simulation from reset
      - *Unknown-state and scan shift checks, first run*
      - passes, with no control output unknown after reset
    * - Scan shift and capture of the finished netlist
      - *Abingdon-DEMOD integration notes*, section Scan
-     - passes on four chains of 1,637, 1,636, 1,639 and 1,634 flops. The capture leaves 448
+     - passes on four chains of 1,637, 1,636, 1,640 and 1,633 flops. The capture leaves 512
        flops fed by SRAM outputs unknown, all of them marked in the scan description.
    * - Floorplan check
      - *First placement*
-     - passes on the placed and the routed database, with 52.0% utilization and only
+     - passes on the placed and the routed database, with 52.1% utilization and only
        TopMetal1, TopMetal2 and TopVia2 shapes in the keep-out
    * - Timing ECO stage
      - *ECO stage and functional ECO, first runs*
-     - no violation at any corner or mode on route-4, no cell added
+     - no violation at any corner or mode on route-4 and route-5, no cell added
    * - Sign-off timing and electrical checks, in modes func, shift and capture
-     - *Whole sign-off of release 1.0*
-     - met at all three corners: setup +0.538 ns (func, slow), hold +0.054 ns (shift, fast)
+     - *Whole sign-off of release 1.1*
+     - met at all three corners: setup +0.603 ns (func, slow), hold +0.085 ns (func, fast)
    * - Static IR drop
-     - *Analyses of release 1.0*
-     - 0.134% (1.61 mV) against 3%
+     - *Whole sign-off of release 1.1*
+     - 0.151% (1.81 mV) against 3%
    * - DRC and LVS
-     - *Whole sign-off of release 1.0*
+     - *Whole sign-off of release 1.1*
      - LVS clean. The kit's main and density decks clean, but for the Pad.fR markers inside
-       the pads, which sign-off does not count. The kit's extra rules (run extra5) found only
-       68 markers of the recommended Pad.dR, bond pad to seal ring 20.7 um against 25 um.
+       the pads, which sign-off does not count. The kit's extra rules clean (run extra6). On
+       release 1.0 they found 68 markers of the recommended Pad.dR, bond pad to seal ring
+       20.7 um against 25 um (run extra5), which the pad ring of release 1.1 meets at 25.7 um.
    * - Pad list generated from the pad-ring script
      - *Abingdon-DEMOD pad list*
      - generated by ``make padlist`` from the placed pad ring, with bond pad centres
@@ -377,8 +387,6 @@ Known weaknesses
   is unchanged, and the package team must confirm the inductance.
 - The fill in the process-monitor keep-out stands in its own cell. When the test team inserts
   the monitor and deletes that cell, the 800 um Activ window over the keep-out falls to 23.55%
-  against 25% (run monitor-2) until the monitor brings its own density.
-- Every bond pad's opening stands 20.7 um from the seal ring, where the kit's extra rules
-  recommend 25 um for wedge bonding (Pad.dR, run extra5). The required 7.5 um holds.
+  against 25% (runs monitor-2 and monitor-3) until the monitor brings its own density.
 - GatPoly has no fill; the dummy poly of the row fillers meets the kit's global minimum, which
   leaves little margin should the fillers be swapped for other cells.

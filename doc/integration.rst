@@ -173,7 +173,8 @@ The estimate rests on two assumptions for the package team to confirm:
 - a 3.3 V LVCMOS receiver on the board with VIL = 0.8 V and VIH = 2.0 V, driven with
   VOL = 0.4 V and VOH = 2.4 V, which leaves 0.4 V of margin at each level
 
-The table gives the output of ``python3 tests/sso/estimate.py`` on the pad list of release 1.0,
+The table gives the output of ``python3 tests/sso/estimate.py`` on the pad list of release 1.1
+(the same as on release 1.0),
 with 11 outputs switching together and 0.2 ns of input transition on ``c2p`` (the tables
 change by less than 1% over the core's range). Transition, peak current and di/dt are those
 of one output, and the total is that of all 11.
@@ -238,8 +239,9 @@ pull resistor.
 Power
 -----
 
-The chip draws 37.7 mW on the sign-off workload of release 1.0 (run clean1, *Analyses of
-release 1.0*), with the LLR port's 10 pF loads taking 17.1 mW of it. The table below gives
+The chip draws 37.9 mW on the sign-off workload of release 1.1 (run clean2), with the LLR
+port's 10 pF loads taking 17.1 mW of it. Release 1.0 drew 37.7 mW (run clean1, *Analyses of
+release 1.0*). The table below gives
 the parts of the 39.8 mW of route-3's longer workload, sign-off's power check of run full5:
 the bench's workload test, 7.41 ms
 of mode func at the typical corner (1.2 V core, 3.3 V I/O, 25 C), with the activity of every
@@ -361,14 +363,15 @@ Density that the monitor must bring
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 With the keep-out's fill deleted and nothing put in its place, the 800 um window from
-(2,400, 400) to (3,200, 1,200) um holds 23.55% Activ on the release 1.0 GDS, against the kit's
-minimum of 25% for any 800 um window (rule AFil.g2). The window is 9,293 um² short. That part
+(2,400, 400) to (3,200, 1,200) um holds 23.55% Activ on the release 1.1 GDS, against the kit's
+minimum of 25% for any 800 um window (rule AFil.g2). The window is 9,297 um² short. That part
 of the keep-out which lies in the window is x = 2,864.96 to 3,200 um, so the monitor must bring
 at least 9,300 um² of Activ there, drawn or as its own fill (datatype 22), which is 7% of that
 part. Fill the rest of its free area as the die is filled around it, so that the window keeps
 a margin. The metal windows stay above their minimum without any monitor (Metal5 is the lowest
-at 28.12%), and no window over the keep-out comes near a maximum (65% on Activ, 75% on the
-metals). These figures come from the insertion script on the release GDS (run monitor-2). On
+at 28.16%), and no window over the keep-out comes near a maximum (65% on Activ, 75% on the
+metals). These figures come from the insertion script on the release 1.1 GDS (run monitor-3, 24 s);
+on the release 1.0 GDS (run monitor-2) they were 23.55%, 9,293 um² and 28.12%. On
 route-3's GDS (run monitor-1, *Process-monitor insertion, first run*) the kit's density deck
 confirmed the script's window figure (23.46% there) as its one marker, and every global
 density held without the keep-out's fill (Activ fell from 40.46% to 39.68% against the kit's
@@ -437,7 +440,7 @@ Hand-off views
 --------------
 
 The views of the chip for package, board and system work are made from the signed-off layout:
-the finish database of route-4, which run clean1 read and passed. ``make views`` writes them into
+the finish database of route-5, which run clean2 read and passed. ``make views`` writes them into
 ``build/views`` and then checks them. No view is committed, so sign-off has no ``[[rebuilt]]``
 entry to compare and reports that check as N/A.
 
@@ -505,8 +508,8 @@ the capacitance unit of one extraction. The views are made the same way: one ext
 finish database with the kit's rules, written twice with ``*C_UNIT 1.12 PF`` and
 ``*C_UNIT 0.88 PF``. The resistance is the nominal one in both files. Your reader must honour a
 capacitance unit other than 1 pF (OpenSTA does). ``make views`` compares each file with
-sign-off's extraction of the run, and in run clean1 the two were equal line for line but for
-the date.
+sign-off's extraction of the run, and in runs clean1 and clean2 the two were equal line for
+line but for the date.
 
 Constraints
 ~~~~~~~~~~~
@@ -546,15 +549,15 @@ Each check was seen to fail on a broken copy of the views: an abstract with one 
 removed, a model without ``spi_mosi``, an empty constraint file, an edited constraint file, a
 parasitics file with ``*C_UNIT 1 PF``, and a run record with another database sha256.
 
-``make signoff`` builds and checks the views after the sign-off run, and in run clean1 every
-check passed in 106 s, the GDS with sha256 0297fea5507d8fee653694d78b4eff5a30ed31dfbf2249f4839775be98833bbb.
+``make signoff`` builds and checks the views after the sign-off run, and in run clean2 every
+check passed in 111 s, the GDS with sha256 a456a48446c738c5fd3c969988971db8bf3347e46e19f2813d8a92abc45a571d.
 
 
 Scan
 ----
 
-The chip has four scan chains of 1,637, 1,636, 1,639 and 1,634 flops, 6,546 flops in all
-(layout route-4). Chain k (k = 0 to 3) shifts in on ``link_data[k]`` and out on
+The chip has four scan chains of 1,637, 1,636, 1,640 and 1,633 flops, 6,546 flops in all
+(layout route-5). Chain k (k = 0 to 3) shifts in on ``link_data[k]`` and out on
 ``llr_data[k]``. Chain 0 starts with the 930 flops of
 the ``link_clk`` domain and the 52 of the ``spi_sclk`` domain, and every other flop is on
 ``core_clk``. In test mode the test clock multiplexers put every flop on ``core_clk``. The scan
@@ -591,7 +594,7 @@ and ``rst_n`` in capture. The outputs are ``llr_data``, ``llr_valid``, ``llr_blo
 ``spi_miso``, ``irq`` and ``lock``. Both modes are timed by sign-off at the slow, typical and fast
 corners.
 
-A pattern is loaded with 1,639 shift cycles (the longest chain), captured with one cycle at
+A pattern is loaded with 1,640 shift cycles (the longest chain), captured with one cycle at
 ``scan_en`` = 0, and
 unloaded while the next pattern is loaded. The SRAMs are not on the chains and start unknown. The
 640 flops marked ``sram`` in the description capture logic fed by an SRAM output, and your
@@ -658,13 +661,13 @@ passes only if the simulation fails. The first three break the netlist, and ``mi
 flops 800 and 801 of chain 0 in a copy of the description.
 
 The broken copies ran on the finish netlist of route-3 (the database of run full5), and the
-routed check on that of route-4 in run clean1 (``make signoff``):
+routed check on that of route-5 in run clean2 (``make signoff``):
 
 ============  ======  ===========================================================================
 Run           Time    Result
 ============  ======  ===========================================================================
-routed        7 s     PASS on route-4, with 0 shift mismatches and 0 misplaced flops on every
-                      chain, and 448 unknown captures, all of them on flops marked ``sram``
+routed        13 s    PASS on route-5, with 0 shift mismatches and 0 misplaced flops on every
+                      chain, and 512 unknown captures, all of them on flops marked ``sram``
 misorder      6 s     caught, since flops 800 and 801 of chain 0 differ from the description
 swap          10 s    caught, since chains 0 and 1 mismatch from the first unloaded bit
 cut           8 s     caught, since chain 2 shows a known bit after 737 shifts
@@ -677,7 +680,7 @@ The check needs the routed design, since it reads the finish netlist.
 Functional ECO
 --------------
 
-The released layout is route-4, signed off in run clean1. Its RTL, constraints and layout
+The released layout is route-5, signed off in run clean2. Its RTL, constraints and layout
 scripts stay frozen after the release, and a functional change never edits them. You keep the
 change in ``eco/`` instead, and ``make eco-functional`` builds it into ``build/eco/``. The
 released build is only read, never written.
@@ -756,8 +759,8 @@ an ECO.
 
 With the empty series, ``make eco-functional`` rebuilt the released database unchanged, and
 the frozen check passed with no change (run eco-2 in *ECO stage and functional ECO, first
-runs*, on route-3). ``make signoff`` runs ``make eco-frozen`` on every build, and in run clean1
-it passed on route-4.
+runs*, on route-3). ``make signoff`` runs ``make eco-frozen`` on every build, and in run clean2
+it passed on route-5.
 
 =====================================  =========================================================
 File                                   Compared with the released build

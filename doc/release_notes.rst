@@ -1,6 +1,54 @@
 Abingdon-DEMOD release notes
 ============================
 
+Release 1.1
+-----------
+
+Release 1.1 is the chip as signed off at commit 977b34d: layout route-5, rebuilt from a clean
+checkout of that commit by ``SIGNOFF_RELEASE=1 make signoff`` in run clean2, which ran sign-off
+at the release bars and ended SIGNOFF PASS with every project script passing. The kit's extra
+DRC rules ran on the same GDS in run extra6 and found no marker. The commits after 977b34d
+change documents and run records only. *Whole sign-off of release 1.1* in ``runs/`` holds the
+report lines and figures.
+
+Changes since release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The pad ring stands 130 um from the die edge instead of 125 um, so that each bond pad's
+  opening stands 25.7 um from the seal ring. The kit's extra rules recommend 25 um for wedge
+  bonding (Pad.dR) and had found 20.7 um on release 1.0 (run extra5). The bond pad centres
+  move 5 um inward and, on the west, north and south sides, up to 5 um along the side
+  (*Abingdon-DEMOD pad list*). The QFN pin proposal and the bond order are unchanged. The
+  core, the keep-out and the macro places are unchanged, and the monitor's straps and fill
+  tiles in the keep-out are those of release 1.0.
+* ``make signoff`` takes ``SIGNOFF_RELEASE=1`` to run the verdict at the release bars, so one
+  clean run gives the release verdict and every project script on one build.
+* GDS with seal ring and fill: ``make gds``, sha256
+  a456a48446c738c5fd3c969988971db8bf3347e46e19f2813d8a92abc45a571d.
+
+=================================  ==============  ==============
+Figure                             1.0 (clean1)    1.1 (clean2)
+=================================  ==============  ==============
+Setup slack, func, slow corner     +0.538 ns       +0.603 ns
+Hold slack, worst mode and corner  +0.054 ns       +0.085 ns
+Workload power                     37.7 mW         37.9 mW
+Static IR drop                     0.134%          0.151%
+DC current density, worst          0.164           0.198
+Utilization                        52.0%           52.1%
+Wire length                        2.612 m         2.603 m
+Extra DRC rules                    68 Pad.dR       0 (extra6)
+=================================  ==============  ==============
+
+Open items
+~~~~~~~~~~
+
+The open items of release 1.0 stand, but for the bond pad distance to the seal ring, which
+release 1.1 meets: the simultaneous switching of the LLR port (unchanged, since the east pads
+did not move along their side), the Activ density over the keep-out after the monitor's
+insertion (23.55%, 9,297 um² short, run monitor-3) and LVS with the monitor. The known
+weaknesses of release 1.0 stand too, and a scan capture now leaves 512 of the 640 SRAM-fed
+flops unknown (448 on release 1.0), all of them marked in the scan description.
+
 Release 1.0
 -----------
 
@@ -95,8 +143,6 @@ Bond pad to seal ring (Pad.dR, recommended)        each of the 68 bond pads' ope
                                                    20.7 um from the seal ring, where the kit's
                                                    extra rules recommend 25 um for wedge
                                                    bonding (run extra5); the required 7.5 um
-                                                   holds. Moving the pads in needs a new pad
-                                                   ring and sign-off; the package team's
-                                                   bonding procedure decides whether it is
-                                                   needed.
+                                                   holds. Closed in release 1.1, whose pads
+                                                   stand 5 um further in.
 =================================================  ============================================

@@ -723,8 +723,9 @@ below. A later RTL change needs a reason from a report, a review or a failing te
      - (3.550 + 0.740) / 0.52 + 0.160 = 8.410 mm², whose root is 2,900 um
    * - Ring around the core
      - 365 um a side
-     - 0.125 mm to the pad row (0.070 bond pads and 0.055 clear of the seal ring's outer 42 um)
-       + 0.180 I/O cells + 0.060 core ring and clearance
+     - 0.130 mm to the pad row (0.070 bond pads and 0.060 clear of the seal ring's outer 42 um,
+       which leaves the bond pad openings the kit's recommended 25 um from the seal ring)
+       + 0.180 I/O cells + 0.055 core ring and clearance
    * - Die
      - 3,630 um square, die_area_um2 = 13,176,900
      - 2,900 + 2 x 365

@@ -36,4 +36,13 @@ clean1      SIGNOFF PASS of route-4,   +0.538            0         +0.054 (fast,
 release1    SIGNOFF PASS of route-4    +0.538            0         +0.054 (fast, shift)   0          0              0.743 mm2 + 3.550 mm2  signoff_release.rst
             at the release bars
 extra5      extra DRC rules, route-4   n/a               n/a       n/a                    n/a        68 Pad.dR      n/a                    signoff_release.rst
+record5     routing, power and slack   +0.603            0         +0.085 (fast)          0          not run        0.743 mm2 + 3.550 mm2  signoff_release2.rst
+            of route-5, recorded
+route-5     GDS, pad ring 5 um in      +0.603            0         +0.085 (fast)          0          router 0       0.743 mm2 + 3.550 mm2  signoff_release2.rst
+monitor-3   keep-out fill removed,     n/a               n/a       n/a                    n/a        not run        n/a                    signoff_release2.rst
+            route-5
+clean2      SIGNOFF PASS of route-5    +0.603            0         +0.085 (fast)          0          0              0.743 mm2 + 3.550 mm2  signoff_release2.rst
+            at the release bars,
+            make signoff, clean clone
+extra6      extra DRC rules, route-5   n/a               n/a       n/a                    n/a        0              n/a                    signoff_release2.rst
 ==========  =========================  ================  ========  =====================  =========  =============  =====================  =================

@@ -117,7 +117,7 @@ project passed without it. The density deck gave Activ 40.36%, GatPoly 15.97%, M
 Metal2 41.64%, Metal3 49.73%, Metal4 52.41%, Metal5 46.46%, TopMetal1 39.59% and TopMetal2
 36.08%, each within the kit's bounds, with every 800 um window passing.
 
-The project's own checks all passed (``signoff: failed: none``, 12 passed, 0 failed), and
+The project's own checks all passed (``signoff: failed: none``, 11 passed, 0 failed), and
 ``make signoff`` ended after 2 h 57 min:
 
 ======================  ========  ===========================================================
