@@ -34,9 +34,12 @@ set keepout_x1 [$core xMax]
 set keepout_y1 [expr {[$core yMin] + round($keepout_size * $dbu)}]
 set keepout [list $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1]
 
-# measure utilization without the keep-out
+# measure utilization
+# Spare cells count as standard cells, and are also reported on their own line.
 set cell_area 0.0
 set macro_area 0.0
+set spare_count 0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
@@ -44,14 +47,29 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
   } elseif {[$master isCore] && ![$master isFiller] && ![regexp {^sg13g2_(decap|fill)} [$master getName]]} {
     set cell_area [expr {$cell_area + $area}]
+    if {[regexp {(^|[./])spare_[^./]*$} [$inst getName]]} {
+      incr spare_count
+      set spare_area [expr {$spare_area + $area}]
+    }
   }
 }
-set free_area [expr {[microns [$core dx]] * [microns [$core dy]] - $keepout_size * $keepout_size}]
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+set free_area [expr {$core_area - $keepout_size * $keepout_size}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $free_area}]
-puts [format "check: cells %.0f um2, macros %.0f um2, core less keep-out %.0f um2, utilization %.1f%%" \
-  $cell_area $macro_area $free_area $utilization]
-if {$utilization < 40.0 || $utilization > 60.0} {
-  fail [format "utilization %.1f%% lies outside 40 to 60%%" $utilization]
+set core_utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+puts [format "check: cells %.0f um2, macros %.0f um2, core %.0f um2, core less keep-out %.0f um2" \
+  $cell_area $macro_area $core_area $free_area]
+if {$spare_count > 0} {
+  puts [format "check: %d spare cells of %.0f um2 are counted as cells" $spare_count $spare_area]
+}
+puts [format "check: utilization %.2f%% of the core less keep-out, %.2f%% of the whole core (sign-off's figure)" \
+  $utilization $core_utilization]
+
+# hold the utilization to 52% within one point
+set utilization_low 51.0
+set utilization_high 53.0
+if {$utilization < $utilization_low || $utilization > $utilization_high} {
+  fail [format "utilization %.2f%% lies outside %.1f to %.1f%%" $utilization $utilization_low $utilization_high]
 }
 
 # keep the keep-out empty of cells and rows
