@@ -14,8 +14,23 @@ Pads
 
 The link port is on the west side, the control pins on the north side and the LLR port on
 the east side. The south side carries supplies only. There are 20 core supply pads (10
-``VDD``, 10 ``VSS``) and 12 I/O supply pads (6 ``IOVDD``, 6 ``IOVSS``), and every side has
-at least one ``VDD`` and ``VSS`` pair. You must connect every supply pad.
+``VDD``, 10 ``VSS``) and 12 I/O supply pads (6 ``IOVDD``, 6 ``IOVSS``), spread over the four
+sides as below. You must connect every supply pad.
+
+=====  =======  =======  =========  =========
+Side   ``VDD``  ``VSS``  ``IOVDD``  ``IOVSS``
+=====  =======  =======  =========  =========
+West   1        1        0          0
+North  2        2        2          1
+East   0        0        3          3
+South  7        7        1          2
+=====  =======  =======  =========  =========
+
+The east side has no core supply pair. Its six I/O supply pads stand in three ``IOVSS`` and
+``IOVDD`` pairs among the LLR outputs, because the outputs' switching current returns through
+them (section Simultaneous switching on the LLR port). The core ring is joined to the pad
+ring's ``VDD`` and ``VSS`` rails along the whole west and east sides, and those rails carry the
+core supply round the corners from the north and south pads.
 
 Positions count counter-clockwise around the die, starting at the south-west corner: the
 south side from west to east, the east side from south to north, the north side from east to
@@ -31,36 +46,36 @@ Ring  Side   Position  Pad cell                 Instance                   Signa
 ====  =====  ========  =======================  =========================  ===================
 1     south  1         ``sg13g2_IOPadVdd``      ``u_pad_vdd_south_0``      VDD
 2     south  2         ``sg13g2_IOPadVss``      ``u_pad_vss_south_0``      VSS
-3     south  3         ``sg13g2_IOPadIOVss``    ``u_pad_iovss_south_0``    IOVSS
-4     south  4         ``sg13g2_IOPadVdd``      ``u_pad_vdd_south_1``      VDD
-5     south  5         ``sg13g2_IOPadVss``      ``u_pad_vss_south_1``      VSS
-6     south  6         ``sg13g2_IOPadIOVdd``    ``u_pad_iovdd_south_0``    IOVDD
-7     south  7         ``sg13g2_IOPadVdd``      ``u_pad_vdd_south_2``      VDD
-8     south  8         ``sg13g2_IOPadVss``      ``u_pad_vss_south_2``      VSS
-9     south  9         ``sg13g2_IOPadIOVss``    ``u_pad_iovss_south_1``    IOVSS
-10    south  10        ``sg13g2_IOPadVdd``      ``u_pad_vdd_south_3``      VDD
-11    south  11        ``sg13g2_IOPadVss``      ``u_pad_vss_south_3``      VSS
-12    south  12        ``sg13g2_IOPadIOVdd``    ``u_pad_iovdd_south_1``    IOVDD
-13    south  13        ``sg13g2_IOPadVdd``      ``u_pad_vdd_south_4``      VDD
-14    south  14        ``sg13g2_IOPadVss``      ``u_pad_vss_south_4``      VSS
-15    south  15        ``sg13g2_IOPadIOVss``    ``u_pad_iovss_south_2``    IOVSS
-16    south  16        ``sg13g2_IOPadVdd``      ``u_pad_vdd_south_5``      VDD
-17    south  17        ``sg13g2_IOPadVss``      ``u_pad_vss_south_5``      VSS
-18    east   1         ``sg13g2_IOPadVss``      ``u_pad_vss_east_0``       VSS
-19    east   2         ``sg13g2_IOPadVdd``      ``u_pad_vdd_east_0``       VDD
-20    east   3         ``sg13g2_IOPadIOVss``    ``u_pad_iovss_east_0``     IOVSS
-21    east   4         ``sg13g2_IOPadIOVdd``    ``u_pad_iovdd_east_0``     IOVDD
-22    east   5         ``sg13g2_IOPadOut16mA``  ``u_pad_llr_data_0``       ``llr_data[0]``
-23    east   6         ``sg13g2_IOPadOut16mA``  ``u_pad_llr_data_1``       ``llr_data[1]``
-24    east   7         ``sg13g2_IOPadOut16mA``  ``u_pad_llr_data_2``       ``llr_data[2]``
-25    east   8         ``sg13g2_IOPadOut16mA``  ``u_pad_llr_data_3``       ``llr_data[3]``
+3     south  3         ``sg13g2_IOPadVdd``      ``u_pad_vdd_south_1``      VDD
+4     south  4         ``sg13g2_IOPadVss``      ``u_pad_vss_south_1``      VSS
+5     south  5         ``sg13g2_IOPadIOVss``    ``u_pad_iovss_south_0``    IOVSS
+6     south  6         ``sg13g2_IOPadVdd``      ``u_pad_vdd_south_2``      VDD
+7     south  7         ``sg13g2_IOPadVss``      ``u_pad_vss_south_2``      VSS
+8     south  8         ``sg13g2_IOPadVdd``      ``u_pad_vdd_south_3``      VDD
+9     south  9         ``sg13g2_IOPadVss``      ``u_pad_vss_south_3``      VSS
+10    south  10        ``sg13g2_IOPadIOVdd``    ``u_pad_iovdd_south_0``    IOVDD
+11    south  11        ``sg13g2_IOPadVdd``      ``u_pad_vdd_south_4``      VDD
+12    south  12        ``sg13g2_IOPadVss``      ``u_pad_vss_south_4``      VSS
+13    south  13        ``sg13g2_IOPadVdd``      ``u_pad_vdd_south_5``      VDD
+14    south  14        ``sg13g2_IOPadVss``      ``u_pad_vss_south_5``      VSS
+15    south  15        ``sg13g2_IOPadIOVss``    ``u_pad_iovss_south_1``    IOVSS
+16    south  16        ``sg13g2_IOPadVdd``      ``u_pad_vdd_south_6``      VDD
+17    south  17        ``sg13g2_IOPadVss``      ``u_pad_vss_south_6``      VSS
+18    east   1         ``sg13g2_IOPadOut16mA``  ``u_pad_llr_data_0``       ``llr_data[0]``
+19    east   2         ``sg13g2_IOPadIOVss``    ``u_pad_iovss_east_0``     IOVSS
+20    east   3         ``sg13g2_IOPadIOVdd``    ``u_pad_iovdd_east_0``     IOVDD
+21    east   4         ``sg13g2_IOPadOut16mA``  ``u_pad_llr_data_1``       ``llr_data[1]``
+22    east   5         ``sg13g2_IOPadOut16mA``  ``u_pad_llr_data_2``       ``llr_data[2]``
+23    east   6         ``sg13g2_IOPadOut16mA``  ``u_pad_llr_data_3``       ``llr_data[3]``
+24    east   7         ``sg13g2_IOPadOut16mA``  ``u_pad_llr_data_4``       ``llr_data[4]``
+25    east   8         ``sg13g2_IOPadIOVdd``    ``u_pad_iovdd_east_1``     IOVDD
 26    east   9         ``sg13g2_IOPadIOVss``    ``u_pad_iovss_east_1``     IOVSS
 27    east   10        ``sg13g2_IOPadOut16mA``  ``u_pad_llr_clk``          ``llr_clk``
-28    east   11        ``sg13g2_IOPadIOVdd``    ``u_pad_iovdd_east_1``     IOVDD
-29    east   12        ``sg13g2_IOPadOut16mA``  ``u_pad_llr_data_4``       ``llr_data[4]``
-30    east   13        ``sg13g2_IOPadOut16mA``  ``u_pad_llr_data_5``       ``llr_data[5]``
-31    east   14        ``sg13g2_IOPadOut16mA``  ``u_pad_llr_data_6``       ``llr_data[6]``
-32    east   15        ``sg13g2_IOPadOut16mA``  ``u_pad_llr_data_7``       ``llr_data[7]``
+28    east   11        ``sg13g2_IOPadOut16mA``  ``u_pad_llr_data_5``       ``llr_data[5]``
+29    east   12        ``sg13g2_IOPadOut16mA``  ``u_pad_llr_data_6``       ``llr_data[6]``
+30    east   13        ``sg13g2_IOPadOut16mA``  ``u_pad_llr_data_7``       ``llr_data[7]``
+31    east   14        ``sg13g2_IOPadIOVss``    ``u_pad_iovss_east_2``     IOVSS
+32    east   15        ``sg13g2_IOPadIOVdd``    ``u_pad_iovdd_east_2``     IOVDD
 33    east   16        ``sg13g2_IOPadOut16mA``  ``u_pad_llr_valid``        ``llr_valid``
 34    east   17        ``sg13g2_IOPadOut16mA``  ``u_pad_llr_block_start``  ``llr_block_start``
 35    north  1         ``sg13g2_IOPadVss``      ``u_pad_vss_north_1``      VSS
@@ -118,26 +133,28 @@ from the top, as usual for a QFN. The west side then bonds to pins 1 to 17, the 
 pins 18 to 34, the east side to pins 35 to 51 and the north side to pins 52 to 68, so pin
 number and ring number differ by a fixed offset (pin = ring - 51 for rings 52 to 68,
 pin = ring + 17 otherwise) and no two bond wires cross. Every supply pad has a pin of its
-own, and the exposed pad is left to the package team.
+own. The east ``IOVDD`` and ``IOVSS`` pins (36, 37, 42, 43, 48 and 49) carry the LLR port's
+switching current and must meet the inductance given in section Simultaneous switching on
+the LLR port.
 
 ===  ====  ==================  ===  ====  =====  ===  ====  ===================  ===  ====  =============
 Pin  Ring  West                Pin  Ring  South  Pin  Ring  East                 Pin  Ring  North
 ===  ====  ==================  ===  ====  =====  ===  ====  ===================  ===  ====  =============
-1    52    ``link_data[11]``   18   1     VDD    35   18    VSS                  52   35    VSS
-2    53    ``link_data[10]``   19   2     VSS    36   19    VDD                  53   36    IOVDD
-3    54    ``link_data[9]``    20   3     IOVSS  37   20    IOVSS                54   37    ``test_mode``
-4    55    ``link_data[8]``    21   4     VDD    38   21    IOVDD                55   38    ``scan_en``
-5    56    ``link_data[7]``    22   5     VSS    39   22    ``llr_data[0]``      56   39    VDD
-6    57    ``link_data[6]``    23   6     IOVDD  40   23    ``llr_data[1]``      57   40    ``rst_n``
-7    58    VDD                 24   7     VDD    41   24    ``llr_data[2]``      58   41    ``core_clk``
-8    59    ``link_valid``      25   8     VSS    42   25    ``llr_data[3]``      59   42    IOVSS
-9    60    ``link_clk``        26   9     IOVSS  43   26    IOVSS                60   43    ``lock``
-10   61    ``link_sym_start``  27   10    VDD    44   27    ``llr_clk``          61   44    ``irq``
-11   62    VSS                 28   11    VSS    45   28    IOVDD                62   45    IOVDD
-12   63    ``link_data[5]``    29   12    IOVDD  46   29    ``llr_data[4]``      63   46    VSS
-13   64    ``link_data[4]``    30   13    VDD    47   30    ``llr_data[5]``      64   47    ``spi_miso``
-14   65    ``link_data[3]``    31   14    VSS    48   31    ``llr_data[6]``      65   48    ``spi_mosi``
-15   66    ``link_data[2]``    32   15    IOVSS  49   32    ``llr_data[7]``      66   49    ``spi_cs_n``
+1    52    ``link_data[11]``   18   1     VDD    35   18    ``llr_data[0]``      52   35    VSS
+2    53    ``link_data[10]``   19   2     VSS    36   19    IOVSS                53   36    IOVDD
+3    54    ``link_data[9]``    20   3     VDD    37   20    IOVDD                54   37    ``test_mode``
+4    55    ``link_data[8]``    21   4     VSS    38   21    ``llr_data[1]``      55   38    ``scan_en``
+5    56    ``link_data[7]``    22   5     IOVSS  39   22    ``llr_data[2]``      56   39    VDD
+6    57    ``link_data[6]``    23   6     VDD    40   23    ``llr_data[3]``      57   40    ``rst_n``
+7    58    VDD                 24   7     VSS    41   24    ``llr_data[4]``      58   41    ``core_clk``
+8    59    ``link_valid``      25   8     VDD    42   25    IOVDD                59   42    IOVSS
+9    60    ``link_clk``        26   9     VSS    43   26    IOVSS                60   43    ``lock``
+10   61    ``link_sym_start``  27   10    IOVDD  44   27    ``llr_clk``          61   44    ``irq``
+11   62    VSS                 28   11    VDD    45   28    ``llr_data[5]``      62   45    IOVDD
+12   63    ``link_data[5]``    29   12    VSS    46   29    ``llr_data[6]``      63   46    VSS
+13   64    ``link_data[4]``    30   13    VDD    47   30    ``llr_data[7]``      64   47    ``spi_miso``
+14   65    ``link_data[3]``    31   14    VSS    48   31    IOVSS                65   48    ``spi_mosi``
+15   66    ``link_data[2]``    32   15    IOVSS  49   32    IOVDD                66   49    ``spi_cs_n``
 16   67    ``link_data[1]``    33   16    VDD    50   33    ``llr_valid``        67   50    ``spi_sclk``
 17   68    ``link_data[0]``    34   17    VSS    51   34    ``llr_block_start``  68   51    VDD
 ===  ====  ==================  ===  ====  =====  ===  ====  ===================  ===  ====  =============
@@ -160,58 +177,64 @@ Simultaneous switching on the LLR port
 
 The 11 LLR outputs (``llr_data``, ``llr_valid``, ``llr_block_start`` and ``llr_clk``) are
 ``sg13g2_IOPadOut16mA`` pads, each driving 10 pF, and they switch together on each rising
-``core_clk`` edge. On the east side they share two ``IOVSS`` pads (rings 20 and 26) and two
-``IOVDD`` pads (rings 21 and 28). ``tests/sso/estimate.py`` estimates the ground bounce from
-the pad's Liberty tables of the PDK at 10 pF. It takes the 10% to 90% output transition of
-each corner, stretches it to the full swing, and assumes a triangular output current over
-that time, so that the peak di/dt of one output is 4 C V / t². The bounce is the sum over the
-11 outputs times the inductance of the supply pads in parallel.
+``core_clk`` edge. Their current returns through the three east ``IOVSS`` pads (rings 19, 26
+and 31) and the three east ``IOVDD`` pads (rings 20, 25 and 32). The pads stand in pairs among
+the outputs, so that every output is at most two pad pitches (200 um) from a pair and
+``llr_clk``, which toggles on every cycle, sits next to the middle pair.
 
-The estimate rests on two assumptions for the package team to confirm:
+The package must give each east ``IOVSS`` and ``IOVDD`` pad a path of at most 2.0 nH, bond
+wire and lead together, and the package team must confirm the figure. Two bond wires on each
+of these six pads are expected to meet it, and so are down-bonds of the three ``IOVSS`` pads
+to the exposed pad with two wires on each ``IOVDD`` pad. At 2.0 nH the worst bounce is 0.71 of the receiver's margin. The port would reach the
+margin at 2.83 nH, and with a single wire of about 3 nH it exceeds it.
 
-- 3.0 nH for each supply pad's bond wire and lead
-- a 3.3 V LVCMOS receiver on the board with VIL = 0.8 V and VIH = 2.0 V, driven with
-  VOL = 0.4 V and VOH = 2.4 V, which leaves 0.4 V of margin at each level
+``tests/sso/estimate.py`` estimates the bounce from the pad's Liberty tables of the PDK at
+10 pF. It takes the 10% to 90% output transition of each corner, stretches it to the full
+swing, and assumes a triangular output current over that time, so that the peak di/dt of one
+output is 4 C V / t². Each output's current is shared between the nearest pad of the supply
+on either side of it, in inverse proportion to its distance from each along the side, and an
+output beyond the last pad returns through that pad alone. The positions are read from
+*Abingdon-DEMOD pad list*. The bounce is the inductance times the di/dt of the pad with the
+largest share, and the script fails when it exceeds the margin (``--inductance-nh`` sets the
+inductance, 2.0 nH by default). The board side is assumed to be a 3.3 V LVCMOS receiver with
+VIL = 0.8 V and VIH = 2.0 V, driven with VOL = 0.4 V and VOH = 2.4 V, which leaves 0.4 V of
+margin at each level.
 
-The table gives the output of ``python3 tests/sso/estimate.py`` on the pad list of release 1.1
-(the same as on release 1.0),
-with 11 outputs switching together and 0.2 ns of input transition on ``c2p`` (the tables
-change by less than 1% over the core's range). Transition, peak current and di/dt are those
-of one output, and the total is that of all 11.
+The table gives the output of ``python3 tests/sso/estimate.py --inductance-nh 3.0`` and of
+the same at 2.0 nH on the pad list of release 1.2, generated from the placed ring of run
+pads-1. The input transition on ``c2p`` is 0.2 ns (the tables change by less than 1% over the
+core's range). Transition, peak current and di/dt are those of one output, and the total is
+that of all 11. The share is the number of outputs that the worst pad returns. The middle
+and north pads of each supply return 4.00 outputs each and the south pads 3.00.
 
-=====================  ====  ==============  ========  ========  ===========  =========
-Corner                 Edge  Transition, ns  Peak, mA  mA/ns     Total, A/ns  Bounce, V
-=====================  ====  ==============  ========  ========  ===========  =========
-fast_1p32V_3p6V_m40C   fall  1.614           35.7      35.4      0.389        0.58
-fast_1p32V_3p6V_m40C   rise  1.730           33.3      30.8      0.339        0.51
-typ_1p2V_3p3V_25C      fall  2.265           23.3      16.5      0.181        0.27
-typ_1p2V_3p3V_25C      rise  2.446           21.6      14.1      0.155        0.23
-slow_1p08V_3p0V_125C   fall  3.545           13.5      6.1       0.067        0.10
-slow_1p08V_3p0V_125C   rise  3.749           12.8      5.5       0.060        0.09
-=====================  ====  ==============  ========  ========  ===========  =========
+=====================  ====  ==============  ========  =====  ===========  ==================  =====  =========  =========
+Corner                 Edge  Transition, ns  Peak, mA  mA/ns  Total, A/ns  Worst pad           Share  At 3.0 nH  At 2.0 nH
+=====================  ====  ==============  ========  =====  ===========  ==================  =====  =========  =========
+fast_1p32V_3p6V_m40C   fall  1.614           35.7      35.4   0.389        u_pad_iovss_east_1  4.00   0.425 V    0.283 V
+fast_1p32V_3p6V_m40C   rise  1.730           33.3      30.8   0.339        u_pad_iovdd_east_2  4.00   0.369 V    0.246 V
+typ_1p2V_3p3V_25C      fall  2.265           23.3      16.5   0.181        u_pad_iovss_east_1  4.00   0.198 V    0.132 V
+typ_1p2V_3p3V_25C      rise  2.446           21.6      14.1   0.155        u_pad_iovdd_east_2  4.00   0.169 V    0.113 V
+slow_1p08V_3p0V_125C   fall  3.545           13.5      6.1    0.067        u_pad_iovss_east_1  4.00   0.073 V    0.049 V
+slow_1p08V_3p0V_125C   rise  3.749           12.8      5.5    0.060        u_pad_iovdd_east_2  4.00   0.066 V    0.044 V
+=====================  ====  ==============  ========  =====  ===========  ==================  =====  =========  =========
 
-At the fast corner the bounce is 0.58 V on ``IOVSS`` and 0.51 V on ``IOVDD``, 1.46 times the
-0.4 V margin, so a quiet LLR pin or an ``llr_clk`` edge can be seen wrongly at the receiver.
-The port stays within the margin only if each supply pad's path has at most about 2.0 nH. A third
-``IOVSS`` and ``IOVDD`` pad on the east side would bring the bounce to 0.97 of the margin at
-3.0 nH, which leaves almost nothing.
+At the fast corner the falling edge gives 0.425 V at 3.0 nH, 1.06 times the 0.4 V margin,
+and 0.283 V at 2.0 nH, 0.71 times the margin. The pad ring of release 1.1 had two ``IOVSS``
+and two ``IOVDD`` pads on the east side, both pairs south of the six northern outputs. On its
+pad list the same estimate gives 9.33 outputs on ``u_pad_iovss_east_1`` and 0.991 V at
+3.0 nH, 2.48 times the margin, and that ring would have needed 1.21 nH.
 
 A change of drive does not help. The ``sg13g2_IOPadOut4mA`` pad would keep the bounce at
 0.04 V, but at 10 pF and the slow corner its 10% to 90% transition takes 13.3 to 14.2 ns,
 longer than the 11.76 ns period of ``llr_clk``, so the port could not run at 85 MHz. The
-``sg13g2_IOPadOut30mA`` pad nearly doubles the bounce (2.73 times the margin).
-
-The pad ring of the frozen die is not changed. This is an open item for the package team.
-Once the inductance per supply pad is known, either it is kept at 2.0 nH or less (short
-wires, two wires on each east I/O supply pad, or bonds to the exposed pad), or another
-``IOVSS`` and ``IOVDD`` pair is added on the east side in a later revision of the die.
+``sg13g2_IOPadOut30mA`` pad nearly doubles the bounce.
 
 The figures are an estimate on the safe side. All 11 outputs are taken to switch in the same
 direction at the same instant, although the data change at least 1.0 ns after ``llr_clk``,
-and only the two east pads of each supply are counted, although the I/O supply rails join all
-six pads of each around the ring. On the other side, the mutual inductance of neighbouring
-wires and any ringing of the board trace are left out.
-
+and only the east pads of each supply are counted, although the I/O supply rails join all
+six pads of each around the ring. On the other side, the rail's own inductance between an
+output and its supply pads, the mutual inductance of neighbouring wires and any ringing of
+the board trace are left out.
 
 Board
 -----
@@ -274,10 +297,12 @@ IOVDD   3.3 V    19.69      6.0 mA      6      1.0 mA
 ======  =======  =========  ==========  =====  ==============
 
 The currents are averages over the workload. The LLR port draws its ``IOVDD`` current in
-short peaks through the two east ``IOVDD`` and ``IOVSS`` pads, and those peaks are estimated
+short peaks through the three east ``IOVDD`` and ``IOVSS`` pads, and those peaks are estimated
 in section Package. Static IR drop on the core grid is 1.59 mV on ``VDD`` and 1.58 mV on
 ``VSS`` (0.13%), and the worst DC current density of the grid is 0.143 of the technology
-LEF's limit. Both figures and their places are in *Analyses of the signed-off layout*.
+LEF's limit. Both figures and their places are in *Analyses of the signed-off layout*. With
+the east core pair moved to the south side, the drop on the layout of run pads-1 is 2.13 mV
+on ``VDD`` (0.178%) and 1.87 mV on ``VSS``, against 1.81 mV (0.151%) for release 1.1.
 
 
 Process-monitor keep-out

@@ -17,17 +17,17 @@ set pad_sides {
     u_pad_vss_north_1
   }
   east {
-    u_pad_vss_east_0 u_pad_vdd_east_0 u_pad_iovss_east_0 u_pad_iovdd_east_0
-    u_pad_llr_data_0 u_pad_llr_data_1 u_pad_llr_data_2 u_pad_llr_data_3
-    u_pad_iovss_east_1 u_pad_llr_clk u_pad_iovdd_east_1 u_pad_llr_data_4
-    u_pad_llr_data_5 u_pad_llr_data_6 u_pad_llr_data_7 u_pad_llr_valid
+    u_pad_llr_data_0 u_pad_iovss_east_0 u_pad_iovdd_east_0 u_pad_llr_data_1
+    u_pad_llr_data_2 u_pad_llr_data_3 u_pad_llr_data_4 u_pad_iovdd_east_1
+    u_pad_iovss_east_1 u_pad_llr_clk u_pad_llr_data_5 u_pad_llr_data_6
+    u_pad_llr_data_7 u_pad_iovss_east_2 u_pad_iovdd_east_2 u_pad_llr_valid
     u_pad_llr_block_start
   }
   south {
-    u_pad_vdd_south_0 u_pad_vss_south_0 u_pad_iovss_south_0 u_pad_vdd_south_1
-    u_pad_vss_south_1 u_pad_iovdd_south_0 u_pad_vdd_south_2 u_pad_vss_south_2
-    u_pad_iovss_south_1 u_pad_vdd_south_3 u_pad_vss_south_3 u_pad_iovdd_south_1
-    u_pad_vdd_south_4 u_pad_vss_south_4 u_pad_iovss_south_2 u_pad_vdd_south_5
-    u_pad_vss_south_5
+    u_pad_vdd_south_0 u_pad_vss_south_0 u_pad_vdd_south_1 u_pad_vss_south_1
+    u_pad_iovss_south_0 u_pad_vdd_south_2 u_pad_vss_south_2 u_pad_vdd_south_3
+    u_pad_vss_south_3 u_pad_iovdd_south_0 u_pad_vdd_south_4 u_pad_vss_south_4
+    u_pad_vdd_south_5 u_pad_vss_south_5 u_pad_iovss_south_1 u_pad_vdd_south_6
+    u_pad_vss_south_6
   }
 }

@@ -250,22 +250,22 @@ module demod_chip (
   );
 
   (* keep *)
-  sg13g2_IOPadVdd u_pad_vdd_east_0 ();
-
-  (* keep *)
-  sg13g2_IOPadVss u_pad_vss_east_0 ();
-
-  (* keep *)
   sg13g2_IOPadIOVdd u_pad_iovdd_east_0 ();
 
   (* keep *)
   sg13g2_IOPadIOVdd u_pad_iovdd_east_1 ();
 
   (* keep *)
+  sg13g2_IOPadIOVdd u_pad_iovdd_east_2 ();
+
+  (* keep *)
   sg13g2_IOPadIOVss u_pad_iovss_east_0 ();
 
   (* keep *)
   sg13g2_IOPadIOVss u_pad_iovss_east_1 ();
+
+  (* keep *)
+  sg13g2_IOPadIOVss u_pad_iovss_east_2 ();
 
   // south side: supplies
   (* keep *)
@@ -287,6 +287,9 @@ module demod_chip (
   sg13g2_IOPadVdd u_pad_vdd_south_5 ();
 
   (* keep *)
+  sg13g2_IOPadVdd u_pad_vdd_south_6 ();
+
+  (* keep *)
   sg13g2_IOPadVss u_pad_vss_south_0 ();
 
   (* keep *)
@@ -305,19 +308,16 @@ module demod_chip (
   sg13g2_IOPadVss u_pad_vss_south_5 ();
 
   (* keep *)
-  sg13g2_IOPadIOVdd u_pad_iovdd_south_0 ();
+  sg13g2_IOPadVss u_pad_vss_south_6 ();
 
   (* keep *)
-  sg13g2_IOPadIOVdd u_pad_iovdd_south_1 ();
+  sg13g2_IOPadIOVdd u_pad_iovdd_south_0 ();
 
   (* keep *)
   sg13g2_IOPadIOVss u_pad_iovss_south_0 ();
 
   (* keep *)
   sg13g2_IOPadIOVss u_pad_iovss_south_1 ();
-
-  (* keep *)
-  sg13g2_IOPadIOVss u_pad_iovss_south_2 ();
 
   // core
   // The scan inputs share the link_data[3:0] pads.

@@ -104,7 +104,7 @@ def read_pad(path, cell):
     }
 
 
-def count_east(pad_list):
+def read_east(pad_list):
     if not os.path.isfile(pad_list):
         fail(f"no pad list {pad_list}")
     with open(pad_list) as channel:
@@ -112,10 +112,38 @@ def count_east(pad_list):
     found = re.search(r"^East side\n-+\n(.*?)(?=^\w[\w ]* side\n-+\n|\Z)", text, re.S | re.M)
     if not found:
         fail(f"no east side in {pad_list}")
-    cells = re.findall(r"\bsg13g2_IOPad\w+", found.group(1))
-    if len(cells) != 17:
-        fail(f"{len(cells)} pads on the east side of {pad_list}, expected 17")
-    return {name: cells.count(name) for name in set(cells)}
+    pads = []
+    for line in found.group(1).splitlines():
+        if not line.strip() or line.startswith("=") or line.startswith("Ring"):
+            continue
+        row = re.match(r"(\d+)\s+([\d.]+)\s+[\d.]+\s+[\d.]+\s+(u_pad_\w+)\s+(sg13g2_IOPad\w+)\s", line)
+        if not row:
+            fail(f"unreadable east pad row in {pad_list}: {line.strip()}")
+        pads.append({"ring": int(row.group(1)), "position": float(row.group(2)),
+                     "instance": row.group(3), "cell": row.group(4)})
+    if len(pads) != 17:
+        fail(f"{len(pads)} pads on the east side of {pad_list}, expected 17")
+    return pads
+
+
+def shares(outputs, supplies):
+    # A uniform rail between two supply pads divides an output's current between them in inverse
+    # proportion to the distance. An output beyond the last pad of the side returns through it alone.
+    load = {pad["instance"]: 0.0 for pad in supplies}
+    for output in outputs:
+        position = output["position"]
+        below = [pad for pad in supplies if pad["position"] <= position]
+        above = [pad for pad in supplies if pad["position"] > position]
+        if not below or not above:
+            nearest = min(supplies, key=lambda pad: abs(pad["position"] - position))
+            load[nearest["instance"]] += 1.0
+            continue
+        low = max(below, key=lambda pad: pad["position"])
+        high = min(above, key=lambda pad: pad["position"])
+        span = high["position"] - low["position"]
+        load[low["instance"]] += (high["position"] - position) / span
+        load[high["instance"]] += (position - low["position"]) / span
+    return load
 
 
 parser = argparse.ArgumentParser(description="ground bounce of the LLR port from the pad Liberty")
@@ -124,25 +152,34 @@ parser.add_argument("--pad-list", default="doc/pad_list.rst")
 parser.add_argument("--cell", default="sg13g2_IOPadOut16mA")
 parser.add_argument("--load-pf", type=float, default=10.0)
 parser.add_argument("--input-slew-ns", type=float, default=0.2)
-parser.add_argument("--inductance-nh", type=float, default=3.0,
-                    help="bond wire plus lead of one supply pad (assumption)")
+parser.add_argument("--inductance-nh", type=float, default=2.0,
+                    help="bond wires and lead of one east I/O supply pad")
 parser.add_argument("--vil", type=float, default=0.8)
 parser.add_argument("--vol", type=float, default=0.4)
 parser.add_argument("--vih", type=float, default=2.0)
 parser.add_argument("--voh", type=float, default=2.4)
 arguments = parser.parse_args()
 
-# count the east side's outputs and I/O supply pads
-east = count_east(arguments.pad_list)
-outputs = sum(count for name, count in east.items() if name.startswith("sg13g2_IOPadOut"))
-grounds = east.get("sg13g2_IOPadIOVss", 0)
-powers = east.get("sg13g2_IOPadIOVdd", 0)
-if outputs == 0 or grounds == 0 or powers == 0:
-    fail(f"east side has {outputs} outputs, {grounds} IOVSS and {powers} IOVDD pads")
-print(f"sso: east side from {arguments.pad_list}: {outputs} outputs, {grounds} IOVSS, {powers} IOVDD pads")
+# read the east side's outputs and I/O supply pads
+east = read_east(arguments.pad_list)
+outputs = [pad for pad in east if pad["cell"].startswith("sg13g2_IOPadOut")]
+grounds = [pad for pad in east if pad["cell"] == "sg13g2_IOPadIOVss"]
+powers = [pad for pad in east if pad["cell"] == "sg13g2_IOPadIOVdd"]
+if not outputs or not grounds or not powers:
+    fail(f"east side has {len(outputs)} outputs, {len(grounds)} IOVSS and {len(powers)} IOVDD pads")
+print(f"sso: east side from {arguments.pad_list}: {len(outputs)} outputs, {len(grounds)} IOVSS, "
+      f"{len(powers)} IOVDD pads")
 print(f"sso: output cell {arguments.cell}")
 print(f"sso: load {arguments.load_pf} pF, input slew {arguments.input_slew_ns} ns, "
-      f"{arguments.inductance_nh} nH per supply pad (assumed)")
+      f"{arguments.inductance_nh} nH per supply pad")
+
+# share the outputs among the supply pads
+loads = {}
+for supply, pads in (("IOVSS", grounds), ("IOVDD", powers)):
+    loads[supply] = shares(outputs, pads)
+    for pad in pads:
+        print(f"sso: {supply} {pad['instance']} (ring {pad['ring']}, {pad['position']:.0f} um) "
+              f"returns {loads[supply][pad['instance']]:.2f} outputs")
 
 # margins at the board's receiver
 low_margin = arguments.vil - arguments.vol
@@ -153,29 +190,29 @@ print(f"sso: receiver margins (assumed 3.3 V LVCMOS): low {low_margin:.2f} V, hi
 # The output current is taken as a triangle over the full swing, which gives the peak
 # di/dt = 4 C V / t^2, where t is the Liberty transition scaled from its thresholds to 0-100%.
 worst = 0.0
+limit = float("inf")
 print(f"{'corner':24} {'edge':4} {'slew ns':>8} {'delay ns':>9} {'full ns':>8} {'peak mA':>8} "
-      f"{'mA/ns':>7} {'total A/ns':>10} {'pads':>4} {'bounce V':>8} {'margin V':>8}")
+      f"{'mA/ns':>7} {'total A/ns':>10} {'worst pad':>20} {'outputs':>7} {'bounce V':>8} {'margin V':>8}")
 for corner in corners:
     pad = read_pad(os.path.join(arguments.liberty_dir, f"sg13g2_io_{corner}.lib"), arguments.cell)
-    for edge, pads, margin in (("fall", grounds, low_margin), ("rise", powers, high_margin)):
+    for edge, supply, margin in (("fall", "IOVSS", low_margin), ("rise", "IOVDD", high_margin)):
         slew = lookup(pad[f"{edge}_transition"], arguments.input_slew_ns, arguments.load_pf)
         delay = lookup(pad[f"cell_{edge}"], arguments.input_slew_ns, arguments.load_pf)
         full = slew / pad[f"{edge}_fraction"]
         charge = arguments.load_pf * 1e-12 * pad["iovdd"]
         peak = 2 * charge / (full * 1e-9)
         slope = 4 * charge / (full * 1e-9) ** 2
-        total = outputs * slope
-        bounce = arguments.inductance_nh * 1e-9 / pads * total
+        total = len(outputs) * slope
+        name, share = max(loads[supply].items(), key=lambda item: item[1])
+        bounce = arguments.inductance_nh * 1e-9 * share * slope
         worst = max(worst, bounce / margin)
+        limit = min(limit, margin / (share * slope) * 1e9)
         print(f"{corner:24} {edge:4} {slew:8.3f} {delay:9.3f} {full:8.3f} {peak * 1e3:8.1f} "
-              f"{slope * 1e-6:7.1f} {total * 1e-9:10.3f} {pads:4d} {bounce:8.3f} {margin:8.2f}")
+              f"{slope * 1e-6:7.1f} {total * 1e-9:10.3f} {name:>20} {share:7.2f} {bounce:8.3f} {margin:8.2f}")
 
-# size the supply pads for the worst corner
-needed = grounds
-while worst * grounds / needed > 1.0:
-    needed += 1
-print(f"sso: worst bounce is {worst:.2f} of the receiver margin with {grounds} IOVSS and {powers} IOVDD pads")
-print(f"sso: {needed} pads of each I/O supply would keep it within the margin at {arguments.inductance_nh} nH")
+# judge the worst corner
+print(f"sso: worst bounce is {worst:.2f} of the receiver margin at {arguments.inductance_nh} nH per supply pad")
+print(f"sso: the port stays within the margin up to {limit:.2f} nH per east I/O supply pad")
 if worst > 1.0:
     fail(f"ground bounce exceeds the receiver margin by {worst - 1.0:.0%}")
 print("sso: within the margin")
