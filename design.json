@@ -15,6 +15,7 @@
     "rtl/link_fifo.sv",
     "rtl/link_rx.sv",
     "rtl/llr_tx.sv",
+    "rtl/mem_bist.sv",
     "rtl/output_fifo.sv",
     "rtl/pilot_estimator.sv",
     "rtl/reg_file.sv",

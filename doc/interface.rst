@@ -369,6 +369,32 @@ the value after ``rst_n``.
      - RO
      - 0x00
      - [1:0] modulation of the slot being received, as sampled at its symbol-0 header
+   * - 0x0D
+     - ``BIST_MASK``
+     - RW
+     - 0x00
+     - [7:0] memories 0 to 7 to test. Writes are ignored while ``BIST_STATUS.BUSY`` is 1.
+   * - 0x0E
+     - ``BIST_CTRL``
+     - RW
+     - 0x00
+     - [1:0] memories 8 and 9 to test, [7] ``START`` (write 1 to start a test, reads 0).
+       Writes are ignored while ``BIST_STATUS.BUSY`` is 1.
+   * - 0x0F
+     - ``BIST_STATUS``
+     - RO
+     - 0x00
+     - [0] ``DONE``, [1] ``BUSY``
+   * - 0x10
+     - ``BIST_FAIL_LO``
+     - RO
+     - 0x00
+     - [7:0] fail flags of memories 0 to 7
+   * - 0x11
+     - ``BIST_FAIL_HI``
+     - RO
+     - 0x00
+     - [1:0] fail flags of memories 8 and 9
 
 ``LOCK``, ``SLOT``, ``SYMBOL`` and ``MOD_CURRENT`` read 0 after ``rst_n`` and after a
 datapath reset until the next header is taken (for ``MOD_CURRENT``, the next symbol-0
@@ -416,6 +442,90 @@ boundary does not affect it. The ``lock`` pin is ``LOCK[0]`` and falls in the sa
 ``LOCK_LOST`` at 0.
 
 
+Memory test
+-----------
+
+A built-in self-test (BIST) checks the ten SRAM macros. You select the memories in a mask,
+start the test over SPI, wait for ``DONE`` and read one fail flag per memory. The bits of
+``BIST_MASK``, ``BIST_CTRL[1:0]`` and the fail flags number the memories as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 20 40
+
+   * - Bit
+     - Memory
+     - Words
+     - Use
+   * - 0 to 4
+     - ``u_dint_bank0`` to ``u_dint_bank4``
+     - 2,048
+     - deinterleaver banks
+   * - 5 to 7
+     - ``u_symbol_buf0`` to ``u_symbol_buf2``
+     - 1,024
+     - symbol buffer
+   * - 8, 9
+     - ``u_pilot_hist0``, ``u_pilot_hist1``
+     - 512
+     - pilot history of antennas 0 and 1
+
+To run a test:
+
+1. Write ``BIST_MASK`` with the low eight bits of the mask.
+2. Write ``BIST_CTRL`` with the two high bits of the mask and ``START`` = 1. The start
+   must be the last write, because the test takes the mask as it stands at this write.
+3. Read ``BIST_STATUS`` until ``DONE`` is 1.
+4. Read ``BIST_FAIL_LO`` and ``BIST_FAIL_HI``. A fail flag of 1 means that a read of that
+   memory returned a value other than the one written.
+
+Read ``DONE`` before the fail flags. The flags are set during the test, so a flag read
+before ``DONE`` may still change from 0 to 1.
+
+The start takes effect on the ``core_clk`` edge W on which a ``CTRL`` write would change
+(section Resets). On edge W ``BUSY`` rises, ``DONE`` and every fail flag are cleared, and the
+mask is taken. ``DONE`` rises and ``BUSY`` falls together on edge W + L, with
+
+    L = 26 N + 16
+
+where N is the number of words of the largest memory in the mask (2,048, 1,024 or 512), or
+0 for an empty mask. A test of a deinterleaver bank takes 53,264 cycles, 627 us at 85 MHz.
+``DONE`` and the fail flags then hold until the next start or ``rst_n``. Writes to
+``BIST_MASK`` and ``BIST_CTRL`` are ignored while ``BUSY`` is 1, so a second start cannot cut
+a test short. A write whose edge W' (counted as for a ``CTRL`` write) comes before W + L is
+ignored, and one on W + L or later is taken. A write of ``BIST_CTRL`` with ``START`` = 0 only
+sets the two mask bits.
+
+While ``BUSY`` is 1 the core datapath is held in reset exactly as by
+``CTRL.DATAPATH_RESET``. Link words are dropped, ``llr_valid`` is 0 and the block being sent
+is lost, lock falls and sets ``LOCK_LOST`` if it was high, and after the test reception
+starts at the next symbol-0 header. The datapath reset ends at W + L + 2, or later if
+``CTRL.DATAPATH_RESET`` is still 1. SPI works normally during the test and every other
+register keeps its value. The test overwrites every word of the memories in the mask, and
+the datapath never reads a word that it has not written since its own reset, so no test
+result reaches the LLR port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - During a test
+     - Outcome
+   * - ``CTRL.DATAPATH_RESET`` set or cleared
+     - No effect on the test. The datapath leaves reset only when ``BUSY`` is 0 and the
+       bit is 0.
+   * - ``rst_n`` falls
+     - The test stops at once. ``BUSY``, ``DONE``, the mask and the fail flags read 0 after
+       the reset, and the tested memories hold undefined data. Start the test again.
+   * - ``test_mode`` rises
+     - The test goes on with ``core_clk``. Test mode masks the datapath's hold as it masks
+       the ``CTRL`` bits, but the memories stay with the test until ``BUSY`` falls. SPI
+       cannot reach the registers in test mode, so read the result after ``test_mode``
+       falls. ``scan_en`` = 1 stops every memory access and makes the result meaningless.
+   * - A write to ``BIST_MASK`` or ``BIST_CTRL``
+     - Ignored.
+
+
 Resets
 ------
 
@@ -430,7 +540,7 @@ SPI frames are ignored and ``llr_valid`` stays 0.
      - Clears
      - What the other ports see meanwhile
    * - ``rst_n``
-     - everything, registers to their reset values
+     - everything, registers to their reset values, and a memory test that is running
      - Link words are dropped and SPI frames ignored. ``llr_valid``, ``llr_block_start``,
        ``llr_data``, ``irq``, ``lock`` and ``spi_miso`` are 0. ``llr_clk`` keeps running.
    * - ``CTRL.LINK_RESET``
@@ -447,6 +557,9 @@ SPI frames are ignored and ``llr_valid`` stays 0.
        ``LOCK_LOST`` if it was high. After the release reception starts at the next symbol-0
        header, with no error event, and the LLR port sends that slot's soft bits exactly as
        after ``rst_n``.
+   * - memory test (``BIST_STATUS.BUSY``)
+     - every core datapath unit and both pointers of the link FIFO, as ``CTRL.DATAPATH_RESET``
+     - As for ``CTRL.DATAPATH_RESET`` (section Memory test).
    * - ``spi_cs_n`` high
      - the SPI frame logic
      - Nothing outside the SPI port. A write whose 16th rising edge has passed is still
@@ -507,6 +620,10 @@ below are then exact.
    * - ``CTRL.DATAPATH_RESET`` written 0
      - link
      - the word sampled on ``link_clk`` edge 3 after W + 2. Words up to edge 2 are dropped.
+   * - memory test ends (``BUSY`` falls on edge W + L)
+     - link
+     - the word sampled on ``link_clk`` edge 3 after W + L + 2, if ``CTRL.DATAPATH_RESET`` is
+       0. Words up to edge 2 are dropped.
    * - ``spi_cs_n`` rises
      - SPI
      - a frame whose ``spi_cs_n`` falls at least 100 ns later, with its first rising
@@ -612,4 +729,6 @@ With ``test_mode`` = 1 and ``scan_en`` = 1, the four scan chains shift on ``core
 register runs on ``core_clk``, ``rst_n`` resets every register directly, and the ``CTRL``
 reset bits have no effect. With ``scan_en`` = 0 a capture cycle loads the functional input of
 every flop. The chain lengths and the flops that capture an unknown from the SRAMs are given
-in *Abingdon-DEMOD integration notes*, section Scan.
+in *Abingdon-DEMOD integration notes*, section Scan. A scan test leaves every register,
+the memory test included, in an arbitrary state, so pulse ``rst_n`` after it before the chip
+is used again.

@@ -86,6 +86,11 @@ only limit on throughput. The cell counts come from synthesis of each unit alone
      - ``core_clk``
      -
      - 16
+   * - Memory test controller (March C- and masked passes, fail flags)
+     - ``mem_bist``
+     - ``core_clk``
+     - all ten, through their BIST pins
+     - 315
    * - SPI slave and register file
      - ``spi_slave``, ``reg_file``
      - ``spi_sclk``, ``core_clk``
@@ -106,8 +111,9 @@ adds a square of each of the four channel components, ten multipliers in all.
 
 The memories are ``RM_IHPSG13_1P_512x64_c2_bm_bist``, ``RM_IHPSG13_1P_1024x64_c2_bm_bist``
 and ``RM_IHPSG13_1P_2048x64_c2_bm_bist``, each behind its own wrapper (``sram_512x64``,
-``sram_1024x64``, ``sram_2048x64``). The wrappers tie the BIST inputs low and ``A_DLY`` high,
-and hold ``A_MEN`` low while ``scan_en`` is asserted.
+``sram_1024x64``, ``sram_2048x64``). The wrappers drive the BIST inputs from the memory test
+(section Memory test), tie ``A_DLY`` high, and hold ``A_MEN`` and ``A_BIST_MEN`` low while
+``scan_en`` is asserted.
 Clock gates (``clock_gate`` on ``sg13g2_slgcp_1``), synchronizers (``sync_2ff``), reset
 synchronizers (``reset_sync``) and test clock multiplexers (``clock_mux``) are wrappers too.
 
@@ -556,6 +562,139 @@ The LLR port sends two soft bits per core cycle in row order, with no back-press
 format and timing are in *Abingdon-DEMOD interface*.
 
 
+Memory test
+-----------
+
+The memory BIST controller ``mem_bist`` runs on ``core_clk`` and the core reset (the reset of
+the register file), so that neither a datapath reset nor its own hold on the datapath clears
+it. It tests the memories that a start mask selects, all at once, through the macros' own
+BIST ports, and returns one fail flag per macro. The registers, the start sequence and the
+test length are specified in *Abingdon-DEMOD interface*, section Memory test.
+
+**Algorithm.** One 11-bit address counter runs over N words, where N is the size of the
+largest memory in the mask. A smaller memory takes part only at the addresses below its own
+size, so every macro sees each element over its whole address range in the element's
+order. Each element applies its operations to one address before it moves to the next, one
+operation per cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 36 36
+
+   * - Pass
+     - Background
+     - Elements
+     - Operations a word
+   * - 1
+     - solid
+     - March C-: ⇕(w0) ⇑(r0, w1) ⇑(r1, w0) ⇓(r0, w1) ⇓(r1, w0) ⇕(r0)
+     - 10
+   * - 2
+     - checkerboard
+     - March C- as in pass 1
+     - 10
+   * - 3
+     - solid, masked
+     - ⇑(w0) ⇑(w1 under the even mask, r) ⇑(w0 under the even mask, w1 under the odd mask, r)
+     - 6
+
+In the solid background, 0 is a word of zeros. In the checkerboard, every bit of word a of
+0 equals a[0] XOR a[1], and 1 is its complement. With the column multiplexer of 2, words 2r
+and 2r + 1 share row r of cells with their bits interleaved, so this pattern makes every cell
+differ from its neighbours in the row and in the column. The SRAM views give no map of the
+cells, so the interleave is the usual one for such a macro and not a fact of the kit, and a
+pattern that alternates within a word would give stripes under it. The even mask sets ``A_BIST_BM`` on the even bits alone and the odd mask on the odd
+bits alone. The reads of pass 3 expect the even bits 1 and the odd bits 0 after the first
+masked write, and the reverse after the second, so a mask bit that is stuck either way fails.
+Each ⇕ element runs upwards. With 26 operations a word and 16 cycles for entry, exit and the
+compare pipeline, a test takes 26 N + 16 cycles.
+
+**Bus.** Only the pattern, the address and the control cross the core. The controller drives
+a registered bus to all ten wrappers: the hold, the BIST enable, write, read, compare and
+clear strobes, the address, two data bits (the values of the even and the odd bits) and two
+mask bits. Each wrapper has its own select bit from the mask. A register row in each wrapper
+beside the macro's pins takes the bus and drives the ``A_BIST_*`` pins, so the bus has a whole
+cycle to cross the core, and the 64 data and mask pins are fanned out from two flops each at
+the macro. A macro outside the mask keeps ``A_BIST_EN`` and ``A_BIST_MEN`` at 0, and a smaller
+macro sets ``A_BIST_MEN`` only at the addresses below its own size. The register names of the
+row begin with ``bist_``, so that the flow scripts can find them.
+
+**Compare.** The comparators sit at their macros. A deinterleaver bank is compared at the
+crossbar's capture row at its pin edge, which loads ``A_DOUT`` in every cycle, one cycle
+after that row. The symbol-buffer and pilot-history macros have no such row, because their
+output registers load only when the datapath takes a word. Their ``A_DOUT`` is compared with
+the expected word in the cycle after the read and the result is registered in the wrapper's
+fail flag, so no 64-bit capture row is needed there. A fail flag is cleared by the clear strobe
+one edge after the start and set by any mismatch of its macro. The controller registers the ten
+flags once more for the register file and loads zeros on the start edge and the edge after it,
+so the flags read 0 from edge W on.
+
+**Hold and enable.** The controller raises the hold first, and in each wrapper the hold gates
+``A_MEN`` to 0. The BIST enable rises two cycles later and the first operation follows two
+cycles after that, and at the end the enable falls two cycles after the last operation and
+the hold two cycles after the enable. ``A_MEN`` and ``A_BIST_MEN`` are therefore 0 in the
+cycle before, the cycle of and the cycle after every change of ``A_BIST_EN``, as the macro
+requires, and an assertion in each wrapper checks it. ``A_BIST_MEN`` is gated with ``scan_en``
+like ``A_MEN``.
+
+The core datapath is held in reset by ``BUSY`` rather than by the hold, through the datapath
+reset synchronizer, so that it leaves reset at W + L + 2 as after a ``CTRL.DATAPATH_RESET``
+write. The hold on the macros ends earlier, while the datapath is still in reset. The table
+gives the bus edges of a test, counted from the start edge W. Each bus value reaches the
+macro pins one edge later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Bus edge
+     - Event
+   * - W
+     - ``BUSY`` and the hold rise, the clear strobe is sent and the mask is taken
+   * - W + 2
+     - the enable rises
+   * - W + 4 to W + 26 N + 3
+     - one operation per edge
+   * - W + 26 N + 5
+     - the enable falls
+   * - W + 26 N + 7
+     - the hold falls
+   * - W + 26 N + 8
+     - the last fail flag is final in the controller
+   * - W + 26 N + 16
+     - ``DONE`` rises and ``BUSY`` falls
+
+The last read is at the pins on edge W + 26 N + 4 and its data leave the macro on the next
+edge. A deinterleaver bank's flag is set on edge W + 26 N + 7, after the capture row, and the
+controller's copy one edge later. The controller then waits until W + L, so the length does not
+depend on the compare pipeline. With an empty mask no operation is issued and the enable rises
+at W + 2 and falls at W + 5.
+
+**Clock.** ``A_BIST_CLK`` is tied to the macro's ``A_CLK`` net. Each macro's ``A_DOUT`` has a
+timing arc from ``A_CLK`` alone, and its BIST pins are checked against ``A_BIST_CLK``, so both
+pins must hang on the same early tap of the clock tree (section Budgets). Then the ``A_CLK``
+arc covers BIST reads and the BIST pins keep the early clock's hold margin: the wrapper's row
+is clocked from the core tree like the functional pin-edge rows, about 0.8 ns after the macro,
+which covers the 1.05 ns hold of ``A_BIST_DIN`` and ``A_BIST_BM`` at the slow corner as it covers
+``A_DIN``. The bank-path check fails when the two clock pins of a macro arrive apart, and the
+clock script keeps the BIST registers out of the mean arrival of each macro's register rows.
+The SRAM views give ``A_BIST_EN`` no timing check. It needs none, because it comes from a flop
+of the row and changes only with both enables at 0 on the edge before, the edge of and the
+edge after the change, so it has a whole cycle to settle either way.
+
+The wrapper assertion on the enables holds in functional operation. It is disabled while the
+core reset is asserted, because ``rst_n`` stops a test at once, and it does not apply to scan
+capture, where the row holds whatever was shifted in.
+
+**Size.** In synthesis of each part alone the controller takes 315 cells, and the test adds
+89 cells to each deinterleaver-bank wrapper, 127 to each symbol-buffer wrapper, 128 to each
+pilot-history wrapper and 50 to the register file. That is about 1,450 cells and 0.029 mm² in
+all, 0.35 point of utilization. Synthesis of the whole chip, buffers included, grows from
+33,231 cells in release 1.1 to 35,095. With the spare cells (about 0.008 mm², 0.1 point,
+*Abingdon-DEMOD integration notes*, section Spare cells) the routed utilization of 52.1% in
+release 1.1 is expected to reach about 52.6%, inside 52% within one point.
+
+
 Clocks, resets and modes
 ------------------------
 
@@ -599,10 +738,12 @@ Each clock domain has its own reset, so that you can reset one alone.
    * - Logic
      - Held in reset by
      - Release
-   * - Core datapath (every ``core_clk`` unit but the register file and the SPI crossing)
-     - ``rst_n`` or ``CTRL.DATAPATH_RESET``
+   * - Core datapath (every ``core_clk`` unit but the register file, the SPI crossing and
+       the memory test)
+     - ``rst_n``, ``CTRL.DATAPATH_RESET`` or a running memory test
      - ``reset_sync`` on ``core_clk``
-   * - Register file, status, lock output, SPI crossing and the armed flag
+   * - Register file, status, lock output, SPI crossing, the armed flag, the memory test
+       and the BIST registers of the SRAM wrappers
      - ``rst_n``
      - ``reset_sync`` on ``core_clk``
    * - Link receiver and the write side of the link FIFO
@@ -643,7 +784,9 @@ With ``test_mode`` = 1 the ``clock_mux`` wrappers put the ``link_clk`` and ``spi
 registers on ``core_clk``, every asynchronous reset becomes ``rst_n`` directly (the reset
 synchronizers are bypassed and the SPI frame reset is ``rst_n``), and the ``CTRL`` reset
 bits are masked. The clock gates take ``scan_en`` on their test enable. Every register is
-scanned in four chains that the layout stitches. Chain k (k = 0 to 3) runs from
+scanned in four chains that the layout stitches, except the spare flops that the layout adds
+for later metal-only fixes, which have no function (*Abingdon-DEMOD integration notes*,
+section Spare cells). Chain k (k = 0 to 3) runs from
 ``link_data[k]`` to ``llr_data[k]`` through the scan output multiplexers of the LLR port
 (``u_core/u_llr_tx/u_scan_mux0`` to ``u_scan_mux3``). The chain lengths and the capture rules
 for a tester are given in *Abingdon-DEMOD integration notes*, section Scan.

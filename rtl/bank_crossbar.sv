@@ -6,6 +6,7 @@ module bank_crossbar
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       core_rst_n,
   input  logic                       scan_en,
   input  logic                       write_valid,
   input  logic [2:0]                 write_bank,
@@ -18,7 +19,10 @@ module bank_crossbar
   input  logic [TAG_WIDTH-1:0]       read_tag,
   output logic                       return_valid,
   output logic [63:0]                return_data,
-  output logic [TAG_WIDTH-1:0]       return_tag
+  output logic [TAG_WIDTH-1:0]       return_tag,
+  input  bist_bus_t                  bist,
+  input  logic [BANK_COUNT-1:0]      bist_select,
+  output logic [BANK_COUNT-1:0]      bist_fail
 );
 
   // Pad the request path with spine stages so that every bank returns exactly BANK_LATENCY
@@ -166,6 +170,7 @@ module bank_crossbar
   // connect the macros
   sram_2048x64 u_dint_bank0 (
     .clk(clk),
+    .core_rst_n(core_rst_n),
     .scan_en(scan_en),
     .men(bank_men[0]),
     .wen(bank_wen[0]),
@@ -173,11 +178,16 @@ module bank_crossbar
     .addr(bank_addr[0]),
     .din(bank_din[0]),
     .bm(bank_bm[0]),
-    .dout(bank_dout[0])
+    .dout(bank_dout[0]),
+    .dout_q(bank_dout_q[0]),
+    .bist(bist),
+    .bist_select(bist_select[0]),
+    .bist_fail(bist_fail[0])
   );
 
   sram_2048x64 u_dint_bank1 (
     .clk(clk),
+    .core_rst_n(core_rst_n),
     .scan_en(scan_en),
     .men(bank_men[1]),
     .wen(bank_wen[1]),
@@ -185,11 +195,16 @@ module bank_crossbar
     .addr(bank_addr[1]),
     .din(bank_din[1]),
     .bm(bank_bm[1]),
-    .dout(bank_dout[1])
+    .dout(bank_dout[1]),
+    .dout_q(bank_dout_q[1]),
+    .bist(bist),
+    .bist_select(bist_select[1]),
+    .bist_fail(bist_fail[1])
   );
 
   sram_2048x64 u_dint_bank2 (
     .clk(clk),
+    .core_rst_n(core_rst_n),
     .scan_en(scan_en),
     .men(bank_men[2]),
     .wen(bank_wen[2]),
@@ -197,11 +212,16 @@ module bank_crossbar
     .addr(bank_addr[2]),
     .din(bank_din[2]),
     .bm(bank_bm[2]),
-    .dout(bank_dout[2])
+    .dout(bank_dout[2]),
+    .dout_q(bank_dout_q[2]),
+    .bist(bist),
+    .bist_select(bist_select[2]),
+    .bist_fail(bist_fail[2])
   );
 
   sram_2048x64 u_dint_bank3 (
     .clk(clk),
+    .core_rst_n(core_rst_n),
     .scan_en(scan_en),
     .men(bank_men[3]),
     .wen(bank_wen[3]),
@@ -209,11 +229,16 @@ module bank_crossbar
     .addr(bank_addr[3]),
     .din(bank_din[3]),
     .bm(bank_bm[3]),
-    .dout(bank_dout[3])
+    .dout(bank_dout[3]),
+    .dout_q(bank_dout_q[3]),
+    .bist(bist),
+    .bist_select(bist_select[3]),
+    .bist_fail(bist_fail[3])
   );
 
   sram_2048x64 u_dint_bank4 (
     .clk(clk),
+    .core_rst_n(core_rst_n),
     .scan_en(scan_en),
     .men(bank_men[4]),
     .wen(bank_wen[4]),
@@ -221,7 +246,11 @@ module bank_crossbar
     .addr(bank_addr[4]),
     .din(bank_din[4]),
     .bm(bank_bm[4]),
-    .dout(bank_dout[4])
+    .dout(bank_dout[4]),
+    .dout_q(bank_dout_q[4]),
+    .bist(bist),
+    .bist_select(bist_select[4]),
+    .bist_fail(bist_fail[4])
   );
 
   // capture every bank output at its pin edge

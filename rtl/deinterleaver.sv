@@ -4,6 +4,7 @@ module deinterleaver
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        core_rst_n,
   input  logic        scan_en,
   input  logic        di_valid,
   output logic        di_ready,
@@ -14,7 +15,10 @@ module deinterleaver
   output logic        llr_valid_int,
   output logic [7:0]  llr_pair,
   output logic        llr_block_start_int,
-  output logic        evt_block_done
+  output logic        evt_block_done,
+  input  bist_bus_t   bist,
+  input  logic [4:0]  bist_select,
+  output logic [4:0]  bist_fail
 );
 
   localparam logic [13:0] MODULUS = 14'(BODY_MODULUS);
@@ -750,6 +754,7 @@ module deinterleaver
   ) u_bank_crossbar (
     .clk(clk),
     .rst_n(rst_n),
+    .core_rst_n(core_rst_n),
     .scan_en(scan_en),
     .write_valid(write_issue),
     .write_bank(head_bank),
@@ -762,7 +767,10 @@ module deinterleaver
     .read_tag({candidate_block_start[candidate_head], candidate_nibble[candidate_head]}),
     .return_valid(return_valid),
     .return_data(return_data),
-    .return_tag(return_tag)
+    .return_tag(return_tag),
+    .bist(bist),
+    .bist_select(bist_select),
+    .bist_fail(bist_fail)
   );
 
   // select the row nibble of each lane

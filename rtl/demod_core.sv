@@ -127,6 +127,16 @@ module demod_core #(
   logic [4:0]   llr_scale;
   logic [11:0]  scramble_init;
 
+  // memory test
+  demod_pkg::bist_bus_t bist_bus;
+  logic         bist_start;
+  logic [9:0]   bist_mask;
+  logic [9:0]   bist_select;
+  logic [9:0]   bist_fail;
+  logic [9:0]   bist_fail_flags;
+  logic         bist_busy;
+  logic         bist_done;
+
   // move the link and SPI domains onto core_clk in test mode
   clock_mux u_link_clock_mux (
     .clk_functional(link_clk),
@@ -150,6 +160,7 @@ module demod_core #(
     .test_mode(test_mode),
     .link_reset(link_reset),
     .datapath_reset(datapath_reset),
+    .bist_hold(bist_busy),
     .sorter_lock(sorter_lock),
     .core_rst_n(core_rst_n),
     .datapath_rst_n(datapath_rst_n),
@@ -225,6 +236,7 @@ module demod_core #(
   pilot_estimator u_pilot_estimator (
     .clk(core_clk),
     .rst_n(datapath_rst_n),
+    .core_rst_n(core_rst_n),
     .scan_en(scan_en),
     .est_valid(est_valid),
     .est_ready(est_ready),
@@ -246,19 +258,26 @@ module demod_core #(
     .grid_skip(grid_skip),
     .grid_symbol(grid_symbol),
     .grid_slot_start(grid_slot_start),
-    .grid_mod(grid_mod)
+    .grid_mod(grid_mod),
+    .bist(bist_bus),
+    .bist_select(bist_select[9:8]),
+    .bist_fail(bist_fail[9:8])
   );
 
   symbol_buffer u_symbol_buffer (
     .clk(core_clk),
     .rst_n(datapath_rst_n),
+    .core_rst_n(core_rst_n),
     .scan_en(scan_en),
     .sbw_valid(sbw_valid),
     .sbw_ready(sbw_ready),
     .sbw_word(sbw_word),
     .sbr_valid(sbr_valid),
     .sbr_ready(sbr_ready),
-    .sbr_word(sbr_word)
+    .sbr_word(sbr_word),
+    .bist(bist_bus),
+    .bist_select(bist_select[7:5]),
+    .bist_fail(bist_fail[7:5])
   );
 
   freq_interp #(
@@ -332,6 +351,7 @@ module demod_core #(
   deinterleaver u_deinterleaver (
     .clk(core_clk),
     .rst_n(datapath_rst_n),
+    .core_rst_n(core_rst_n),
     .scan_en(scan_en),
     .di_valid(di_valid),
     .di_ready(di_ready),
@@ -342,7 +362,10 @@ module demod_core #(
     .llr_valid_int(llr_valid_int),
     .llr_pair(llr_pair),
     .llr_block_start_int(llr_block_start_int),
-    .evt_block_done(evt_block_done)
+    .evt_block_done(evt_block_done),
+    .bist(bist_bus),
+    .bist_select(bist_select[4:0]),
+    .bist_fail(bist_fail[4:0])
   );
 
   llr_tx u_llr_tx (
@@ -401,7 +424,27 @@ module demod_core #(
     .avg_depth(avg_depth),
     .llr_scale(llr_scale),
     .scramble_init(scramble_init),
-    .irq(irq)
+    .irq(irq),
+    .bist_start(bist_start),
+    .bist_mask(bist_mask),
+    .bist_busy(bist_busy),
+    .bist_done(bist_done),
+    .bist_fail(bist_fail_flags)
+  );
+
+  // memory test
+  // The controller runs on the core reset, so its own hold on the datapath does not clear it.
+  mem_bist u_mem_bist (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .start(bist_start),
+    .mask(bist_mask),
+    .fail_in(bist_fail),
+    .bus(bist_bus),
+    .select(bist_select),
+    .fail(bist_fail_flags),
+    .busy(bist_busy),
+    .done(bist_done)
   );
 
 endmodule

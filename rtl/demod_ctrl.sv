@@ -6,6 +6,7 @@ module demod_ctrl (
   input  logic test_mode,
   input  logic link_reset,
   input  logic datapath_reset,
+  input  logic bist_hold,
   input  logic sorter_lock,
   output logic core_rst_n,
   output logic datapath_rst_n,
@@ -17,9 +18,10 @@ module demod_ctrl (
   logic datapath_request_n;
   logic link_request_n;
 
-  // merge the register resets with the pin
-  // The register bits are masked in test mode so that every reset follows rst_n while the chains shift.
-  assign datapath_request_n = rst_n & (~datapath_reset | test_mode);
+  // merge the register resets and the memory test hold with the pin
+  // The register bits and the hold are masked in test mode so that every reset follows rst_n while
+  // the chains shift.
+  assign datapath_request_n = rst_n & (~(datapath_reset | bist_hold) | test_mode);
   assign link_request_n = rst_n & (~link_reset | test_mode);
 
   // release each reset on its own clock

@@ -54,4 +54,21 @@ package demod_pkg;
   localparam int WRITE_QUEUE_DEPTH = 4;
   localparam int LLR_BUFFER_ENTRIES = 16;
 
+  // memory test
+  localparam int BIST_MEMORIES = 10;
+  localparam int BIST_ADDR_WIDTH = 11;
+
+  // Bit 0 of data and mask stands for the even bits of a word, bit 1 for the odd bits.
+  typedef struct packed {
+    logic                       hold;
+    logic                       enable;
+    logic                       write;
+    logic                       read;
+    logic                       compare;
+    logic                       clear;
+    logic [BIST_ADDR_WIDTH-1:0] address;
+    logic [1:0]                 data;
+    logic [1:0]                 mask;
+  } bist_bus_t;
+
 endpackage

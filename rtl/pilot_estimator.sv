@@ -4,6 +4,7 @@ module pilot_estimator
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         core_rst_n,
   input  logic         scan_en,
   input  logic         est_valid,
   output logic         est_ready,
@@ -25,7 +26,10 @@ module pilot_estimator
   output logic [11:0]  grid_skip,
   output logic [5:0]   grid_symbol,
   output logic         grid_slot_start,
-  output logic [1:0]   grid_mod
+  output logic [1:0]   grid_mod,
+  input  bist_bus_t    bist,
+  input  logic [1:0]   bist_select,
+  output logic [1:0]   bist_fail
 );
 
   localparam logic [1:0] KIND_PILOT = 2'd0;
@@ -288,6 +292,7 @@ module pilot_estimator
 
   sram_512x64 u_pilot_hist0 (
     .clk(clk),
+    .core_rst_n(core_rst_n),
     .scan_en(scan_en),
     .men(port_men),
     .wen(port_wen),
@@ -295,11 +300,15 @@ module pilot_estimator
     .addr(port_addr),
     .din(port_din[0]),
     .bm(port_bm),
-    .dout(history_dout[0])
+    .dout(history_dout[0]),
+    .bist(bist),
+    .bist_select(bist_select[0]),
+    .bist_fail(bist_fail[0])
   );
 
   sram_512x64 u_pilot_hist1 (
     .clk(clk),
+    .core_rst_n(core_rst_n),
     .scan_en(scan_en),
     .men(port_men),
     .wen(port_wen),
@@ -307,7 +316,10 @@ module pilot_estimator
     .addr(port_addr),
     .din(port_din[1]),
     .bm(port_bm),
-    .dout(history_dout[1])
+    .dout(history_dout[1]),
+    .bist(bist),
+    .bist_select(bist_select[1]),
+    .bist_fail(bist_fail[1])
   );
 
   // capture the history word

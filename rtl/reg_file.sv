@@ -25,7 +25,12 @@ module reg_file (
   output logic [1:0]  avg_depth,
   output logic [4:0]  llr_scale,
   output logic [11:0] scramble_init,
-  output logic        irq
+  output logic        irq,
+  output logic        bist_start,
+  output logic [9:0]  bist_mask,
+  input  logic        bist_busy,
+  input  logic        bist_done,
+  input  logic [9:0]  bist_fail
 );
 
   localparam logic [6:0] ADDR_ID = 7'h00;
@@ -41,6 +46,11 @@ module reg_file (
   localparam logic [6:0] ADDR_SLOT = 7'h0A;
   localparam logic [6:0] ADDR_SYMBOL = 7'h0B;
   localparam logic [6:0] ADDR_MOD_CURRENT = 7'h0C;
+  localparam logic [6:0] ADDR_BIST_MASK = 7'h0D;
+  localparam logic [6:0] ADDR_BIST_CTRL = 7'h0E;
+  localparam logic [6:0] ADDR_BIST_STATUS = 7'h0F;
+  localparam logic [6:0] ADDR_BIST_FAIL_LO = 7'h10;
+  localparam logic [6:0] ADDR_BIST_FAIL_HI = 7'h11;
 
   localparam logic [7:0] CHIP_ID = 8'hC5;
 
@@ -57,6 +67,9 @@ module reg_file (
   logic [4:0] status_events;
   logic [4:0] status_clear;
   logic [7:0] read_value;
+  logic [7:0] bist_mask_low;
+  logic [1:0] bist_mask_high;
+  logic       bist_ctrl_write;
 
   // synchronize the SPI side
   sync_2ff u_cs_sync (
@@ -130,6 +143,28 @@ module reg_file (
   assign link_reset = ctrl[0];
   assign datapath_reset = ctrl[1];
 
+  // write the memory test mask and start
+  // A write during a test is dropped, so the mask that the test took stays readable.
+  assign bist_ctrl_write = wr_strobe && wr_addr == ADDR_BIST_CTRL && !bist_busy;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_mask_low <= '0;
+      bist_mask_high <= '0;
+    end else if (wr_strobe && !bist_busy) begin
+      if (wr_addr == ADDR_BIST_MASK) begin
+        bist_mask_low <= wr_data;
+      end
+      if (wr_addr == ADDR_BIST_CTRL) begin
+        bist_mask_high <= wr_data[1:0];
+      end
+    end
+  end
+
+  // The start takes the high mask bits of its own write, on the edge that loads them.
+  assign bist_start = bist_ctrl_write && wr_data[7];
+  assign bist_mask = {bist_ctrl_write ? wr_data[1:0] : bist_mask_high, bist_mask_low};
+
   // collect status events
   // An event in the cycle of a write-one-to-clear keeps its bit set.
   assign status_events = {evt_seq_error, evt_overflow, evt_lock_lost, evt_block_done, evt_slot_start};
@@ -168,6 +203,11 @@ module reg_file (
       ADDR_SLOT: read_value = {2'b00, slot};
       ADDR_SYMBOL: read_value = {2'b00, symbol};
       ADDR_MOD_CURRENT: read_value = {6'b000000, mod_current};
+      ADDR_BIST_MASK: read_value = bist_mask_low;
+      ADDR_BIST_CTRL: read_value = {6'b000000, bist_mask_high};
+      ADDR_BIST_STATUS: read_value = {6'b000000, bist_busy, bist_done};
+      ADDR_BIST_FAIL_LO: read_value = bist_fail[7:0];
+      ADDR_BIST_FAIL_HI: read_value = {6'b000000, bist_fail[9:8]};
       default: read_value = 8'h00;
     endcase
   end

@@ -2,13 +2,17 @@
 module symbol_buffer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        core_rst_n,
   input  logic        scan_en,
   input  logic        sbw_valid,
   output logic        sbw_ready,
   input  logic [63:0] sbw_word,
   output logic        sbr_valid,
   input  logic        sbr_ready,
-  output logic [63:0] sbr_word
+  output logic [63:0] sbr_word,
+  input  demod_pkg::bist_bus_t bist,
+  input  logic [2:0]  bist_select,
+  output logic [2:0]  bist_fail
 );
 
   localparam int BANKS = 3;
@@ -150,6 +154,7 @@ module symbol_buffer (
 
   sram_1024x64 u_symbol_buf0 (
     .clk(clk),
+    .core_rst_n(core_rst_n),
     .scan_en(scan_en),
     .men(bank_men[0]),
     .wen(bank_wen[0]),
@@ -157,11 +162,15 @@ module symbol_buffer (
     .addr(bank_addr[0]),
     .din(pending_word),
     .bm({64{1'b1}}),
-    .dout(bank_dout[0])
+    .dout(bank_dout[0]),
+    .bist(bist),
+    .bist_select(bist_select[0]),
+    .bist_fail(bist_fail[0])
   );
 
   sram_1024x64 u_symbol_buf1 (
     .clk(clk),
+    .core_rst_n(core_rst_n),
     .scan_en(scan_en),
     .men(bank_men[1]),
     .wen(bank_wen[1]),
@@ -169,11 +178,15 @@ module symbol_buffer (
     .addr(bank_addr[1]),
     .din(pending_word),
     .bm({64{1'b1}}),
-    .dout(bank_dout[1])
+    .dout(bank_dout[1]),
+    .bist(bist),
+    .bist_select(bist_select[1]),
+    .bist_fail(bist_fail[1])
   );
 
   sram_1024x64 u_symbol_buf2 (
     .clk(clk),
+    .core_rst_n(core_rst_n),
     .scan_en(scan_en),
     .men(bank_men[2]),
     .wen(bank_wen[2]),
@@ -181,7 +194,10 @@ module symbol_buffer (
     .addr(bank_addr[2]),
     .din(pending_word),
     .bm({64{1'b1}}),
-    .dout(bank_dout[2])
+    .dout(bank_dout[2]),
+    .bist(bist),
+    .bist_select(bist_select[2]),
+    .bist_fail(bist_fail[2])
   );
 
   // select the returning bank

@@ -50,6 +50,7 @@ module deinterleaver_tb;
   ) u_crossbar (
     .clk(clk),
     .rst_n(rst_n),
+    .core_rst_n(rst_n),
     .scan_en(1'b0),
     .write_valid(crossbar_write_valid),
     .write_bank(crossbar_write_bank),
@@ -62,7 +63,10 @@ module deinterleaver_tb;
     .read_tag(crossbar_read_tag),
     .return_valid(crossbar_return_valid),
     .return_data(crossbar_return_data),
-    .return_tag(crossbar_return_tag)
+    .return_tag(crossbar_return_tag),
+    .bist('0),
+    .bist_select('0),
+    .bist_fail()
   );
 
   // make lane l of the test word of bank b
@@ -162,6 +166,7 @@ module deinterleaver_tb;
   deinterleaver dut (
     .clk(clk),
     .rst_n(rst_n),
+    .core_rst_n(rst_n),
     .scan_en(1'b0),
     .di_valid(di_valid),
     .di_ready(di_ready),
@@ -172,7 +177,10 @@ module deinterleaver_tb;
     .llr_valid_int(llr_valid_int),
     .llr_pair(llr_pair),
     .llr_block_start_int(llr_block_start_int),
-    .evt_block_done(evt_block_done)
+    .evt_block_done(evt_block_done),
+    .bist('0),
+    .bist_select('0),
+    .bist_fail()
   );
 
   // keep the soft bits of each expected block, in write order

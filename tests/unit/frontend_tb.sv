@@ -187,6 +187,7 @@ module frontend_tb;
   pilot_estimator u_pilot_estimator (
     .clk(core_clk),
     .rst_n(datapath_rst_n),
+    .core_rst_n(rst_n),
     .scan_en(1'b0),
     .est_valid(est_valid),
     .est_ready(est_ready),
@@ -208,19 +209,26 @@ module frontend_tb;
     .grid_skip(grid_skip),
     .grid_symbol(grid_symbol),
     .grid_slot_start(grid_slot_start),
-    .grid_mod(grid_mod)
+    .grid_mod(grid_mod),
+    .bist('0),
+    .bist_select('0),
+    .bist_fail()
   );
 
   symbol_buffer u_symbol_buffer (
     .clk(core_clk),
     .rst_n(datapath_rst_n),
+    .core_rst_n(rst_n),
     .scan_en(1'b0),
     .sbw_valid(sbw_valid),
     .sbw_ready(sbw_ready),
     .sbw_word(sbw_word),
     .sbr_valid(sbr_valid),
     .sbr_ready(sbr_ready),
-    .sbr_word(sbr_word)
+    .sbr_word(sbr_word),
+    .bist('0),
+    .bist_select('0),
+    .bist_fail()
   );
 
   // count checks and errors

@@ -8,7 +8,7 @@ module spi_tb;
   localparam realtime SCLK_HALF = 50.0;
   localparam realtime FRAME_GAP = 150.0;
 
-  localparam int REGISTER_COUNT = 13;
+  localparam int REGISTER_COUNT = 18;
   localparam logic [6:0] ADDR_ID = 7'h00;
   localparam logic [6:0] ADDR_CTRL = 7'h01;
   localparam logic [6:0] ADDR_LLR_SCALE = 7'h04;
@@ -22,10 +22,12 @@ module spi_tb;
 
   // reset values and writable bits, by address
   localparam logic [7:0] RESET_VALUE [REGISTER_COUNT] = '{
-    8'hC5, 8'h00, 8'h02, 8'h02, 8'h18, 8'h01, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00
+    8'hC5, 8'h00, 8'h02, 8'h02, 8'h18, 8'h01, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00,
+    8'h00, 8'h00, 8'h00, 8'h00, 8'h00
   };
   localparam logic [7:0] WRITE_MASK [REGISTER_COUNT] = '{
-    8'h00, 8'h03, 8'h03, 8'h03, 8'h1F, 8'hFF, 8'h0F, 8'h1F, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00
+    8'h00, 8'h03, 8'h03, 8'h03, 8'h1F, 8'hFF, 8'h0F, 8'h1F, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00,
+    8'hFF, 8'h03, 8'h00, 8'h00, 8'h00
   };
 
   localparam logic [7:0] PATTERNS [4] = '{8'hFF, 8'h00, 8'hA5, 8'h5A};
@@ -114,7 +116,12 @@ module spi_tb;
     .avg_depth(avg_depth),
     .llr_scale(llr_scale),
     .scramble_init(scramble_init),
-    .irq(irq)
+    .irq(irq),
+    .bist_start(),
+    .bist_mask(),
+    .bist_busy(1'b0),
+    .bist_done(1'b0),
+    .bist_fail('0)
   );
 
   demod_ctrl u_ctrl (
@@ -124,6 +131,7 @@ module spi_tb;
     .test_mode(test_mode),
     .link_reset(link_reset),
     .datapath_reset(datapath_reset),
+    .bist_hold(1'b0),
     .sorter_lock(sorter_lock),
     .core_rst_n(core_rst_n),
     .datapath_rst_n(datapath_rst_n),
@@ -197,7 +205,7 @@ module spi_tb;
       fail($sformatf("spi_miso active during a write to 0x%02h", addr));
     end
     if (int'(addr) < REGISTER_COUNT && addr != ADDR_STATUS) begin
-      model[addr[3:0]] = (model[addr[3:0]] & ~WRITE_MASK[addr[3:0]]) | (data & WRITE_MASK[addr[3:0]]);
+      model[addr[4:0]] = (model[addr[4:0]] & ~WRITE_MASK[addr[4:0]]) | (data & WRITE_MASK[addr[4:0]]);
     end
   endtask
 
@@ -286,7 +294,7 @@ module spi_tb;
     #100.0;
     expect_all_registers();
     expect_register(ADDR_STATUS, 8'h00);
-    expect_register(7'h0D, 8'h00);
+    expect_register(7'h12, 8'h00);
     expect_register(7'h7F, 8'h00);
     expect_outputs();
 
@@ -303,11 +311,11 @@ module spi_tb;
     end
 
     $display("spi_tb: writes to unused addresses");
-    spi_write(7'h0D, 8'hFF);
+    spi_write(7'h12, 8'hFF);
     spi_write(7'h40, 8'hFF);
     spi_write(7'h7F, 8'hFF);
     expect_all_registers();
-    expect_register(7'h0D, 8'h00);
+    expect_register(7'h12, 8'h00);
     expect_register(7'h40, 8'h00);
 
     $display("spi_tb: CTRL reset levels");
