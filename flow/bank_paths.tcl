@@ -74,6 +74,36 @@ proc judge {bank group paths expected} {
   puts [format "bank_paths: %s %s %s, setup %s ns at %s, hold %s ns at %s" $timing_corner $bank $group {*}$row]
 }
 
+# compare the two clock pins of every SRAM
+# A_DOUT is timed from A_CLK alone, so a BIST read is timed right only while A_BIST_CLK arrives
+# with A_CLK. Both hang on one net, which leaves a few picoseconds of wire between them.
+set clock_pin_tolerance 0.010
+set macro_count 0
+foreach instance [$block getInsts] {
+  if {![[$instance getMaster] isBlock]} {
+    continue
+  }
+  incr macro_count
+  set macro [$instance getName]
+  set row {}
+  foreach {edge property} {late arrival_max_rise early arrival_min_rise} {
+    set functional [get_property [get_pins $macro/A_CLK] $property]
+    set bist [get_property [get_pins $macro/A_BIST_CLK] $property]
+    if {$functional eq "" || $bist eq ""} {
+      fail "$macro: no $edge arrival at A_CLK or A_BIST_CLK"
+      continue
+    }
+    if {abs($functional - $bist) > $clock_pin_tolerance} {
+      fail [format "%s: A_BIST_CLK arrives %.3f ns %s, A_CLK %.3f ns" $macro $bist $edge $functional]
+    }
+    lappend row [format "%.3f/%.3f" $functional $bist]
+  }
+  puts "bank_paths: $timing_corner $macro clock pins A_CLK/A_BIST_CLK late [lindex $row 0] ns, early [lindex $row 1] ns"
+}
+if {$macro_count != 10} {
+  fail "$macro_count SRAM macros in the database, 10 expected"
+}
+
 foreach bank {0 1 2 3 4} {
   set name dint_bank$bank
   set macro $crossbar.u_dint_bank$bank.u_macro
@@ -92,6 +122,10 @@ foreach bank {0 1 2 3 4} {
   # judge the macro's inputs
   set inputs [get_pins -quiet [lmap pin {A_ADDR* A_DIN* A_BM* A_MEN A_WEN A_REN} {string cat $macro/ $pin}]]
   judge $name sram_inputs [list -to $inputs] 142
+
+  # judge the BIST inputs from the wrapper's row
+  set bist_inputs [get_pins -quiet [lmap pin {A_BIST_ADDR* A_BIST_DIN* A_BIST_BM* A_BIST_MEN A_BIST_WEN A_BIST_REN} {string cat $macro/ $pin}]]
+  judge $name bist_inputs [list -to $bist_inputs] 142
 
   # judge the read data into the capture row
   set capture [data_pins "$crossbar.bank_dout_q\[$bank\]*"]

@@ -23,18 +23,22 @@ proc pad_pin {port pin} {
 
 # take the early sinks off the core clock
 # The SRAM clock pins and the forwarded clock's pad are hung on earlier taps of the finished tree.
+# Each SRAM's A_BIST_CLK follows its A_CLK onto the same tap, because A_DOUT is timed from A_CLK
+# alone and the BIST inputs are checked against A_BIST_CLK.
 set early_sinks {}
+set bist_clock_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend early_sinks [$inst findITerm A_CLK]
+    lappend bist_clock_pins [$inst findITerm A_BIST_CLK]
   }
 }
 set forwarded_clock [pad_pin llr_clk c2p]
 lappend early_sinks $forwarded_clock
-foreach sink $early_sinks {
+foreach sink [concat $early_sinks $bist_clock_pins] {
   $sink disconnect
 }
-puts "cts: [llength $early_sinks] early sinks held back"
+puts "cts: [llength $early_sinks] early sinks and [llength $bist_clock_pins] BIST clock pins held back"
 
 # open the test inputs of the clock multiplexers
 # The tree builder does not follow the case analysis on test_mode. With core_clk on these inputs it
@@ -168,28 +172,41 @@ proc mean_arrival {pins} {
 }
 
 # clock each SRAM early against its pin-edge register rows
+# The BIST registers stay out of the mean: they are few, and the rows of the functional pins
+# set the hold margin that the early clock must give.
 set core_tree [tree_taps [pad_pin core_clk p2c]]
 set core_row_arrivals {}
-foreach sink [lrange $early_sinks 0 end-1] {
+foreach sink [lrange $early_sinks 0 end-1] bist_clock $bist_clock_pins {
   set name [[$sink getInst] getName]
   set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+  set functional_inputs {}
+  foreach pin $inputs {
+    if {![string match A_BIST_* [get_property $pin lib_pin_name]]} {
+      lappend functional_inputs $pin
+    }
+  }
   set launch {}
-  foreach start [get_fanin -to $inputs -startpoints_only -flat] {
-    if {![string match $name/* [get_full_name $start]]} {
+  foreach start [get_fanin -to $functional_inputs -startpoints_only -flat] {
+    set start_name [get_full_name $start]
+    if {![string match $name/* $start_name] && ![string match *bist_* $start_name]} {
       lappend launch $start
     }
   }
   set capture {}
   foreach end [get_fanout -from [get_pins $name/A_DOUT*] -endpoints_only -flat] {
-    lappend capture {*}[get_pins -of_objects [get_cells -of_objects $end] -filter "is_register_clock == 1"]
+    if {![string match *bist_* [get_full_name $end]]} {
+      lappend capture {*}[get_pins -of_objects [get_cells -of_objects $end] -filter "is_register_clock == 1"]
+    }
   }
   set rows [mean_arrival [concat $launch $capture]]
   lappend core_row_arrivals $rows
   set tap [hang_on_tap $sink [expr {$rows - $sram_clock_advance}] $core_tree]
+  $bist_clock connect [$sink getNet]
   estimate_parasitics -placement
   set arrival [get_property [get_pins $name/A_CLK] arrival_max_rise]
-  puts [format "cts: %s clocked %.2f ns before its rows (%.2f against %.2f ns) from %s" \
-    $name [expr {$rows - $arrival}] $arrival $rows $tap]
+  set bist_arrival [get_property [get_pins $name/A_BIST_CLK] arrival_max_rise]
+  puts [format "cts: %s clocked %.2f ns before its rows (%.2f against %.2f ns, A_BIST_CLK %.2f ns) from %s" \
+    $name [expr {$rows - $arrival}] $arrival $rows $bist_arrival $tap]
 }
 set core_rows [expr {[tcl::mathop::+ {*}$core_row_arrivals] / [llength $core_row_arrivals]}]
 
@@ -241,8 +258,16 @@ foreach corner [list $slow_corner $fast_corner] {
 
 # repair setup and hold together at both corners
 # The LLR outputs need delay for the receiver's hold at the fast corner and have little setup to
-# spare at the slow one, so both repairs must see them at once.
+# spare at the slow one, so both repairs must see them at once. The place-and-route tool keeps the
+# forwarded clock's latency apart by corner, so the LLR slack printed below equals that of a
+# session with one corner, which OpenROAD itself does not give.
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+set llr_ports [get_ports {llr_data[*] llr_valid llr_block_start}]
+foreach corner [list $slow_corner $fast_corner] {
+  puts [format "cts: LLR port at %s, setup %.3f ns, hold %.3f ns" $corner \
+    [get_property [lindex [find_timing_paths -path_delay max -to $llr_ports -corner $corner] 0] slack] \
+    [get_property [lindex [find_timing_paths -path_delay min -to $llr_ports -corner $corner] 0] slack]]
+}
 
 # legalize
 detailed_placement
