@@ -32,12 +32,15 @@ sdc = ["constraints/demod_capture.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = "tests/models/sram_macros.sv"
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+model = "tests/models/sram_macros.sv"
 
 [[macro]]
 name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+model = "tests/models/sram_macros.sv"
 
 [[timing.macro_pin]]
 name = ["u_pad_llr_data_0/pad", "u_pad_llr_data_1/pad", "u_pad_llr_data_2/pad", "u_pad_llr_data_3/pad",
@@ -192,7 +195,7 @@ scheme = "other"
 from = ["rst_n"]
 to = ["u_core.u_spi_slave.*"]
 modes = ["func"]
-reason = "the SPI domain has no synchronizer because spi_sclk runs only in frames; rst_n is released while spi_cs_n is high, when the frame logic is still held by spi_cs_n and armed and the toggles are idle"
+reason = "the SPI domain has no synchronizer because spi_sclk runs only in frames; rst_n may rise in mid-frame, but the frame logic stays in reset until the armed flag, a core_clk flop that rst_n clears, has seen spi_cs_n high, so the frame in progress is ignored whole and the next one starts with spi_cs_n falling, timed as recovery against spi_sclk; the write and read toggles, which only rst_n resets, hold still until a whole frame has been received, so no toggle moves at the release"
 
 [[crossing]]
 scheme = "reset"

@@ -98,6 +98,18 @@ name = "cut_block_restart"
 patch = "tests/faults/cut_block_restart.patch"
 fails = "bench:run/test=link_reset"
 
+# deinterleaver bank read bit stuck, flagged by the memory test
+[[fault]]
+name = "bist_stuck_bit"
+patch = "tests/faults/bist_stuck_bit.patch"
+fails = "bench:run/test=bist"
+
+# symbol buffer comparator tied to pass
+[[fault]]
+name = "bist_compare_tied"
+patch = "tests/faults/bist_compare_tied.patch"
+fails = "bench:run/test=bist_stuck,stuck_memory=u_symbol_buf1,stuck_bit=17,stuck_value=1"
+
 # The entries below are caught by the project's own tests, outside the testbench.
 
 # demapper pacing over the regression's link pauses

@@ -63,6 +63,11 @@ module demod_tb;
   localparam logic [6:0] REG_SLOT = 7'h0A;
   localparam logic [6:0] REG_SYMBOL = 7'h0B;
   localparam logic [6:0] REG_MOD_CURRENT = 7'h0C;
+  localparam logic [6:0] REG_BIST_MASK = 7'h0D;
+  localparam logic [6:0] REG_BIST_CTRL = 7'h0E;
+  localparam logic [6:0] REG_BIST_STATUS = 7'h0F;
+  localparam logic [6:0] REG_BIST_FAIL_LO = 7'h10;
+  localparam logic [6:0] REG_BIST_FAIL_HI = 7'h11;
 
   // status bits
   localparam logic [7:0] ST_SLOT_START = 8'h01;
@@ -70,6 +75,11 @@ module demod_tb;
   localparam logic [7:0] ST_LOCK_LOST = 8'h04;
   localparam logic [7:0] ST_LINK_OVERFLOW = 8'h08;
   localparam logic [7:0] ST_SEQ_ERROR = 8'h10;
+
+  // memory test bits
+  localparam logic [7:0] BIST_DONE = 8'h01;
+  localparam logic [7:0] BIST_BUSY = 8'h02;
+  localparam logic [7:0] BIST_START = 8'h80;
 
   // test vectors: settings and link segments come from each case's description
   localparam string CASE_DIR = "tests/cases/";
@@ -909,6 +919,11 @@ module demod_tb;
   // edge on which the write acts and the datapath release after it are clear of edges. The
   // next spi_frame starts there.
   task automatic plan_write(output realtime write_edge);
+    plan_frame(DATAPATH_RELEASE_EDGE, write_edge);
+  endtask
+
+  // The same for a write whose datapath release comes release_cycles core cycles after its edge.
+  task automatic plan_frame(input int release_cycles, output realtime write_edge);
     realtime start;
     realtime last_sclk;
     start = cs_rise_time + CS_GAP_NS;
@@ -918,7 +933,7 @@ module demod_tb;
       last_sclk = start + CS_LEAD_NS + 30.0 * SCLK_HALF_NS;
       write_edge = edge_after(last_sclk, last_core_edge, core_period_ns, WRITE_CORE_EDGE);
       if (clear_of(last_sclk, last_core_edge, core_period_ns) && clear_of(write_edge, last_link_edge, LINK_PERIOD_NS)
-          && clear_of(write_edge + DATAPATH_RELEASE_EDGE * core_period_ns, last_link_edge, LINK_PERIOD_NS))
+          && clear_of(write_edge + release_cycles * core_period_ns, last_link_edge, LINK_PERIOD_NS))
         break;
       start += 0.5;
     end
@@ -1367,14 +1382,18 @@ module demod_tb;
     realtime reset_end;
     logic [7:0] seen;
     logic [7:0] unused;
-    logic [7:0] reset_value [0:12];
+    logic [7:0] reset_value [0:17];
     logic [7:0] field [0:12];
     int unused_addresses [0:29];
 
     watchdog_ns = 2_000_000.0;
-    reset_value = '{8'hC5, 8'h00, 8'h02, 8'h02, 8'h18, 8'h01, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00};
+    reset_value = '{8'hC5, 8'h00, 8'h02, 8'h02, 8'h18, 8'h01, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00,
+                    8'h00, 8'h00, 8'h00, 8'h00, 8'h00};
     field = '{8'h00, 8'h03, 8'h03, 8'h03, 8'h1F, 8'hFF, 8'h0F, 8'h1F, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00};
-    unused_addresses = '{13, 14, 15, 16, 17, 18, 19, 20, 21, 22, 23, 24, 31, 32, 63, 64, 65, 66, 67, 68, 69, 70, 71, 72,
+
+    // A write of FF to BIST_MASK and BIST_CTRL would start a memory test, so these addresses
+    // begin above the memory test's registers.
+    unused_addresses = '{18, 19, 20, 21, 22, 23, 24, 25, 26, 27, 28, 29, 31, 32, 63, 64, 65, 66, 67, 68, 69, 70, 71, 72,
                          73, 74, 75, 76, 96, 127};
 
     // a write frame that starts 1 ns before the core_clk edge that arms the SPI port is ignored
@@ -1391,7 +1410,7 @@ module demod_tb;
     rst_release(release_instant($realtime + RST_LOW_NS));
     spi_write(REG_IRQ_ENABLE, 8'h0A);
     note("write frame started 1 ns after core_clk edge 3 after rst_n");
-    for (int r = 0; r < 13; r++)
+    for (int r = 0; r < 18; r++)
       spi_expect(7'(r), (r == 7) ? 8'h0A : reset_value[r], 8'hFF, "reset value");
     check_irq(1'b0, "nothing pending");
 
@@ -1803,6 +1822,304 @@ module demod_tb;
   endtask
 
   // -------------------------------------------------------------------------------------
+  // memory test
+
+  // memories in the order of the mask bits
+  string memory_names [0:9] = '{"u_dint_bank0", "u_dint_bank1", "u_dint_bank2", "u_dint_bank3", "u_dint_bank4",
+                                "u_symbol_buf0", "u_symbol_buf1", "u_symbol_buf2", "u_pilot_hist0", "u_pilot_hist1"};
+
+  // one deinterleaver bank, one symbol buffer and one pilot history
+  localparam logic [9:0] MASK_EACH_SIZE = 10'h121;
+  localparam logic [9:0] MASK_SYMBOL_AND_PILOT = 10'h3E0;
+  localparam logic [9:0] MASK_ALL = 10'h3FF;
+
+  // a read frame, from spi_cs_n falling to its rise
+  localparam real READ_FRAME_NS = CS_LEAD_NS + 47.0 * SCLK_HALF_NS;
+
+  // time by which the read that sees BUSY ends before the earliest end of a test
+  localparam real DONE_MARGIN_NS = 1000.0;
+
+  // DATAPATH_RESET held in mid-test, and link words sent before the datapath release
+  localparam real TEST_HOLD_NS = 50_000.0;
+  localparam real FILL_LEAD_NS = 20_000.0;
+
+  // length of a test in core cycles, from the largest memory in the mask
+  function automatic int bist_cycles(input logic [9:0] mask);
+    int words;
+    if (mask[4:0] != '0)
+      words = 2048;
+    else if (mask[7:5] != '0)
+      words = 1024;
+    else if (mask[9:8] != '0)
+      words = 512;
+    else
+      words = 0;
+    return 26 * words + 16;
+  endfunction
+
+  // mask bit of a memory named by a plusarg, or -1
+  function automatic int memory_bit(input string name);
+    foreach (memory_names[i])
+      if (memory_names[i] == name)
+        return i;
+    return -1;
+  endfunction
+
+  // write the mask, then START with the two high bits
+  task automatic bist_start(input logic [9:0] mask);
+    spi_write(REG_BIST_MASK, mask[7:0]);
+    spi_write(REG_BIST_CTRL, BIST_START | 8'(mask[9:8]));
+  endtask
+
+  // Read DONE 0 in a frame that ends DONE_MARGIN_NS before the earliest edge W + L, and 1 in
+  // one that starts just after the latest. Edge 1 of the START write is taken at most one
+  // core cycle after its 16th spi_sclk edge, so W lies in the third core cycle after it.
+  task automatic bist_check_end(input realtime start_sclk, input int cycles, input string label);
+    realtime earliest;
+    realtime latest;
+    realtime read_start;
+    earliest = start_sclk + (WRITE_CORE_EDGE - 1 + cycles) * core_period_ns;
+    latest = start_sclk + (WRITE_CORE_EDGE + cycles) * core_period_ns;
+    read_start = earliest - DONE_MARGIN_NS - READ_FRAME_NS;
+    if (read_start < $realtime || read_start < cs_rise_time + CS_GAP_NS) begin
+      error($sformatf("%s: no time left to read BUSY before the end of the test", label));
+    end else begin
+      #(read_start - $realtime);
+      spi_expect(REG_BIST_STATUS, BIST_BUSY, 8'hFF, {label, ", just before W + L"});
+    end
+    if (latest + EDGE_CLEARANCE_NS > $realtime)
+      #(latest + EDGE_CLEARANCE_NS - $realtime);
+    spi_expect(REG_BIST_STATUS, BIST_DONE, 8'hFF, {label, ", just after W + L"});
+    note($sformatf("%s: DONE after %0d core cycles", label, cycles));
+  endtask
+
+  task automatic check_fail_flags(input logic [9:0] value, input string label);
+    spi_expect(REG_BIST_FAIL_LO, value[7:0], 8'hFF, {label, ", BIST_FAIL_LO"});
+    spi_expect(REG_BIST_FAIL_HI, 8'(value[9:8]), 8'hFF, {label, ", BIST_FAIL_HI"});
+  endtask
+
+  // A test of one memory of each size, started while the link runs with lock high. The
+  // datapath is held through the test, with DATAPATH_RESET set and cleared meanwhile, and the
+  // slot's header is placed on the first link edge allowed after the datapath release at W + L + 2.
+  task automatic run_bist();
+    bit ok;
+    int a;
+    int cycles;
+    logic [9:0] mask;
+    realtime write_edge;
+    realtime start_sclk;
+    realtime release_edge;
+    bit reception;
+
+    // The comparison of block 0 after the test needs 14 symbols of link, so only the long
+    // regression asks for it with +reception.
+    reception = $test$plusargs("reception");
+    watchdog_ns = 3_500_000.0;
+    chip_reset();
+    load_case(CASE_SLOT, ok);
+    if (!ok)
+      return;
+    a = segment_stream[0];
+    mask = MASK_EACH_SIZE;
+    cycles = bist_cycles(mask);
+    spi_write(REG_AVG_DEPTH, 8'h00);
+    spi_write(REG_IRQ_ENABLE, ST_LOCK_LOST);
+    lock_irq_check = 1'b1;
+    idle_noise = 1'b1;
+
+    // lock on symbols 0 and 1
+    note("symbols 0 to 2 with AVG_DEPTH 0");
+    track_lock_from_restart(a, 0, 0);
+    play_words(symbol_start(a, 0), symbol_start(a, 2) + 2000, link_allowed_time);
+    spi_expect(REG_BIST_STATUS, 8'h00, 8'hFF, "before the test");
+    spi_write(REG_BIST_MASK, mask[7:0]);
+    wait_word(symbol_start(a, 2) + LOCK_MARGIN_WORDS);
+    check_lock_register(1'b1, "before the test");
+
+    // start with the link running, and expect the datapath held from W
+    plan_frame(cycles + DATAPATH_RELEASE_EDGE, write_edge);
+    fork
+      spi_write(REG_BIST_CTRL, BIST_START | 8'(mask[9:8]));
+      begin
+        #(write_edge + 0.5 - $realtime);
+        llr_quiet = 1'b1;
+        track_lock(-1);
+        #(core_period_ns);
+        track_lock(0);
+      end
+    join
+    start_sclk = last_write_edge_time;
+    note($sformatf("test of mask %03h started, %0d core cycles", mask, cycles));
+    spi_expect(REG_BIST_STATUS, BIST_BUSY, 8'hFF, "after the start");
+    check_irq(1'b1, "lock lost enabled");
+    wait_play();
+
+    // the link words sent during the test are dropped
+    check_status(ST_SLOT_START | ST_LOCK_LOST, 8'hFF, "during the test");
+    check_lock_register(1'b0, "during the test");
+    spi_expect(REG_SYMBOL, 8'h00, 8'hFF, "during the test");
+    clear_status("during the test");
+
+    // writes to the test's registers are ignored while BUSY
+    spi_write(REG_BIST_MASK, ~mask[7:0]);
+    spi_write(REG_BIST_CTRL, BIST_START | 8'(~mask[9:8]));
+    spi_expect(REG_BIST_MASK, mask[7:0], 8'hFF, "written during the test");
+    spi_expect(REG_BIST_CTRL, 8'(mask[9:8]), 8'hFF, "written during the test");
+
+    // DATAPATH_RESET set and cleared in mid-test
+    spi_write(REG_CTRL, 8'h02);
+    note("DATAPATH_RESET set during the test");
+    spi_expect(REG_BIST_STATUS, BIST_BUSY, 8'hFF, "DATAPATH_RESET set");
+    #(TEST_HOLD_NS);
+    spi_write(REG_CTRL, 8'h00);
+    note("DATAPATH_RESET cleared during the test");
+    spi_expect(REG_BIST_STATUS, BIST_BUSY, 8'hFF, "DATAPATH_RESET cleared");
+    spi_expect(REG_CTRL, 8'h00, 8'hFF, "DATAPATH_RESET cleared");
+
+    // settings of the slot, written during the test
+    configure();
+    spi_expect(REG_AVG_DEPTH, 8'(case_depth), 8'hFF, "written during the test");
+    spi_expect(REG_IRQ_ENABLE, ST_LOCK_LOST, 8'hFF, "kept during the test");
+    if (reception)
+      expect_case(CASE_SLOT, TAIL_PAIRS);
+
+    // DONE at W + L, and the slot's header on link edge 3 after the datapath release
+    release_edge = write_edge + (cycles + DATAPATH_RELEASE_EDGE) * core_period_ns;
+    track_lock_from_restart(a, 0, case_depth);
+    play_words(symbol_start(a, 3) + 1, symbol_start(a, 4), release_edge - FILL_LEAD_NS);
+    fork
+      bist_check_end(start_sclk, cycles, "one memory of each size");
+      begin
+        #(release_edge + 0.5 - $realtime);
+        llr_quiet = 1'b0;
+      end
+      header_on_edge(release_edge, LINK_TAKE_EDGE, a, 0, reception ? symbol_start(a, 14) + 8000 : symbol_start(a, 1) + 2000);
+    join
+    check_fail_flags(10'h000, "one memory of each size");
+    spi_expect(REG_BIST_MASK, mask[7:0], 8'hFF, "after the test");
+    spi_expect(REG_BIST_CTRL, 8'(mask[9:8]), 8'hFF, "after the test");
+
+    // reception from that header
+    wait_word(symbol_start(a, 1) + 1000);
+    check_status(ST_SLOT_START, 8'hFF, "first header after the test");
+    spi_expect(REG_MOD_CURRENT, 8'(case_mod[0]), 8'hFF, "first header after the test");
+    wait_play();
+    if (!reception) begin
+      note("block 0 after the test is compared in the long regression (+reception)");
+      return;
+    end
+    wait_llr_done();
+    if (block_starts != 1)
+      error($sformatf("%0d block starts, expected 1", block_starts));
+    check_status(ST_SLOT_START, 8'hFF & ~ST_BLOCK_DONE, "block 0 after the test");
+    check_lock_register(1'b1, "block 0 after the test");
+  endtask
+
+  // A test of the symbol buffers and pilot histories with one read bit stuck in the memory
+  // that +stuck_memory names. Only that memory may fail. An empty mask then clears the flags.
+  task automatic run_bist_stuck();
+    string name;
+    int stuck;
+    logic [9:0] mask;
+    logic [9:0] expected;
+
+    watchdog_ns = 500_000.0;
+    chip_reset();
+    name = "";
+    void'($value$plusargs("stuck_memory=%s", name));
+    stuck = memory_bit(name);
+    mask = MASK_SYMBOL_AND_PILOT;
+    if (stuck < 0 || !mask[stuck]) begin
+      error($sformatf("+stuck_memory=%s names no memory of mask %03h", name, mask));
+      return;
+    end
+    expected = '0;
+    expected[stuck] = 1'b1;
+
+    // the whole test, and one fail flag
+    bist_start(mask);
+    note($sformatf("test of mask %03h with a bit of %s stuck", mask, name));
+    bist_check_end(last_write_edge_time, bist_cycles(mask), "symbol buffers and pilot histories");
+    check_fail_flags(expected, "stuck bit");
+
+    // the next start clears DONE and the flags, and an empty mask ends after 16 cycles
+    bist_start(10'h000);
+    note("test of an empty mask");
+    spi_expect(REG_BIST_STATUS, BIST_DONE, 8'hFF, "empty mask");
+    check_fail_flags(10'h000, "empty mask");
+  endtask
+
+  // rst_n in mid-test, after a memory has failed, and a short test after it
+  task automatic run_bist_reset();
+    string name;
+    int stuck;
+    int short_bit;
+    logic [9:0] short_mask;
+    logic [9:0] expected;
+    realtime start_sclk;
+
+    watchdog_ns = 500_000.0;
+    chip_reset();
+    name = "";
+    void'($value$plusargs("stuck_memory=%s", name));
+    stuck = memory_bit(name);
+    if (stuck < 0) begin
+      error($sformatf("+stuck_memory=%s names no memory", name));
+      return;
+    end
+    expected = '0;
+    expected[stuck] = 1'b1;
+
+    // The first pass has read every word as 0 and as 1 by 5 N + 16 cycles, so the stuck bit
+    // has failed by then, whichever its value.
+    bist_start(MASK_ALL);
+    start_sclk = last_write_edge_time;
+    note($sformatf("test of every memory with a bit of %s stuck", name));
+    #(start_sclk + (5 * 2048 + 16 + WRITE_CORE_EDGE) * core_period_ns - $realtime);
+    spi_expect(REG_BIST_STATUS, BIST_BUSY, 8'hFF, "before rst_n");
+    spi_expect(REG_BIST_MASK, MASK_ALL[7:0], 8'hFF, "before rst_n");
+    spi_expect(REG_BIST_CTRL, 8'(MASK_ALL[9:8]), 8'hFF, "before rst_n");
+    check_fail_flags(expected, "before rst_n");
+
+    // pulse rst_n
+    rst_assert();
+    rst_release(release_instant($realtime + RST_LOW_NS));
+    note("rst_n pulsed in mid-test");
+    spi_expect(REG_BIST_STATUS, 8'h00, 8'hFF, "after rst_n");
+    spi_expect(REG_BIST_MASK, 8'h00, 8'hFF, "after rst_n");
+    spi_expect(REG_BIST_CTRL, 8'h00, 8'hFF, "after rst_n");
+    check_fail_flags(10'h000, "after rst_n");
+
+    // read-only registers of the test ignore writes
+    spi_write(REG_BIST_STATUS, 8'hFF);
+    spi_write(REG_BIST_FAIL_LO, 8'hFF);
+    spi_write(REG_BIST_FAIL_HI, 8'hFF);
+    spi_expect(REG_BIST_STATUS, 8'h00, 8'hFF, "after a write");
+    check_fail_flags(10'h000, "after a write");
+
+    // a short test of a pilot history that is not stuck
+    short_bit = (stuck == 9) ? 8 : 9;
+    short_mask = '0;
+    short_mask[short_bit] = 1'b1;
+    bist_start(short_mask);
+    note($sformatf("test of %s", memory_names[short_bit]));
+    spi_expect(REG_BIST_STATUS, BIST_BUSY, 8'hFF, "short test");
+    bist_check_end(last_write_edge_time, bist_cycles(short_mask), "short test after rst_n");
+    check_fail_flags(10'h000, "short test after rst_n");
+  endtask
+
+  // all ten memories, for the long regression
+  task automatic run_bist_all();
+    watchdog_ns = 1_000_000.0;
+    chip_reset();
+    bist_start(MASK_ALL);
+    note("test of every memory");
+    spi_expect(REG_BIST_STATUS, BIST_BUSY, 8'hFF, "every memory");
+    bist_check_end(last_write_edge_time, bist_cycles(MASK_ALL), "every memory");
+    check_fail_flags(10'h000, "every memory");
+  endtask
+
+  // -------------------------------------------------------------------------------------
   // run selection
 
   task automatic finish_run();
@@ -1831,6 +2148,10 @@ module demod_tb;
       "test_mode": run_test_mode();
       "from_reset": run_from_reset();
       "pin_reset": run_pin_reset();
+      "bist": run_bist();
+      "bist_stuck": run_bist_stuck();
+      "bist_reset": run_bist_reset();
+      "bist_all": run_bist_all();
       default: error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

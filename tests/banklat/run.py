@@ -29,7 +29,6 @@ bench = design["bench"]
 build = os.path.abspath(os.environ.get("BANKLAT_BUILD", "build/banklat"))
 crossbar = os.environ.get("CROSSBAR", "")
 period = design["clocks"][0]["period_ns"]
-kit = os.path.join(os.environ.get("PDK_ROOT", ""), "ihp-sg13g2/libs.ref/sg13g2_sram/verilog")
 
 sources = list(design["files"])
 if crossbar:
@@ -37,9 +36,7 @@ if crossbar:
         fail("no crossbar source %s" % crossbar)
     sources = [crossbar if source == "rtl/bank_crossbar.sv" else source for source in sources]
     say("crossbar taken from %s" % crossbar)
-models = [os.path.join(kit, "RM_IHPSG13_1P_%dx64_c2_bm_bist.v" % words) for words in (512, 1024, 2048)]
-models.append(os.path.join(kit, "RM_IHPSG13_1P_core_behavioral_bm_bist.v"))
-models.append("tests/models/cells.sv")
+models = ["tests/models/sram_macros.sv", "tests/models/cells.sv"]
 for path in models + sources + bench["files"]:
     if not os.path.isfile(path):
         fail("no source %s" % path)

@@ -3,8 +3,6 @@
 cd "$(dirname "$0")/../.." || exit 1
 root=$(pwd)
 build=$root/build/regress
-kit_views=${FLOW_HOME:-}/platforms/ihp-sg13g2/verilog
-kit_core=${PDK_ROOT:-}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 limit=${REGRESS_RUN_LIMIT:-600}
 start=$SECONDS
 mkdir -p "$build"
@@ -14,18 +12,15 @@ fail() {
   exit 1
 }
 
-# check the kit's SRAM models and the regression's pad and cell models
-models=()
-for words in 1024 2048 512; do
-  models+=("$kit_views/RM_IHPSG13_1P_${words}x64_c2_bm_bist.v")
-done
-models+=("$kit_core" tests/models/cells.sv)
+# check the SRAM, pad and cell models
+models=(tests/models/sram_macros.sv tests/models/cells.sv)
 for model in "${models[@]}"; do
-  [ -f "$model" ] || fail "no SRAM model $model"
+  [ -f "$model" ] || fail "no model $model"
 done
 
 # list the runs: the sign-off bench, then every modulation from reset over a whole slot,
-# then the 16QAM slot with the link paused 4 to 28 link cycles in symbol 2
+# then the 16QAM slot with the link paused 4 to 28 link cycles in symbol 2, then a memory
+# test of all ten macros
 mapfile -t bench_runs < <(python3 -c '
 import json
 for plusargs in json.load(open("design.json"))["bench"]["plusargs"]:
@@ -38,6 +33,7 @@ done
 for pause in 4 8 12 16 20 24 28; do
   runs+=("+test=from_reset +case=a_qam16_k2_s21 +pause=$pause")
 done
+runs+=("+test=bist_all" "+test=bist +reception")
 echo "regress: ${#runs[@]} runs, built and logged in $build"
 
 # build the bench as the sign-off bench check does

@@ -99,13 +99,10 @@ if [ "$delayed" -eq 0 ]; then
   exit 1
 fi
 
-# list the kit's models, the netlist and the testbench
+# list the models, the netlist and the testbench
 list=$build/$mode.f
 {
-  for depth in 512 1024 2048; do
-    echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_${depth}x64_c2_bm_bist.v"
-  done
-  echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+  echo "tests/models/sram_macros.sv"
   echo "$kit/sg13g2_io/verilog/sg13g2_io.v"
   echo "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
   echo "$models"

@@ -11,7 +11,7 @@ mkdir -p "$build"
 # CROSSBAR may name another crossbar source, to see the latency check fail
 crossbar=${CROSSBAR:-$rtl/bank_crossbar.sv}
 
-# list the sources and the kit's SRAM and cell models
+# list the sources, the SRAM models and the kit's cell models
 list="$build/dint.f"
 {
   echo "$rtl/demod_pkg.sv"
@@ -20,8 +20,7 @@ list="$build/dint.f"
   echo "$crossbar"
   echo "$rtl/deinterleaver.sv"
   echo "$root/tests/unit/deinterleaver_tb.sv"
-  echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_2048x64_c2_bm_bist.v"
-  echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+  echo "$root/tests/models/sram_macros.sv"
   echo "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
   echo "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
 } > "$list"

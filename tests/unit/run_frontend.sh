@@ -22,9 +22,7 @@ sources=(
   "$rtl/pilot_estimator.sv"
   "$rtl/symbol_buffer.sv"
   "$root/tests/unit/frontend_tb.sv"
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v"
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+  "$root/tests/models/sram_macros.sv"
   "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
   "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
 )

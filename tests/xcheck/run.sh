@@ -40,13 +40,10 @@ if [ "$mode" = bad ]; then
   rtl=$(for file in $rtl; do echo "$build/bad/$(basename "$file")"; done)
 fi
 
-# list the kit's models, the RTL and the testbench
+# list the models, the RTL and the testbench
 list=$build/$mode.f
 {
-  for depth in 512 1024 2048; do
-    echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_${depth}x64_c2_bm_bist.v"
-  done
-  echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+  echo "tests/models/sram_macros.sv"
   echo "$kit/sg13g2_io/verilog/sg13g2_io.v"
   echo "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
   echo "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"

@@ -94,6 +94,10 @@ regression `make regress` runs them; `make signoff` runs the regression, and CI 
 | `pin_reset` | yes | `rst_n` pulled in mid-slot while block 0 is sent, every output at 0, the slot after the release equal to the model, the first link edge and SPI frame allowed after each reset |
 | `spi` | yes | SPI frames, early `spi_cs_n`, `rst_n` released mid-frame, the first transfer after `rst_n` |
 | `test_mode` | yes | the capture mode at 20 MHz, and a reset with `core_clk` held under traffic |
+| `bist` | yes | memory test of one macro of each size started while a slot is received, `DONE` read just before and just after W + L, the datapath held with lock lost, writes to `BIST_MASK` and `BIST_CTRL` ignored, `CTRL.DATAPATH_RESET` set and cleared in mid-test, and the next slot's header taken on the first link edge allowed; with `+reception`, which only `make regress` gives, block 0 of that slot is compared with the model |
+| `bist_stuck +stuck_memory=NAME +stuck_bit=N +stuck_value=V` | yes | a read bit of one macro stuck in the SRAM model (`u_symbol_buf1` in the sign-off bench) and only that macro's fail flag set in a test of five, then an empty mask that clears the flags |
+| `bist_reset +stuck_memory=NAME +stuck_bit=N +stuck_value=V` | yes | `rst_n` in a test of all ten macros after `u_pilot_hist0` has failed, the test's registers at 0 after it, and a test of the other pilot history with no fail |
+| `bist_all` | no | memory test of all ten macros with no fail; `make regress` runs it |
 | `from_reset +case=NAME [+pause=N]` | no | one whole slot from reset, every LLR pair compared; `make regress` runs BPSK, QPSK and 16QAM, and the 16QAM slot at eight link pauses |
 
 The slots of `modes` and `link_reset` pause the link for a few link cycles, so that over the
