@@ -35,6 +35,7 @@ check unit-frontend tests/unit/run_frontend.sh
 check unit-backend tests/unit/run_backend.sh
 check unit-deinterleaver tests/unit/run_deinterleaver.sh
 check unit-spi tests/unit/run_spi.sh
+check unit-bist tests/unit/run_bist.sh
 
 # sign-off of the RTL and the bench
 check signoff-rtl signoff_check signoff/demod.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/ci
