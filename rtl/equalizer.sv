@@ -151,4 +151,9 @@ module equalizer
     end
   end
 
+  // check that no item outlives a reset
+  // The property is clocked by the release itself. In test mode this reset is the rst_n pin,
+  // and core_clk may be held low throughout it, so no clock edge need fall inside the reset.
+  assert property (@(posedge rst_n) !prepare_valid && !multiply_valid && !dm_valid);
+
 endmodule
