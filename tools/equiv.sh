@@ -27,9 +27,10 @@ case $mode in
 esac
 
 # resolve real paths
-# eqcheck refuses a path through a symbolic link, and build/ may be one.
-[ -d build ] || fail "no build folder"
-build=$(cd build && pwd -P)
+# eqcheck refuses a path through a symbolic link, and build/ may be one. EQUIV_ROOT names another
+# folder that holds flow/, for a trial beside build/.
+[ -d "${EQUIV_ROOT:-build}" ] || fail "no build folder ${EQUIV_ROOT:-build}"
+build=$(cd "${EQUIV_ROOT:-build}" && pwd -P)
 kit=$(cd "${FLOW_HOME:-}/platforms/ihp-sg13g2/lib" 2>/dev/null && pwd -P) || fail "no kit views under \$FLOW_HOME"
 hints=$build/flow/synth/hints
 if [ "$mode" = synth ]; then
