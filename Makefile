@@ -3,6 +3,8 @@ include tools/tools.mk
 
 DESIGN := demod_chip
 BUILD := build/flow
+# The layout scripts take their results folder from FLOW_RESULTS, so a trial with BUILD=... keeps to it.
+export FLOW_RESULTS := $(BUILD)
 RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 KIT_VIEWS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 SRAM_VIEWS := $(foreach words,512 1024 2048,$(BUILD)/views/RM_IHPSG13_1P_$(words)x64_c2_bm_bist_slow_1p08V_125C.lib)
@@ -59,7 +61,7 @@ $(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/floorplan/inputs.sha256
 
 # global placement, scan chains, repair and legal placement
 $(BUILD)/place/inputs.sha256: FORCE | $(BUILD)/floorplan/$(DESIGN).odb
-	$(call stamp,$(BUILD)/floorplan/$(DESIGN).odb $(LAYOUT_SETTINGS) flow/place.tcl flow/scan.tcl,$(PNR))
+	$(call stamp,$(BUILD)/floorplan/$(DESIGN).odb $(LAYOUT_SETTINGS) flow/place.tcl flow/scan.tcl flow/spares.tcl,$(PNR))
 
 $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha256
 	$(PNR) -log $(@D)/place.log flow/place.tcl > /dev/null || { tail -20 $(@D)/place.log; exit 1; }
@@ -167,6 +169,7 @@ $(BUILD)/finish/$(DESIGN).odb: $(BUILD)/finish/inputs.sha256
 	  TIMING_CORNER=$$corner openroad -no_splash -exit -threads 4 flow/timing.tcl > $(@D)/timing_$$corner.log 2>&1 \
 	    || { tail -20 $(@D)/timing_$$corner.log; exit 1; }; \
 	  grep '^timing: at' $(@D)/timing_$$corner.log; \
+	  $(CHECK_LOG) $(@D)/timing_$$corner.log > /dev/null || { $(CHECK_LOG) $(@D)/timing_$$corner.log; exit 1; }; \
 	done
 
 # functional ECO
@@ -264,6 +267,15 @@ doc/pad_list.rst: flow/padlist.tcl flow/pads.tcl $(BUILD)/floorplan/$(DESIGN).od
 	$(PNR) -log $(BUILD)/floorplan/padlist.log flow/padlist.tcl > /dev/null || { tail -20 $(BUILD)/floorplan/padlist.log; exit 1; }
 	@grep '^padlist:' $(BUILD)/floorplan/padlist.log
 
+# spare-cell list from the finished layout
+.PHONY: spares-list
+spares-list: doc/spare_cells.rst
+
+doc/spare_cells.rst: flow/spare_list.tcl flow/settings.tcl $(BUILD)/finish/$(DESIGN).odb
+	FLOW_RESULTS=$(BUILD) openroad -no_splash -exit -threads 4 flow/spare_list.tcl > $(BUILD)/finish/spare_list.log 2>&1 \
+	  || { tail -20 $(BUILD)/finish/spare_list.log; exit 1; }
+	@grep '^spares-list:' $(BUILD)/finish/spare_list.log
+
 # floorplan check of the placed design
 check-floorplan: $(BUILD)/place/$(DESIGN).odb
 	@$(PNR) -log $(BUILD)/place/check.log flow/check_floorplan.tcl > /dev/null; status=$$?; \
@@ -325,6 +337,7 @@ bank-paths: $(BUILD)/finish/$(DESIGN).odb
 	  TIMING_CORNER=$$corner openroad -no_splash -exit -threads 4 flow/bank_paths.tcl > $(BUILD)/finish/bank_paths_$$corner.log 2>&1 \
 	    || { status=1; tail -5 $(BUILD)/finish/bank_paths_$$corner.log; }; \
 	  grep '^bank_paths:' $(BUILD)/finish/bank_paths_$$corner.log; \
+	  $(CHECK_LOG) $(BUILD)/finish/bank_paths_$$corner.log > /dev/null || { $(CHECK_LOG) $(BUILD)/finish/bank_paths_$$corner.log; status=1; }; \
 	done; exit $$status
 
 # DC current density of the supply nets against the technology LEF's limits
@@ -334,7 +347,7 @@ em:
 	python3 tests/em/check_em.py $(SIGNOFF_RUN)
 
 # unit tests, each on its own testbench
-.PHONY: unit-frontend unit-backend unit-deinterleaver unit-spi
+.PHONY: unit-frontend unit-backend unit-deinterleaver unit-spi unit-bist
 unit-frontend:
 	SIM='$(SIM)' SIM_COMPILE='$(SIM_COMPILE)' tests/unit/run_frontend.sh
 
@@ -346,6 +359,9 @@ unit-deinterleaver:
 
 unit-spi:
 	SIM='$(SIM)' SIM_COMPILE='$(SIM_COMPILE)' tests/unit/run_spi.sh
+
+unit-bist:
+	SIM='$(SIM)' SIM_COMPILE='$(SIM_COMPILE)' tests/unit/run_bist.sh
 
 # bank latency assertions over every testbench run, with the count of checked reads per bank
 .PHONY: bank-latency
@@ -383,7 +399,7 @@ VIEW_FILES := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v
 
 # check every view against the pad list and the signed-off run
 views: $(VIEW_FILES)
-	@openroad -no_splash -exit -threads 4 flow/check_views.tcl > $(VIEWS)/check.log 2>&1; status=$$?; \
+	@$(PNR) flow/check_views.tcl > $(VIEWS)/check.log 2>&1; status=$$?; \
 	  grep '^views:' $(VIEWS)/check.log; [ $$status -eq 0 ] && grep -q '^views: read-back PASS' $(VIEWS)/check.log
 	@python3 flow/check_views.py $(VIEWS) $(VIEWS_SIGNOFF)
 
@@ -399,6 +415,7 @@ $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.spef $(VIEW_DATABASE) flow/settin
 	TIMING_CORNER=$* openroad -no_splash -exit -threads 4 flow/views_timing.tcl > $(VIEWS)/timing_$*.log 2>&1 \
 	  || { tail -20 $(VIEWS)/timing_$*.log; exit 1; }
 	@grep '^views:' $(VIEWS)/timing_$*.log
+	@$(CHECK_LOG) $(VIEWS)/timing_$*.log > /dev/null || { $(CHECK_LOG) $(VIEWS)/timing_$*.log; exit 1; }
 
 # GDS with seal ring and fill, and each mode's constraints, as sign-off read them
 $(VIEWS)/$(DESIGN).gds: $(VIEW_GDS)

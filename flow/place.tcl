@@ -18,6 +18,11 @@ stitch_scan_chains
 # place again for timing
 global_placement -timing_driven -density $place_density -skip_initial_place
 
+# add the spare cells
+# They come after the stitching, so that no spare flop joins a chain, and before repair, which
+# buffers the core reset net that their flops add to.
+source flow/spares.tcl
+
 # repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design

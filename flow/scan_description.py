@@ -385,6 +385,17 @@ def main():
     if scan_flops != on_chains:
         fail(f"{len(scan_flops - on_chains)} scan flops are on no chain")
 
+    # keep the spare flops off the chains
+    # Spare flops are the only flops without a scan input, and no chain may pass through one.
+    plain_flops = {name for name, (master, pins) in cells.items() if master.startswith("sg13g2_df") and "SCD" not in pins}
+    spare_flops = {name for name in plain_flops if name.startswith("spare_")}
+    if plain_flops != spare_flops:
+        fail(f"{len(plain_flops - spare_flops)} flops without a scan input are no spares, such as {min(plain_flops - spare_flops)}")
+    spares_on_chains = {name for name in on_chains if name.startswith("spare_")}
+    if spares_on_chains:
+        fail(f"{len(spares_on_chains)} spare cells are on a chain, such as {min(spares_on_chains)}")
+    print(f"scan-description: {len(spare_flops)} spare flops, none on a chain")
+
     # write the description
     digest = hashlib.sha256(Path(netlist).read_bytes()).hexdigest()
     lines = [

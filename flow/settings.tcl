@@ -60,6 +60,30 @@ set keepout_size 400.0
 # placement
 set place_density 0.60
 
+# spare cells
+# A group holds the gates that metal-only fixes need and one reset flop. The gate inputs and the
+# flop's D are tied low, and each tie cell drives at most Liberty's fanout limit. The 520 um grid
+# leaves 19 groups on the rows of this floorplan, and the four units' groups come on top.
+set spare_cells {
+  nand sg13g2_nand2_2 4
+  nor sg13g2_nor2_2 4
+  inv sg13g2_inv_2 4
+  buf sg13g2_buf_2 3
+  mux sg13g2_mux2_1 3
+  xor sg13g2_xor2_1 2
+  flop sg13g2_dfrbp_1 1
+}
+set spare_tie sg13g2_tielo
+set spare_tie_fanout 8
+set spare_tiers 3
+set spare_pitch 520.0
+set spare_units {
+  equalizer u_core.u_equalizer
+  demapper u_core.u_demapper
+  crossbar u_core.u_deinterleaver.u_bank_crossbar
+  registers u_core.u_reg_file
+}
+
 # clock tree
 # Liberty's fanout limit of 8 binds the leaves of the tree too. The SRAMs are clocked about
 # 0.8 ns before their pin-edge register rows to meet their input hold, which also widens every
