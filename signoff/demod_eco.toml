@@ -1,9 +1,24 @@
 # Abingdon-DEMOD functional ECO sign-off configuration
 # The ECO keeps the specification's limits, so this file includes the locked limits of the chip,
 # and its name is a variant of the chip's. The layout is the one that make eco-functional builds
-# from eco/series, and the frozen check compares it with the released layout of route-3.
+# from eco/series, and the frozen check compares it with the released layout that the same
+# build made, route-6 of release 1.2.
 include = ["signoff/demod.limits.toml", "signoff/demod.common.toml"]
 name = "demod-eco"
+
+# The ECO's own goals: timing stays met at both corners, and a fix grows the standard cells by
+# at most 1% over release 1.2's 787,210 um2 (run record6), spares included.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 795082
 
 [files]
 synth = "build/eco/synth/demod_chip.v"
