@@ -1053,10 +1053,13 @@ Known weaknesses
   ran at the link peaks only. It leaves out link pauses, sequence errors, block restarts, a
   datapath reset inside a block and the inside of the crossbar (*Deinterleaver schedule cycle
   model*, section What the model leaves out).
-* The fix for the SRAM input hold (early macro clock or delay cells) is not chosen yet. Run
-  place-1 shows -0.694 ns of hold slack at the SRAM data inputs with ideal clocks.
 * The unit cell counts come from synthesis of each unit alone, and only the interpolator's
-  is kept in a run record. The SPI, register file and control logic were not synthesized
-  alone.
-* The area and utilization figures come from placement. No run with a clock tree, routing
-  or sign-off has been recorded yet, so the routed figures are not known.
+  and the memory test's are kept in records. The SPI, register file and control logic were
+  not synthesized alone.
+* The checkerboard of the memory test assumes the usual bit interleave of the two words of a
+  row, because the SRAM views give no map of the cells. The test does not cover data
+  retention or the ``A_DLY`` setting, and it screens the access time only at the
+  ``core_clk`` that the tester applies.
+* The testbench sees the end of a memory test through SPI frames, which bound ``DONE`` to
+  about 200 cycles. The length L is checked exactly only by the unit test of the memory test,
+  and at the pins by the first link header taken after the datapath's release.
