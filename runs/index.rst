@@ -45,4 +45,23 @@ clean2      SIGNOFF PASS of route-5    +0.603            0         +0.085 (fast)
             at the release bars,
             make signoff, clean clone
 extra6      extra DRC rules, route-5   n/a               n/a       n/a                    n/a        0              n/a                    signoff_release2.rst
+pads-1      GDS, three east I/O        +0.508            0         +0.084 (fast)          3 tracks   router 0       0.742 mm2 + 3.550 mm2  pads_east.rst
+            supply pairs
+spares-1    GDS, 23 spare-cell groups  +0.715            0         +0.086 (fast)          4 tracks   router 0       0.750 mm2 + 3.550 mm2  spares_first.rst
+mutants-3   mutation check, reset      n/a               n/a       n/a                    n/a        n/a            n/a                    mutants_third.rst
+            assertion
+review-1    checks of the release 1.1  n/a               n/a       n/a                    n/a        n/a            n/a                    review_checks.rst
+            review, each seen to fail
+cts-1       clock stage of release     +0.302            0         +0.100 (fast)          n/a        n/a            n/a                    cts_corners.rst
+            1.1, LLR slack by session
+route-6     GDS, memory test, east     +0.534            0         +0.007 (fast, shift)   10 tracks  router 0       0.787 mm2 + 3.550 mm2  signoff_release3.rst
+            pads, spare cells
+record6     sign-off figures of        +0.534            0         +0.007 (fast, shift)   n/a        not run        0.787 mm2 + 3.550 mm2  signoff_release3.rst
+            route-6, recorded
+monitor-4   keep-out fill removed,     n/a               n/a       n/a                    n/a        not run        n/a                    integration notes
+            route-6
+clean3      SIGNOFF PASS of route-6    +0.534            0         +0.007 (fast, shift)   10 tracks  0              0.787 mm2 + 3.550 mm2  signoff_release3.rst
+            at the release bars,
+            make signoff, clean clone
+extra7      extra DRC rules, route-6   n/a               n/a       n/a                    n/a        0              n/a                    signoff_release3.rst
 ==========  =========================  ================  ========  =====================  =========  =============  =====================  =================

@@ -144,11 +144,35 @@ Branch coverage                          99.761 %     99.761 %
 ``rtl_simulation_s``                     32.7 s       33.9 s
 =======================================  ===========  ==========================
 
+The draw of release 1.2
+-----------------------
+
+The memory test added modules and expressions, so sign-off draws a new set over the release
+1.2 RTL (commit 550a848). The mutation check of run clean3 on that commit caught 28 of 30 in
+the general draw and 19 of 20 in the control draw, one of them proved equivalent, as did CI's
+on the same commit. Three survive::
+
+    4,all,survived,,rtl/equalizer.sv:59: u_core.u_equalizer.prepare_valid is never reset
+    14,all,survived,,rtl/sync_2ff.sv:13: u_core.u_reg_file.u_rd_sync.meta is never reset
+    102,control,survived,,"rtl/subcarrier_sorter.sv:127: u_core.u_symbol_buffer.sbw_ready stuck at 1 ..."
+
+Mutant 4 is mutant 3 of the earlier draw and mutant 102 is mutant 99, both as above. The
+deinterleaver's frees flag (mutant 29) is no longer drawn. Mutant 14 is new. Without its reset
+the first stage of the read request's synchronizer can hold a 1 through ``rst_n``, so one read
+strobe follows the release and loads the read holding register with the register that the
+held read address names. No pin shows it: the holding register
+reaches ``spi_miso`` only in the data byte of a read frame, and every read frame first
+toggles the request, which loads the register again before its first bit leaves. The
+simulation starts from zeros, where the stage holds 0 anyway, and sign-off's proof did not
+decide within its minute. No test was written for it. A run from a random start state would
+set the stage, but the register's value still never leaves the chip.
+
 Open points
 -----------
 
-- Sign-off still lists mutants 3, 29 and 99 as survivors, because its mutant runs hold no
-  assertions and the interlocks cannot act at the pins.
+- Sign-off still lists the equalizer's valid and the sorter's wait as survivors (mutants 4 and
+  102 of the release 1.2 draw), because its mutant runs hold no assertions and the interlock
+  cannot act at the pins, and mutant 14 survives without a test because no pin can show it.
 - The assertion catches mutant 3 only when a test-mode reset with ``core_clk`` held finds an item
   in the equalizer. Run ``test_mode`` does so at word 251 of symbol 2 today, but no cover point
   counts it, so a change of the bench's timing or of the pipeline's latency could leave the
