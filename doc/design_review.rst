@@ -265,7 +265,7 @@ them, and one of them found a fault in the design, case 22, which is fixed.
      - No design change. Run test_mode sends traffic, pulls ``rst_n`` with ``core_clk`` held
        in mid-symbol, and checks that lock stays 0 and no LLR pair leaves after the release.
        Mutant 3 still passes, because the demapper drops the stale item before a slot start,
-       so no pin changes.
+       so no pin changes. Release 1.2 adds an assertion that fails on it (case 54).
      - testbench run test_mode, fault ``lock_unreset``
    * - 28
      - *Abingdon-DEMOD interface* promised that ``CTRL.DATAPATH_RESET`` restarts the block
@@ -295,14 +295,246 @@ them, and one of them found a fault in the design, case 22, which is fixed.
        stand 25.7 um from the seal ring (release 1.1). The core is unchanged.
      - run extra6, the kit's extra rules on the GDS of release 1.1
 
+A reading of release 1.1 as a hand-off to the package and test teams found two gaps that
+stop a tape-out (cases 31 and 33). The plan of release 1.2 that closes them (memory test, a
+new east side of the pad ring, spare cells) was read against the requirements, the released
+design and the SRAM views before its RTL was written (cases 32 and 34 to 40), and its written
+sections of the specification and the interface were read again by a reader with no part in
+them while the RTL was being written (cases 41 to 46). Release 1.2 carries every fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 31
+     - All 11 LLR outputs falling on one ``llr_clk`` edge at the fast corner with two east
+       ``IOVSS`` pads gave 0.58 V of ground bounce at 3 nH a supply pad, 1.46 times the
+       receiver's 0.4 V margin, and the decision was left to the package team.
+     - serious
+     - Three ``IOVSS`` and three ``IOVDD`` pads stand among the east outputs, the east core pair
+       moving to the south side. The estimate shares each output between its nearest supply
+       pads by position. The package notes require 2.0 nH per east I/O supply path, which gives
+       0.71 of the margin (1.06 at 3 nH).
+     - ``tests/sso/estimate.py`` on the pad list of run pads-1, package notes, static IR drop
+   * - 32
+     - With a new supply pair at the south end of the east side, the six northern outputs would
+       stand 1.1 to 1.6 mm of ring rail from it, and an estimate that counts every east pad
+       alike hides that.
+     - serious
+     - Every output has a supply pair within two pad pitches, and the estimate weighs the pads
+       by position.
+     - pad list, ``tests/sso/estimate.py``
+   * - 33
+     - Every ``A_BIST_*`` pin of the ten macros was tied to 0. A stuck bit in a deinterleaver
+       bank would ship and corrupt one soft bit in every block.
+     - serious
+     - Memory BIST (``mem_bist``): March C- with solid and checkerboard backgrounds and a
+       bit-mask pass over the macros of a start mask, one fail flag per macro, started and read
+       over SPI.
+     - unit test ``make unit-bist``, testbench runs bist, bist_stuck and bist_reset, faults
+       ``bist_stuck_bit`` and ``bist_compare_tied``
+   * - 34
+     - ``A_DOUT`` has a timing arc from ``A_CLK`` only and the BIST inputs are checked against
+       ``A_BIST_CLK``. With ``A_BIST_CLK`` on the main tree and ``A_CLK`` on the early tap, a
+       BIST read starts about 1 ns later than any report shows, and the BIST inputs lose the
+       early clock's hold.
+     - serious
+     - ``A_BIST_CLK`` is tied to the ``A_CLK`` net and hangs on the same early tap. The
+       bank-path check fails when the two pins of a macro arrive more than 10 ps apart: moved
+       to a leaf of the main tree, bank 3's ``A_BIST_CLK`` arrived 0.92 ns late and its BIST
+       inputs missed hold by 0.684 ns, and the check failed.
+     - ``make bank-paths``, sign-off hold at both corners
+   * - 35
+     - The SRAM wrappers sit in units on the datapath reset. A test held in that reset would
+       end with done and no fail, and clearing ``CTRL.DATAPATH_RESET`` in mid-test would
+       release the datapath onto macros still in BIST mode.
+     - serious
+     - The controller and the wrappers' BIST registers are on the core reset, the datapath is
+       held in reset while ``BUSY`` is 1, and the wrapper's hold gates ``A_MEN``. The macro's
+       rule (no access in the cycle before, of and after a change of ``A_BIST_EN``) is
+       checked by an assertion in each wrapper, and ``A_BIST_MEN`` is gated by ``scan_en``.
+     - testbench runs bist (``CTRL.DATAPATH_RESET`` set and cleared mid-test) and
+       bist_reset (``rst_n`` mid-test), wrapper assertions, unit test
+   * - 36
+     - Only the deinterleaver has a register that loads its macro's output in every cycle. A
+       stuck bit in a symbol-buffer or pilot-history macro would pass, because their output
+       registers load only when the datapath takes a word.
+     - serious
+     - Those wrappers compare ``A_DOUT`` with the expected word in the cycle after the read and
+       register the result in the fail flag. No 64-bit capture row is added.
+     - testbench run bist_stuck (``u_symbol_buf1``), fault ``bist_compare_tied``
+   * - 37
+     - A spare flop with a tied clock is an unclocked endpoint that the placement check stops
+       on, and one placed before the scan swap joins a chain with no clock.
+     - serious
+     - Spare flops are clocked from the ``core_clk`` net, reset from the core reset, and
+       inserted after the chains are stitched. They stand outside the chains, which the
+       specification and the scan description state.
+     - placement and floorplan checks, scan shift check, *Spare cells, first run*
+   * - 38
+     - Start, a ten-bit mask and ten fail bits do not fit one 8-bit register. A start written
+       before the low mask byte runs with the old mask, and a fail byte read before done can
+       still change.
+     - minor
+     - ``START`` is in ``BIST_CTRL``, written last. Mask writes are ignored while ``BUSY`` is 1,
+       and the interface tells the host to read ``DONE`` first.
+     - testbench run bist
+   * - 39
+     - A bench run that checks only done and no fail passes with a comparator tied to pass.
+     - minor
+     - The stuck-bit run is in the sign-off bench, with the stuck bit set through the SRAM
+       model by a plusarg, since the bench may not reach inside the design.
+     - testbench run bist_stuck, fault ``bist_compare_tied``
+   * - 40
+     - The east core pair traded for an I/O pair leaves the east side without a core supply
+       pad.
+     - minor
+     - Accepted. The core ring is fed from the other sides, and the supplies as a whole stay on
+       all four sides.
+     - static IR drop (run pads-1: 0.178% on ``VDD`` against 0.151% in release 1.1)
+   * - 41
+     - The written plan gave L = 26 N + 16 without saying where the 16 cycles go. The
+       timeline it described (hold at W, enable at W + 2, first operation at W + 4, enable
+       falling two cycles after the last operation and the hold two after that) ends at
+       W + 26 N + 7, so a testbench and an RTL written from it could disagree.
+     - serious
+     - *Abingdon-DEMOD specification*, section Memory test, gives the bus edges of a test
+       from W to W + L. The controller waits after the hold falls until W + 26 N + 16, so
+       the length does not depend on the compare pipeline.
+     - unit test (L exact at every size), testbench run bist (``DONE`` around W + L, the next
+       header on the first link edge after W + L + 2)
+   * - 42
+     - The first written checkerboard, bit i of word a equal to (i + a) mod 2, gives vertical
+       stripes in a macro with a column multiplexer of 2, where words 2r and 2r + 1 share a
+       row of cells.
+     - minor
+     - Every bit of word a is a[0] XOR a[1], a checkerboard under the usual bit interleave of
+       the two words of a row. The SRAM views give no cell map, which the specification
+       states.
+     - none beyond the March test itself: any background passes on good memory
+   * - 43
+     - The SRAM views give ``A_BIST_EN`` no timing check, so nothing times it.
+     - minor
+     - No constraint. It comes from a flop of the wrapper's row and changes only with both
+       enables 0 on the edge before, of and after the change, which the wrapper assertions
+       check, so it has a whole cycle to settle.
+     - wrapper assertions
+   * - 44
+     - The wrapper assertion would fire where the macro's rule cannot hold: at ``rst_n`` in
+       mid-test and in scan capture, where the row holds shifted data.
+     - minor
+     - The assertion is disabled during the core reset and applies to functional operation,
+       and the interface asks for ``rst_n`` after a scan test.
+     - testbench run bist_reset
+   * - 45
+     - The capture row of a deinterleaver bank, which the bank's comparator reads, would hold
+       0 through a test if it had a reset or a clock gate from the datapath, and every bank
+       would fail on good silicon.
+     - serious
+     - The row has neither, and the macro clocks are not gated. The bench's tests of the banks
+       pass with no fail.
+     - testbench run bist, ``make regress`` run bist_all
+   * - 46
+     - The wrapper's row clock was not stated. On the macro's early tap the BIST inputs would
+       miss their 1.05 ns hold at the slow corner by about 0.7 ns.
+     - minor
+     - The row is clocked from the core tree like the functional rows, about 0.8 ns after the
+       macro.
+     - ``make bank-paths`` (BIST inputs judged with the functional ones)
+
+A reading of release 1.1 as a hand-off to the package and test teams found the cases below in
+its checks and records. Release 1.2 carries each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 47
+     - The floorplan check passed any utilization from 40% to 60%.
+     - minor
+     - It holds the figure to 52% within one point and prints sign-off's whole-core figure
+       beside it. A database with the core 100 um lower (53.67%) fails it.
+     - ``make check-floorplan``, *Review of the release 1.1 checks*
+   * - 48
+     - The constraint log check caught only three messages, so a ``get_cells`` that matched
+       nothing, as after a renamed register, passed it.
+     - minor
+     - It catches every message of a query that matches nothing and of an exception left
+       empty, and refuses an empty log. A copy of the functional constraints with one register
+       renamed fails it. The per-corner timing, bank-path and view-timing logs are now checked
+       too.
+     - layout stages in CI and ``make signoff``, *Review of the release 1.1 checks*
+   * - 49
+     - The layout settings warn that a session with both corners reports the LLR port some
+       nanoseconds off, yet the clock stage repairs both corners in one session.
+     - minor
+     - No change of method. In the place-and-route tool the LLR slack of the two-corner session
+       equals that of a session with each corner alone, to the picosecond. The offset is
+       OpenROAD's (3 ns), and the clock stage now prints the LLR slack after its repair.
+     - *Clock-tree repair with both corners in one session*
+   * - 50
+     - The tools table listed steps run directly by OpenROAD with no reason, where the
+       requirements let an open tool stand in only for a step that the team's tools were seen
+       to fail at.
+     - minor
+     - Each such step was run once in the place-and-route tool. The views read-back passed
+       there and moved to it. For the others the table gives what was seen (a database it
+       cannot read, an extraction 19% higher than sign-off's).
+     - ``tools/README.rst`` and its log excerpts
+   * - 51
+     - The crossing reason for ``rst_n`` into the SPI logic said that ``rst_n`` is released
+       while ``spi_cs_n`` is high, but the interface allows a release in mid-frame and run spi
+       makes one.
+     - minor
+     - The reason now rests on the armed flag, which holds the frame logic until
+       ``spi_cs_n`` has been high, and on the toggles, which hold still until a whole frame
+       has been received.
+     - sign-off crossings check, testbench run spi
+   * - 52
+     - The functional ECO's sign-off configuration had no targets of its own and named route-3.
+     - minor
+     - It gives the ECO's own goals (timing met at both corners, cells within 1% of the
+       release) and compares with the layout of the build it comes from, release 1.2's.
+     - ``make eco-frozen`` in ``make signoff``
+   * - 53
+     - ``runs/signoff.csv`` held the cell area of route-4 beside the renewed figures of route-5.
+     - minor
+     - Every row is renewed from one run of the release 1.2 layout, named in the record.
+     - sign-off's record check at the release bars
+   * - 54
+     - Mutant 3, an equalizer valid that no reset clears, survived and was explained away.
+       Mutants 29 and 99 were caught only by unit tests.
+     - minor
+     - An assertion at each release of the datapath reset fails on mutant 3 in run test_mode.
+       Sign-off's mutation check removes RTL assertions, so it still counts the mutant as a
+       survivor. No stimulus that the interface allows makes either interlock of mutants 29
+       and 99 act, as the rates show.
+     - *Mutation check, equalizer reset and interlocks*
+   * - 55
+     - No run record listed a worst path.
+     - minor
+     - The record of the release 1.2 sign-off gives the five worst setup paths in func at the
+       slow corner and the five worst hold paths at the fast corner.
+     - *Whole sign-off of release 1.2*
+
 State of the checks
 -------------------
 
 Each run record named below holds the commands, the figures and what the run left out. Unless
-a row says otherwise, the results are those of run clean2, one ``make signoff`` at the release
-bars from a clean checkout of commit 977b34d (release 1.1, layout route-5), recorded in *Whole
-sign-off of release 1.1*. The testbench runs have no run record of their own, and their results come from the
-testbench's logs.
+a row says otherwise, the results are those of run clean3, one ``make signoff`` at the release
+bars from a clean checkout of commit 550a848 (release 1.2, layout route-6), recorded in *Whole
+sign-off of release 1.2*. The testbench runs have no run record of their own, and their results
+come from the testbench's logs.
 
 .. list-table::
    :header-rows: 1
@@ -315,78 +547,106 @@ testbench's logs.
      - *Deinterleaver schedule cycle model*
      - passes at every stride and the 16QAM, QPSK and BPSK link peaks, with no link FIFO or
        write queue overflow and no stale or overwritten soft bit
-   * - Testbench runs workload, modes, link_reset, sequence, datapath_reset, pin_reset, spi
-       and test_mode
-     - *Whole sign-off of release 1.1*
-     - every run passes, 32.7 s of simulation in all. Workload compares 69,120 LLR pairs,
-       link_reset 76,320 and pin_reset 4,100, all with no mismatch.
+   * - Testbench runs workload, modes, link_reset, sequence, datapath_reset, pin_reset, spi,
+       test_mode, bist, bist_stuck and bist_reset
+     - *Whole sign-off of release 1.2*
+     - every run passes, 40.3 s of simulation in all on a loaded machine. Workload compares
+       69,120 LLR pairs, link_reset 76,320 and pin_reset 4,100, all with no mismatch.
    * - Long regression
-     - *Link pacing and the long regression, first run*
-     - 18 runs passed in 273 s, with BPSK, QPSK and 16QAM over a whole slot from reset and
-       the 16QAM slot at eight link pauses
+     - *Whole sign-off of release 1.2*
+     - 23 runs passed in 419 s, with BPSK, QPSK and 16QAM over a whole slot from reset, the
+       16QAM slot at eight link pauses, a memory test of all ten macros and the slot after a
+       memory test compared with the model
+   * - Unit test of the memory test
+     - *Whole sign-off of release 1.2*
+     - passes in CI: the length at every size, done without fail, a stuck bit in one macro of
+       each size, the enable rule and writes ignored while busy
    * - Bank latency assertions
      - *Deinterleaver bank latency and bank paths*
      - 17,340 to 17,437 reads a bank returned in exactly 7 cycles, 14,526 of them beside a write
        to another bank
    * - Mutation check of the testbench
-     - *Mutation check, first survivors*, *Mutation check, interlock survivors*
-     - 27 of 30 mutants caught over all modules and 18 of 20 in control logic. Survivors 3, 11,
-       29, 99 and 110 remain; 29 and 99 fail the unit tests.
+     - *Mutation check, equalizer reset and interlocks*
+     - 28 of 30 mutants caught over all modules and 19 of 20 in control logic. Survivors 4, 14
+       and 102 remain; 4 fails the equalizer's reset assertion, 102 the front-end unit test.
    * - Faults planted by sign-off
-     - *Whole sign-off of release 1.1*
-     - each of the 18 faults failed the check or test that it names, in runs clean1 and
-       release1 (release 1.0) and clean2
+     - *Whole sign-off of release 1.2*
+     - each of the 20 faults failed the check or test that it names, in run clean3
    * - Four-state simulation from reset
      - *Unknown-state and scan shift checks, first run*
-     - passes, with no control output unknown after reset
+     - passes, with no control output unknown after reset (176,922 core cycles checked)
    * - Scan shift and capture of the finished netlist
      - *Abingdon-DEMOD integration notes*, section Scan
-     - passes on four chains of 1,637, 1,636, 1,640 and 1,633 flops. The capture leaves 512
-       flops fed by SRAM outputs unknown, all of them marked in the scan description.
+     - passes on four chains of 1,724, 1,724, 1,724 and 1,723 flops. The capture leaves 384
+       flops fed by SRAM outputs unknown, all of them among the 645 marked in the scan
+       description.
    * - Floorplan check
-     - *First placement*
-     - passes on the placed and the routed database, with 52.1% utilization and only
-       TopMetal1, TopMetal2 and TopVia2 shapes in the keep-out
+     - *Review of the release 1.1 checks*
+     - passes on the placed and the routed database, with 52.59% utilization routed (51.58%
+       of the whole core) and only TopMetal1, TopMetal2 and TopVia2 shapes in the keep-out
+   * - Bank paths and the SRAM clock pins
+     - *Whole sign-off of release 1.2*
+     - every bank path met at both corners: reads into the capture rows at least +1.635 ns
+       setup (slow), the SRAM and BIST inputs at least +0.100 ns hold (fast). Each of the ten
+       macros' ``A_CLK`` and ``A_BIST_CLK`` arrive together, and the check failed on a copy
+       with bank 3's ``A_BIST_CLK`` on the main tree.
    * - Timing ECO stage
      - *ECO stage and functional ECO, first runs*
-     - no violation at any corner or mode on route-4 and route-5, no cell added
+     - no violation at any corner or mode on route-6, no cell added
    * - Sign-off timing and electrical checks, in modes func, shift and capture
-     - *Whole sign-off of release 1.1*
-     - met at all three corners: setup +0.603 ns (func, slow), hold +0.085 ns (func, fast)
+     - *Whole sign-off of release 1.2*
+     - met at all three corners: setup +0.534 ns (func, slow), hold +0.007 ns (shift, fast)
    * - Static IR drop
-     - *Whole sign-off of release 1.1*
-     - 0.151% (1.81 mV) against 3%
+     - *Whole sign-off of release 1.2*
+     - 0.187% (2.24 mV) on ``VDD`` against 3%, with the core ring fed from three sides
    * - DRC and LVS
-     - *Whole sign-off of release 1.1*
+     - *Whole sign-off of release 1.2*
      - LVS clean. The kit's main and density decks clean, but for the Pad.fR markers inside
-       the pads, which sign-off does not count. The kit's extra rules clean (run extra6). On
-       release 1.0 they found 68 markers of the recommended Pad.dR, bond pad to seal ring
-       20.7 um against 25 um (run extra5), which the pad ring of release 1.1 meets at 25.7 um.
+       the pads, which sign-off does not count. The kit's extra rules clean (run extra7).
+   * - Switching estimate of the LLR port
+     - *LLR port supplies on the east side*
+     - 0.283 V at the fast corner and 2.0 nH per east I/O supply path, 0.71 of the
+       receiver's margin (0.425 V, 1.06, at 3 nH)
    * - Pad list generated from the pad-ring script
      - *Abingdon-DEMOD pad list*
      - generated by ``make padlist`` from the placed pad ring, with bond pad centres
+   * - Spare cells
+     - *Spare cells, first run*, *Abingdon-DEMOD spare cells*
+     - 23 groups, 598 cells and 7,261 um² in the finished database of route-6, and LVS clean
 
 
 Known weaknesses
 ----------------
 
-- The bank-latency assertions run wherever the crossbar's RTL is simulated (the testbench,
-  sign-off's bench, coverage and mutant runs, ``make bank-latency`` and ``make regress``), but
-  not in the gate-level simulations, whose netlists have no crossbar module.
-- Mutant 3 survives run test_mode with its reset under traffic, because the demapper drops the
-  stale item before a slot start. Mutants 29 and 99 fail only the unit tests, which sign-off's
-  mutation check does not run.
+- The bank-latency assertions and the equalizer's reset assertion run wherever the RTL is
+  simulated (the testbench, sign-off's bench and coverage runs, ``make bank-latency`` and
+  ``make regress``), but not in the gate-level simulations, whose netlists have no crossbar
+  module, nor in sign-off's mutant runs, which remove every assertion.
+- Mutants 4, 14 and 102 of the release 1.2 draw survive sign-off's mutation check. Mutant 4
+  (the equalizer's valid without reset) fails the reset assertion and mutant 102 (the sorter
+  not waiting for the symbol buffer) the front-end unit test, and no pin can show mutant 14
+  (*Mutation check, equalizer reset and interlocks*).
+- No sign-off bench run sets the fail flag of a deinterleaver bank's wrapper. The unit test of
+  the memory test and the planted fault ``bist_stuck_bit`` do, and two lines of that wrapper
+  stay uncovered in sign-off's coverage.
+- The testbench sees the end of a memory test through SPI frames, to about 200 cycles; the
+  length L is checked exactly only by the unit test.
 - The first link edge taken after ``rst_n`` comes from a release that crosses from
   ``core_clk`` into ``link_clk``, so at the pins it is known to one ``link_clk`` edge only;
   the testbench checks it for one phase of the two clocks.
-- The sign-off bench compares block 0 of the workload slot, to stay within its 40 s. The whole
-  16QAM slot at the link peak, and BPSK and QPSK over a whole slot from reset, run only in
-  ``make regress``, which ``make signoff`` runs and CI does not.
-- The simultaneous switching of the LLR port exceeds the receiver's noise margin at the
-  assumed 3 nH a supply pad (*Abingdon-DEMOD integration notes*, section Package). The pad ring
-  is unchanged, and the package team must confirm the inductance.
+- The sign-off bench compares block 0 of the workload slot, to stay within its 40 s, and took
+  40.3 s in run clean3 on a loaded machine. The whole 16QAM slot at the link peak, BPSK and
+  QPSK over a whole slot from reset, a test of all ten memories and the slot after a memory
+  test run only in ``make regress``, which ``make signoff`` runs and CI does not.
+- The LLR port's ground bounce stays within the receiver's margin only if the package gives
+  each east I/O supply path 2.0 nH or less (*Abingdon-DEMOD integration notes*, section
+  Package). At 3 nH it would be 1.06 times the margin.
 - The fill in the process-monitor keep-out stands in its own cell. When the test team inserts
-  the monitor and deletes that cell, the 800 um Activ window over the keep-out falls to 23.55%
-  against 25% (runs monitor-2 and monitor-3) until the monitor brings its own density.
+  the monitor and deletes that cell, the 800 um Activ window over the keep-out falls to 23.84%
+  against 25% (run monitor-4) until the monitor brings its own density.
+- The checkerboard of the memory test assumes the usual bit interleave of the SRAMs, whose
+  views give no cell map.
+- The test port logic of the memory test stands in each of the three SRAM wrappers, the same
+  but for the address width and the compare delay.
 - GatPoly has no fill; the dummy poly of the row fillers meets the kit's global minimum, which
   leaves little margin should the fillers be swapped for other cells.

@@ -262,9 +262,9 @@ pull resistor.
 Power
 -----
 
-The chip draws 37.9 mW on the sign-off workload of release 1.1 (run clean2), with the LLR
-port's 10 pF loads taking 17.1 mW of it. Release 1.0 drew 37.7 mW (run clean1, *Analyses of
-release 1.0*). The table below gives
+The chip draws 39.7 mW on the sign-off workload of release 1.2 (run clean3), with the LLR
+port's 10 pF loads taking 17.1 mW of it. Release 1.1 drew 37.9 mW (run clean2) and release 1.0
+37.7 mW (run clean1, *Analyses of release 1.0*). The table below gives
 the parts of the 39.8 mW of route-3's longer workload, sign-off's power check of run full5:
 the bench's workload test, 7.41 ms
 of mode func at the typical corner (1.2 V core, 3.3 V I/O, 25 C), with the activity of every
@@ -302,7 +302,9 @@ in section Package. Static IR drop on the core grid is 1.59 mV on ``VDD`` and 1.
 ``VSS`` (0.13%), and the worst DC current density of the grid is 0.143 of the technology
 LEF's limit. Both figures and their places are in *Analyses of the signed-off layout*. With
 the east core pair moved to the south side, the drop on the layout of run pads-1 is 2.13 mV
-on ``VDD`` (0.178%) and 1.87 mV on ``VSS``, against 1.81 mV (0.151%) for release 1.1.
+on ``VDD`` (0.178%) and 1.87 mV on ``VSS``, against 1.81 mV (0.151%) for release 1.1. On
+release 1.2 (run clean3, with the memory test and the spare cells) it is 2.24 mV on ``VDD``
+(0.187%) and 1.88 mV on ``VSS``, and the worst DC current density is 0.170 of the limit.
 
 
 Process-monitor keep-out
@@ -324,7 +326,7 @@ The released GDS fills the keep-out like the rest of the die with floating tiles
 800 um density windows over it meet the kit's minimum coverage. Those tiles stand alone in the
 cell ``fill_monitor_keepout``, placed once in ``demod_chip`` without a transformation. You
 must delete that instance and cell before the monitor goes in. The tile counts below are those
-of the release 1.1 GDS (run monitor-3), and equal those of release 1.0.
+of the release 1.2 GDS (run monitor-4), and equal those of releases 1.0 and 1.1.
 
 =========  ==========  =====
 Layer      GDS layer   Tiles
@@ -388,15 +390,17 @@ Density that the monitor must bring
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 With the keep-out's fill deleted and nothing put in its place, the 800 um window from
-(2,400, 400) to (3,200, 1,200) um holds 23.55% Activ on the release 1.1 GDS, against the kit's
-minimum of 25% for any 800 um window (rule AFil.g2). The window is 9,297 um² short. That part
+(2,400, 400) to (3,200, 1,200) um holds 23.84% Activ on the release 1.2 GDS, against the kit's
+minimum of 25% for any 800 um window (rule AFil.g2). The window is 7,444 um² short. That part
 of the keep-out which lies in the window is x = 2,864.96 to 3,200 um, so the monitor must bring
-at least 9,300 um² of Activ there, drawn or as its own fill (datatype 22), which is 7% of that
+at least 7,500 um² of Activ there, drawn or as its own fill (datatype 22), which is 6% of that
 part. Fill the rest of its free area as the die is filled around it, so that the window keeps
 a margin. The metal windows stay above their minimum without any monitor (Metal5 is the lowest
-at 28.16%), and no window over the keep-out comes near a maximum (65% on Activ, 75% on the
-metals). These figures come from the insertion script on the release 1.1 GDS (run monitor-3, 24 s);
-on the release 1.0 GDS (run monitor-2) they were 23.55%, 9,293 um² and 28.12%. On
+at 28.02%), and no window over the keep-out comes near a maximum (65% on Activ, 75% on the
+metals). These figures come from the insertion script on the release 1.2 GDS (run monitor-4,
+36 s). On the release 1.1 GDS (run monitor-3) they were 23.55%, 9,297 um² and 28.16%, and on
+the release 1.0 GDS (run monitor-2) 23.55%, 9,293 um² and 28.12%. The spare cells and the
+memory test's logic near the keep-out add the Activ that closes part of the gap. On
 route-3's GDS (run monitor-1, *Process-monitor insertion, first run*) the kit's density deck
 confirmed the script's window figure (23.46% there) as its one marker, and every global
 density held without the keep-out's fill (Activ fell from 40.46% to 39.68% against the kit's
@@ -478,7 +482,7 @@ Hand-off views
 --------------
 
 The views of the chip for package, board and system work are made from the signed-off layout:
-the finish database of route-5, which run clean2 read and passed. ``make views`` writes them into
+the finish database of route-6, which run clean3 read and passed. ``make views`` writes them into
 ``build/views`` and then checks them. No view is committed, so sign-off has no ``[[rebuilt]]``
 entry to compare and reports that check as N/A.
 
@@ -546,8 +550,8 @@ the capacitance unit of one extraction. The views are made the same way: one ext
 finish database with the kit's rules, written twice with ``*C_UNIT 1.12 PF`` and
 ``*C_UNIT 0.88 PF``. The resistance is the nominal one in both files. Your reader must honour a
 capacitance unit other than 1 pF (OpenSTA does). ``make views`` compares each file with
-sign-off's extraction of the run, and in runs clean1 and clean2 the two were equal line for
-line but for the date.
+sign-off's extraction of the run, and in runs clean1, clean2 and clean3 the two were equal line
+for line but for the date.
 
 Constraints
 ~~~~~~~~~~~
@@ -587,15 +591,15 @@ Each check was seen to fail on a broken copy of the views: an abstract with one 
 removed, a model without ``spi_mosi``, an empty constraint file, an edited constraint file, a
 parasitics file with ``*C_UNIT 1 PF``, and a run record with another database sha256.
 
-``make signoff`` builds and checks the views after the sign-off run, and in run clean2 every
-check passed in 111 s, the GDS with sha256 a456a48446c738c5fd3c969988971db8bf3347e46e19f2813d8a92abc45a571d.
+``make signoff`` builds and checks the views after the sign-off run, and in run clean3 every
+check passed in 86 s, the GDS with sha256 7430ddda0833446ba009245e71b0e049e40b1fbce41b11a3215bef166a2ece5a.
 
 
 Scan
 ----
 
-The chip has four scan chains of 1,637, 1,636, 1,640 and 1,633 flops, 6,546 flops in all
-(layout route-5). Chain k (k = 0 to 3) shifts in on ``link_data[k]`` and out on
+The chip has four scan chains of 1,724, 1,724, 1,724 and 1,723 flops, 6,895 flops in all
+(layout route-6), the memory test's registers among them. Chain k (k = 0 to 3) shifts in on ``link_data[k]`` and out on
 ``llr_data[k]``. Chain 0 starts with the 930 flops of
 the ``link_clk`` domain and the 52 of the ``spi_sclk`` domain, and every other flop is on
 ``core_clk``. In test mode the test clock multiplexers put every flop on ``core_clk``. The scan
@@ -658,7 +662,7 @@ and ``rst_n`` in capture. The outputs are ``llr_data``, ``llr_valid``, ``llr_blo
 ``spi_miso``, ``irq`` and ``lock``. Both modes are timed by sign-off at the slow, typical and fast
 corners.
 
-A pattern is loaded with 1,640 shift cycles (the longest chain), captured with one cycle at
+A pattern is loaded with 1,724 shift cycles (the longest chain), captured with one cycle at
 ``scan_en`` = 0, and
 unloaded while the next pattern is loaded. The SRAMs are not on the chains and start unknown. The
 flops marked ``sram`` in the description capture logic fed by an SRAM output (the capture rows
@@ -727,13 +731,14 @@ passes only if the simulation fails. The first three break the netlist, and ``mi
 flops 800 and 801 of chain 0 in a copy of the description.
 
 The broken copies ran on the finish netlist of route-3 (the database of run full5), and the
-routed check on that of route-5 in run clean2 (``make signoff``):
+routed check on that of route-6 in run clean3 (``make signoff``):
 
 ============  ======  ===========================================================================
 Run           Time    Result
 ============  ======  ===========================================================================
-routed        13 s    PASS on route-5, with 0 shift mismatches and 0 misplaced flops on every
-                      chain, and 512 unknown captures, all of them on flops marked ``sram``
+routed        16 s    PASS on route-6, with 0 shift mismatches and 0 misplaced flops on every
+                      chain, and 384 unknown captures, all of them on flops marked ``sram``
+                      (645 marked)
 misorder      6 s     caught, since flops 800 and 801 of chain 0 differ from the description
 swap          10 s    caught, since chains 0 and 1 mismatch from the first unloaded bit
 cut           8 s     caught, since chain 2 shows a known bit after 737 shifts
@@ -746,7 +751,7 @@ The check needs the routed design, since it reads the finish netlist.
 Functional ECO
 --------------
 
-The released layout is route-5, signed off in run clean2. Its RTL, constraints and layout
+The released layout is route-6, signed off in run clean3. Its RTL, constraints and layout
 scripts stay frozen after the release, and a functional change never edits them. You keep the
 change in ``eco/`` instead, and ``make eco-functional`` builds it into ``build/eco/``. The
 released build is only read, never written.
@@ -769,10 +774,11 @@ Making a change
    Save the change as a patch with paths from the project's root (``diff -ru`` or ``git
    diff``), put it in ``eco/`` and list it in the series.
 2. Write the layout script that makes the same change in the released database. Rewire the
-   gates that are there and the tie cells where you can, so that only the metal layers change.
-   The released layout has no spare cells, so a change that needs new logic must take room
-   from the fill cells: remove the fill cells where the new cells go, create and place the
-   cells, and connect them. Every released cell must stay where it is. The script must destroy
+   gates that are there, the spare cells (section Spare cells) and the tie cells where you
+   can, so that only the metal layers change: take a spare gate's inputs off its tie net and
+   connect it where the fix needs it. A change that needs more logic than the spare groups
+   near it hold must take room from the fill cells: remove the fill cells where the new cells
+   go, create and place the cells, and connect them. Every released cell must stay where it is. The script must destroy
    the wires of each net that it rewires (``odb::dbWire_destroy``), so that the router routes
    that net again. List the script in the series after the patch.
 3. Run ``make eco-functional``. Synthesis of the patched copy gives the netlist that sign-off
@@ -825,8 +831,10 @@ an ECO.
 
 With the empty series, ``make eco-functional`` rebuilt the released database unchanged, and
 the frozen check passed with no change (run eco-2 in *ECO stage and functional ECO, first
-runs*, on route-3). ``make signoff`` runs ``make eco-frozen`` on every build, and in run clean2
-it passed on route-5.
+runs*, on route-3). ``make signoff`` runs ``make eco-frozen`` on every build, and in run clean3
+it passed on route-6. The configuration also names the ECO's own goals: setup and hold slack
+of at least 0 at every corner, and at most 795,082 um² of standard cells, 1% over route-6's
+787,210 um².
 
 =====================================  =========================================================
 File                                   Compared with the released build

@@ -1,6 +1,108 @@
 Abingdon-DEMOD release notes
 ============================
 
+Release 1.2
+-----------
+
+Release 1.2 is the chip as signed off at commit 550a848: layout route-6, rebuilt from a clean
+checkout of that commit by ``SIGNOFF_RELEASE=1 make signoff`` in run clean3, which ran sign-off
+at the release bars and ended SIGNOFF PASS with every project script passing. The kit's extra
+DRC rules ran on the same GDS in run extra7 and found no marker. The commits after 550a848 change
+documents and run records only. *Whole sign-off of release 1.2* in ``runs/`` holds the report
+lines and figures.
+
+Changes since release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Memory test. A built-in self-test (``mem_bist``) runs March C- with a solid and a checkerboard
+  background and a bit-mask pass over the ten SRAM macros through their BIST ports, started
+  and read over SPI (registers ``BIST_MASK`` to ``BIST_FAIL_HI``, 0x0D to 0x11). A test of every
+  macro takes 53,264 ``core_clk`` cycles, 627 us at 85 MHz, and holds the datapath in reset
+  meanwhile. Each macro's wrapper compares its read data beside the macro and returns one fail
+  flag. *Abingdon-DEMOD interface*, section Memory test, and *Abingdon-DEMOD integration
+  notes*, section Memory test, tell the host and the tester how to run it.
+* East supplies. The east side holds the 11 LLR pads and three ``IOVSS`` and three ``IOVDD``
+  pads among them, and the east core pair moved to the south side. The package must give each
+  east I/O supply path 2.0 nH or less (two bond wires on each east I/O supply pad, or
+  down-bonds of ``IOVSS`` to the exposed pad), where the estimate of the LLR port's ground
+  bounce is 0.71 of the receiver's margin (1.06 at 3 nH). ``llr_data[4]`` moved south of
+  ``llr_clk``, so the bond order and the QFN pin proposal of the east side changed
+  (*Abingdon-DEMOD pad list*).
+* Spare cells. 23 groups of spare gates and one reset flop each, 598 cells and 7,261 um², stand
+  over the rows, with one group at each of the equalizer, the demapper, the crossbar and the
+  register file, for fixes in metal alone (*Abingdon-DEMOD spare cells*).
+* The fixes of the review of release 1.1 (cases 47 to 55 of *Abingdon-DEMOD design review*): the
+  floorplan check holds utilization to 52% within one point, the constraint log check catches
+  every query that matches nothing, the tools table gives the reason for each step left to
+  OpenROAD, the crossing reason for ``rst_n`` into the SPI logic, the ECO configuration's own
+  goals, the recorded figures renewed from one run, an assertion for the equalizer's reset,
+  and the worst paths in the release record.
+* GDS with seal ring and fill: ``make gds``, sha256
+  7430ddda0833446ba009245e71b0e049e40b1fbce41b11a3215bef166a2ece5a.
+
+=================================  ==============  ==============
+Figure                             1.1 (clean2)    1.2 (clean3)
+=================================  ==============  ==============
+Setup slack, func, slow corner     +0.603 ns       +0.534 ns
+Hold slack, worst mode and corner  +0.085 ns       +0.007 ns
+Cells after synthesis              33,231          35,295
+Spare cells                        none            598 (23 groups)
+Workload power                     37.9 mW         39.7 mW
+Static IR drop                     0.151%          0.187%
+DC current density, worst          0.198           0.170
+Utilization                        52.1%           52.6%
+Wire length                        2.603 m         2.950 m
+Extra DRC rules                    0 (extra6)      0 (extra7)
+=================================  ==============  ==============
+
+Requirements on the package
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each east I/O supply path (``IOVDD`` and ``IOVSS`` pads 19, 20, 25, 26, 31 and 32 of the ring
+as *Abingdon-DEMOD pad list* numbers them) must have 2.0 nH or less, by two bond wires on each
+pad or by down-bonds of ``IOVSS`` to the exposed pad. The LLR port's ground bounce is then 0.71
+of the receiver's noise margin at the fast corner; with 3 nH it would be 1.06.
+
+Open items
+~~~~~~~~~~
+
+=================================================  ============================================
+Item                                               Reason
+=================================================  ============================================
+Activ density over the keep-out after insertion    without the keep-out's fill, one 800 um
+                                                   window holds 23.84% Activ against 25% (run
+                                                   monitor-4); the monitor must bring about
+                                                   7,500 um2 of Activ
+LVS with the monitor                               the test team's, after the insertion
+=================================================  ============================================
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* The bank-latency assertions and the equalizer's reset assertion run only where the RTL is
+  simulated, not in the gate-level simulations, and sign-off's mutation check removes them.
+* Mutants 4 (the equalizer's valid without reset), 14 (the first stage of the read request's
+  synchronizer without reset) and 102 (the sorter not waiting for the symbol buffer) survive
+  sign-off's mutation check. The first is caught by the assertion, the last by the front-end
+  unit test, and no pin can show the second (*Mutation check, equalizer reset and
+  interlocks*).
+* The sign-off bench sets a fail flag only in a symbol-buffer wrapper. A stuck bit in a bank
+  wrapper is caught by the unit test of the memory test and by the planted fault
+  ``bist_stuck_bit``, whose run bist fails, but no sign-off bench run sets a bank's flag on its
+  own, and the two lines that set it stay uncovered in sign-off's coverage.
+* The testbench bounds ``DONE`` of the memory test through SPI frames to about 200 cycles; the
+  length is checked exactly by the unit test.
+* The checkerboard assumes the usual bit interleave of the SRAMs, whose views give no cell map.
+* The sign-off bench took 40.3 s for its eleven runs in run clean3 on a loaded machine, just
+  over the 40 s that sign-off asks of a bench.
+* The first link edge taken after ``rst_n`` is known at the pins to one ``link_clk`` edge only.
+* The sign-off bench compares block 0 of the workload slot. The whole slot, and the slot that
+  follows a memory test, are compared only in ``make regress``.
+* A scan capture leaves 384 of the 645 SRAM-fed flops unknown; the tester must mask them.
+* The test port logic of the memory test stands in each of the three SRAM wrappers, the same
+  but for the address width and the compare delay.
+* GatPoly has no fill; the row fillers' dummy poly meets the kit's global minimum.
+
 Release 1.1
 -----------
 

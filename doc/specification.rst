@@ -690,9 +690,11 @@ capture, where the row holds whatever was shifted in.
 89 cells to each deinterleaver-bank wrapper, 127 to each symbol-buffer wrapper, 128 to each
 pilot-history wrapper and 50 to the register file. That is about 1,450 cells and 0.029 mm² in
 all, 0.35 point of utilization. Synthesis of the whole chip, buffers included, grows from
-33,231 cells in release 1.1 to 35,095. With the spare cells (about 0.008 mm², 0.1 point,
+33,231 cells in release 1.1 to 35,295. With the spare cells (about 0.008 mm², 0.1 point,
 *Abingdon-DEMOD integration notes*, section Spare cells) the routed utilization of 52.1% in
-release 1.1 is expected to reach about 52.6%, inside 52% within one point.
+release 1.1 was expected to reach about 52.6%, inside 52% within one point. The routed layout
+of release 1.2 (route-6) measures 52.59%, with 787,210 um² of standard cells, the 7,261 um² of
+spare cells among them.
 
 
 Clocks, resets and modes
@@ -883,7 +885,8 @@ below. A later RTL change needs a reason from a report, a review or a failing te
      - symbol buffers 80 um below the MX row, pilot history 20 um above the south core edge
 
 On the frozen die the routed design of run route-3 measures 52.2% by the project's floorplan
-check (0.754 mm² of cells and 3.550 mm² of macros over 8.248 mm²). The die is core-limited,
+check (0.754 mm² of cells and 3.550 mm² of macros over 8.248 mm²), and that of release 1.2
+(route-6, with the memory test and the spare cells) 52.59% (0.787 mm² of cells). The die is core-limited,
 since 17 pads of 80 um take only 1,360 um of the 2,660 um between the corner cells.
 
 The utilization is the standard-cell area (without fill, decap and tap cells) plus the macro

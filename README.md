@@ -6,62 +6,63 @@ descrambles them, estimates the channel from the scattered pilots, equalizes and
 antennas by maximal ratio, demaps BPSK, QPSK and 16QAM to 4-bit max-log soft bits and
 deinterleaves them, 384 x 360 soft bits a block, for the LDPC decoder. The datapath runs at
 85 MHz on about 32,000 cells and ten SRAM macros inside a 68-pad ring on a 3.63 mm die, and an
-SPI register file controls it.
+SPI register file controls it and starts the built-in self-test of the memories.
 
 <img src="doc/images/demod_routed.png" width="360" alt="Routed design on the frozen die">
 
-*The routed design of release 1.1 (layout route-5): the five deinterleaver banks (red) around
+*The routed design of release 1.2 (layout route-6): the five deinterleaver banks (red) around
 the crossbar spine, the symbol-buffer and pilot-history banks in the south band, standard cells
 (blue), the pad ring with its bond pads (green), the TopMetal1 and TopMetal2 supply straps
 (grey) and the process-monitor keep-out (yellow), which only the straps cross.*
 
 ## Targets and results
 
-Every figure comes from run clean2 unless the row says otherwise: one
-`SIGNOFF_RELEASE=1 make signoff` from a clean checkout of commit 977b34d (release 1.1), which
+Every figure comes from run clean3 unless the row says otherwise: one
+`SIGNOFF_RELEASE=1 make signoff` from a clean checkout of commit 550a848 (release 1.2), which
 rebuilt the chip and ran sign-off at the release bars with every project script. The records
-are `runs/signoff_release2.rst` and `runs/index.rst`.
+are `runs/signoff_release3.rst` and `runs/index.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | at least 24,900 pairs/ms (link peak 24,998) | 24,998 pairs/ms; block 0 of the workload slot equal to the model pair by pair, the whole slot in `make regress` | clean2 |
-| Size | about 32,000 cells, `FREQ_TAPS` 2 to 6 | 31,691 logic cells (33,231 after synthesis) at `FREQ_TAPS` = 4 | clean2 |
-| Bank latency | at most 7 cycles, equal for all five banks | 7 cycles for every read in the testbench (17,340 to 17,437 reads a bank checked by assertion); routed bank paths met at both corners (at least +1.573 ns setup, +0.104 ns hold) | clean2 (`make bank-latency`, `make bank-paths`) |
-| Core clock, slow corner, 5% OCV | 11.76 ns, no negative slack | setup +0.603 ns in func | clean2 |
-| Hold, slow and fast corners | no negative slack | +0.085 ns worst over func, shift and capture | clean2 |
-| Modes | func, shift (20 MHz), scan capture | all three timed at three corners, slack met | clean2 |
-| Port budgets | link 0.8 to 4.0 ns, LLR -1.0 to 5.3 ns at 10 pF, SPI 50 ns | met (sdc, constrained, slack) | clean2 |
-| Utilization | 52% routed, square die | 52.1% (cells plus macros over the core less the keep-out) | clean2 (`make check-floorplan`) |
-| Static IR drop | 3% per core rail | 0.151% (1.81 mV) | clean2 |
-| DC electromigration | technology LEF limits | worst segment at 0.198 of its limit | clean2 (`make em`) |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.8% and 99.8%; 27 of 30 and 18 of 20 | clean2 |
-| Planted faults | each fails its check | 18 of 18 | clean2 |
-| LVS | clean | clean | clean2 |
-| DRC | clean | main and density decks clean (Pad.fR inside the pads, not counted); the kit's extra rules, which a release of this size leaves out, clean in a run of their own | clean2, extra6 |
+| Throughput | at least 24,900 pairs/ms (link peak 24,998) | 24,998 pairs/ms; block 0 of the workload slot equal to the model pair by pair, the whole slot in `make regress` | clean3 |
+| Size | about 32,000 cells, `FREQ_TAPS` 2 to 6 | 33,559 logic cells (35,295 after synthesis) at `FREQ_TAPS` = 4, the memory test included; 598 spare cells in 23 groups beside them | clean3 |
+| Bank latency | at most 7 cycles, equal for all five banks | 7 cycles for every read in the testbench (17,340 to 17,437 reads a bank checked by assertion); routed bank paths met at both corners (at least +1.635 ns setup, +0.100 ns hold) | clean3 (`make bank-latency`, `make bank-paths`) |
+| Core clock, slow corner, 5% OCV | 11.76 ns, no negative slack | setup +0.534 ns in func | clean3 |
+| Hold, slow and fast corners | no negative slack | +0.007 ns worst over func, shift and capture (+0.067 ns in func) | clean3 |
+| Modes | func, shift (20 MHz), scan capture | all three timed at three corners, slack met | clean3 |
+| Port budgets | link 0.8 to 4.0 ns, LLR -1.0 to 5.3 ns at 10 pF, SPI 50 ns | met (sdc, constrained, slack) | clean3 |
+| Utilization | 52% routed, square die | 52.6% (cells plus macros over the core less the keep-out) | clean3 (`make check-floorplan`) |
+| Static IR drop | 3% per core rail | 0.187% (2.24 mV) | clean3 |
+| DC electromigration | technology LEF limits | worst segment at 0.170 of its limit | clean3 (`make em`) |
+| Memory test | every macro tested, one fail flag each | March C- and a bit-mask pass over all ten macros with no fail (`make regress`); a stuck read bit sets its macro's flag alone; the two planted faults of the test fail their runs | clean3 |
+| LLR port switching | within the receiver's 0.4 V margin | 0.283 V ground bounce at the fast corner with 2.0 nH per east I/O supply path, which the package notes require | pads-1 |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.7% and 99.6%; 28 of 30 and 19 of 20 | clean3 |
+| Planted faults | each fails its check | 20 of 20 | clean3 |
+| LVS | clean | clean | clean3 |
+| DRC | clean | main and density decks clean (Pad.fR inside the pads, not counted); the kit's extra rules, which a release of this size leaves out, clean in a run of their own | clean3, extra7 |
 
 ## Status
 
-Release 1.1 is signed off at commit 977b34d. Run clean2 rebuilt the chip from a clean checkout
-of that commit in 8 minutes and ran `signoff run signoff/demod.toml --release` beside the
-project's own scripts: SIGNOFF PASS (31 passed), and every project script passed, in 2 h 57 min.
-Nothing is pending. The layout is route-5, which differs from release 1.0 (route-4, signed off
-at commit a5a449b) only in the pad ring. The ring stands 5 um further in, so that every bond
-pad's opening meets the kit's recommended 25 um to the seal ring (rule Pad.dR). The RTL is the
-frozen RTL with one fix, which run datapath_reset showed to be needed (case 22 of
-`doc/design_review.rst`), on the die fixed at RTL freeze (3,630 um square around a 2,900 um
-core). The commits after 977b34d change documents and run records only.
+Release 1.2 is signed off at commit 550a848. Run clean3 rebuilt the chip from a clean checkout
+of that commit in 11 minutes and ran `signoff run signoff/demod.toml --release` beside the
+project's own scripts: SIGNOFF PASS (31 passed), and every project script passed, in 2 h 56 min.
+Nothing is pending. The layout is route-6. Against release 1.1 (route-5, signed off at commit
+977b34d) it adds the memory test of the ten SRAM macros, started and read over SPI, three I/O
+supply pairs among the LLR outputs on the east side, and 23 groups of spare cells for fixes in
+metal alone, on the die fixed at RTL freeze (3,630 um square around a 2,900 um core). The
+commits after 550a848 change documents and run records only.
 
 The kit's extra DRC rules, which the release bars leave out at this size, ran on the same GDS
-in a drc run of their own (run extra6, `signoff/demod_extra_rules.toml`, 2 h 45 min) and found
-no marker. On release 1.0 they had found 68 markers of Pad.dR (run extra5), and on route-3 525
-filler width and space markers, both fixed since.
+in a drc run of their own (run extra7, `signoff/demod_extra_rules.toml`, 3 h 5 min) and found
+no marker.
 
 Open items and known weaknesses, with their reasons, are listed in `doc/release_notes.rst` and
-`doc/design_review.rst`. In short: the LLR port's simultaneous switching exceeds the receiver's
-noise margin at the assumed package inductance (for the package team to confirm); the process
-monitor must bring its own Activ density to the window over the keep-out; the bank-latency
-assertions cannot run in the gate-level simulations; mutant 3 still survives; the scan
-capture of the 640 SRAM-fed flops must be masked.
+`doc/design_review.rst`. In short: the package must give each east I/O supply path 2.0 nH or
+less, or the LLR port's ground bounce exceeds the receiver's margin; the process monitor must
+bring its own Activ density to the window over the keep-out; the assertions of the RTL run
+neither in the gate-level simulations nor in sign-off's mutant runs, so three mutants
+survive there; the sign-off bench took just over its 40 s on a loaded machine; the scan
+capture of the 645 SRAM-fed flops must be masked.
 
 The design is one flat level, so flat timing across a hierarchy does not apply: every path is
 timed in one view by sign-off.
@@ -78,9 +79,10 @@ the checks of the hand-off views (`make views`). `make signoff` runs them all.
 
 ## Testbench runs
 
-The testbench `tb/demod_tb.sv` selects a run with `+test=NAME`. The eight runs that
+The testbench `tb/demod_tb.sv` selects a run with `+test=NAME`. The eleven runs that
 `design.json` lists form the sign-off bench, which sign-off builds with Verilator and times
-against its 40 s for all runs together (32.7 s in run clean2). `make ci` runs it through
+against its 40 s for all runs together (40.3 s in run clean3, on a machine loaded by other
+runs). `make ci` runs it through
 sign-off. Other runs take plusargs that `design.json` does not list, and only the long
 regression `make regress` runs them; `make signoff` runs the regression, and CI does not.
 
@@ -121,7 +123,8 @@ names them.
 | `make scan-description` | the scan chains and test settings for the tester, from the finished netlist |
 | `make regress` | the long testbench regression |
 | `make eco-functional`, `make eco-frozen` | a functional ECO from the series in `eco/`, and its frozen check |
-| `make unit-frontend` (and `-backend`, `-deinterleaver`, `-spi`) | one unit test |
+| `make unit-frontend` (and `-backend`, `-deinterleaver`, `-spi`, `-bist`) | one unit test |
+| `make spares-list` | the table of spare-cell groups in `doc/spare_cells.rst`, from the finished layout |
 | `make picture-routed` | the routed picture of this page |
 | `python3 model/gen_cases.py` | writes the testbench vectors in `tests/cases/` |
 | `python3 model/dint_schedule.py` | the deinterleaver schedule sweep of `runs/dint_schedule.rst` |
@@ -135,7 +138,9 @@ and the GDS stream byte for byte.
 - `doc/specification.rst`: the plan and specification, with formats, floorplan and clocking.
 - `doc/interface.rst`: ports, link and LLR formats, SPI frames, registers, resets.
 - `doc/integration.rst` and `doc/pad_list.rst`: pads in bond order with their coordinates, the
-  package, board, power, process-monitor insertion, hand-off views, scan and functional ECO.
+  package, board, power, process-monitor insertion, hand-off views, scan, memory test and
+  functional ECO.
+- `doc/spare_cells.rst`: the spare-cell groups with their places and cells.
 - `doc/design_review.rst`: the review's findings, fixes and the tests that cover them.
-- `doc/release_notes.rst`: what releases 1.0 and 1.1 contain, and their open items.
+- `doc/release_notes.rst`: what releases 1.0, 1.1 and 1.2 contain, and their open items.
 - `runs/index.rst`: the table of runs and their records.
