@@ -145,15 +145,15 @@ frequency interpolator's multiply (+1.447 ns), and the worst of the memory test 
 The five worst hold paths in func at the fast corner (``timing/func/fast_1p32V_m40C/hold.rpt``)
 are flop to flop or flop to SRAM pin, with no logic between:
 
-=========  ===================================================  =============================================
-Slack      Start                                                End
-=========  ===================================================  =============================================
-+0.067 ns  ``u_core.u_freq_interp.stage_valid``                 ``u_core.u_freq_interp.stage_mod[0]``
+=========  =====================================================  ===========================================
+Slack      Start                                                  End
+=========  =====================================================  ===========================================
++0.067 ns  ``u_core.u_freq_interp.stage_valid``                   ``u_core.u_freq_interp.stage_mod[0]``
 +0.071 ns  ``u_core.u_symbol_buffer.u_symbol_buf1.bist_data[0]``  ``u_symbol_buf1.u_macro/A_BIST_DIN[0]``
 +0.071 ns  ``u_core.u_symbol_buffer.u_symbol_buf1.bist_data[0]``  ``u_symbol_buf1.u_macro/A_BIST_DIN[2]``
-+0.072 ns  ``u_core.u_freq_interp.eq_valid``                    ``u_core.u_freq_interp.product[1][0][3]``
-+0.081 ns  ``u_core.u_symbol_buffer.u_symbol_buf1.bist_data[1]``  ``u_symbol_buf1.u_macro/A_BIST_DIN``
-=========  ===================================================  =============================================
++0.072 ns  ``u_core.u_freq_interp.eq_valid``                      ``u_core.u_freq_interp.product[1][0][3]``
++0.081 ns  ``u_core.u_symbol_buffer.u_symbol_buf1.bist_data[1]``  ``u_symbol_buf1.u_macro/A_BIST_DIN[51]``
+=========  =====================================================  ===========================================
 
 The BIST pins hold by the early clock of the macro (``A_BIST_CLK`` at 0.717 ns against the
 row's later tap), as planned. The worst hold of all is in the shift mode at the fast corner,
