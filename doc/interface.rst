@@ -342,13 +342,13 @@ the value after ``rst_n``.
      - ``IRQ_ENABLE``
      - RW
      - 0x00
-     - [4:0] interrupt enables, one per ``STATUS`` bit
+     - [5:0] interrupt enables, one per ``STATUS`` bit ([5] from release 1.3)
    * - 0x08
      - ``STATUS``
      - R/W1C
      - 0x00
      - [0] ``SLOT_START``, [1] ``BLOCK_DONE``, [2] ``LOCK_LOST``, [3] ``LINK_OVERFLOW``,
-       [4] ``SEQ_ERROR``. Writing 1 clears a bit.
+       [4] ``SEQ_ERROR``, [5] ``BIST_DONE`` (from release 1.3). Writing 1 clears a bit.
    * - 0x09
      - ``LOCK``
      - RO
@@ -395,6 +395,15 @@ the value after ``rst_n``.
      - RO
      - 0x00
      - [1:0] fail flags of memories 8 and 9
+   * - 0x12
+     - ``REVISION``
+     - RO
+     - 0x01
+     - [7:0] revision of the part, from release 1.3
+
+Release 1.3 adds ``STATUS[5]``, ``IRQ_ENABLE[5]`` and ``REVISION``. On a release 1.2 part
+these bits are unlisted, so they read 0 and ignore writes, and address 0x12 reads 0x00. Read
+``REVISION`` to tell the two apart. On a release 1.2 part you must poll ``BIST_STATUS.DONE``.
 
 ``LOCK``, ``SLOT``, ``SYMBOL`` and ``MOD_CURRENT`` read 0 after ``rst_n`` and after a
 datapath reset until the next header is taken (for ``MOD_CURRENT``, the next symbol-0
@@ -427,6 +436,9 @@ Status, interrupt and lock
      - a sequence error caused by an entry with the lost flag
    * - ``SEQ_ERROR``
      - any other sequence error
+   * - ``BIST_DONE``
+     - ``BIST_STATUS.DONE`` rises at the end of a memory test, so the bit is set on edge
+       W + L + 1 (section Memory test). Release 1.3 only.
 
 A status bit stays set until you write 1 to it. ``irq`` is the OR of the ``STATUS`` bits
 whose ``IRQ_ENABLE`` bit is set, registered on ``core_clk``, so it follows a change of
@@ -440,6 +452,14 @@ sequence error, at a restart, during a datapath reset and during ``rst_n``. A no
 boundary does not affect it. The ``lock`` pin is ``LOCK[0]`` and falls in the same cycle as
 ``LOCK_LOST`` is set. ``rst_n`` clears ``STATUS`` together with the lock, so it leaves
 ``LOCK_LOST`` at 0.
+
+``BIST_DONE`` is set once for each test that runs to its end, and only then. A test that
+``rst_n`` stops never sets it, because ``rst_n`` clears ``DONE`` with the bit. A start ignored
+while ``BUSY`` is 1 has no effect on it. A start after a finished test clears ``DONE`` on its
+edge W but leaves ``BIST_DONE`` as it is, so a bit still set from the earlier test stays set
+until you write 1 to it. ``CTRL.DATAPATH_RESET`` and ``CTRL.LINK_RESET`` have no effect on
+the bit. In test mode the bit is set like any other status bit when the test ends, and
+``irq`` follows it once ``IRQ_ENABLE[5]`` is 1.
 
 
 Memory test
@@ -475,7 +495,9 @@ To run a test:
 1. Write ``BIST_MASK`` with the low eight bits of the mask.
 2. Write ``BIST_CTRL`` with the two high bits of the mask and ``START`` = 1. The start
    must be the last write, because the test takes the mask as it stands at this write.
-3. Read ``BIST_STATUS`` until ``DONE`` is 1.
+3. Read ``BIST_STATUS`` until ``DONE`` is 1. From release 1.3 you can instead wait for
+   ``STATUS.BIST_DONE``, or for ``irq`` with ``IRQ_ENABLE[5]`` set, and then write 1 to
+   ``STATUS[5]``.
 4. Read ``BIST_FAIL_LO`` and ``BIST_FAIL_HI``. A fail flag of 1 means that a read of that
    memory returned a value other than the one written.
 

@@ -1,1 +1,2 @@
 # Functional ECO series
+bist_done_revision.patch
