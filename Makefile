@@ -189,7 +189,7 @@ eco-gds: $(ECO_BUILD)/gds/$(DESIGN).gds
 
 # patched copy of the sources
 $(ECO_BUILD)/source.sha256: FORCE
-	$(call stamp,eco/series $(ECO_PATCHES) design.json $(RTL) $(shell find tb tests constraints -type f),patch -p1)
+	$(call stamp,eco/series eco/describe.py $(ECO_PATCHES) design.json $(RTL) $(shell find tb tests constraints -type f),patch -p1)
 
 $(ECO_BUILD)/source/design.json: $(ECO_BUILD)/source.sha256
 	rm -rf $(ECO_BUILD)/source
@@ -199,6 +199,7 @@ $(ECO_BUILD)/source/design.json: $(ECO_BUILD)/source.sha256
 	  echo "eco: applying $$patch"; patch -d $(ECO_BUILD)/source -p1 --batch --quiet < $$patch || exit 1; \
 	done
 	@echo "eco: $(words $(ECO_PATCHES)) patches applied to $(ECO_BUILD)/source"
+	python3 eco/describe.py $(ECO_BUILD)/source $(ECO_BUILD)/design.json
 
 # SRAM views of the released flow
 $(ECO_BUILD)/views/%.lib: $(BUILD)/views/%.lib

@@ -1,6 +1,5 @@
 # Abingdon-DEMOD sign-off settings
 # Shared by the sign-off configurations of the chip, which include this file beside the locked limits.
-design = "design.json"
 
 # The pads' Liberty views join the kit's cells at every corner.
 [[corner]]

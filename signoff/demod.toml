@@ -1,5 +1,6 @@
 # Abingdon-DEMOD sign-off configuration
 include = ["signoff/demod.limits.toml", "signoff/demod.common.toml"]
+design = "design.json"
 
 # The layout is the routed design after the ECO stage. It is given as the database that OpenROAD
 # wrote from that DEF (build/flow/finish/demod_chip.def), because sign-off reads a DEF without the

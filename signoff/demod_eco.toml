@@ -5,6 +5,8 @@
 # build made, route-6 of release 1.2.
 include = ["signoff/demod.limits.toml", "signoff/demod.common.toml"]
 name = "demod-eco"
+# The ECO is judged on the patched copy of the sources, which make eco-functional writes.
+design = "build/eco/design.json"
 
 # The ECO's own goals: timing stays met at both corners, and a fix grows the standard cells by
 # at most 1% over release 1.2's 787,210 um2 (run record6), spares included.

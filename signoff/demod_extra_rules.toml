@@ -3,6 +3,7 @@
 # runs them on the same layout, for a run of the drc check alone.
 include = ["signoff/demod.limits.toml", "signoff/demod.common.toml"]
 name = "demod-extra"
+design = "design.json"
 
 [files]
 synth = "build/flow/synth/demod_chip.v"
