@@ -220,14 +220,26 @@ $(ECO_BUILD)/synth/$(DESIGN).v: $(ECO_BUILD)/synth/inputs.sha256
 	@grep '^synth:' $(@D)/synth.log
 
 # layout scripts on the released layout
+# The scripts rewire spare cells, the changed nets are routed again on Metal1 to Metal4 with
+# every other wire held, and their wiring is spliced into the patched layout. The result is
+# extracted and timed like the timing ECO stage, and a miss at any corner or mode stops the build.
 $(ECO_BUILD)/eco/inputs.sha256: FORCE | $(ECO_BUILD)/synth/$(DESIGN).v
-	$(call stamp,$(ECO_RELEASED) eco/series $(ECO_SCRIPTS) eco/layout.tcl flow/settings.tcl,$(PNR))
+	$(call stamp,$(ECO_RELEASED) eco/series $(ECO_SCRIPTS) eco/layout.tcl eco/route_held.tcl eco/splice.py flow/settings.tcl flow/eco.tcl $(ECO_CONFIGS),$(PNR))
 
 $(ECO_BUILD)/eco/$(DESIGN).def: $(ECO_BUILD)/eco/inputs.sha256
+	@rm -rf $(@D)/judge $(@D)/*.log
 	FLOW_RESULTS=$(ECO_BUILD) ECO_RELEASED=$(ECO_RELEASED) ECO_SCRIPTS='$(ECO_SCRIPTS)' \
 	  $(PNR) -log $(@D)/layout.log eco/layout.tcl > /dev/null || { grep '^eco:' $(@D)/layout.log; tail -20 $(@D)/layout.log; exit 1; }
 	@grep '^eco:' $(@D)/layout.log
 	@$(CHECK_LOG) $(@D)/layout.log
+	FLOW_RESULTS=$(ECO_BUILD) $(PNR) -log $(@D)/route_held.log eco/route_held.tcl > /dev/null \
+	  || { grep '^eco:' $(@D)/route_held.log; tail -20 $(@D)/route_held.log; exit 1; }
+	@grep '^eco:' $(@D)/route_held.log
+	@$(CHECK_LOG) $(@D)/route_held.log
+	python3 eco/splice.py $(@D)/patched.def $(@D)/routed.def $(@D)/changed_nets.txt $@.new
+	@export FLOW_RESULTS=$(ECO_BUILD); $(call eco_judge,judge,$@.new); \
+	  ! grep -l '^violated' $(@D)/judge/*.verdict || { echo "eco: the ECO layout misses timing"; exit 1; }
+	@mv $@.new $@
 
 # sign-off database of the ECO
 $(ECO_BUILD)/finish/inputs.sha256: FORCE | $(ECO_BUILD)/eco/$(DESIGN).def
@@ -245,6 +257,15 @@ $(ECO_BUILD)/gds/$(DESIGN).gds: $(ECO_BUILD)/finish/$(DESIGN).odb flow/gds.py
 	  klayout -n sg13g2 -zz -r flow/gds.py -rd routed=$(ECO_BUILD)/finish/$(DESIGN).def -rd output=$@ \
 	  > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
 	@grep '^gds:' $(@D)/gds.log
+
+# spare cells that the ECO uses, for the integration notes
+.PHONY: eco-spares-list
+eco-spares-list: doc/eco_spare_use.rst
+
+doc/eco_spare_use.rst: eco/spare_use.tcl flow/settings.tcl $(ECO_BUILD)/finish/$(DESIGN).odb
+	FLOW_RESULTS=$(ECO_BUILD) ECO_SPARE_LIST=$@ openroad -no_splash -exit -threads 4 eco/spare_use.tcl \
+	  > $(ECO_BUILD)/finish/spare_use.log 2>&1 || { tail -20 $(ECO_BUILD)/finish/spare_use.log; exit 1; }
+	@grep '^eco-spares-list:' $(ECO_BUILD)/finish/spare_use.log
 
 # lock and frozen checks of the ECO
 # Sign-off passes the lock for a configuration that includes a copy of the locked limits, with a

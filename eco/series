@@ -1,2 +1,3 @@
 # Functional ECO series
 bist_done_revision.patch
+bist_done_revision.tcl

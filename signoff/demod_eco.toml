@@ -1,15 +1,15 @@
 # Abingdon-DEMOD functional ECO sign-off configuration
 # The ECO keeps the specification's limits, so this file includes the locked limits of the chip,
 # and its name is a variant of the chip's. The layout is the one that make eco-functional builds
-# from eco/series, and the frozen check compares it with the released layout that the same
-# build made, route-6 of release 1.2.
+# from eco/series on route-6 of release 1.2, and the frozen check compares it with route-6 as
+# the same build made it.
 include = ["signoff/demod.limits.toml", "signoff/demod.common.toml"]
 name = "demod-eco"
 # The ECO is judged on the patched copy of the sources, which make eco-functional writes.
 design = "build/eco/design.json"
 
-# The ECO's own goals: timing stays met at both corners, and a fix grows the standard cells by
-# at most 1% over release 1.2's 787,210 um2 (run record6), spares included.
+# The ECO's own goals: timing stays met at both corners, and no released cell is added, removed,
+# moved or resized, since the change is made in metal on the spare cells alone.
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.0
@@ -19,8 +19,20 @@ figure = "hold_slack_ns"
 min = 0.0
 
 [[goal]]
-figure = "cell_area_um2"
-max = 795082
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
 
 [files]
 synth = "build/eco/synth/demod_chip.v"
@@ -37,9 +49,10 @@ lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platfo
        "$FLOW_HOME/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef",
        "$FLOW_HOME/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_2048x64_c2_bm_bist.lef"]
 
-# A functional ECO may add or resize cells and rewire nets, but moves and removes no released
-# cell and keeps the die, the pins and the clock trees. An added register or a rewired spare is
-# listed under except, with its reason.
+# A metal-only ECO keeps every cell where it is, the die, the pins and the clock trees, and every
+# layer below Metal1 with its fill. The changed nets are routed on Metal1 to Metal4, so Via4 and
+# every layer above it keep their shapes too.
 [frozen]
 start = "build/flow/finish/demod_chip.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
