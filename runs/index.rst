@@ -64,4 +64,6 @@ clean3      SIGNOFF PASS of route-6    +0.534            0         +0.007 (fast,
             at the release bars,
             make signoff, clean clone
 extra7      extra DRC rules, route-6   n/a               n/a       n/a                    n/a        0              n/a                    signoff_release3.rst
+skew-1      clocks check of route-6,   n/a               n/a       +0.007 (fast, shift)   n/a        n/a            n/a                    clock_skew_route6.rst
+            clock and port skew
 ==========  =========================  ================  ========  =====================  =========  =============  =====================  =================
