@@ -258,6 +258,24 @@ $(ECO_BUILD)/gds/$(DESIGN).gds: $(ECO_BUILD)/finish/$(DESIGN).odb flow/gds.py
 	  > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
 	@grep '^gds:' $(@D)/gds.log
 
+# worst paths through the ECO's new logic and the LLR port's slack, beside the released layout's
+# Each corner and mode is read in a session of its own from the layouts that the timing stages
+# extracted.
+.PHONY: eco-timing
+eco-timing: $(ECO_BUILD)/eco/$(DESIGN).def $(BUILD)/eco/$(DESIGN).odb
+	@status=0; for source in release:$(BUILD)/eco/before eco:$(ECO_BUILD)/eco/judge; do \
+	  label=$${source%%:*}; folder=$${source#*:}; pids=; \
+	  for corner in $(CORNERS); do for mode in func shift; do \
+	    ECO_LABEL=$$label ECO_TIMING_SOURCE=$$folder ECO_MODE=$$mode TIMING_CORNER=$$corner \
+	      openroad -no_splash -exit -threads 1 eco/timing_report.tcl > $$folder/timing_$${mode}_$$corner.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	  done; done; \
+	  for pid in $$pids; do wait $$pid || status=1; done; \
+	  for corner in $(CORNERS); do for mode in func shift; do \
+	    grep '^eco-timing:' $$folder/timing_$${mode}_$$corner.log || { tail -5 $$folder/timing_$${mode}_$$corner.log; status=1; }; \
+	  done; done; \
+	done; exit $$status
+
 # spare cells that the ECO uses, for the integration notes
 .PHONY: eco-spares-list
 eco-spares-list: doc/eco_spare_use.rst

@@ -7,7 +7,7 @@
 # bist_mask_high[0] and bist_mask_low[6], in the order g07, registers, g02, and each takes its
 # scan input through a spare multiplexer with a scan_en net from its group's surroundings on the
 # select. A multiplexer whose select is also its A1 input is an OR gate, and one with A1 left on
-# its tie net is an AND gate with an inverted input.
+# its tie net passes A0 only while the select is 0.
 set spare_connections {
   spare_registers_flop0 {D eco_status5_scan Q {u_core.u_reg_file.status\[5\]} Q_N eco_status5_n}
   spare_registers_mux0 {A0 eco_status5_next A1 {u_core.u_reg_file.irq_enable\[5\]} S net829 X eco_status5_scan}
@@ -17,7 +17,7 @@ set spare_connections {
   spare_registers_nor2 {A eco_bist_done_event B eco_status5_keep Y eco_status5_next_n}
   spare_registers_inv1 {A eco_status5_next_n Y eco_status5_next}
   spare_registers_nor3 {A eco_status5_n B eco_irq_enable5_n Y eco_irq_event5}
-  spare_registers_mux1 {A0 eco_irq_event5 A1 _28883_ S _28883_ X eco_irq_next}
+  spare_registers_mux1 {A0 _28882_ S eco_irq_event5 X eco_irq_term4}
   spare_registers_nand0 {A _26527_ B {u_core.u_reg_file.irq_enable\[5\]} Y eco_read5_enable_n}
   spare_registers_nand1 {A _26541_ B {u_core.u_reg_file.status\[5\]} Y eco_read5_status_n}
   spare_registers_nand2 {A eco_read5_enable_n B eco_read5_status_n Y eco_read5_new}
@@ -39,11 +39,12 @@ set spare_connections {
 }
 
 # pins of released cells that move to the new nets
-# The irq flop takes the OR of its old input with bit 5, and the read holding register's bits 5
-# and 0 take the OR of their old read values with the new ones. Each old net is checked, so the
+# The irq flop's input runs on TopMetal1, so bit 5 joins the term of bit 4 ahead of the last gate
+# instead: the term reads 0 while STATUS[5] and IRQ_ENABLE[5] are both 1. The read holding
+# register's bits 5 and 0 take the OR of their old read values with the new ones. Each old net is checked, so the
 # script stops if the released netlist is not the one it was written for.
 set released_rewiring {
-  {u_core.u_reg_file.irq$_DFF_PN0_} D _28883_ eco_irq_next
+  _57167_ C _28882_ eco_irq_term4
   _54902_ A1 _26616_ eco_read5_value
   _54856_ A1 _26567_ eco_read0_value
   {u_core.u_reg_file.bist_mask_low\[6\]$_DFFE_PN0P_} SCD {u_core.u_reg_file.bist_mask_high\[0\]} u_core.u_reg_file.bist_done_seen

@@ -68,20 +68,17 @@ proc eco_connect {cell pin name} {
   dict set ::eco_changed_nets $name 1
 }
 
-# route a released net again with the change
-# Only a signal net wired on Metal1 to Metal4 alone may be routed again, so the layers above
-# Metal4 and the clock trees keep every shape.
-proc eco_reroute {name reason} {
-  set net [[ord::get_db_block] findNet $name]
-  if {$net eq "NULL"} {
-    error "eco: no net $name in the released layout"
-  }
-  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
-    error "eco: $name is not a signal net"
+# check that a net is wired on Metal1 to Metal4 alone
+# Its wires are taken off and routed again on those layers, so a shape above Metal4 would change
+# a held layer.
+proc eco_check_layers {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return
   }
   set itr [odb::dbWireShapeItr]
   set shape [odb::dbShape]
-  $itr begin [$net getWire]
+  $itr begin $wire
   while {[$itr next $shape]} {
     if {[$shape isVia]} {
       set via [$shape getTechVia]
@@ -93,8 +90,20 @@ proc eco_reroute {name reason} {
       set layer [$shape getTechLayer]
     }
     if {[$layer getRoutingLevel] > 4} {
-      error "eco: $name has wires on [$layer getName], above Metal4"
+      error "eco: [$net getName] has wires on [$layer getName], above Metal4"
     }
+  }
+}
+
+# route a released net again with the change
+# Only a signal net may be routed again, so the clock trees keep every shape.
+proc eco_reroute {name reason} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    error "eco: no net $name in the released layout"
+  }
+  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+    error "eco: $name is not a signal net"
   }
   dict set ::eco_changed_nets $name 1
   puts "eco: routes $name again, $reason"
@@ -111,6 +120,7 @@ foreach script $scripts {
 set to_route {}
 foreach name [dict keys $::eco_changed_nets] {
   set net [$block findNet $name]
+  eco_check_layers $net
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
