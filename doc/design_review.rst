@@ -527,6 +527,76 @@ its checks and records. Release 1.2 carries each fix.
        slow corner and the five worst hold paths at the fast corner.
      - *Whole sign-off of release 1.2*
 
+A reading of the release 1.3 plan, a change in metal alone on route-6, found the cases below
+before any of it was built. Release 1.3 carries each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 56
+     - The ECO's sign-off configuration took ``design.json`` from the shared settings, so the
+       rtl check, coverage and mutants read the release 1.2 RTL. A read of 0x12 loads
+       ``rd_hold[0]`` = 1 in the ECO netlist and 0 in that RTL, so the rtl check fails, and the
+       equivalence script read only the released build.
+     - serious
+     - ``make eco-functional`` writes ``build/eco/design.json``, whose RTL and bench paths lie in
+       the patched copy, and each configuration names its own design. The equivalence script
+       has an ECO mode.
+     - ``signoff run signoff/demod_eco.toml`` (equiv, rtl, coverage, mutants),
+       ``make equiv-eco``
+   * - 57
+     - The ``bist`` run expects ``STATUS`` = 0x01 after a finished memory test and would read
+       0x21, so it fails on both netlists of the ECO. The bench holds eleven runs against
+       sign-off's twelve, so several new runs do not fit.
+     - serious
+     - The bench patch ``eco/bench_bist_done.patch`` changes every ``STATUS`` expectation after
+       a finished test, and the new cases go into existing runs.
+     - sign-off bench and gate-level simulation of ``demod-eco``
+   * - 58
+     - An ECO routed with signals allowed up to TopMetal2 lets the router move neighbouring
+       nets and clock trunks on Metal5 and the top metals, and a frozen table without
+       ``base_layers`` or layers passes it either way.
+     - serious
+     - Held-mask routing (``eco/route_held.tcl``): every other net is held as special wires, the
+       changed nets are routed on Metal1 to Metal4 and spliced in, and the layout step stops
+       on a changed net with wires above Metal4. ``[frozen]`` keeps ``base_layers`` and lists
+       Via4 to TopMetal2. The GDS is compared with route-6's layer by layer. The first layout
+       (eco13-1) rerouted the ``irq`` flop's input, which ran on TopMetal1, and the frozen check
+       failed on four held layers, so bit 5 now joins ``irq`` ahead of that net.
+     - frozen check, ``make eco-masks``, ``make eco-timing``
+   * - 59
+     - Spare flops left off the scan chains lose full scan: the tester cannot set them, and
+       capture into ``irq`` and ``rd_hold`` depends on their unknown state.
+     - minor
+     - Each used spare flop takes D through a spare multiplexer with ``scan_en`` on its select,
+       and the three are spliced into one chain. The scan description is regenerated for the
+       ECO netlist.
+     - ``make eco-scan-shift``, scan description of the ECO
+   * - 60
+     - Every spare cell and tie net carries dont_touch, which stops the rewiring of a pin, and
+       the change needs more NAND-type gates than the ``registers`` group holds.
+     - minor
+     - The ECO script clears dont_touch on each cell and net that it uses. Counted against the
+       route-6 netlist, the change takes 27 cells of the ``registers``, ``g07`` and ``g02``
+       groups, with NOR forms and multiplexers where the NAND gates run out.
+     - ECO layout log, ``doc/eco_spare_use.rst``
+   * - 61
+     - Clock skew grew from 0.251 to 0.455 ns and port skew from 0.123 to 0.365 ns between
+       release 1.1 and 1.2, and the cause was not known. In the test modes the 52 SPI
+       registers hang on a fourth-stage tap of the ``core_clk`` tree, 0.365 ns ahead of the
+       other registers, and the SPI write toggle's hold into its synchronizer is the chip's
+       worst, +0.007 ns.
+     - minor
+     - None in release 1.3, which holds the clock trees. The next full layout delays a test
+       input's tap when its registers land more than 0.05 ns early.
+     - *Clock skew of release 1.2* (run skew-1)
+
 State of the checks
 -------------------
 

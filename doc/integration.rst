@@ -754,10 +754,11 @@ Functional ECO
 The released layout is route-6, signed off in run clean3. Its RTL, constraints and layout
 scripts stay frozen after the release, and a functional change never edits them. You keep the
 change in ``eco/`` instead, and ``make eco-functional`` builds it into ``build/eco/``. The
-released build is only read, never written.
+released build is only read, never written. Release 1.3 is such a change (section Release 1.3
+below).
 
 The change is a series of entries in ``eco/series``, one file of ``eco/`` a line, applied in
-the order given. Text after ``#`` is a comment. The series is empty at release.
+the order given. Text after ``#`` is a comment.
 
 ==============  ==============================================  ===================================
 Entry           Applied to                                      By
@@ -772,35 +773,69 @@ Making a change
 
 1. Change the RTL or the tests in a scratch copy of the project, and run the tests there.
    Save the change as a patch with paths from the project's root (``diff -ru`` or ``git
-   diff``), put it in ``eco/`` and list it in the series.
-2. Write the layout script that makes the same change in the released database. Rewire the
-   gates that are there, the spare cells (section Spare cells) and the tie cells where you
-   can, so that only the metal layers change: take a spare gate's inputs off its tie net and
-   connect it where the fix needs it. A change that needs more logic than the spare groups
-   near it hold must take room from the fill cells: remove the fill cells where the new cells
-   go, create and place the cells, and connect them. Every released cell must stay where it is. The script must destroy
-   the wires of each net that it rewires (``odb::dbWire_destroy``), so that the router routes
-   that net again. List the script in the series after the patch.
+   diff``), put it in ``eco/`` and list it in the series. ``eco/describe.py`` writes
+   ``build/eco/design.json``, the design description of the patched copy that the ECO's
+   sign-off reads.
+2. Write the layout script that makes the same change on the spare cells of the released
+   layout (section Spare cells), so that only the metal layers change. ``eco/layout.tcl``
+   gives it four procedures: ``eco_spare NAME`` takes a spare cell into use and clears its
+   dont_touch, ``eco_cell NAME`` finds a released cell, ``eco_expect CELL PIN NET`` stops the
+   build unless the pin is on that net, and ``eco_connect CELL PIN NET`` moves a pin to a net,
+   which is made if it is new. A spare's inputs leave their tie net when you connect them. Every
+   net whose pins change is recorded and routed again. ``eco_reroute NET REASON`` routes a
+   released signal net again beside the change, where its wire covers a pin that the change
+   needs. List the script in the series after the patch.
 3. Run ``make eco-functional``. Synthesis of the patched copy gives the netlist that sign-off
-   proves the ECO against, and the layout scripts run on the released layout in the order of
-   the series. The layout step then routes the changed nets incrementally, and it fails if the
-   router leaves a marker.
+   proves the ECO against. The layout scripts run on the released layout, the changed nets lose
+   their wires, and the patched layout is saved. A second session (``eco/route_held.tcl``)
+   reads it, turns every other routed net into a special net with its shapes, so that the
+   router cannot move it, and routes the changed nets alone on Metal1 to Metal4.
+   ``eco/splice.py`` copies their wiring into the patched layout. The build stops if a changed
+   net had a wire above Metal4, if the router leaves a marker, or if the extracted layout misses
+   timing at any corner or mode. ``make eco-timing`` reports the worst paths through the spare
+   cells in use and the LLR port's slack beside the released layout's.
 4. Run ``make eco-frozen``, then the other checks of ``signoff/demod_eco.toml``.
 
 ===================  ==============================================================================
 Target               Result
 ===================  ==============================================================================
 ``eco-functional``   ``build/eco/source`` (patched copy), ``build/eco/synth`` (netlist),
-                     ``build/eco/eco`` (layout from the router), ``build/eco/finish`` (database, DEF,
-                     netlists and parasitics from OpenROAD)
+                     ``build/eco/eco`` (patched, routed and spliced layout, and its timing in
+                     ``judge/``), ``build/eco/finish`` (database, DEF, netlists and parasitics
+                     from OpenROAD)
 ``eco-gds``          ``build/eco/gds``, the GDS with seal ring and fill
 ``eco-frozen``       the lock and frozen checks of ``signoff/demod_eco.toml`` in
                      ``build/signoff/demod-eco`` (``ECO_SIGNOFF`` names another folder)
+``eco-timing``       worst paths of the new logic and the LLR port, at both corners in func and
+                     shift, for route-6 and the ECO
+``eco-spares-list``  ``doc/eco_spare_use.rst``, the spare cells that the ECO uses, from its
+                     finished database
 ===================  ==============================================================================
 
 The layout scripts start from ``$(BUILD)/eco/demod_chip.def``, the layout that the finish
 stage of the released build reads. The ECO targets do not rebuild the released flow, so you
 must build it first.
+
+The router moves neighbouring wires and clock trunks whatever their wire type, so the ECO never
+lets it see them as its own. A net that the change reroutes loses every shape that it had, so a
+net with wires above Metal4 (the input of the ``irq`` flop runs on TopMetal1, for example) must
+keep its pins, and the change must be made ahead of it.
+
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 adds ``STATUS[5]`` (``BIST_DONE``), ``IRQ_ENABLE[5]`` and ``REVISION``
+(*Abingdon-DEMOD interface*, section Registers) in metal alone. ``eco/bist_done_revision.patch``
+changes the register file, and ``eco/bist_done_revision.tcl`` builds the same logic from 27
+spare cells of the ``registers``, ``g07`` and ``g02`` groups. The three spare flops hold
+``STATUS[5]``, ``IRQ_ENABLE[5]`` and the previous value of ``BIST_STATUS.DONE``. Each takes its
+D input through a spare multiplexer with a ``scan_en`` net on its select, and the three are
+spliced into one scan chain between ``bist_mask_high[0]`` and ``bist_mask_low[6]``, in the order
+``g07``, ``registers``, ``g02``. Two released nets, ``_03987_`` and ``_07023_``, are routed again
+beside the change on Metal1 to Metal4, because their Metal2 wires covered spare pins that the
+change uses.
+
+.. include:: eco_spare_use.rst
 
 Sign-off of an ECO
 ~~~~~~~~~~~~~~~~~~
