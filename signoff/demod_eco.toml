@@ -34,6 +34,11 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# The kit's extra DRC rules take over an hour on this die; a release of this size leaves them out
+# too, and signoff/demod_eco_extra_rules.toml runs them on the same layout.
+[decks]
+extra_rules = false
+
 [files]
 synth = "build/eco/synth/demod_chip.v"
 odb = "build/eco/finish/demod_chip.odb"
