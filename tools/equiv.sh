@@ -18,10 +18,11 @@ fail() {
 }
 
 case $mode in
-  synth | place) ;;
+  synth | place | eco-synth) ;;
   fault) budget=120 ;;
+  eco) budget=600 ;;
   *)
-    echo "equiv: FAIL unknown mode '$mode' (synth, place, or fault for a netlist with one gate changed)"
+    echo "equiv: FAIL unknown mode '$mode' (synth, place, eco-synth, eco, or fault for a netlist with one gate changed)"
     exit 1
     ;;
 esac
@@ -33,28 +34,51 @@ esac
 build=$(cd "${EQUIV_ROOT:-build}" && pwd -P)
 kit=$(cd "${FLOW_HOME:-}/platforms/ihp-sg13g2/lib" 2>/dev/null && pwd -P) || fail "no kit views under \$FLOW_HOME"
 hints=$build/flow/synth/hints
-if [ "$mode" = synth ]; then
-  netlist=$build/flow/synth/demod_chip.v
-else
-  netlist=$build/flow/export/demod_chip.v
+views=$build/flow/views
+source_root=""
+case $mode in
+  synth) netlist=$build/flow/synth/demod_chip.v ;;
+  place | fault) netlist=$build/flow/export/demod_chip.v ;;
+  eco-synth | eco)
+    # The ECO modes read the patched copy of the sources in eco/source, and its synthesis.
+    source_root=$build/eco/source/
+    views=$build/eco/views
+    hints=$build/eco/synth/hints
+    netlist=$build/eco/synth/demod_chip.v
+    ;;
+esac
+golden=""
+if [ "$mode" = eco ]; then
+  golden=$netlist
+  netlist=$build/eco/finish/demod_chip.v
 fi
-for file in "$netlist" "$hints/hints.lec" design.json; do
+description=${source_root}design.json
+for file in "$netlist" $golden "$hints/hints.lec" "$description"; do
   [ -f "$file" ] || fail "no $file"
 done
 
 # read the design description
-read -r top clocks reset <<< "$(python3 - <<'EOF'
+read -r top clocks reset <<< "$(python3 - "$description" <<'EOF'
 import json
-design = json.load(open("design.json"))
+import sys
+design = json.load(open(sys.argv[1]))
 clocks = ",".join("'%s'" % clock["port"] for clock in design["clocks"])
 reset = design["reset"]
 level = 0 if reset["active"] == "low" else 1
 print(design["top"], clocks, "%s:%d" % (reset["port"], level))
 EOF
 )"
-mapfile -t sources < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
-mapfile -t macros < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["macros"]))')
-[ -n "$top" ] && [ -n "$clocks" ] && [ ${#sources[@]} -gt 0 ] || fail "design.json gives no top, clocks or sources"
+mapfile -t sources < <(python3 -c 'import json, sys; print("\n".join(sys.argv[2] + name for name in json.load(open(sys.argv[1]))["files"]))' "$description" "$source_root")
+mapfile -t macros < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["macros"]))' "$description")
+[ -n "$top" ] && [ -n "$clocks" ] && [ ${#sources[@]} -gt 0 ] || fail "$description gives no top, clocks or sources"
+
+# prove the ECO's synthesized netlist first
+# The finished ECO netlist is then compared with it, netlist to netlist. Against the patched RTL
+# itself the finished netlist was not decided in 1,800 s.
+if [ "$mode" = eco ]; then
+  EQUIV_ROOT=$build "$root/tools/equiv.sh" eco-synth \
+    || fail "the ECO's synthesized netlist was not proved equal to the patched RTL"
+fi
 
 # lay out the working folder
 # eqcheck runs in the real folder and refuses inputs that lie in it, so they go one folder below.
@@ -71,28 +95,34 @@ grep -v '^[[:space:]]*pad_cell : true;' "$kit/sg13g2_io_slow_1p08V_3p0V_125C.lib
   || fail "the pad library was not copied"
 grep -q 'pad_cell' "$work/in/pads.lib" && fail "the pad library copy still marks pad cells"
 for macro in "${macros[@]}"; do
-  libraries+=("$build/flow/views/${macro}_slow_1p08V_125C.lib")
+  libraries+=("$views/${macro}_slow_1p08V_125C.lib")
 done
 for library in "${libraries[@]}"; do
   [ -f "$library" ] || fail "no $library"
 done
 
 # write the reference
-echo "equiv: writing the reference from ${#sources[@]} RTL files"
-lib_options=()
-for library in "${libraries[@]}"; do
-  lib_options+=(--lib "$library")
-done
-if ! gatesyn ref --top "$top" --threads $threads "${lib_options[@]}" -o "$work/in/ref.v" \
-    --findings "$work/in/findings.txt" "${sources[@]}" > "$work/ref.log" 2>&1; then
-  tail -5 "$work/ref.log"
-  fail "the reference was not written"
+if [ "$mode" = eco ]; then
+  cp "$golden" "$work/in/ref.v" && cp "$build/equiv/eco-synth/in/ref.v.boxes" "$work/in/ref.v.boxes" \
+    || fail "the synthesized netlist or the boxes of the patched RTL were not copied"
+  echo "equiv: the reference is $golden, with the boxes of the patched RTL"
+else
+  echo "equiv: writing the reference from ${#sources[@]} RTL files${source_root:+ in $source_root}"
+  lib_options=()
+  for library in "${libraries[@]}"; do
+    lib_options+=(--lib "$library")
+  done
+  if ! gatesyn ref --top "$top" --threads $threads "${lib_options[@]}" -o "$work/in/ref.v" \
+      --findings "$work/in/findings.txt" "${sources[@]}" > "$work/ref.log" 2>&1; then
+    tail -5 "$work/ref.log"
+    fail "the reference was not written"
+  fi
+  [ -f "$work/in/ref.v" ] && [ -f "$work/in/ref.v.boxes" ] || fail "the reference or its boxes are missing"
+  grep -q '^stop' "$work/in/findings.txt" && fail "the reference findings hold a stop"
+  summary=$(awk '$1 ~ /^(x|z|undriven|latch|full_case|parallel_case)$/ { count[$1]++ }
+    END { for (kind in count) printf "%s%d %s", (n++ ? ", " : ""), count[kind], kind }' "$work/in/findings.txt")
+  echo "equiv: reference findings that bear on the check: ${summary:-none}"
 fi
-[ -f "$work/in/ref.v" ] && [ -f "$work/in/ref.v.boxes" ] || fail "the reference or its boxes are missing"
-grep -q '^stop' "$work/in/findings.txt" && fail "the reference findings hold a stop"
-summary=$(awk '$1 ~ /^(x|z|undriven|latch|full_case|parallel_case)$/ { count[$1]++ }
-  END { for (kind in count) printf "%s%d %s", (n++ ? ", " : ""), count[kind], kind }' "$work/in/findings.txt")
-echo "equiv: reference findings that bear on the check: ${summary:-none}"
 
 # copy the netlist without bond pads
 # A bond pad has no logic view, and its pin on the port net may drive, so it can be neither read
@@ -123,7 +153,11 @@ if [ "$mode" = fault ]; then
 fi
 
 # write the job
+# A reference that is a netlist holds library cells and needs no synthesis stages.
 library_list=$(printf "'%s', " "${libraries[@]}")
+reference_cells="coarse_cells: true
+hints: ['$hints']"
+[ "$mode" = eco ] && reference_cells="coarse_cells: false"
 cat > "$work/job.yaml" <<EOF
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -138,8 +172,7 @@ clock: [$clocks]
 constants: {scan_en: 0}
 control_rule: off
 golden_x: dont_care
-coarse_cells: true
-hints: ['$hints']
+$reference_cells
 threads: $threads
 budget_wall_s: $budget
 report_json: 'report.json'
@@ -180,6 +213,9 @@ if [ "$mode" = fault ]; then
   esac
   exit 0
 fi
-[ "$status" -eq 0 ] || fail "exit $status, the netlist was not proved equal to the RTL"
+reference="the RTL"
+[ "$mode" = eco ] && reference="the synthesized ECO netlist"
+[ "$status" -eq 0 ] || fail "exit $status, the netlist was not proved equal to $reference"
 [ -n "$details" ] || fail "exit 0 but report.json was not read"
-echo "equiv: $mode PASS, equal to the RTL in $(elapsed) s ($details; scan_en held at 0, glitches and crossings not checked)"
+[ "$mode" = eco ] && reference="$reference, and so to the patched RTL,"
+echo "equiv: $mode PASS, equal to $reference in $(elapsed) s ($details; scan_en held at 0, glitches and crossings not checked)"

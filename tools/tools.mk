@@ -18,7 +18,8 @@ SIM_COMPILE = poppy verilate -j 4
 # equivalence: a job file follows, which sets its own threads
 EQUIV = eqcheck --config
 
-# equivalence of a netlist with the RTL: synth, place, or fault for a netlist with one gate changed
+# equivalence of a netlist with the RTL: synth, place, or fault for a netlist with one gate changed,
+# and eco-synth or eco for the ECO's synthesized or finished netlist with the patched sources
 EQUIV_CHECK = tools/equiv.sh
 
 # versions for the run records
