@@ -181,7 +181,7 @@ ECO_SERIES = $(shell sed 's/#.*//' eco/series)
 ECO_PATCHES = $(addprefix eco/,$(filter %.patch,$(ECO_SERIES)))
 ECO_SCRIPTS = $(addprefix eco/,$(filter %.tcl,$(ECO_SERIES)))
 ECO_RELEASED = $(BUILD)/eco/$(DESIGN).def
-ECO_SIGNOFF ?= build/signoff/demod-eco
+ECO_SIGNOFF ?= build/signoff/demod-eco-frozen
 .PHONY: eco-functional eco-gds eco-frozen
 
 eco-functional: $(ECO_BUILD)/finish/$(DESIGN).odb
@@ -292,6 +292,40 @@ eco-frozen: $(ECO_BUILD)/finish/$(DESIGN).odb
 	signoff run signoff/demod_eco.toml --only lock,frozen --out $(ECO_SIGNOFF)
 	@! grep -q 'includes no locked' $(ECO_SIGNOFF)/report.json || { echo "eco: signoff/demod_eco.toml does not include the locked limits"; exit 1; }
 
+# checks of the ECO, each on the patched sources or the ECO's finished layout
+.PHONY: equiv-eco-synth equiv-eco eco-scan-description eco-scan-shift eco-xcheck eco-bank-paths eco-em
+ECO_SCAN_DESCRIPTION := $(ECO_BUILD)/views/$(DESIGN)_scan.txt
+ECO_SIGNOFF_RUN ?= build/signoff/demod-eco
+
+# equivalence of the ECO's synthesized and finished netlists with the patched sources
+equiv-eco-synth: $(ECO_BUILD)/synth/$(DESIGN).v
+	$(EQUIV_CHECK) eco-synth
+
+equiv-eco: $(ECO_BUILD)/finish/$(DESIGN).odb | $(ECO_BUILD)/synth/$(DESIGN).v $(BUILD)/synth/$(DESIGN).v
+	$(EQUIV_CHECK) eco
+
+# scan chains of the finished ECO netlist, and shift and capture on it
+eco-scan-description: $(ECO_SCAN_DESCRIPTION)
+
+$(ECO_SCAN_DESCRIPTION): $(ECO_BUILD)/finish/$(DESIGN).odb flow/scan_description.py $(wildcard signoff/demod*.toml) \
+    | $(ECO_BUILD)/source/design.json
+	python3 flow/scan_description.py $(ECO_BUILD)/finish/$(DESIGN).v signoff/demod_eco.toml $@ $(ECO_BUILD)/source/constraints
+
+eco-scan-shift: $(ECO_SCAN_DESCRIPTION)
+	SIM='$(SIM)' SCAN_DESCRIPTION=$(ECO_SCAN_DESCRIPTION) SCAN_BUILD=$(ECO_BUILD)/scan tests/scan/run.sh
+
+# unknown-state check of the patched sources from reset
+eco-xcheck: $(ECO_BUILD)/source/design.json
+	SIM='$(SIM)' XCHECK_DESIGN=$(ECO_BUILD)/design.json XCHECK_BUILD=$(ECO_BUILD)/xcheck tests/xcheck/run.sh
+
+# bank paths of the ECO's finished database
+eco-bank-paths: $(ECO_BUILD)/finish/$(DESIGN).odb
+	@$(call bank_paths,$(ECO_BUILD))
+
+# current density of the ECO's sign-off run
+eco-em:
+	python3 tests/em/check_em.py $(ECO_SIGNOFF_RUN) --def $(ECO_BUILD)/finish/$(DESIGN).def
+
 # GDS with the kit's cells, SRAMs and pads, the seal ring and metal fill
 $(BUILD)/gds/inputs.sha256: FORCE | $(BUILD)/finish/$(DESIGN).odb
 	$(call stamp,$(BUILD)/finish/$(DESIGN).def flow/gds.py,klayout)
@@ -371,14 +405,17 @@ signoff: gds padlist
 	tests/run_signoff.sh
 
 # slack of the deinterleaver banks' SRAM, read and bus paths, and their places, one corner a session
+# in the results folder that follows
+bank_paths = status=0; for corner in $(CORNERS); do \
+	  FLOW_RESULTS=$(1) TIMING_CORNER=$$corner openroad -no_splash -exit -threads 4 flow/bank_paths.tcl > $(1)/finish/bank_paths_$$corner.log 2>&1 \
+	    || { status=1; tail -5 $(1)/finish/bank_paths_$$corner.log; }; \
+	  grep '^bank_paths:' $(1)/finish/bank_paths_$$corner.log; \
+	  $(CHECK_LOG) $(1)/finish/bank_paths_$$corner.log > /dev/null || { $(CHECK_LOG) $(1)/finish/bank_paths_$$corner.log; status=1; }; \
+	done; exit $$status
+
 .PHONY: bank-paths
 bank-paths: $(BUILD)/finish/$(DESIGN).odb
-	@status=0; for corner in $(CORNERS); do \
-	  TIMING_CORNER=$$corner openroad -no_splash -exit -threads 4 flow/bank_paths.tcl > $(BUILD)/finish/bank_paths_$$corner.log 2>&1 \
-	    || { status=1; tail -5 $(BUILD)/finish/bank_paths_$$corner.log; }; \
-	  grep '^bank_paths:' $(BUILD)/finish/bank_paths_$$corner.log; \
-	  $(CHECK_LOG) $(BUILD)/finish/bank_paths_$$corner.log > /dev/null || { $(CHECK_LOG) $(BUILD)/finish/bank_paths_$$corner.log; status=1; }; \
-	done; exit $$status
+	@$(call bank_paths,$(BUILD))
 
 # DC current density of the supply nets against the technology LEF's limits
 SIGNOFF_RUN ?= build/signoff/demod

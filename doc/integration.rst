@@ -794,7 +794,8 @@ Making a change
    net had a wire above Metal4, if the router leaves a marker, or if the extracted layout misses
    timing at any corner or mode. ``make eco-timing`` reports the worst paths through the spare
    cells in use and the LLR port's slack beside the released layout's.
-4. Run ``make eco-frozen``, then the other checks of ``signoff/demod_eco.toml``.
+4. Run ``make eco-frozen``, then the other checks of ``signoff/demod_eco.toml``, and the
+   project's checks of the ECO in the table below.
 
 ===================  ==============================================================================
 Target               Result
@@ -805,11 +806,18 @@ Target               Result
                      from OpenROAD)
 ``eco-gds``          ``build/eco/gds``, the GDS with seal ring and fill
 ``eco-frozen``       the lock and frozen checks of ``signoff/demod_eco.toml`` in
-                     ``build/signoff/demod-eco`` (``ECO_SIGNOFF`` names another folder)
+                     ``build/signoff/demod-eco-frozen`` (``ECO_SIGNOFF`` names another folder)
 ``eco-timing``       worst paths of the new logic and the LLR port, at both corners in func and
                      shift, for route-6 and the ECO
 ``eco-spares-list``  ``doc/eco_spare_use.rst``, the spare cells that the ECO uses, from its
                      finished database
+``equiv-eco-synth``  equivalence of ``build/eco/synth/demod_chip.v`` with the patched sources
+``equiv-eco``        equivalence of ``build/eco/finish/demod_chip.v`` with the patched sources
+``eco-scan-shift``   the scan description of the finished ECO netlist in
+                     ``build/eco/views/demod_chip_scan.txt``, and the scan shift check on it
+``eco-xcheck``       the four-state check of the patched sources
+``eco-bank-paths``   the bank paths of the ECO's finished database, at both corners
+``eco-em``           the current density of the ECO's sign-off run (``build/signoff/demod-eco``)
 ===================  ==============================================================================
 
 The layout scripts start from ``$(BUILD)/eco/demod_chip.def``, the layout that the finish
@@ -852,6 +860,12 @@ and the clock trees. New and resized cells and rewired nets are allowed. When an
 register or must take a released cell out, list it under ``except`` in the ``[frozen]`` table
 with its reason. The figures ``cells_added``, ``cells_removed``, ``cells_resized``,
 ``cells_moved`` and ``nets_rerouted`` give the size of the change.
+
+A spare flop that the ECO adds to a scan chain must be spliced in through a multiplexer whose
+select is ``scan_en`` (buffers allowed), with the chain's scan data on ``A1`` and the functional
+data on ``A0``, and the multiplexer's output must drive the flop's ``D`` alone. The scan
+description then lists the flop in its chain. Any other spare flop on a chain stops the
+generator.
 
 The start of the frozen check is the released DEF (``build/flow/finish/demod_chip.def``)
 rather than its database, because sign-off refuses a start that is byte for byte the final

@@ -62,8 +62,43 @@ def read_netlist(path):
     return ports, cells, drivers, loads
 
 
-def trace_chain(k, cells, loads):
+def on_scan_enable(net, cells, drivers):
+    # trace a select net back through buffers to the scan_en pad
+    for _ in range(100):
+        if net not in drivers:
+            return False
+        name, _ = drivers[net]
+        master, pins = cells[name]
+        if master.startswith("sg13g2_IOPad"):
+            return pins.get("pad") == "scan_en"
+        if not master.startswith(BUFFERS):
+            return False
+        net = pins["A"]
+    return False
+
+
+def spliced_flop(mux, cells, loads):
+    # follow a scan multiplexer's output through buffers to the data input of a plain flop
+    net = cells[mux][1]["X"]
+    for _ in range(100):
+        users = loads.get(net, [])
+        if len(users) != 1:
+            break
+        name, pin = users[0]
+        master, pins = cells[name]
+        if master.startswith("sg13g2_df") and pin == "D" and "SCD" not in pins:
+            return name
+        if not (master.startswith(BUFFERS) and pin == "A"):
+            break
+        net = pins["X"]
+    fail(f"{mux} selects scan data on scan_en but drives no plain flop's D alone")
+
+
+def trace_chain(k, cells, drivers, loads, spliced):
     # follow buffers and inverter pairs from the scan-in pad to the next scan input
+    # A functional ECO can splice a plain flop into a chain through a multiplexer whose select is
+    # scan_en, with the scan data on A1. Such a flop counts as a chain flop, and spliced maps it to
+    # the multiplexer.
     def next_scan_input(start):
         found = []
         pending = [(start, 0)]
@@ -77,6 +112,10 @@ def trace_chain(k, cells, loads):
                 master, pins = cells[name]
                 if pin == "SCD" or (pin == "A1" and name.startswith(SCAN_MUX)):
                     found.append((name, inversions))
+                elif pin == "A1" and master.startswith("sg13g2_mux2") and on_scan_enable(pins.get("S"), cells, drivers):
+                    flop = spliced_flop(name, cells, loads)
+                    spliced[flop] = name
+                    found.append((flop, inversions))
                 elif master.startswith(BUFFERS) and pin == "A":
                     pending.append((pins["X"], inversions))
                 elif master.startswith("sg13g2_inv_") and pin == "A":
@@ -375,26 +414,32 @@ def main():
     # trace the chains
     reaches = sram_fed(cells, drivers)
     chains = []
+    spliced = {}
     for k in range(CHAINS):
-        scan_in, mux, flops = trace_chain(k, cells, loads)
+        scan_in, mux, flops = trace_chain(k, cells, drivers, loads, spliced)
         scan_out = scan_out_port(mux, cells, loads)
         chains.append((scan_in, scan_out, flops))
         print(f"scan-description: chain {k} from {scan_in[0]} to {scan_out[0]}, {len(flops)} flops")
     scan_flops = {name for name, (master, pins) in cells.items() if "SCD" in pins}
     on_chains = {name for _, _, flops in chains for name in flops}
-    if scan_flops != on_chains:
+    if scan_flops != on_chains - set(spliced):
         fail(f"{len(scan_flops - on_chains)} scan flops are on no chain")
 
-    # keep the spare flops off the chains
-    # Spare flops are the only flops without a scan input, and no chain may pass through one.
+    # keep the spare flops off the chains unless spliced in
+    # Spare flops are the only flops without a scan input. A chain passes through one only where a
+    # multiplexer on scan_en splices it in.
     plain_flops = {name for name, (master, pins) in cells.items() if master.startswith("sg13g2_df") and "SCD" not in pins}
     spare_flops = {name for name in plain_flops if name.startswith("spare_")}
     if plain_flops != spare_flops:
         fail(f"{len(plain_flops - spare_flops)} flops without a scan input are no spares, such as {min(plain_flops - spare_flops)}")
-    spares_on_chains = {name for name in on_chains if name.startswith("spare_")}
+    spares_on_chains = {name for name in on_chains if name.startswith("spare_")} - set(spliced)
     if spares_on_chains:
         fail(f"{len(spares_on_chains)} spare cells are on a chain, such as {min(spares_on_chains)}")
-    print(f"scan-description: {len(spare_flops)} spare flops, none on a chain")
+    if spliced:
+        print(f"scan-description: {len(spare_flops)} spare flops, {len(spliced)} of them spliced into the chains: "
+              + ", ".join(f"{flop} through {mux}" for flop, mux in sorted(spliced.items())))
+    else:
+        print(f"scan-description: {len(spare_flops)} spare flops, none on a chain")
 
     # write the description
     digest = hashlib.sha256(Path(netlist).read_bytes()).hexdigest()

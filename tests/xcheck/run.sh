@@ -2,7 +2,8 @@
 # Unknown-state check of the RTL
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=$root/build/xcheck
+build=${XCHECK_BUILD:-$root/build/xcheck}
+design=${XCHECK_DESIGN:-design.json}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 mode=${1:-rtl}
 words=${XCHECK_WORDS:-200000}
@@ -23,7 +24,7 @@ if [ ! -d "$kit" ]; then
 fi
 
 # list the RTL of the design
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 
 # copy the RTL and drop the reset of the STATUS register
 # The register then starts unknown and holds that until a write clears it.
@@ -31,9 +32,10 @@ if [ "$mode" = bad ]; then
   rm -rf "$build/bad"
   mkdir -p "$build/bad"
   cp $rtl "$build/bad/"
+  register_file=$(printf '%s\n' $rtl | grep '/reg_file\.sv$' || true)
   sed -i "/^      status <= '0;$/d" "$build/bad/reg_file.sv"
-  if cmp -s rtl/reg_file.sv "$build/bad/reg_file.sv"; then
-    echo "xcheck: FAIL the STATUS reset was not found in rtl/reg_file.sv"
+  if cmp -s "$register_file" "$build/bad/reg_file.sv"; then
+    echo "xcheck: FAIL the STATUS reset was not found in $register_file"
     exit 1
   fi
   echo "xcheck: removed the STATUS reset in $build/bad/reg_file.sv"
@@ -52,7 +54,7 @@ list=$build/$mode.f
 } > "$list"
 
 # simulate from reset
-echo "xcheck: simulating the $mode sources with $words link words"
+echo "xcheck: simulating the $mode sources${XCHECK_DESIGN:+ of $design} with $words link words"
 status=0
 tools/simulate.sh rtl "$list" xcheck_tb "$build/$mode.log" "+words=$words" || status=$?
 grep -E '^(\[[0-9. ]+us\] )?xcheck:' "$build/$mode.log" || true

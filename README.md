@@ -123,6 +123,7 @@ names them.
 | `make scan-description` | the scan chains and test settings for the tester, from the finished netlist |
 | `make regress` | the long testbench regression |
 | `make eco-functional`, `make eco-frozen` | a functional ECO from the series in `eco/`, and its frozen check |
+| `make equiv-eco`, `make eco-scan-shift`, `make eco-xcheck` | equivalence of the ECO's finished netlist with the patched sources, the scan shift check on that netlist and the four-state check of the patched sources |
 | `make unit-frontend` (and `-backend`, `-deinterleaver`, `-spi`, `-bist`) | one unit test |
 | `make spares-list` | the table of spare-cell groups in `doc/spare_cells.rst`, from the finished layout |
 | `make picture-routed` | the routed picture of this page |
