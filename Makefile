@@ -399,9 +399,9 @@ tools-present:
 ci:
 	tests/run_ci.sh
 
-# whole sign-off of the rebuilt chip and the project's own checks
+# whole sign-off of the rebuilt chip and of its ECO, and the project's own checks
 .PHONY: signoff
-signoff: gds padlist
+signoff: gds padlist eco-gds
 	tests/run_signoff.sh
 
 # slack of the deinterleaver banks' SRAM, read and bus paths, and their places, one corner a session

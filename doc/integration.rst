@@ -795,7 +795,7 @@ Making a change
    timing at any corner or mode. ``make eco-timing`` reports the worst paths through the spare
    cells in use and the LLR port's slack beside the released layout's.
 4. Run ``make eco-frozen``, then the other checks of ``signoff/demod_eco.toml``, and the
-   project's checks of the ECO in the table below.
+   project's checks of the ECO in the table below. ``make signoff`` runs them all.
 
 ===================  ==============================================================================
 Target               Result

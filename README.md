@@ -118,7 +118,7 @@ names them.
 | `make synth`, `make place` | synthesis, then floorplan, scan flops, placement and scan chains |
 | `make gds` | clock trees, routing, the timing ECO stage, extraction and the GDS with seal ring and fill |
 | `make padlist` | the pad list in `doc/pad_list.rst`, generated from the placed pad ring |
-| `make signoff` | rebuilds the chip and runs the whole sign-off and the project's own scripts (`SIGNOFF_RECORD=1` records the run's figures in `runs/signoff.csv`; `SIGNOFF_RELEASE=1` judges at the release bars, where only SIGNOFF PASS passes) |
+| `make signoff` | rebuilds the chip and its ECO, and runs the whole sign-off of both side by side with the project's own scripts (`SIGNOFF_RECORD=1` records the runs' figures in `runs/signoff.csv`; `SIGNOFF_RELEASE=1` judges at the release bars, where only SIGNOFF PASS passes) |
 | `make views` | the hand-off views in `build/views`, checked against the sign-off run |
 | `make scan-description` | the scan chains and test settings for the tester, from the finished netlist |
 | `make regress` | the long testbench regression |
