@@ -862,7 +862,7 @@ with its reason. The figures ``cells_added``, ``cells_removed``, ``cells_resized
 ``cells_moved`` and ``nets_rerouted`` give the size of the change.
 
 A spare flop that the ECO adds to a scan chain must be spliced in through a multiplexer whose
-select is ``scan_en`` (buffers allowed), with the chain's scan data on ``A1`` and the functional
+select is ``scan_en`` (through buffers and inverter pairs), with the chain's scan data on ``A1`` and the functional
 data on ``A0``, and the multiplexer's output must drive the flop's ``D`` alone. The scan
 description then lists the flop in its chain. Any other spare flop on a chain stops the
 generator.

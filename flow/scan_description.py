@@ -63,15 +63,18 @@ def read_netlist(path):
 
 
 def on_scan_enable(net, cells, drivers):
-    # trace a select net back through buffers to the scan_en pad
+    # trace a select net back through buffers and inverter pairs to the scan_en pad
+    inversions = 0
     for _ in range(100):
         if net not in drivers:
             return False
         name, _ = drivers[net]
         master, pins = cells[name]
         if master.startswith("sg13g2_IOPad"):
-            return pins.get("pad") == "scan_en"
-        if not master.startswith(BUFFERS):
+            return pins.get("pad") == "scan_en" and inversions % 2 == 0
+        if master.startswith("sg13g2_inv_"):
+            inversions += 1
+        elif not master.startswith(BUFFERS):
             return False
         net = pins["A"]
     return False
