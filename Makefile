@@ -223,7 +223,7 @@ $(ECO_BUILD)/synth/$(DESIGN).v: $(ECO_BUILD)/synth/inputs.sha256
 # The scripts rewire spare cells, the changed nets are routed again on Metal1 to Metal4 with
 # every other wire held, and their wiring is spliced into the patched layout. The result is
 # extracted and timed like the timing ECO stage, and a miss at any corner or mode stops the build.
-$(ECO_BUILD)/eco/inputs.sha256: FORCE | $(ECO_BUILD)/synth/$(DESIGN).v
+$(ECO_BUILD)/eco/inputs.sha256: FORCE | $(ECO_BUILD)/synth/$(DESIGN).v $(BUILD)/eco/$(DESIGN).odb
 	$(call stamp,$(ECO_RELEASED) eco/series $(ECO_SCRIPTS) eco/layout.tcl eco/route_held.tcl eco/splice.py flow/settings.tcl flow/eco.tcl $(ECO_CONFIGS),$(PNR))
 
 $(ECO_BUILD)/eco/$(DESIGN).def: $(ECO_BUILD)/eco/inputs.sha256

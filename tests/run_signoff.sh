@@ -65,6 +65,7 @@ check equiv-eco make equiv-eco
 check eco-scan-shift make eco-scan-shift
 check eco-xcheck make eco-xcheck
 check eco-bank-paths make eco-bank-paths
+check eco-timing make eco-timing
 check eco-masks make eco-masks
 
 # wait for a verdict, which passes as SIGNOFF PASS, or OPEN with every miss listed; at the
