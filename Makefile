@@ -253,6 +253,27 @@ eco-frozen: $(ECO_BUILD)/finish/$(DESIGN).odb
 	signoff run signoff/demod_eco.toml --only lock,frozen --out $(ECO_SIGNOFF)
 	@! grep -q 'includes no locked' $(ECO_SIGNOFF)/report.json || { echo "eco: signoff/demod_eco.toml does not include the locked limits"; exit 1; }
 
+# mask comparison of the ECO's GDS with the released one
+# Neither GDS is a prerequisite, so the check never rebuilds the released stream it compares with.
+.PHONY: eco-masks fault-masks
+MASKS_RELEASED ?= $(BUILD)/gds/$(DESIGN).gds
+
+eco-masks:
+	@rm -f $(ECO_BUILD)/gds/masks.txt
+	klayout -zz -r flow/compare_masks.py -rd base=$(MASKS_RELEASED) -rd eco=$(ECO_BUILD)/gds/$(DESIGN).gds \
+	  -rd report=$(ECO_BUILD)/gds/masks.txt
+
+# released GDS with one TopMetal1 shape moved by 0.5 um, which the comparison must fail on
+fault-masks:
+	@mkdir -p $(BUILD)/masks; rm -f $(BUILD)/masks/held_moved.txt
+	klayout -zz -r tests/faults/mask_change.py -rd input=$(MASKS_RELEASED) -rd change=held_moved \
+	  -rd output=$(BUILD)/masks/held_moved.gds
+	@klayout -zz -r flow/compare_masks.py -rd base=$(MASKS_RELEASED) -rd eco=$(BUILD)/masks/held_moved.gds \
+	  -rd report=$(BUILD)/masks/held_moved.txt; status=$$?; \
+	  tail -1 $(BUILD)/masks/held_moved.txt | grep -qx 'changed masks: TopMetal1 (held)' && [ $$status -eq 1 ] \
+	    || { echo "masks: FAIL: the moved TopMetal1 shape was not caught (exit $$status)"; exit 1; }; \
+	  echo "masks: the moved TopMetal1 shape was caught"
+
 # GDS with the kit's cells, SRAMs and pads, the seal ring and metal fill
 $(BUILD)/gds/inputs.sha256: FORCE | $(BUILD)/finish/$(DESIGN).odb
 	$(call stamp,$(BUILD)/finish/$(DESIGN).def flow/gds.py,klayout)
