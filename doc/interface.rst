@@ -543,7 +543,8 @@ result reaches the LLR port.
      - The test goes on with ``core_clk``. Test mode masks the datapath's hold as it masks
        the ``CTRL`` bits, but the memories stay with the test until ``BUSY`` falls. SPI
        cannot reach the registers in test mode, so read the result after ``test_mode``
-       falls. ``scan_en`` = 1 stops every memory access and makes the result meaningless.
+       falls, with ``spi_cs_n`` held high for at least 100 ns after the fall so that the SPI
+       port starts its next frame afresh. ``scan_en`` = 1 stops every memory access and makes the result meaningless.
    * - A write to ``BIST_MASK`` or ``BIST_CTRL``
      - Ignored.
 

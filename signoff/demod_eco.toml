@@ -61,3 +61,11 @@ lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platfo
 start = "build/flow/finish/demod_chip.def"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+
+# faults planted by the faults check, each in a copy of the project
+# The patch lies in the ECO's patched copy, which the bench patch writes.
+# STATUS[5] BIST_DONE never set at the end of a memory test
+[[fault]]
+name = "bist_done_tied"
+patch = "build/eco/source/tests/faults/bist_done_tied.patch"
+fails = "bench:run/test=bist"
