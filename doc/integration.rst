@@ -852,20 +852,22 @@ Sign-off of an ECO
 limits, so the ECO is held to the specification's limits, and its name, ``demod-eco``, is a
 variant of the chip's. A configuration that includes a copy of the limits file from another
 path still passes the lock check, but sign-off notes that its limits are its own, and
-``make eco-frozen`` then fails.
+``make eco-frozen`` then fails. It names its own design, ``build/eco/design.json``, so the
+bench, coverage, mutants and the rtl check read the patched copy, and its own faults.
 
-The frozen check compares the ECO's database with the released layout and keeps the ports,
-the pin shapes and their order, the die and core outline, the place of every released cell,
-and the clock trees. New and resized cells and rewired nets are allowed. When an ECO adds a
-register or must take a released cell out, list it under ``except`` in the ``[frozen]`` table
-with its reason. The figures ``cells_added``, ``cells_removed``, ``cells_resized``,
-``cells_moved`` and ``nets_rerouted`` give the size of the change.
+The frozen check compares the ECO's layout with the released one and keeps the ports, the pin
+shapes and their order, the die and core outline, the place of every released cell, the clock
+trees, and every layer below Metal1 with its fill (``base_layers``). It also keeps the shapes
+on Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2. The figures ``cells_added``,
+``cells_removed``, ``cells_resized``, ``cells_moved`` and ``nets_rerouted`` give the size of the
+change, and the ECO's goals hold the first four at 0, with setup and hold slack of at least 0.
+``make eco-masks`` compares the two GDS streams layer by layer and names the masks that change.
 
 A spare flop that the ECO adds to a scan chain must be spliced in through a multiplexer whose
-select is ``scan_en`` (through buffers and inverter pairs), with the chain's scan data on ``A1`` and the functional
-data on ``A0``, and the multiplexer's output must drive the flop's ``D`` alone. The scan
-description then lists the flop in its chain. Any other spare flop on a chain stops the
-generator.
+select is ``scan_en`` (through buffers and inverter pairs), with the chain's scan data on ``A1``
+and the functional data on ``A0``, and the multiplexer's output must drive the flop's ``D``
+alone. The scan description then lists the flop in its chain. Any other spare flop on a chain
+stops the generator.
 
 The start of the frozen check is the released DEF (``build/flow/finish/demod_chip.def``)
 rather than its database, because sign-off refuses a start that is byte for byte the final
@@ -875,22 +877,8 @@ pad.
 
 ``signoff/demod_eco.toml`` includes the chip's shared sign-off settings
 (``signoff/demod.common.toml``) beside the locked limits, so its modes, port budgets, listed
-pins, crossings and scan entries are the released chip's, and it can run a whole sign-off of
-an ECO.
-
-With the empty series, ``make eco-functional`` rebuilt the released database unchanged, and
-the frozen check passed with no change (run eco-2 in *ECO stage and functional ECO, first
-runs*, on route-3). ``make signoff`` runs ``make eco-frozen`` on every build, and in run clean3
-it passed on route-6. The configuration also names the ECO's own goals: setup and hold slack
-of at least 0 at every corner, and at most 795,082 um² of standard cells, 1% over route-6's
-787,210 um².
-
-=====================================  =========================================================
-File                                   Compared with the released build
-=====================================  =========================================================
-``build/eco/synth/demod_chip.v``       equal to the released netlist (sha256)
-``build/eco/eco/demod_chip.def``       equal to the routed DEF (sha256)
-``build/eco/finish/demod_chip.odb``,   equal to the released database, DEF and netlist (sha256)
-``.def`` and ``.v``
-frozen check                           6 of 6 items passed, every change figure 0
-=====================================  =========================================================
+pins, crossings and scan entries are the released chip's, and it runs a whole sign-off of the
+ECO. ``make signoff`` runs it beside the chip's, each on half of ``SIGNOFF_CORES``, with the
+ECO's own scripts: ``eco-frozen``, ``equiv-eco``, ``eco-scan-shift``, ``eco-xcheck``,
+``eco-bank-paths``, ``eco-timing``, ``eco-masks`` and the current density of its run.
+``signoff/demod_eco_extra_rules.toml`` runs the kit's extra DRC rules on the ECO's layout.

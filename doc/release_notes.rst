@@ -1,6 +1,48 @@
 Abingdon-DEMOD release notes
 ============================
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 changed in metal alone, as a part that has taped out takes a change:
+every cell of route-6 stays where it is, and only Metal1 to Metal4 with their vias change. It
+adds two things that software asked for.
+
+Changes since release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``STATUS[5]`` ``BIST_DONE`` is set in the cycle after ``BIST_STATUS.DONE`` rises, on edge
+  W + L + 1 of a memory test, and ``IRQ_ENABLE[5]`` takes it into ``irq``, so the host need not
+  poll ``BIST_STATUS``. The bit is write-1-to-clear like bits 4:0, an event wins over a clear in
+  the same cycle, and ``rst_n`` clears it. A test that ``rst_n`` stops never sets it.
+* ``REVISION`` at 0x12 reads 0x01. On a release 1.2 part the address is unlisted and reads
+  0x00, so software can tell the two apart. *Abingdon-DEMOD interface*, section Registers,
+  gives both parts' behaviour.
+* The RTL and testbench change is a patch series in ``eco/``, applied to a copy, and the layout
+  change is ``eco/bist_done_revision.tcl`` on route-6. ``make gds`` still rebuilds route-6 byte
+  for byte.
+
+Spare cells
+~~~~~~~~~~~
+
+The change takes 27 spare cells: 15 of the ``registers`` group, 3 of ``g07`` and 9 of ``g02``,
+three flops, seven multiplexers, six NAND, six NOR and five inverters. Each of the three flops
+takes D through a spare multiplexer with ``scan_en`` on its select, and the three are spliced
+into scan chain 2, which now holds 1,727 flops. Two released nets beside spare pins, ``_03987_``
+and ``_07023_``, were routed again on Metal1 to Metal3. Left in the three groups, ties aside:
+3 buffers, 1 multiplexer and 2 XOR gates in ``registers``; 3 buffers, 4 inverters, 1 multiplexer,
+4 NAND, 4 NOR and 2 XOR gates in ``g07``; 3 buffers, 3 inverters, 2 NAND, 2 NOR and 2 XOR gates
+in ``g02``. The other 20 groups are untouched. *Abingdon-DEMOD integration notes*, section
+Functional ECO, lists every cell with its nets.
+
+Changed masks
+~~~~~~~~~~~~~
+
+``make eco-masks`` compared the ECO's GDS with route-6's, layer by layer over the whole die, in
+run eco13-2: Metal1, Via1, Metal2, Via2, Metal3, Via3 and Metal4 change, with their fill. Every
+base layer and Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 are unchanged, so a
+1.3 part needs seven new masks.
+
 Release 1.2
 -----------
 
