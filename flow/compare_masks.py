@@ -1,8 +1,8 @@
 # Mask comparison of two GDS
-import concurrent.futures
-import multiprocessing
+import json
 import os
 import re
+import struct
 import sys
 import time
 import xml.etree.ElementTree
@@ -113,8 +113,7 @@ if unknown:
 # carry their string, so a moved, added, removed or renamed label differs.
 # A deep XOR of two layouts spends most of its time on one thread, so the layers are shared
 # among forked workers, which keep the streams read once. Each layer gets a new shape store,
-# because a reused one grew slower from layer to layer (8/2 took 3 s, later 50 s). A worker
-# that dies breaks the pool, which fails the run.
+# because a reused one grew slower from layer to layer (8/2 took 3 s, later 50 s).
 def shapes_of(role, pair, store):
     layout = layouts[role]
     index = layout.find_layer(*pair)
@@ -141,18 +140,58 @@ def compare(pair):
     return pair, difference.count(), difference.area() * layouts["base"].dbu ** 2, texts, time.time() - began
 
 
+# share the layers among forked workers
+# A process pool hung for good when one of its workers was killed. The workers are therefore
+# plain forks, which take the next layer number from a pipe filled before the fork and send
+# back one line a layer, and a worker that dies leaves its layer without a result.
+ordered = sorted(pairs)
+tasks_read, tasks_write = os.pipe()
+results_read, results_write = os.pipe()
+os.write(tasks_write, b"".join(struct.pack("<i", number) for number in range(len(ordered))))
+os.close(tasks_write)
+workers = []
+for _ in range(threads):
+    process = os.fork()
+    if process == 0:
+        os.close(results_read)
+        status = 0
+        try:
+            while record := os.read(tasks_read, 4):
+                line = json.dumps(compare(ordered[struct.unpack("<i", record)[0]]))
+                os.write(results_write, (line + "\n").encode())
+        except BaseException as error:
+            os.write(results_write, (json.dumps(["error", repr(error)[:1000]]) + "\n").encode())
+            status = 1
+        os._exit(status)
+    workers.append(process)
+os.close(tasks_read)
+os.close(results_write)
+
+# collect the results
 rows = []
-context = multiprocessing.get_context("fork")
-with concurrent.futures.ProcessPoolExecutor(threads, context) as pool:
-    jobs = [pool.submit(compare, pair) for pair in sorted(pairs)]
-    for job in concurrent.futures.as_completed(jobs):
-        pair, polygons, area, texts, seconds = job.result()
+errors = []
+with os.fdopen(results_read) as results:
+    for line in results:
+        result = json.loads(line)
+        if result[0] == "error":
+            errors.append(result[1])
+            progress(f"FAIL: a worker stopped on {result[1]}")
+            continue
+        pair, polygons, area, texts, seconds = tuple(result[0]), *result[1:]
         mask, kind = classify(pair)
         changed = polygons > 0 or texts > 0 or kind == "unknown"
         name = kit_layers.get(pair, "?")
         rows.append((name, f"{pair[0]}/{pair[1]}", kind, polygons, area, texts, changed, mask))
         progress(f"{name} {pair[0]}/{pair[1]} {kind}: {polygons} XOR polygons, {area:.3f} um2, "
                  f"{texts} texts differ{', changed' if changed else ''}, {seconds:.0f} s in a worker")
+for process in workers:
+    code = os.waitstatus_to_exitcode(os.waitpid(process, 0)[1])
+    if code != 0:
+        errors.append(f"worker {process} ended with {code}")
+compared = {tuple(int(number) for number in row[1].split("/")) for row in rows}
+if errors or compared != pairs:
+    missing = " ".join(f"{layer}/{datatype}" for layer, datatype in sorted(pairs - compared))
+    refuse(f"{'; '.join(errors) or 'no worker error'}, no result for {missing or 'no layer'}")
 rows.sort(key=lambda row: tuple(int(number) for number in row[1].split("/")))
 
 # write the table
