@@ -276,6 +276,12 @@ eco-timing: $(ECO_BUILD)/eco/$(DESIGN).def $(BUILD)/eco/$(DESIGN).odb
 	  done; done; \
 	done; exit $$status
 
+# picture of the wires that the ECO adds and removes around the spare groups it uses
+.PHONY: eco-picture
+eco-picture: $(ECO_BUILD)/gds/$(DESIGN).gds
+	klayout -zz -r eco/picture.py -rd base=$(BUILD)/gds/$(DESIGN).gds -rd eco=$(ECO_BUILD)/gds/$(DESIGN).gds \
+	  -rd def_file=$(ECO_BUILD)/finish/$(DESIGN).def -rd out=doc/images/eco_wiring.png
+
 # spare cells that the ECO uses, for the integration notes
 .PHONY: eco-spares-list
 eco-spares-list: doc/eco_spare_use.rst
