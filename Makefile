@@ -486,15 +486,18 @@ fault-keepout-cell:
 
 # hand-off views and scan description of the signed-off layout
 VIEWS := build/views
+export VIEWS_FOLDER = $(VIEWS)
+VIEW_SCAN_CONFIG := signoff/demod.toml
 VIEW_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 VIEW_MODES := func shift capture
 VIEWS_SIGNOFF ?= build/signoff/demod
 
 # The finish database, netlist and GDS are named by their absolute paths, for which make has no
 # rule. So a view never reruns a flow stage, and a missing input stops the build.
-VIEW_DATABASE := $(abspath $(BUILD)/finish/$(DESIGN).odb)
-VIEW_NETLIST := $(abspath $(BUILD)/finish/$(DESIGN).v)
-VIEW_GDS := $(abspath $(BUILD)/gds/$(DESIGN).gds)
+VIEW_BUILD := $(BUILD)
+VIEW_DATABASE := $(abspath $(VIEW_BUILD)/finish/$(DESIGN).odb)
+VIEW_NETLIST := $(abspath $(VIEW_BUILD)/finish/$(DESIGN).v)
+VIEW_GDS := $(abspath $(VIEW_BUILD)/gds/$(DESIGN).gds)
 VIEW_FILES := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_supplies.v \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef) \
   $(foreach mode,$(VIEW_MODES),$(VIEWS)/demod_$(mode).sdc) $(VIEWS)/$(DESIGN)_scan.txt
@@ -505,7 +508,13 @@ VIEW_FILES := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v
 views: $(VIEW_FILES)
 	@$(PNR) flow/check_views.tcl > $(VIEWS)/check.log 2>&1; status=$$?; \
 	  grep '^views:' $(VIEWS)/check.log; [ $$status -eq 0 ] && grep -q '^views: read-back PASS' $(VIEWS)/check.log
-	@python3 flow/check_views.py $(VIEWS) $(VIEWS_SIGNOFF)
+	@VIEWS_BUILD=$(VIEW_BUILD) python3 flow/check_views.py $(VIEWS) $(VIEWS_SIGNOFF)
+
+# hand-off views of the ECO, checked against its sign-off run
+.PHONY: eco-views
+eco-views:
+	$(MAKE) views VIEW_BUILD=$(ECO_BUILD) FLOW_RESULTS=$(ECO_BUILD) VIEWS=$(ECO_BUILD)/handoff \
+	  VIEWS_SIGNOFF=$(ECO_SIGNOFF_RUN) VIEW_SCAN_CONFIG=signoff/demod_eco.toml
 
 # abstract, netlists and parasitics, in one session
 $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_supplies.v $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef) &: \
@@ -535,7 +544,7 @@ scan-description: $(VIEWS)/$(DESIGN)_scan.txt
 
 $(VIEWS)/$(DESIGN)_scan.txt: $(VIEW_NETLIST) flow/scan_description.py constraints/demod_shift.sdc \
     constraints/demod_capture.sdc $(wildcard signoff/demod*.toml)
-	python3 flow/scan_description.py $(BUILD)/finish/$(DESIGN).v signoff/demod.toml $@
+	python3 flow/scan_description.py $(VIEW_BUILD)/finish/$(DESIGN).v $(VIEW_SCAN_CONFIG) $@
 
 # long testbench regression: every sign-off bench run, every modulation from reset over a whole
 # slot with every LLR compared, and the 16QAM slot at seven more link pauses

@@ -3,6 +3,7 @@
 
 import hashlib
 import json
+import os
 import re
 import sys
 from pathlib import Path
@@ -10,8 +11,9 @@ from pathlib import Path
 DESIGN = "demod_chip"
 CORNERS = {"slow_1p08V_125C": ("1.12", 1.08), "fast_1p32V_m40C": ("0.88", 1.32)}
 MODES = ("func", "shift", "capture")
-DATABASE = Path("build/flow/finish/demod_chip.odb")
-GDS = Path("build/flow/gds/demod_chip.gds")
+BUILD = Path(os.environ.get("VIEWS_BUILD", "build/flow"))
+DATABASE = BUILD / "finish" / "demod_chip.odb"
+GDS = BUILD / "gds" / "demod_chip.gds"
 
 failures = 0
 

@@ -92,6 +92,7 @@ judge eco-verdict "$eco_verdict_job"
 check current-density make em SIGNOFF_RUN="$out"
 check views make views VIEWS_SIGNOFF="$out"
 check eco-current-density make eco-em ECO_SIGNOFF_RUN="$eco_out"
+check eco-views make eco-views ECO_SIGNOFF_RUN="$eco_out"
 
 echo "signoff: verdict line: $(grep -h '^SIGNOFF' build/signoff/verdict.log | tail -1)"
 echo "signoff: ECO verdict line: $(grep -h '^SIGNOFF' build/signoff/eco-verdict.log | tail -1)"

@@ -105,6 +105,14 @@ regression `make regress` runs them; `make signoff` runs the regression, and CI 
 The slots of `modes` and `link_reset` pause the link for a few link cycles, so that over the
 sign-off bench a subcarrier reaches the demapper in every cycle of its pacing.
 
+Release 1.3's bench is the same eleven runs with `eco/bench_bist_done.patch` applied in the
+ECO's copy. It expects `STATUS` = 0x21 after a finished memory test and adds these cases:
+`BIST_DONE` set on edge W + L + 1 and `irq` one edge later, a start while busy and
+`CTRL.DATAPATH_RESET` in mid-test, `IRQ_ENABLE[5]` off and on (`bist`); a write of 1 to
+`STATUS[5]` on the edge of the event, which the event wins (`bist_stuck`); `rst_n` in mid-test,
+which leaves the bit at 0 (`bist_reset`); a test that ends in test mode (`test_mode`); and
+`REVISION` = 0x01 (`spi`).
+
 ## Using the repository
 
 You need the `signoff` command, Verilator, OpenROAD and KLayout as installed on the machine,
@@ -124,6 +132,9 @@ names them.
 | `make regress` | the long testbench regression |
 | `make eco-functional`, `make eco-frozen` | a functional ECO from the series in `eco/`, and its frozen check |
 | `make equiv-eco`, `make eco-scan-shift`, `make eco-xcheck` | equivalence of the ECO's finished netlist with the patched sources, the scan shift check on that netlist and the four-state check of the patched sources |
+| `make eco-gds`, `make eco-masks` | the ECO's GDS, and its comparison with route-6's, layer by layer, which names the changed masks |
+| `make eco-timing`, `make eco-bank-paths` | worst paths through the ECO's spare cells and the LLR port's slack beside route-6's, and the bank paths of the ECO |
+| `make eco-spares-list`, `make eco-picture` | the spare cells that the ECO uses in `doc/eco_spare_use.rst`, and the picture of its wiring |
 | `make unit-frontend` (and `-backend`, `-deinterleaver`, `-spi`, `-bist`) | one unit test |
 | `make spares-list` | the table of spare-cell groups in `doc/spare_cells.rst`, from the finished layout |
 | `make picture-routed` | the routed picture of this page |
@@ -141,7 +152,8 @@ and the GDS stream byte for byte.
 - `doc/integration.rst` and `doc/pad_list.rst`: pads in bond order with their coordinates, the
   package, board, power, process-monitor insertion, hand-off views, scan, memory test and
   functional ECO.
-- `doc/spare_cells.rst`: the spare-cell groups with their places and cells.
+- `doc/spare_cells.rst`: the spare-cell groups with their places and cells, and
+  `doc/eco_spare_use.rst`: the spare cells that release 1.3 uses, with their nets.
 - `doc/design_review.rst`: the review's findings, fixes and the tests that cover them.
-- `doc/release_notes.rst`: what releases 1.0, 1.1 and 1.2 contain, and their open items.
+- `doc/release_notes.rst`: what releases 1.0 to 1.3 contain, and their open items.
 - `runs/index.rst`: the table of runs and their records.
