@@ -720,3 +720,20 @@ Known weaknesses
   but for the address width and the compare delay.
 - GatPoly has no fill; the dummy poly of the row fillers meets the kit's global minimum, which
   leaves little margin should the fillers be swapped for other cells.
+- Release 1.3 routes two released nets, ``_03987_`` and ``_07023_``, again beside the change,
+  because their Metal2 wires covered spare pins that had never been routed. Both stay on
+  Metal1 to Metal3, but they are not held as the plan asked of every unchanged net. Other
+  spare pins may be as hard to reach, which a later ECO finds only when it routes.
+- The ECO's worst hold in the shift and capture modes, the SPI write toggle into its
+  synchronizer, fell from +0.007 to +0.005 ns at the fast corner, though no cell or net of that
+  path changed. The coupling of the rerouted wires nearby was not traced.
+- The ECO's checks reach a finished netlist against the patched RTL in two steps (synthesized
+  netlist against the RTL, finished netlist against the synthesized one), since the direct
+  proof gave no answer in 1,800 s. A single changed gate in a finished netlist ended
+  undecided after 600 s, which fails but names no difference.
+- ``make eco-masks`` compares labels by position and string alone, and a worker that hangs
+  rather than dies stalls it.
+- The release 1.3 bench time, 33.8 s in ``rtl_simulation_s``, was measured while other runs
+  loaded the machine. No idle machine was available in the session that signed it off.
+- The interface asks for ``spi_cs_n`` high for 100 ns after ``test_mode`` falls, a rule that
+  the bench found for release 1.3; release 1.2 parts need it too.

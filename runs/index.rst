@@ -66,4 +66,12 @@ clean3      SIGNOFF PASS of route-6    +0.534            0         +0.007 (fast,
 extra7      extra DRC rules, route-6   n/a               n/a       n/a                    n/a        0              n/a                    signoff_release3.rst
 skew-1      clocks check of route-6,   n/a               n/a       +0.007 (fast, shift)   n/a        n/a            n/a                    clock_skew_route6.rst
             clock and port skew
+eco13-1     ECO layout of release 1.3  +0.534            0         +0.007 (fast, shift)   n/a        router 0       27 spare cells used    eco_release13.rst
+            on route-6, frozen fails
+eco13-2     ECO layout of release 1.3  +0.534            0         +0.005 (fast, shift)   n/a        router 0       27 spare cells used    eco_release13.rst
+            on route-6
+eco-trial1  sign-off of eco13-2 but    +0.534            0         +0.005 (fast, shift)   n/a        0              0.787 mm2 + 3.550 mm2  eco_release13.rst
+            the bench checks
+record7     sign-off figures of        +0.534            0         +0.005 (fast, shift)   n/a        not run        0.787 mm2 + 3.550 mm2  eco_release13.rst
+            eco13-2, recorded
 ==========  =========================  ================  ========  =====================  =========  =============  =====================  =================
