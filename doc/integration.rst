@@ -880,5 +880,7 @@ pad.
 pins, crossings and scan entries are the released chip's, and it runs a whole sign-off of the
 ECO. ``make signoff`` runs it beside the chip's, each on half of ``SIGNOFF_CORES``, with the
 ECO's own scripts: ``eco-frozen``, ``equiv-eco``, ``eco-scan-shift``, ``eco-xcheck``,
-``eco-bank-paths``, ``eco-timing``, ``eco-masks`` and the current density of its run.
+``eco-bank-paths``, ``eco-timing``, ``eco-masks``, the current density of its run and its
+hand-off views (``eco-views``, written to ``build/eco/handoff``). Run clean4 signed off release
+1.3 so (*Whole sign-off of release 1.3*).
 ``signoff/demod_eco_extra_rules.toml`` runs the kit's extra DRC rules on the ECO's layout.

@@ -80,17 +80,17 @@ shift    fast    +34.436          +34.436          +0.007           +0.005
 capture  fast    +27.731          +27.731          +0.007           +0.005
 =======  ======  ===============  ===============  ===============  ===============
 
-==========================  ========================  =========================
-Path                        Slow corner               Fast corner
-==========================  ========================  =========================
-New logic, setup (func)     +6.164, ``rd_addr[6]`` to +9.752
+==========================  ===========================  ================================
+Path                        Slow corner                  Fast corner
+==========================  ===========================  ================================
+New logic, setup (func)     +6.164, ``rd_addr[6]`` to    +9.752
                             ``rd_hold[0]``
-New logic, hold (func)      +0.730                    +0.244, ``spare_g02_flop0``
-                                                      to ``bist_mask_low[6]`` SCD
-New logic, hold (shift)     +0.758                    +0.244, the same chain link
-LLR port, route-6 and ECO   setup +0.534, hold        setup +3.796, hold +0.105
-                            +2.222, both equal        both equal
-==========================  ========================  =========================
+New logic, hold (func)      +0.730                       +0.244, ``spare_g02_flop0``
+                                                         to ``bist_mask_low[6]`` SCD
+New logic, hold (shift)     +0.758                       +0.244, the same chain link
+LLR port, route-6 and ECO   setup +0.534, hold           setup +3.796, hold +0.105
+                            +2.222, both equal           both equal
+==========================  ===========================  ================================
 
 No spare buffer was needed. The worst hold in the shift and capture modes stays the SPI write
 toggle into its synchronizer (*Clock skew of release 1.2*), 2 ps less than in route-6 at the
@@ -171,5 +171,7 @@ Not run
 -------
 
 Gate-level simulation, coverage, the faults check, the goals and the whole run at the release
-bars ran only in the clean run below. The sixth part of the extra DRC rules (extra0) had not
-ended when this record was written.
+bars ran only in the clean run clean4 (*Whole sign-off of release 1.3*). The sixth part of the
+extra DRC rules (extra0) had not ended in eco-trial1 when it was stopped to free memory for the
+other runs; the extra rules ran again on clean4's GDS in a run of their own (*Whole sign-off of
+release 1.3*).
