@@ -603,8 +603,10 @@ State of the checks
 Each run record named below holds the commands, the figures and what the run left out. Unless
 a row says otherwise, the results are those of run clean3, one ``make signoff`` at the release
 bars from a clean checkout of commit 550a848 (release 1.2, layout route-6), recorded in *Whole
-sign-off of release 1.2*. The testbench runs have no run record of their own, and their results
-come from the testbench's logs.
+sign-off of release 1.2*. Run clean4, the same at commit e27b07b, rebuilt route-6 byte for byte
+and gave the same results for it; the rows on release 1.3 at the end of the table come from
+clean4 and are recorded in *Whole sign-off of release 1.3*. The testbench runs have no run
+record of their own, and their results come from the testbench's logs.
 
 .. list-table::
    :header-rows: 1
@@ -620,7 +622,8 @@ come from the testbench's logs.
    * - Testbench runs workload, modes, link_reset, sequence, datapath_reset, pin_reset, spi,
        test_mode, bist, bist_stuck and bist_reset
      - *Whole sign-off of release 1.2*
-     - every run passes, 40.3 s of simulation in all on a loaded machine. Workload compares
+     - every run passes, 40.3 s of simulation in all on a loaded machine (18.7 s in run
+       clean4). Workload compares
        69,120 LLR pairs, link_reset 76,320 and pin_reset 4,100, all with no mismatch.
    * - Long regression
      - *Whole sign-off of release 1.2*
@@ -683,6 +686,40 @@ come from the testbench's logs.
    * - Spare cells
      - *Spare cells, first run*, *Abingdon-DEMOD spare cells*
      - 23 groups, 598 cells and 7,261 um² in the finished database of route-6, and LVS clean
+   * - Release 1.3: sign-off of the ECO part at the release bars
+     - *Whole sign-off of release 1.3*
+     - SIGNOFF PASS for ``demod-eco`` (31 passed) beside SIGNOFF PASS for ``demod`` in run clean4,
+       from one clean clone of commit e27b07b; goals of setup and hold slack at least 0 and no
+       cell added, removed, moved or resized met
+   * - Release 1.3: patched bench, new cases
+     - *Release 1.3 ECO layout*, *Whole sign-off of release 1.3*
+     - the eleven runs pass on the patched RTL and on both ECO netlists; the new cases of
+       ``bist``, ``bist_stuck``, ``bist_reset``, ``test_mode`` and ``spi`` fail five runs on the
+       release 1.2 RTL. The bench check alone took 19.9 to 21.9 s of simulation in three runs on
+       an idle machine (run bench13)
+   * - Release 1.3: frozen check and masks
+     - *Whole sign-off of release 1.3*
+     - 13 of 13 frozen items with 0 changes, 62 nets rerouted; ``make eco-masks`` passes with
+       Metal1 to Metal4 and Via1 to Via3 changed, and fails on a GDS with one TopMetal1 shape
+       moved (``make fault-masks``)
+   * - Release 1.3: equivalence, scan and four-state checks of the ECO
+     - *Whole sign-off of release 1.3*
+     - equiv and rtl checks pass against the patched copy; ``make equiv-eco`` equal in two steps
+       (23,781 compare points); chains of 1,724, 1,724, 1,727 and 1,723 flops shift with no
+       mismatch; no control output of the patched RTL unknown after reset
+   * - Release 1.3: timing of the new logic, LLR port and bank paths
+     - *Release 1.3 ECO layout*, *Whole sign-off of release 1.3*
+     - new logic +6.164 ns setup (slow), +0.244 ns hold (fast); LLR port equal to route-6's at
+       both corners; the bank-path check prints the same 74 lines as for route-6
+   * - Release 1.3: planted fault and mutants of the patched RTL
+     - *Whole sign-off of release 1.3*
+     - ``bist_done_tied`` caught by run ``bist``; 28 of 30 and 19 of 20 mutants caught, none
+       drawn in the new logic by the sign-off draw; eleven mutants planted by hand in the new
+       logic all caught (*Release 1.3 ECO layout*)
+   * - Release 1.3: the kit's extra DRC rules on the ECO's GDS
+     - *Whole sign-off of release 1.3*
+     - no marker in any of the six parts (run extra8, 1 h 26 min); the Pad.fR markers inside
+       the pads are not counted
 
 
 Known weaknesses
@@ -704,8 +741,9 @@ Known weaknesses
 - The first link edge taken after ``rst_n`` comes from a release that crosses from
   ``core_clk`` into ``link_clk``, so at the pins it is known to one ``link_clk`` edge only;
   the testbench checks it for one phase of the two clocks.
-- The sign-off bench compares block 0 of the workload slot, to stay within its 40 s, and took
-  40.3 s in run clean3 on a loaded machine. The whole 16QAM slot at the link peak, BPSK and
+- The sign-off bench compares block 0 of the workload slot, to stay within its 40 s. It took
+  40.3 s in run clean3 on a loaded machine, 18.7 s in run clean4, and the ECO's bench 19.9 to
+  21.9 s on an idle machine (run bench13). The whole 16QAM slot at the link peak, BPSK and
   QPSK over a whole slot from reset, a test of all ten memories and the slot after a memory
   test run only in ``make regress``, which ``make signoff`` runs and CI does not.
 - The LLR port's ground bounce stays within the receiver's margin only if the package gives
@@ -733,7 +771,5 @@ Known weaknesses
   undecided after 600 s, which fails but names no difference.
 - ``make eco-masks`` compares labels by position and string alone, and a worker that hangs
   rather than dies stalls it.
-- The release 1.3 bench time, 33.8 s in ``rtl_simulation_s``, was measured while other runs
-  loaded the machine. No idle machine was available in the session that signed it off.
 - The interface asks for ``spi_cs_n`` high for 100 ns after ``test_mode`` falls, a rule that
   the bench found for release 1.3; release 1.2 parts need it too.

@@ -8,6 +8,15 @@ Release 1.3 is release 1.2 changed in metal alone, as a part that has taped out 
 every cell of route-6 stays where it is, and only Metal1 to Metal4 with their vias change. It
 adds two things that software asked for.
 
+Release 1.3 is signed off at commit e27b07b. Run clean4, ``SIGNOFF_RELEASE=1 make signoff`` from
+a clean clone of that commit, rebuilt route-6 and the ECO on it and ran sign-off of both at the
+release bars, side by side with every project script: SIGNOFF PASS for ``demod`` and for
+``demod-eco``. The GDS of the ECO has sha256
+acfeae4cd69b2cba882e291374b6963175688dbb441edc6a0bbfd4095de6a50f, and route-6's is the one of
+release 1.2. The kit's extra DRC rules ran on the ECO's GDS in run extra8 and found no
+marker, and the ECO's hand-off views passed their checks in clean4. *Whole sign-off of release 1.3* in ``runs/`` holds the report lines and
+figures, and *Release 1.3 ECO layout* the layout runs.
+
 Changes since release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -42,6 +51,58 @@ Changed masks
 run eco13-2: Metal1, Via1, Metal2, Via2, Metal3, Via3 and Metal4 change, with their fill. Every
 base layer and Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 are unchanged, so a
 1.3 part needs seven new masks.
+
+=================================  ==============  ==============
+Figure                             1.2 (clean4)    1.3 (clean4)
+=================================  ==============  ==============
+Setup slack, func, slow corner     +0.534 ns       +0.534 ns
+Hold slack, worst mode and corner  +0.007 ns       +0.005 ns
+Hold slack, func, fast corner      +0.067 ns       +0.070 ns
+Worst path of the new logic        none            +6.164 ns setup (slow),
+                                                   +0.244 ns hold (fast)
+Cells added, removed, moved,       n/a             0, 0, 0, 0
+resized
+Spare cells left                   598             571
+Scan chains                        1,724, 1,724,   1,724, 1,724,
+                                   1,724, 1,723    1,727, 1,723
+Workload power                     39.691 mW       39.696 mW
+Static IR drop                     0.187%          0.187%
+DC current density, worst          0.170           0.170
+Wire length                        2.950 m         2.959 m
+Sign-off bench, 11 runs            18.7 s, loaded  19.9 to 21.9 s
+                                                   (idle, bench13)
+Extra DRC rules                    0 (extra7)      0 (extra8)
+=================================  ==============  ==============
+
+Open items
+~~~~~~~~~~
+
+The open items of release 1.2 stand for 1.3 as they are: the Activ density over the keep-out
+after the process monitor's insertion, and LVS with the monitor (section Release 1.2, Open
+items). Release 1.3 adds none.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+Those of release 1.2 stand (section Release 1.2, Known weaknesses), but for the bench time:
+the eleven runs of the ECO's bench took 19.9 to 21.9 s on an idle machine (run bench13), within
+sign-off's 40 s. Release 1.3 adds these:
+
+* Two released nets beside spare pins, ``_03987_`` and ``_07023_``, were routed again, on Metal1
+  to Metal3, because their Metal2 wires covered spare pins that had never been routed. They
+  are not held as the plan asked of every unchanged net, and other spare pins may be as hard
+  to reach, which a later ECO finds only when it routes.
+* The worst hold in the shift and capture modes, the SPI write toggle into its synchronizer,
+  fell from +0.007 to +0.005 ns at the fast corner, though no cell or net of that path
+  changed. The coupling of the rerouted wires nearby was not traced.
+* Clock skew (0.455 ns) and port skew (0.366 ns) stay those of release 1.2, since the ECO holds
+  the trees. The cause, the SPI registers' test-mode tap on a fourth-stage buffer, is fixed
+  only by the next full layout (*Clock skew of release 1.2*).
+* The ECO's netlist is proven equal to the patched RTL in two steps, through the synthesized
+  ECO netlist, since the direct proof gave no answer in 1,800 s.
+* The mask comparison matches labels by position and string alone.
+* ``spi_cs_n`` must stay high for 100 ns after ``test_mode`` falls before the result of a memory
+  test is read; release 1.2 parts need the same (*Abingdon-DEMOD interface*).
 
 Release 1.2
 -----------

@@ -74,4 +74,11 @@ eco-trial1  sign-off of eco13-2 but    +0.534            0         +0.005 (fast,
             the bench checks
 record7     sign-off figures of        +0.534            0         +0.005 (fast, shift)   n/a        not run        0.787 mm2 + 3.550 mm2  eco_release13.rst
             eco13-2, recorded
+clean4      SIGNOFF PASS of route-6    +0.534            0         +0.005 (fast, shift)   n/a        0              0.787 mm2 + 3.550 mm2  signoff_release4.rst
+            and of its 1.3 ECO, from
+            one clean clone
+extra8      extra DRC rules, ECO of     n/a               n/a       n/a                    n/a        0              n/a                    signoff_release4.rst
+            release 1.3
+bench13     sign-off bench of the ECO  n/a               n/a       n/a                    n/a        n/a            n/a                    signoff_release4.rst
+            alone, idle machine
 ==========  =========================  ================  ========  =====================  =========  =============  =====================  =================

@@ -15,74 +15,119 @@ the crossbar spine, the symbol-buffer and pilot-history banks in the south band,
 (blue), the pad ring with its bond pads (green), the TopMetal1 and TopMetal2 supply straps
 (grey) and the process-monitor keep-out (yellow), which only the straps cross.*
 
+<img src="doc/images/eco_wiring.png" width="360" alt="Wiring of the release 1.3 ECO">
+
+*The wiring of release 1.3 (run eco13-2; run clean4 rebuilt the same GDS and the same
+picture): Metal1 to Metal4 shapes that the ECO adds (red) and removes (blue) in a 720 by 640 um
+window around the three spare groups that it uses, with the spare cells outlined (grey). No
+other layer changes.*
+
 ## Targets and results
 
-Every figure comes from run clean3 unless the row says otherwise: one
-`SIGNOFF_RELEASE=1 make signoff` from a clean checkout of commit 550a848 (release 1.2), which
-rebuilt the chip and ran sign-off at the release bars with every project script. The records
-are `runs/signoff_release3.rst` and `runs/index.rst`.
+Both tables come from run clean4 unless a row says otherwise: one
+`SIGNOFF_RELEASE=1 make signoff` from a clean clone of commit e27b07b, which rebuilt release
+1.2 (layout route-6) and the ECO of release 1.3 on it, and ran sign-off of both at the release
+bars, side by side, with every project script. The records are `runs/signoff_release4.rst`,
+`runs/eco_release13.rst` and `runs/index.rst`.
+
+### Release 1.2, the base (layout route-6)
+
+Release 1.2 was signed off at commit 550a848 in run clean3 (`runs/signoff_release3.rst`). Run
+clean4 rebuilt its GDS byte for byte (sha256 7430ddda...ce5a) and signed it off again with the
+same figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | at least 24,900 pairs/ms (link peak 24,998) | 24,998 pairs/ms; block 0 of the workload slot equal to the model pair by pair, the whole slot in `make regress` | clean3 |
-| Size | about 32,000 cells, `FREQ_TAPS` 2 to 6 | 33,559 logic cells (35,295 after synthesis) at `FREQ_TAPS` = 4, the memory test included; 598 spare cells in 23 groups beside them | clean3 |
-| Bank latency | at most 7 cycles, equal for all five banks | 7 cycles for every read in the testbench (17,340 to 17,437 reads a bank checked by assertion); routed bank paths met at both corners (at least +1.635 ns setup, +0.100 ns hold) | clean3 (`make bank-latency`, `make bank-paths`) |
-| Core clock, slow corner, 5% OCV | 11.76 ns, no negative slack | setup +0.534 ns in func | clean3 |
-| Hold, slow and fast corners | no negative slack | +0.007 ns worst over func, shift and capture (+0.067 ns in func) | clean3 |
-| Modes | func, shift (20 MHz), scan capture | all three timed at three corners, slack met | clean3 |
-| Port budgets | link 0.8 to 4.0 ns, LLR -1.0 to 5.3 ns at 10 pF, SPI 50 ns | met (sdc, constrained, slack) | clean3 |
-| Utilization | 52% routed, square die | 52.6% (cells plus macros over the core less the keep-out) | clean3 (`make check-floorplan`) |
-| Static IR drop | 3% per core rail | 0.187% (2.24 mV) | clean3 |
-| DC electromigration | technology LEF limits | worst segment at 0.170 of its limit | clean3 (`make em`) |
-| Memory test | every macro tested, one fail flag each | March C- and a bit-mask pass over all ten macros with no fail (`make regress`); a stuck read bit sets its macro's flag alone; the two planted faults of the test fail their runs | clean3 |
+| Throughput | at least 24,900 pairs/ms (link peak 24,998) | 24,998 pairs/ms; block 0 of the workload slot equal to the model pair by pair, the whole slot in `make regress` | clean4 |
+| Size | about 32,000 cells, `FREQ_TAPS` 2 to 6 | 33,559 logic cells (35,295 after synthesis) at `FREQ_TAPS` = 4, the memory test included; 598 spare cells in 23 groups beside them | clean4 |
+| Bank latency | at most 7 cycles, equal for all five banks | 7 cycles for every read in the testbench (17,340 to 17,437 reads a bank checked by assertion); routed bank paths met at both corners (at least +1.635 ns setup, +0.100 ns hold) | clean4 (`make bank-latency`, `make bank-paths`) |
+| Core clock, slow corner, 5% OCV | 11.76 ns, no negative slack | setup +0.534 ns in func | clean4 |
+| Hold, slow and fast corners | no negative slack | +0.007 ns worst over func, shift and capture (+0.067 ns in func) | clean4 |
+| Modes | func, shift (20 MHz), scan capture | all three timed at three corners, slack met | clean4 |
+| Port budgets | link 0.8 to 4.0 ns, LLR -1.0 to 5.3 ns at 10 pF, SPI 50 ns | met (sdc, constrained, slack) | clean4 |
+| Utilization | 52% routed, square die | 52.6% (cells plus macros over the core less the keep-out) | clean4 (`make check-floorplan`) |
+| Static IR drop | 3% per core rail | 0.187% (2.24 mV) | clean4 |
+| DC electromigration | technology LEF limits | worst segment at 0.170 of its limit | clean4 (`make em`) |
+| Memory test | every macro tested, one fail flag each | March C- and a bit-mask pass over all ten macros with no fail (`make regress`); a stuck read bit sets its macro's flag alone; the two planted faults of the test fail their runs | clean4 |
 | LLR port switching | within the receiver's 0.4 V margin | 0.283 V ground bounce at the fast corner with 2.0 nH per east I/O supply path, which the package notes require | pads-1 |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.7% and 99.6%; 28 of 30 and 19 of 20 | clean3 |
-| Planted faults | each fails its check | 20 of 20 | clean3 |
-| LVS | clean | clean | clean3 |
-| DRC | clean | main and density decks clean (Pad.fR inside the pads, not counted); the kit's extra rules, which a release of this size leaves out, clean in a run of their own | clean3, extra7 |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.7% and 99.6%; 28 of 30 and 19 of 20 | clean4 |
+| Planted faults | each fails its check | 20 of 20 | clean4 |
+| LVS | clean | clean | clean4 |
+| DRC | clean | main and density decks clean (Pad.fR inside the pads, not counted); the kit's extra rules, which a release of this size leaves out, clean in a run of their own on the same GDS | clean4, extra7 |
+
+### Release 1.3, the ECO part (route-6 changed in metal alone)
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Change | `STATUS[5]` `BIST_DONE` set on W + L + 1, write 1 to clear, event over clear; `IRQ_ENABLE[5]` into `irq`; `REVISION` at 0x12 reads 0x01 | the patched bench's new cases pass in the runs `bist`, `bist_stuck`, `bist_reset`, `test_mode` and `spi`, on the patched RTL and on the ECO's netlist; the same bench fails five runs on release 1.2's RTL (*Release 1.3 ECO layout*, section The patched bench) | clean4 |
+| Metal alone | spare cells only; no cell added, removed, moved or resized; base layers, Metal5 and the top metals held | 27 spare cells of 3 groups; cells added, removed, moved and resized 0; frozen check 13 of 13 items, 62 nets rerouted; changed masks Metal1, Via1, Metal2, Via2, Metal3, Via3 and Metal4 (`make eco-masks`) | clean4 |
+| Equivalence | the ECO's netlist equals the patched RTL | equiv and rtl checks pass against the patched copy; `make equiv-eco` equal in two steps (23,781 compare points) | clean4 |
+| Full scan | used spare flops on the chains, within 2% | chains of 1,724, 1,724, 1,727 and 1,723 flops; shift passes on the ECO's netlist (`make eco-scan-shift`) | clean4 |
+| Core clock, slow corner, 5% OCV | 11.76 ns, no negative slack | setup +0.534 ns in func, the new logic +6.164 ns | clean4 |
+| Hold, slow and fast corners | no negative slack | +0.005 ns worst over func, shift and capture (+0.070 ns in func), the new logic +0.244 ns | clean4 |
+| LLR port and bank paths | as release 1.2, with the trees held | LLR port setup +0.534 / +3.796 ns, hold +2.222 / +0.105 ns (slow / fast), equal to route-6's; bank paths line for line equal | clean4 (`make eco-timing`, `make eco-bank-paths`) |
+| Static IR drop, DC electromigration | 3% per core rail; technology LEF limits | 0.187% (2.245 mV); worst segment at 0.170 of its limit | clean4 |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.7% and 99.6%; 28 of 30 and 19 of 20, drawn from the patched RTL | clean4 |
+| Planted fault | `BIST_DONE` tied off fails its run | caught by run `bist` | clean4 |
+| Sign-off bench | 40 s on an idle machine | 19.9 to 21.9 s in three runs of the bench check alone on an idle machine; 18.3 s in clean4, beside the chip's sign-off | bench13 |
+| LVS | clean | clean | clean4 |
+| DRC | clean | main and density decks clean (Pad.fR inside the pads, not counted); the kit's extra rules, which a release of this size leaves out, clean in a run of their own on the same GDS | clean4, extra8 |
 
 ## Status
 
-Release 1.2 is signed off at commit 550a848. Run clean3 rebuilt the chip from a clean checkout
-of that commit in 11 minutes and ran `signoff run signoff/demod.toml --release` beside the
-project's own scripts: SIGNOFF PASS (31 passed), and every project script passed, in 2 h 56 min.
-Nothing is pending. The layout is route-6. Against release 1.1 (route-5, signed off at commit
-977b34d) it adds the memory test of the ten SRAM macros, started and read over SPI, three I/O
-supply pairs among the LLR outputs on the east side, and 23 groups of spare cells for fixes in
-metal alone, on the die fixed at RTL freeze (3,630 um square around a 2,900 um core). The
-commits after 550a848 change documents and run records only.
+Release 1.3 is signed off at commit e27b07b. Run clean4 rebuilt release 1.2 and the ECO from a
+clean clone of that commit in 7 minutes and ran `signoff run signoff/demod.toml --release` and
+`signoff run signoff/demod_eco.toml --release` side by side with the project's own scripts:
+SIGNOFF PASS for `demod` (30 passed) and for `demod-eco` (31 passed), and all 20 project
+scripts passed, in 1 h 29 min. The lock check had no locked limits to compare in the clean
+clone and printed N/A; `signoff lock` at the same commit passed. Nothing is pending. The
+commits after e27b07b change documents and run records only.
 
-The kit's extra DRC rules, which the release bars leave out at this size, ran on the same GDS
-in a drc run of their own (run extra7, `signoff/demod_extra_rules.toml`, 3 h 5 min) and found
-no marker.
+Release 1.3 is release 1.2 with `STATUS[5]` `BIST_DONE`, `IRQ_ENABLE[5]` and `REVISION`, built
+as a part that has taped out takes a change: on 27 of route-6's spare cells, with only Metal1
+to Metal4 and their vias changed. The RTL and bench change is the patch series in `eco/`,
+applied to a copy, and the layout change is a script on the released database, so `make gds`
+still rebuilds route-6 byte for byte. Release 1.2 stays signed off at commit 550a848 (run
+clean3), and a release 1.2 part reads 0x00 at `REVISION`.
+
+The kit's extra DRC rules, which the release bars leave out at this size, ran on the ECO's GDS
+from clean4 in a drc run of their own (run extra8, `signoff/demod_eco_extra_rules.toml`, 1 h 26
+min) and found no marker, as run extra7 had on route-6's. `make eco-views` wrote the ECO part's
+hand-off views in clean4, and they passed their checks against its sign-off run. The ECO's
+sign-off bench took 19.9 to 21.9 s on an idle machine (run bench13).
 
 Open items and known weaknesses, with their reasons, are listed in `doc/release_notes.rst` and
 `doc/design_review.rst`. In short: the package must give each east I/O supply path 2.0 nH or
 less, or the LLR port's ground bounce exceeds the receiver's margin; the process monitor must
 bring its own Activ density to the window over the keep-out; the assertions of the RTL run
 neither in the gate-level simulations nor in sign-off's mutant runs, so three mutants
-survive there; the sign-off bench took just over its 40 s on a loaded machine; the scan
-capture of the 645 SRAM-fed flops must be masked.
+survive there; the scan capture of the 645 SRAM-fed flops must be masked; release 1.3 routed
+two released nets beside spare pins again, and its clock and port skew stay those of release
+1.2 until the next full layout.
 
 The design is one flat level, so flat timing across a hierarchy does not apply: every path is
 timed in one view by sign-off.
 
-Sign-off is the installed `signoff` command (`signoff run signoff/demod.toml`), and only its
-SIGNOFF PASS counts as signed off. The project's own scripts cover what it does not measure:
-the scan shift simulation through all four chains (`make scan-shift`), the four-state check
-that no control output is unknown after reset (`make xcheck`), the floorplan and scan targets
+Sign-off is the installed `signoff` command (`signoff run signoff/demod.toml` for the chip,
+`signoff run signoff/demod_eco.toml` for the ECO part), and only its SIGNOFF PASS counts as
+signed off. The project's own scripts cover what it does not measure: the scan shift
+simulation through all four chains (`make scan-shift`), the four-state check that no control
+output is unknown after reset (`make xcheck`), the floorplan and scan targets
 (`make check-floorplan`), the bank latency with the routed bank paths' slack
 (`make bank-paths`) and the count of checked bank reads (`make bank-latency`), DC
 electromigration from sign-off's segment currents (`make em`), the long regression
-(`make regress`), the empty-patch functional ECO with its frozen check (`make eco-frozen`) and
-the checks of the hand-off views (`make views`). `make signoff` runs them all.
+(`make regress`), the checks of the hand-off views (`make views`), and for the ECO its frozen
+check (`make eco-frozen`), equivalence with the patched sources (`make equiv-eco`), scan shift
+and four-state checks (`make eco-scan-shift`, `make eco-xcheck`), bank paths and timing beside
+route-6's (`make eco-bank-paths`, `make eco-timing`), the mask comparison (`make eco-masks`),
+electromigration (`make eco-em`) and views (`make eco-views`). `make signoff` runs them all.
 
 ## Testbench runs
 
 The testbench `tb/demod_tb.sv` selects a run with `+test=NAME`. The eleven runs that
 `design.json` lists form the sign-off bench, which sign-off builds with Verilator and times
-against its 40 s for all runs together (40.3 s in run clean3, on a machine loaded by other
-runs). `make ci` runs it through
+against its 40 s for all runs together (18.7 s in run clean4, beside the ECO's sign-off run;
+40.3 s in run clean3, on a machine that was more heavily loaded). `make ci` runs it through
 sign-off. Other runs take plusargs that `design.json` does not list, and only the long
 regression `make regress` runs them; `make signoff` runs the regression, and CI does not.
 
