@@ -5,6 +5,7 @@ module sram_2048x64
   input  logic        clk,
   input  logic        core_rst_n,
   input  logic        scan_en,
+  input  logic        test_mode,
   input  logic        men,
   input  logic        wen,
   input  logic        ren,
@@ -18,46 +19,45 @@ module sram_2048x64
   output logic        bist_fail
 );
 
-  // register the test bus beside the pins
+  logic        macro_enable;
+  logic [63:0] macro_dout;
   logic        bist_hold;
   logic        bist_enable;
-  logic        bist_access;
+  logic        bist_macro_enable;
   logic        bist_write;
   logic        bist_read;
-  logic        bist_compare;
   logic [10:0] bist_address;
-  logic [1:0]  bist_data;
-  logic [1:0]  bist_mask;
+  logic [63:0] bist_din;
+  logic [63:0] bist_bm;
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      bist_hold <= 1'b0;
-      bist_enable <= 1'b0;
-      bist_access <= 1'b0;
-      bist_write <= 1'b0;
-      bist_read <= 1'b0;
-      bist_compare <= 1'b0;
-      bist_address <= '0;
-      bist_data <= '0;
-      bist_mask <= '0;
-    end else begin
-      bist_hold <= bist.hold;
-      bist_enable <= bist.enable & bist_select;
-      bist_access <= bist_select & (bist.write | bist.read);
-      bist_write <= bist.write;
-      bist_read <= bist.read;
-      bist_compare <= bist_select & bist.compare;
-      bist_address <= bist.address[10:0];
-      bist_data <= bist.data;
-      bist_mask <= bist.mask;
-    end
-  end
+  // memory test port
+  // The crossbar's dout_q loads every cycle, so a read at the BIST pins reaches it two edges
+  // later and the compare follows one edge after that.
+  sram_test_port #(
+    .ADDR_WIDTH(11),
+    .COMPARE_DELAY(2)
+  ) u_test_port (
+    .clk(clk),
+    .core_rst_n(core_rst_n),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .bist(bist),
+    .bist_select(bist_select),
+    .bist_fail(bist_fail),
+    .macro_enable(macro_enable),
+    .read_data(dout_q),
+    .bist_hold(bist_hold),
+    .bist_enable(bist_enable),
+    .bist_macro_enable(bist_macro_enable),
+    .bist_write(bist_write),
+    .bist_read(bist_read),
+    .bist_address(bist_address),
+    .bist_din(bist_din),
+    .bist_bm(bist_bm)
+  );
 
   // keep the macro idle during scan shift and the test hold
-  logic macro_enable;
-  logic        bist_macro_enable;
   assign macro_enable = men & ~scan_en & ~bist_hold;
-  assign bist_macro_enable = bist_access & ~scan_en;
 
   RM_IHPSG13_1P_2048x64_c2_bm_bist u_macro (
     .A_CLK(clk),
@@ -67,7 +67,7 @@ module sram_2048x64
     .A_ADDR(addr),
     .A_DIN(din),
     .A_DLY(1'b1),
-    .A_DOUT(dout),
+    .A_DOUT(macro_dout),
     .A_BM(bm),
     .A_BIST_CLK(clk),
     .A_BIST_EN(bist_enable),
@@ -75,46 +75,14 @@ module sram_2048x64
     .A_BIST_WEN(bist_write),
     .A_BIST_REN(bist_read),
     .A_BIST_ADDR(bist_address),
-    .A_BIST_DIN({32{bist_data}}),
-    .A_BIST_BM({32{bist_mask}})
+    .A_BIST_DIN(bist_din),
+    .A_BIST_BM(bist_bm)
   );
 
-  // compare the capture row one edge after it loads A_DOUT
-  // The crossbar's bank_dout_q loads every cycle, so a read at the BIST pins reaches it two edges
-  // later and the check follows one edge after that.
-  logic        bist_check;
-  logic        bist_capture;
-  logic [1:0]  bist_expected;
-  logic [1:0]  bist_captured;
-
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      bist_check <= 1'b0;
-      bist_capture <= 1'b0;
-      bist_expected <= '0;
-      bist_captured <= '0;
-      bist_fail <= 1'b0;
-    end else begin
-      bist_check <= bist_compare;
-      bist_expected <= bist_data;
-      bist_capture <= bist_check;
-      bist_captured <= bist_expected;
-      if (bist.clear) begin
-        bist_fail <= 1'b0;
-      end else if (bist_capture && dout_q != {32{bist_captured}}) begin
-        bist_fail <= 1'b1;
-      end
-    end
-  end
-
-  // check that no access surrounds a change of A_BIST_EN
-  // The macro allows no read or write in the cycle before, of and after the change.
-  logic macro_access;
-  assign macro_access = macro_enable | bist_macro_enable;
-
-  bist_enable_quiet: assert property (@(posedge clk) disable iff (!core_rst_n)
-    $changed(bist_enable) |-> !$past(macro_access) && !macro_access);
-  bist_enable_quiet_after: assert property (@(posedge clk) disable iff (!core_rst_n)
-    $past(bist_enable) != $past(bist_enable, 2) |-> !macro_access);
+  // bypass the macro in test mode
+  // Scan capture cannot predict A_DOUT, so the core takes din with the address and the write
+  // enable folded in by XOR instead. The chains control that value, and the fold lets the
+  // capture observe the address and write enable too.
+  assign dout = test_mode ? din ^ 64'({wen, addr}) : macro_dout;
 
 endmodule

@@ -5,6 +5,7 @@ module sram_512x64
   input  logic        clk,
   input  logic        core_rst_n,
   input  logic        scan_en,
+  input  logic        test_mode,
   input  logic        men,
   input  logic        wen,
   input  logic        ren,
@@ -17,49 +18,43 @@ module sram_512x64
   output logic        bist_fail
 );
 
-  // register the test bus beside the pins
-  logic       bist_hold;
-  logic       bist_enable;
-  logic       bist_access;
-  logic       bist_write;
-  logic       bist_read;
-  logic       bist_compare;
-  logic [8:0] bist_address;
-  logic [1:0] bist_data;
-  logic [1:0] bist_mask;
-  logic       bist_in_range;
+  logic        macro_enable;
+  logic [63:0] macro_dout;
+  logic        bist_hold;
+  logic        bist_enable;
+  logic        bist_macro_enable;
+  logic        bist_write;
+  logic        bist_read;
+  logic [8:0]  bist_address;
+  logic [63:0] bist_din;
+  logic [63:0] bist_bm;
 
-  assign bist_in_range = (bist.address[10:9] == '0);
-
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      bist_hold <= 1'b0;
-      bist_enable <= 1'b0;
-      bist_access <= 1'b0;
-      bist_write <= 1'b0;
-      bist_read <= 1'b0;
-      bist_compare <= 1'b0;
-      bist_address <= '0;
-      bist_data <= '0;
-      bist_mask <= '0;
-    end else begin
-      bist_hold <= bist.hold;
-      bist_enable <= bist.enable & bist_select;
-      bist_access <= bist_select & bist_in_range & (bist.write | bist.read);
-      bist_write <= bist.write;
-      bist_read <= bist.read;
-      bist_compare <= bist_select & bist_in_range & bist.compare;
-      bist_address <= bist.address[8:0];
-      bist_data <= bist.data;
-      bist_mask <= bist.mask;
-    end
-  end
+  // memory test port, comparing A_DOUT one edge after the read
+  sram_test_port #(
+    .ADDR_WIDTH(9),
+    .COMPARE_DELAY(1)
+  ) u_test_port (
+    .clk(clk),
+    .core_rst_n(core_rst_n),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .bist(bist),
+    .bist_select(bist_select),
+    .bist_fail(bist_fail),
+    .macro_enable(macro_enable),
+    .read_data(macro_dout),
+    .bist_hold(bist_hold),
+    .bist_enable(bist_enable),
+    .bist_macro_enable(bist_macro_enable),
+    .bist_write(bist_write),
+    .bist_read(bist_read),
+    .bist_address(bist_address),
+    .bist_din(bist_din),
+    .bist_bm(bist_bm)
+  );
 
   // keep the macro idle during scan shift and the test hold
-  logic macro_enable;
-  logic       bist_macro_enable;
   assign macro_enable = men & ~scan_en & ~bist_hold;
-  assign bist_macro_enable = bist_access & ~scan_en;
 
   RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
     .A_CLK(clk),
@@ -69,7 +64,7 @@ module sram_512x64
     .A_ADDR(addr),
     .A_DIN(din),
     .A_DLY(1'b1),
-    .A_DOUT(dout),
+    .A_DOUT(macro_dout),
     .A_BM(bm),
     .A_BIST_CLK(clk),
     .A_BIST_EN(bist_enable),
@@ -77,38 +72,14 @@ module sram_512x64
     .A_BIST_WEN(bist_write),
     .A_BIST_REN(bist_read),
     .A_BIST_ADDR(bist_address),
-    .A_BIST_DIN({32{bist_data}}),
-    .A_BIST_BM({32{bist_mask}})
+    .A_BIST_DIN(bist_din),
+    .A_BIST_BM(bist_bm)
   );
 
-  // compare A_DOUT in the cycle after the read
-  logic       bist_check;
-  logic [1:0] bist_expected;
-
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      bist_check <= 1'b0;
-      bist_expected <= '0;
-      bist_fail <= 1'b0;
-    end else begin
-      bist_check <= bist_compare;
-      bist_expected <= bist_data;
-      if (bist.clear) begin
-        bist_fail <= 1'b0;
-      end else if (bist_check && dout != {32{bist_expected}}) begin
-        bist_fail <= 1'b1;
-      end
-    end
-  end
-
-  // check that no access surrounds a change of A_BIST_EN
-  // The macro allows no read or write in the cycle before, of and after the change.
-  logic macro_access;
-  assign macro_access = macro_enable | bist_macro_enable;
-
-  bist_enable_quiet: assert property (@(posedge clk) disable iff (!core_rst_n)
-    $changed(bist_enable) |-> !$past(macro_access) && !macro_access);
-  bist_enable_quiet_after: assert property (@(posedge clk) disable iff (!core_rst_n)
-    $past(bist_enable) != $past(bist_enable, 2) |-> !macro_access);
+  // bypass the macro in test mode
+  // Scan capture cannot predict A_DOUT, so the core takes din with the address and the write
+  // enable folded in by XOR instead. The chains control that value, and the fold lets the
+  // capture observe the address and write enable too.
+  assign dout = test_mode ? din ^ 64'({wen, addr}) : macro_dout;
 
 endmodule
