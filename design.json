@@ -20,11 +20,13 @@
     "rtl/pilot_estimator.sv",
     "rtl/reg_file.sv",
     "rtl/reset_sync.sv",
+    "rtl/revision_straps.sv",
     "rtl/scan_mux.sv",
     "rtl/spi_slave.sv",
     "rtl/sram_1024x64.sv",
     "rtl/sram_2048x64.sv",
     "rtl/sram_512x64.sv",
+    "rtl/sram_test_port.sv",
     "rtl/subcarrier_sorter.sv",
     "rtl/symbol_buffer.sv",
     "rtl/sync_2ff.sv"
@@ -46,7 +48,8 @@
     "plusargs": ["+test=workload", "+test=modes", "+test=sequence", "+test=link_reset", "+test=datapath_reset",
                  "+test=spi", "+test=test_mode", "+test=pin_reset", "+test=bist",
                  "+test=bist_stuck +stuck_memory=u_symbol_buf1 +stuck_bit=17 +stuck_value=1",
-                 "+test=bist_reset +stuck_memory=u_pilot_hist0 +stuck_bit=40 +stuck_value=1"]
+                 "+test=bist_reset +stuck_memory=u_pilot_hist0 +stuck_bit=40 +stuck_value=1",
+                 "+test=bist_stuck +stuck_memory=u_dint_bank3 +stuck_bit=50 +stuck_value=0"]
   },
   "spec": "doc/specification.rst",
   "model": "model/demod_model.py",

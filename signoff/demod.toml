@@ -111,6 +111,12 @@ name = "bist_compare_tied"
 patch = "tests/faults/bist_compare_tied.patch"
 fails = "bench:run/test=bist_stuck,stuck_memory=u_symbol_buf1,stuck_bit=17,stuck_value=1"
 
+# STATUS[5] BIST_DONE never set at the end of a memory test
+[[fault]]
+name = "bist_done_tied"
+patch = "tests/faults/bist_done_tied.patch"
+fails = "bench:run/test=bist"
+
 # The entries below are caught by the project's own tests, outside the testbench.
 
 # demapper pacing over the regression's link pauses

@@ -68,6 +68,7 @@ module demod_tb;
   localparam logic [6:0] REG_BIST_STATUS = 7'h0F;
   localparam logic [6:0] REG_BIST_FAIL_LO = 7'h10;
   localparam logic [6:0] REG_BIST_FAIL_HI = 7'h11;
+  localparam logic [6:0] REG_REVISION = 7'h12;
 
   // status bits
   localparam logic [7:0] ST_SLOT_START = 8'h01;
@@ -75,11 +76,18 @@ module demod_tb;
   localparam logic [7:0] ST_LOCK_LOST = 8'h04;
   localparam logic [7:0] ST_LINK_OVERFLOW = 8'h08;
   localparam logic [7:0] ST_SEQ_ERROR = 8'h10;
+  localparam logic [7:0] ST_BIST_DONE = 8'h20;
+
+  // revision of the part, 0x02 for release 1.4
+  localparam logic [7:0] REVISION = 8'h02;
 
   // memory test bits
   localparam logic [7:0] BIST_DONE = 8'h01;
   localparam logic [7:0] BIST_BUSY = 8'h02;
   localparam logic [7:0] BIST_START = 8'h80;
+
+  // the five deinterleaver banks
+  localparam logic [9:0] MASK_BANKS = 10'h01F;
 
   // test vectors: settings and link segments come from each case's description
   localparam string CASE_DIR = "tests/cases/";
@@ -149,14 +157,14 @@ module demod_tb;
   endtask
 
   // clocks
-  // A held core_clk stays low and keeps its phase, so that it rises again on the grid.
+  // A held clock stays low and keeps its phase, so that it rises again on the grid.
   bit core_clock_held = 1'b0;
   bit core_phase = 1'b0;
+  bit link_clock_held = 1'b0;
+  bit link_phase = 1'b0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", core_period_ns));
-    if ($test$plusargs("test=test_mode"))
-      core_period_ns = TEST_PERIOD_NS;
     forever begin
       #(core_period_ns / 2.0);
       core_phase = ~core_phase;
@@ -164,11 +172,12 @@ module demod_tb;
     end
   end
 
-  // hold link_clk low in test mode, where the link logic runs on core_clk
   initial begin
-    if (!$test$plusargs("test=test_mode")) begin
-      #(LINK_PHASE_NS);
-      forever #(LINK_PERIOD_NS / 2.0) link_clk = ~link_clk;
+    #(LINK_PHASE_NS);
+    forever begin
+      #(LINK_PERIOD_NS / 2.0);
+      link_phase = ~link_phase;
+      link_clk = link_phase & ~link_clock_held;
     end
   end
 
@@ -872,8 +881,11 @@ module demod_tb;
   // pairs of block 0 out when pin_reset pulls rst_n low
   localparam int PIN_RESET_PAIRS = 500;
 
-  // word of symbol 2 at which test_mode holds core_clk through rst_n
-  localparam int TEST_HELD_WORD = 251;
+  // Word of symbol 1 at which test_mode holds core_clk through rst_n, the middle of a burst of
+  // five in which an item of symbol 0 stands in the equalizer's first stage. The memory bypass
+  // stops the data of symbol 1 in test mode, so the equalizer is empty in symbol 2.
+  localparam int TEST_HELD_SYMBOL = 1;
+  localparam int TEST_HELD_WORD = 108;
 
   realtime last_core_edge = 0.0;
   realtime last_link_edge = 0.0;
@@ -895,9 +907,15 @@ module demod_tb;
     return phase >= EDGE_CLEARANCE_NS && phase <= period - EDGE_CLEARANCE_NS;
   endfunction
 
+  // A held link_clk has no edges to keep clear of. The tester's core_clk is a multiple of the
+  // link period, so a running link_clk could keep every core edge inside the clearance.
+  function automatic bit clear_of_link(input realtime t);
+    return link_clock_held || clear_of(t, last_link_edge, LINK_PERIOD_NS);
+  endfunction
+
   // first instant from t clear of core_clk and link_clk edges
   function automatic realtime clear_instant(input realtime t);
-    while (!clear_of(t, last_core_edge, core_period_ns) || !clear_of(t, last_link_edge, LINK_PERIOD_NS))
+    while (!clear_of(t, last_core_edge, core_period_ns) || !clear_of_link(t))
       t += 0.5;
     return t;
   endfunction
@@ -910,7 +928,7 @@ module demod_tb;
   // first release instant of rst_n from t whose datapath release is also clear of link_clk edges
   function automatic realtime release_instant(input realtime t);
     t = clear_instant(t);
-    while (!clear_of(datapath_end(t), last_link_edge, LINK_PERIOD_NS))
+    while (!clear_of_link(datapath_end(t)))
       t = clear_instant(t + 0.5);
     return t;
   endfunction
@@ -932,8 +950,8 @@ module demod_tb;
     forever begin
       last_sclk = start + CS_LEAD_NS + 30.0 * SCLK_HALF_NS;
       write_edge = edge_after(last_sclk, last_core_edge, core_period_ns, WRITE_CORE_EDGE);
-      if (clear_of(last_sclk, last_core_edge, core_period_ns) && clear_of(write_edge, last_link_edge, LINK_PERIOD_NS)
-          && clear_of(write_edge + release_cycles * core_period_ns, last_link_edge, LINK_PERIOD_NS))
+      if (clear_of(last_sclk, last_core_edge, core_period_ns) && clear_of_link(write_edge)
+          && clear_of_link(write_edge + release_cycles * core_period_ns))
         break;
       start += 0.5;
     end
@@ -1382,18 +1400,18 @@ module demod_tb;
     realtime reset_end;
     logic [7:0] seen;
     logic [7:0] unused;
-    logic [7:0] reset_value [0:17];
+    logic [7:0] reset_value [0:18];
     logic [7:0] field [0:12];
     int unused_addresses [0:29];
 
     watchdog_ns = 2_000_000.0;
     reset_value = '{8'hC5, 8'h00, 8'h02, 8'h02, 8'h18, 8'h01, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00,
-                    8'h00, 8'h00, 8'h00, 8'h00, 8'h00};
-    field = '{8'h00, 8'h03, 8'h03, 8'h03, 8'h1F, 8'hFF, 8'h0F, 8'h1F, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00};
+                    8'h00, 8'h00, 8'h00, 8'h00, 8'h00, REVISION};
+    field = '{8'h00, 8'h03, 8'h03, 8'h03, 8'h1F, 8'hFF, 8'h0F, 8'h3F, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00};
 
     // A write of FF to BIST_MASK and BIST_CTRL would start a memory test, so these addresses
-    // begin above the memory test's registers.
-    unused_addresses = '{18, 19, 20, 21, 22, 23, 24, 25, 26, 27, 28, 29, 31, 32, 63, 64, 65, 66, 67, 68, 69, 70, 71, 72,
+    // begin above the memory test's registers and REVISION.
+    unused_addresses = '{19, 20, 21, 22, 23, 24, 25, 26, 27, 28, 29, 30, 31, 32, 63, 64, 65, 66, 67, 68, 69, 70, 71, 72,
                          73, 74, 75, 76, 96, 127};
 
     // a write frame that starts 1 ns before the core_clk edge that arms the SPI port is ignored
@@ -1410,7 +1428,7 @@ module demod_tb;
     rst_release(release_instant($realtime + RST_LOW_NS));
     spi_write(REG_IRQ_ENABLE, 8'h0A);
     note("write frame started 1 ns after core_clk edge 3 after rst_n");
-    for (int r = 0; r < 18; r++)
+    for (int r = 0; r < 19; r++)
       spi_expect(7'(r), (r == 7) ? 8'h0A : reset_value[r], 8'hFF, "reset value");
     check_irq(1'b0, "nothing pending");
 
@@ -1469,6 +1487,10 @@ module demod_tb;
     note("read-only registers");
     spi_write(REG_ID, 8'h3A);
     spi_expect(REG_ID, 8'hC5, 8'hFF, "ID after a write");
+    spi_write(REG_REVISION, 8'hFF);
+    spi_expect(REG_REVISION, REVISION, 8'hFF, "REVISION after a write of FF");
+    spi_write(REG_REVISION, 8'h00);
+    spi_expect(REG_REVISION, REVISION, 8'hFF, "REVISION after a write of 00");
     for (int r = 8; r < 13; r++) begin
       spi_write(7'(r), 8'hFF);
       spi_expect(7'(r), 8'h00, 8'hFF, "read-only after a write of FF");
@@ -1537,37 +1559,84 @@ module demod_tb;
     check_lock_register(1'b0, "no reception");
   endtask
 
-  // Test mode with scan_en low, where the link and SPI logic run on core_clk and rst_n resets
-  // every register directly. The SPI frame logic is then reset by rst_n alone, so each rst_n
-  // gives one frame, counted from its release.
-  task automatic run_test_mode();
-    int a;
-    logic [7:0] seen;
+  // slow core_clk to the tester's 20 MHz and hold link_clk low
+  task automatic tester_clocks();
+    link_clock_held = 1'b1;
+    core_period_ns = TEST_PERIOD_NS;
+    repeat (2) @(posedge core_clk);
+  endtask
 
-    watchdog_ns = 3_000_000.0;
-    #(1.0);
-    rst_n = 1'b0;
+  // raise test_mode 2 ns after a rising core_clk edge
+  task automatic enter_test_mode();
+    tester_clocks();
+    #(TEST_INPUT_NS);
     test_mode = 1'b1;
     link_on_core = 1'b1;
     link_period_ns = core_period_ns;
+  endtask
+
+  // Test mode with scan_en low, where the link and SPI logic run on core_clk and rst_n resets
+  // every register directly. The SPI frame logic is then reset by rst_n alone, so each rst_n
+  // gives one frame, counted from its release. The memory bypass garbles reception in test
+  // mode, so lock is first raised in normal operation. Last, a memory test of the five banks
+  // started in normal operation runs in test mode and must flag nothing.
+  task automatic run_test_mode();
+    int a;
+    logic [7:0] seen;
+    realtime write_edge;
+    logic [9:0] mask;
+    int cycles;
+
+    watchdog_ns = 7_000_000.0;
+    chip_reset();
     load_stream("a", a);
     if (a < 0)
       return;
 
-    // write AVG_DEPTH 0, which lets lock rise after symbols 0 and 1 taken on core_clk
-    note("write frame, and symbols 0 to 2 at one word per core_clk cycle");
+    // lock on symbols 0 and 1 in normal operation
+    note("symbols 0 to 2 in normal operation with AVG_DEPTH 0");
+    spi_write(REG_AVG_DEPTH, 8'h00);
+    track_lock_from_restart(a, 0, 0);
+    play_words(symbol_start(a, 0), symbol_start(a, 2) + 2 * LOCK_MARGIN_WORDS, link_allowed_time);
+    wait_play();
+    check_lock_register(1'b1, "symbol 2 in normal operation");
+
+    // test_mode with no link word leaves lock high
+    track_lock(-1);
+    enter_test_mode();
+    note("test_mode raised with lock high");
+    repeat (4) @(posedge core_clk);
+    if (lock !== 1'b1)
+      error($sformatf("lock is %b after test_mode rose", lock));
+
+    // Hold core_clk low through rst_n, so that only the asynchronous reset can clear lock.
+    note("rst_n with core_clk held low and lock high");
+    fork
+      test_reset(1'b1);
+      begin
+        wait (rst_n === 1'b0);
+        #(core_period_ns);
+        if (lock !== 1'b0 || irq !== 1'b0)
+          error($sformatf("lock is %b and irq %b during rst_n with core_clk held", lock, irq));
+      end
+    join
+    track_lock(0);
+    test_frame({1'b0, REG_LOCK, 24'h000000}, seen);
+    if (seen !== 8'h00)
+      error($sformatf("LOCK reads %02h after rst_n with core_clk held", seen));
+
+    // write AVG_DEPTH 0, and send symbols 0 and 1 at one word per core_clk cycle
+    note("write frame, and symbols 0 and 1 at one word per core_clk cycle");
     test_reset(1'b0);
     test_frame({1'b1, REG_AVG_DEPTH, 8'h00, 16'h0000}, seen);
-    track_lock_from_restart(a, 0, 0);
-    play_words(symbol_start(a, 0), symbol_start(a, 2) + TEST_HELD_WORD + 2 * LOCK_MARGIN_WORDS, link_allowed_time);
-    wait_word(symbol_start(a, 2) + 2 * LOCK_MARGIN_WORDS);
-    if (lock !== 1'b1)
-      error($sformatf("lock is %b after symbol 2 with AVG_DEPTH written 0", lock));
+    track_lock(-1);
+    play_words(symbol_start(a, 0), symbol_start(a, TEST_HELD_SYMBOL) + TEST_HELD_WORD + 2 * LOCK_MARGIN_WORDS,
+               link_allowed_time);
     check_irq(1'b0, "no interrupt enabled");
 
-    // Hold core_clk low for the whole of rst_n while symbol 1 passes the equalizer, so that no
+    // Hold core_clk low for the whole of rst_n while symbol 0 passes the equalizer, so that no
     // register is clocked in reset, then read a register. Nothing of the symbol may come out.
-    wait_word(symbol_start(a, 2) + TEST_HELD_WORD);
+    wait_word(symbol_start(a, TEST_HELD_SYMBOL) + TEST_HELD_WORD);
     note("read frame after rst_n with core_clk held low, in mid-symbol");
     test_reset(1'b1);
     track_lock(0);
@@ -1583,6 +1652,45 @@ module demod_tb;
     if (seen !== 8'hC5)
       error($sformatf("ID reads %02h in test mode", seen));
     check_irq(1'b0, "after the last frame");
+
+    // leave test mode in rst_n, and enable BIST_DONE into irq
+    mask = MASK_BANKS;
+    cycles = bist_cycles(mask);
+    note($sformatf("memory test of mask %03h, test_mode raised at W + 2", mask));
+    @(posedge core_clk);
+    #(TEST_INPUT_NS);
+    rst_n = 1'b0;
+    test_mode = 1'b0;
+    chip_reset();
+    spi_write(REG_IRQ_ENABLE, ST_BIST_DONE);
+    spi_write(REG_BIST_MASK, mask[7:0]);
+
+    // The bank's capture row holds the bypass in test mode, so every compare would fail if it
+    // were not gated off. STATUS[5] is set on edge W + L + 1 in test mode, and irq follows on
+    // W + L + 2.
+    plan_write(write_edge);
+    fork
+      spi_write(REG_BIST_CTRL, BIST_START | 8'(mask[9:8]));
+      begin
+        #(write_edge + 2 * core_period_ns + TEST_INPUT_NS - $realtime);
+        test_mode = 1'b1;
+      end
+      check_irq_edges(write_edge + cycles * core_period_ns, 5'b00011, "test ended in test mode");
+    join
+
+    // Read the result after test_mode falls. The frame logic is reset by spi_cs_n only once
+    // test_mode is low, so the next frame keeps the gap after spi_cs_n rises from there.
+    @(posedge core_clk);
+    #(TEST_INPUT_NS);
+    test_mode = 1'b0;
+    cs_rise_time = $realtime;
+    check_irq(1'b1, "BIST_DONE set in test mode");
+    spi_expect(REG_BIST_STATUS, BIST_DONE, 8'hFF, "test ended in test mode");
+    check_fail_flags(10'h000, "test ended in test mode");
+    check_status(ST_BIST_DONE, 8'hFF, "test ended in test mode");
+    spi_write(REG_STATUS, ST_BIST_DONE);
+    check_status(8'h00, 8'hFF, "BIST_DONE cleared");
+    check_irq(1'b0, "BIST_DONE cleared");
   endtask
 
   // rst_n in mid-slot while block 0 is sent, with link words, a slot start and writes during
@@ -1898,6 +2006,70 @@ module demod_tb;
     spi_expect(REG_BIST_FAIL_HI, 8'(value[9:8]), 8'hFF, {label, ", BIST_FAIL_HI"});
   endtask
 
+  // write the mask, then START in a planned frame whose edge W is known exactly
+  task automatic bist_start_planned(input logic [9:0] mask, output realtime write_edge);
+    spi_write(REG_BIST_MASK, mask[7:0]);
+    plan_write(write_edge);
+    spi_write(REG_BIST_CTRL, BIST_START | 8'(mask[9:8]));
+  endtask
+
+  // start of a write frame that acts on the core_clk edge at target, with its 16th rising
+  // spi_sclk edge in the middle of a core cycle
+  function automatic realtime write_frame_start(input realtime target);
+    return target - (WRITE_CORE_EDGE - 0.5) * core_period_ns - CS_LEAD_NS - 30.0 * SCLK_HALF_NS;
+  endfunction
+
+  task automatic write_on_edge(input logic [6:0] address, input logic [7:0] value, input realtime target);
+    realtime start;
+    start = write_frame_start(target);
+    if (start < $realtime || start < cs_rise_time + CS_GAP_NS) begin
+      error($sformatf("no time left for a write of register %02h on the core_clk edge at %0.3f ns", address, target));
+      return;
+    end
+    cs_rise_time = start - CS_GAP_NS;
+    spi_write(address, value);
+  endtask
+
+  // Sample irq just after core_clk edges W + L - 1 to W + L + 3, with done_edge at W + L and
+  // the expected values in that order. A set of STATUS[5] on edge W + L + 1 shows on irq at W + L + 2.
+  task automatic check_irq_edges(input realtime done_edge, input logic [4:0] expected, input string label);
+    realtime sample;
+    for (int k = -1; k <= 3; k++) begin
+      sample = done_edge + k * core_period_ns + 0.5;
+      if (sample < $realtime) begin
+        error($sformatf("%s: edge W + L %s %0d has passed", label, (k < 0) ? "-" : "+", (k < 0) ? -k : k));
+        return;
+      end
+      #(sample - $realtime);
+      if (irq !== expected[3 - k])
+        error($sformatf("%s: irq is %b after edge W + L %s %0d, expected %b", label, irq, (k < 0) ? "-" : "+",
+                        (k < 0) ? -k : k, expected[3 - k]));
+    end
+  endtask
+
+  // Read BUSY before the end of a test whose edge W is known, write 1 to STATUS[5] on edge
+  // W + L + 1, where the end sets it, and read DONE after it. The bit is set before the test,
+  // so irq stays high throughout unless the write lands on another edge or beats the event.
+  task automatic bist_end_with_clear(input realtime write_edge, input int cycles, input string label);
+    realtime done_edge;
+    realtime read_start;
+    done_edge = write_edge + cycles * core_period_ns;
+    read_start = write_frame_start(done_edge + core_period_ns) - CS_GAP_NS - READ_FRAME_NS;
+    if (read_start < $realtime || read_start < cs_rise_time + CS_GAP_NS) begin
+      error($sformatf("%s: no time left to read BUSY before the end of the test", label));
+      return;
+    end
+    #(read_start - $realtime);
+    spi_expect(REG_BIST_STATUS, BIST_BUSY, 8'hFF, {label, ", just before W + L"});
+    fork
+      write_on_edge(REG_STATUS, ST_BIST_DONE, done_edge + core_period_ns);
+      check_irq_edges(done_edge, 5'b11111, {label, ", STATUS[5] written 1 on edge W + L + 1"});
+    join
+    spi_expect(REG_BIST_STATUS, BIST_DONE, 8'hFF, {label, ", after W + L"});
+    check_status(ST_BIST_DONE, 8'hFF, {label, ", set in the cycle of its clear"});
+    note($sformatf("%s: DONE after %0d core cycles, STATUS[5] set on the edge of a write of 1 to it", label, cycles));
+  endtask
+
   // A test of one memory of each size, started while the link runs with lock high. The
   // datapath is held through the test, with DATAPATH_RESET set and cleared meanwhile, and the
   // slot's header is placed on the first link edge allowed after the datapath release at W + L + 2.
@@ -1960,11 +2132,13 @@ module demod_tb;
     spi_expect(REG_SYMBOL, 8'h00, 8'hFF, "during the test");
     clear_status("during the test");
 
-    // writes to the test's registers are ignored while BUSY
+    // Writes to the test's registers are ignored while BUSY. The start among them must
+    // neither set STATUS[5] nor move the end of the test, which irq shows below.
     spi_write(REG_BIST_MASK, ~mask[7:0]);
     spi_write(REG_BIST_CTRL, BIST_START | 8'(~mask[9:8]));
     spi_expect(REG_BIST_MASK, mask[7:0], 8'hFF, "written during the test");
     spi_expect(REG_BIST_CTRL, 8'(mask[9:8]), 8'hFF, "written during the test");
+    check_status(8'h00, 8'hFF, "start while busy");
 
     // DATAPATH_RESET set and cleared in mid-test
     spi_write(REG_CTRL, 8'h02);
@@ -1975,15 +2149,19 @@ module demod_tb;
     note("DATAPATH_RESET cleared during the test");
     spi_expect(REG_BIST_STATUS, BIST_BUSY, 8'hFF, "DATAPATH_RESET cleared");
     spi_expect(REG_CTRL, 8'h00, 8'hFF, "DATAPATH_RESET cleared");
+    check_status(8'h00, 8'hFF, "DATAPATH_RESET set and cleared during the test");
 
-    // settings of the slot, written during the test
+    // settings of the slot, written during the test, and BIST_DONE enabled into irq
     configure();
     spi_expect(REG_AVG_DEPTH, 8'(case_depth), 8'hFF, "written during the test");
     spi_expect(REG_IRQ_ENABLE, ST_LOCK_LOST, 8'hFF, "kept during the test");
+    spi_write(REG_IRQ_ENABLE, ST_LOCK_LOST | ST_BIST_DONE);
+    check_irq(1'b0, "BIST_DONE enabled during the test");
     if (reception)
       expect_case(CASE_SLOT, TAIL_PAIRS);
 
-    // DONE at W + L, and the slot's header on link edge 3 after the datapath release
+    // DONE at W + L, STATUS[5] on W + L + 1 and so irq on W + L + 2, and the slot's header on
+    // link edge 3 after the datapath release
     release_edge = write_edge + (cycles + DATAPATH_RELEASE_EDGE) * core_period_ns;
     track_lock_from_restart(a, 0, case_depth);
     play_words(symbol_start(a, 3) + 1, symbol_start(a, 4), release_edge - FILL_LEAD_NS);
@@ -1994,6 +2172,7 @@ module demod_tb;
         llr_quiet = 1'b0;
       end
       header_on_edge(release_edge, LINK_TAKE_EDGE, a, 0, reception ? symbol_start(a, 14) + 8000 : symbol_start(a, 1) + 2000);
+      check_irq_edges(write_edge + cycles * core_period_ns, 5'b00011, "BIST_DONE enabled");
     join
     check_fail_flags(10'h000, "one memory of each size");
     spi_expect(REG_BIST_MASK, mask[7:0], 8'hFF, "after the test");
@@ -2001,8 +2180,21 @@ module demod_tb;
 
     // reception from that header
     wait_word(symbol_start(a, 1) + 1000);
-    check_status(ST_SLOT_START, 8'hFF, "first header after the test");
+    check_status(ST_SLOT_START | ST_BIST_DONE, 8'hFF, "first header after the test");
     spi_expect(REG_MOD_CURRENT, 8'(case_mod[0]), 8'hFF, "first header after the test");
+
+    // disable and enable BIST_DONE while it is set, then clear the other bit and BIST_DONE in turn
+    check_irq(1'b1, "BIST_DONE set and enabled");
+    spi_write(REG_IRQ_ENABLE, ST_LOCK_LOST);
+    check_irq(1'b0, "BIST_DONE set and disabled");
+    spi_write(REG_IRQ_ENABLE, ST_LOCK_LOST | ST_BIST_DONE);
+    check_irq(1'b1, "BIST_DONE enabled while set");
+    spi_write(REG_STATUS, ST_SLOT_START);
+    check_status(ST_BIST_DONE, 8'hFF, "SLOT_START cleared");
+    check_irq(1'b1, "SLOT_START cleared");
+    spi_write(REG_STATUS, ST_BIST_DONE);
+    check_status(8'h00, 8'hFF, "BIST_DONE cleared");
+    check_irq(1'b0, "BIST_DONE cleared");
     wait_play();
     if (!reception) begin
       note("block 0 after the test is compared in the long regression (+reception)");
@@ -2011,24 +2203,30 @@ module demod_tb;
     wait_llr_done();
     if (block_starts != 1)
       error($sformatf("%0d block starts, expected 1", block_starts));
-    check_status(ST_SLOT_START, 8'hFF & ~ST_BLOCK_DONE, "block 0 after the test");
+    check_status(8'h00, 8'hFF & ~ST_BLOCK_DONE, "block 0 after the test");
     check_lock_register(1'b1, "block 0 after the test");
   endtask
 
-  // A test of the symbol buffers and pilot histories with one read bit stuck in the memory
-  // that +stuck_memory names. Only that memory may fail. An empty mask then clears the flags.
+  // A test with one read bit stuck in the memory that +stuck_memory names, of the five banks
+  // for a bank and else of the symbol buffers and pilot histories. Only that memory may fail.
+  // An empty mask then clears the flags. Tests of an empty mask before and after it set
+  // STATUS[5], which the longer test keeps and sets again on the edge of a write of 1 to it.
+  // Last, the same test overlapped by test_mode from W + 2 to its end must flag nothing.
   task automatic run_bist_stuck();
     string name;
     int stuck;
+    int cycles;
     logic [9:0] mask;
     logic [9:0] expected;
+    realtime write_edge;
 
-    watchdog_ns = 500_000.0;
+    watchdog_ns = 4_000_000.0;
     chip_reset();
     name = "";
     void'($value$plusargs("stuck_memory=%s", name));
     stuck = memory_bit(name);
-    mask = MASK_SYMBOL_AND_PILOT;
+    mask = (stuck >= 0 && MASK_BANKS[stuck]) ? MASK_BANKS : MASK_SYMBOL_AND_PILOT;
+    cycles = bist_cycles(mask);
     if (stuck < 0 || !mask[stuck]) begin
       error($sformatf("+stuck_memory=%s names no memory of mask %03h", name, mask));
       return;
@@ -2036,20 +2234,67 @@ module demod_tb;
     expected = '0;
     expected[stuck] = 1'b1;
 
-    // the whole test, and one fail flag
-    bist_start(mask);
+    // an empty mask sets STATUS[5] with irq low while it is disabled
+    bist_start(10'h000);
+    note("test of an empty mask, BIST_DONE disabled");
+    spi_expect(REG_BIST_STATUS, BIST_DONE, 8'hFF, "first empty mask");
+    check_status(ST_BIST_DONE, 8'hFF, "first empty mask");
+    check_irq(1'b0, "BIST_DONE set and disabled");
+    spi_write(REG_IRQ_ENABLE, ST_BIST_DONE);
+    check_irq(1'b1, "BIST_DONE enabled while set");
+
+    // the start clears DONE and leaves STATUS[5] set, and neither CTRL reset clears it
+    bist_start_planned(mask, write_edge);
     note($sformatf("test of mask %03h with a bit of %s stuck", mask, name));
-    bist_check_end(last_write_edge_time, bist_cycles(mask), "symbol buffers and pilot histories");
+    spi_expect(REG_BIST_STATUS, BIST_BUSY, 8'hFF, "after the start");
+    check_status(ST_BIST_DONE, 8'hFF, "start after a finished test");
+    spi_write(REG_CTRL, 8'h03);
+    spi_write(REG_CTRL, 8'h00);
+    check_status(ST_BIST_DONE, 8'hFF, "after both CTRL resets");
+    check_irq(1'b1, "BIST_DONE kept through the start");
+
+    // the end of the test and a write of 1 to STATUS[5] on one edge, and one fail flag
+    bist_end_with_clear(write_edge, cycles, $sformatf("mask %03h", mask));
     check_fail_flags(expected, "stuck bit");
+    spi_write(REG_STATUS, ST_BIST_DONE);
+    check_status(8'h00, 8'hFF, "BIST_DONE cleared after the test");
+    check_irq(1'b0, "BIST_DONE cleared after the test");
 
     // the next start clears DONE and the flags, and an empty mask ends after 16 cycles
     bist_start(10'h000);
     note("test of an empty mask");
     spi_expect(REG_BIST_STATUS, BIST_DONE, 8'hFF, "empty mask");
     check_fail_flags(10'h000, "empty mask");
+    check_status(ST_BIST_DONE, 8'hFF, "empty mask");
+    check_irq(1'b1, "BIST_DONE enabled");
+
+    // start the test again at the tester's clock, and raise test_mode before the first read
+    spi_write(REG_STATUS, ST_BIST_DONE);
+    tester_clocks();
+    spi_write(REG_BIST_MASK, mask[7:0]);
+    plan_write(write_edge);
+    fork
+      spi_write(REG_BIST_CTRL, BIST_START | 8'(mask[9:8]));
+      begin
+        #(write_edge + 2 * core_period_ns + TEST_INPUT_NS - $realtime);
+        test_mode = 1'b1;
+      end
+    join
+    note($sformatf("test of mask %03h with test_mode raised at W + 2", mask));
+    check_irq_edges(write_edge + cycles * core_period_ns, 5'b00011, "test ended in test mode");
+
+    // read the result after test_mode falls, with the stuck bit gated off
+    @(posedge core_clk);
+    #(TEST_INPUT_NS);
+    test_mode = 1'b0;
+    cs_rise_time = $realtime;
+    spi_expect(REG_BIST_STATUS, BIST_DONE, 8'hFF, "test in test mode");
+    check_fail_flags(10'h000, "stuck bit read in test mode");
+    check_status(ST_BIST_DONE, 8'hFF, "test in test mode");
   endtask
 
-  // rst_n in mid-test, after a memory has failed, and a short test after it
+  // rst_n in mid-test, after a memory has failed, and a short test after it. STATUS[5], set
+  // by a test of an empty mask before, is cleared by rst_n and not set by the stopped test.
   task automatic run_bist_reset();
     string name;
     int stuck;
@@ -2070,6 +2315,12 @@ module demod_tb;
     expected = '0;
     expected[stuck] = 1'b1;
 
+    // set STATUS[5] with a test of an empty mask
+    bist_start(10'h000);
+    note("test of an empty mask");
+    spi_expect(REG_BIST_STATUS, BIST_DONE, 8'hFF, "empty mask");
+    check_status(ST_BIST_DONE, 8'hFF, "empty mask");
+
     // The first pass has read every word as 0 and as 1 by 5 N + 16 cycles, so the stuck bit
     // has failed by then, whichever its value.
     bist_start(MASK_ALL);
@@ -2080,6 +2331,7 @@ module demod_tb;
     spi_expect(REG_BIST_MASK, MASK_ALL[7:0], 8'hFF, "before rst_n");
     spi_expect(REG_BIST_CTRL, 8'(MASK_ALL[9:8]), 8'hFF, "before rst_n");
     check_fail_flags(expected, "before rst_n");
+    check_status(ST_BIST_DONE, 8'hFF, "before rst_n");
 
     // pulse rst_n
     rst_assert();
@@ -2096,6 +2348,7 @@ module demod_tb;
     spi_write(REG_BIST_FAIL_HI, 8'hFF);
     spi_expect(REG_BIST_STATUS, 8'h00, 8'hFF, "after a write");
     check_fail_flags(10'h000, "after a write");
+    check_status(8'h00, 8'hFF, "test stopped by rst_n");
 
     // a short test of a pilot history that is not stuck
     short_bit = (stuck == 9) ? 8 : 9;
@@ -2106,6 +2359,7 @@ module demod_tb;
     spi_expect(REG_BIST_STATUS, BIST_BUSY, 8'hFF, "short test");
     bist_check_end(last_write_edge_time, bist_cycles(short_mask), "short test after rst_n");
     check_fail_flags(10'h000, "short test after rst_n");
+    check_status(ST_BIST_DONE, 8'hFF, "short test after rst_n");
   endtask
 
   // all ten memories, for the long regression

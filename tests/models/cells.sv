@@ -41,3 +41,16 @@ module sg13g2_slgcp_1 (output wire GCLK, input wire CLK, input wire GATE, input 
 
   assign GCLK = CLK & enable;
 endmodule
+
+// tie cells and the buffer of the REVISION straps
+module sg13g2_tiehi (output wire L_HI);
+  assign L_HI = 1'b1;
+endmodule
+
+module sg13g2_tielo (output wire L_LO);
+  assign L_LO = 1'b0;
+endmodule
+
+module sg13g2_buf_1 (output wire X, input wire A);
+  assign X = A;
+endmodule

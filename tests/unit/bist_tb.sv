@@ -55,6 +55,11 @@ module bist_tb;
   logic        bist_busy;
   logic        bist_done;
 
+  logic        side_enable = 1'b1;
+  logic        side_write = 1'b0;
+  logic [10:0] side_address = '0;
+  logic [63:0] side_data = '0;
+
   logic [63:0] bank_dout;
   logic [63:0] bank_dout_q;
   logic [63:0] buffer_dout;
@@ -128,15 +133,17 @@ module bist_tb;
 
   // one wrapper of each size
   // The datapath side reads every cycle, so only the test hold keeps A_MEN low during a test.
+  // The side inputs change only for the bypass check.
   sram_2048x64 u_bank (
     .clk(core_clk),
     .core_rst_n(core_rst_n),
     .scan_en(scan_en),
-    .men(1'b1),
-    .wen(1'b0),
+    .test_mode(test_mode),
+    .men(side_enable),
+    .wen(side_write),
     .ren(1'b1),
-    .addr(11'd0),
-    .din('0),
+    .addr(side_address[10:0]),
+    .din(side_data),
     .bm('0),
     .dout(bank_dout),
     .dout_q(bank_dout_q),
@@ -149,11 +156,12 @@ module bist_tb;
     .clk(core_clk),
     .core_rst_n(core_rst_n),
     .scan_en(scan_en),
-    .men(1'b1),
-    .wen(1'b0),
+    .test_mode(test_mode),
+    .men(side_enable),
+    .wen(side_write),
     .ren(1'b1),
-    .addr(10'd0),
-    .din('0),
+    .addr(side_address[9:0]),
+    .din(side_data),
     .bm('0),
     .dout(buffer_dout),
     .bist(bist_bus),
@@ -165,11 +173,12 @@ module bist_tb;
     .clk(core_clk),
     .core_rst_n(core_rst_n),
     .scan_en(scan_en),
-    .men(1'b1),
-    .wen(1'b0),
+    .test_mode(test_mode),
+    .men(side_enable),
+    .wen(side_write),
     .ren(1'b1),
-    .addr(9'd0),
-    .din('0),
+    .addr(side_address[8:0]),
+    .din(side_data),
     .bm('0),
     .dout(history_dout),
     .bist(bist_bus),
@@ -294,14 +303,30 @@ module bist_tb;
   endtask
 
   // run one test from the registers and check its edges
+  // A test_mode window, counted in edges from the start write, masks the datapath reset, whose
+  // edges are then not checked.
   task automatic run_test(input logic [9:0] mask, input int words, input logic [9:0] expected_fail,
-                          input bit write_while_busy, input bit datapath_reset_set = 1'b0);
+                          input bit write_while_busy, input bit datapath_reset_set = 1'b0,
+                          input int test_mode_from = 0, input int test_mode_edges = 0);
     int length;
     logic [7:0] status;
     length = 26 * words + 16;
     $display("bist_tb: mask 0x%03h, %0d words, expecting %0d cycles and fail flags 0x%03h",
              mask, words, length, expected_fail);
     write_register(ADDR_BIST_MASK, mask[7:0]);
+    @(negedge core_clk);
+    if (test_mode_edges > 0) begin
+      $display("bist_tb: test_mode high from edge %0d to edge %0d after the start write",
+               test_mode_from, test_mode_from + test_mode_edges);
+      fork
+        begin
+          repeat (test_mode_from) @(posedge core_clk);
+          test_mode = 1'b1;
+          repeat (test_mode_edges) @(posedge core_clk);
+          test_mode = 1'b0;
+        end
+      join_none
+    end
     write_register(ADDR_BIST_CTRL, {1'b1, 5'b00000, mask[9:8]});
 
     // DONE and the fail flags read 0 while the test runs
@@ -342,7 +367,9 @@ module bist_tb;
     if (idle_edge != done_edge) begin
       fail($sformatf("BUSY fell on edge W + %0d, DONE rose on W + %0d", idle_edge - start_edge, done_edge - start_edge));
     end
-    if (datapath_reset_set) begin
+    if (test_mode_edges > 0) begin
+      wait (test_mode === 1'b0);
+    end else if (datapath_reset_set) begin
       if (release_edge >= 0) begin
         fail($sformatf("datapath reset ended on edge W + %0d with CTRL.DATAPATH_RESET set", release_edge - start_edge));
       end
@@ -377,6 +404,42 @@ module bist_tb;
     if (word_low !== {32{2'b10}} || word_high !== {32{2'b10}}) begin
       fail($sformatf("%s holds %h and %h after the test", name, word_low, word_high));
     end
+  endtask
+
+  // check what each wrapper passes to the core with test_mode high and low
+  task automatic check_bypass();
+    logic [63:0] expected;
+    side_enable = 1'b0;
+    for (int trial = 0; trial < 16; trial++) begin
+      @(negedge core_clk);
+      side_data = {$urandom, $urandom};
+      side_address = 11'($urandom);
+      side_write = trial[0];
+      test_mode = 1'b1;
+      #1;
+      expected = side_data ^ 64'({side_write, side_address});
+      if (bank_dout !== expected) begin
+        fail($sformatf("2048-word bypass gives %h, expected %h", bank_dout, expected));
+      end
+      expected = side_data ^ 64'({side_write, side_address[9:0]});
+      if (buffer_dout !== expected) begin
+        fail($sformatf("1024-word bypass gives %h, expected %h", buffer_dout, expected));
+      end
+      expected = side_data ^ 64'({side_write, side_address[8:0]});
+      if (history_dout !== expected) begin
+        fail($sformatf("512-word bypass gives %h, expected %h", history_dout, expected));
+      end
+      test_mode = 1'b0;
+      #1;
+      if (bank_dout !== u_bank.u_macro.A_DOUT || buffer_dout !== u_buffer.u_macro.A_DOUT
+          || history_dout !== u_history.u_macro.A_DOUT) begin
+        fail("a wrapper does not pass A_DOUT with test_mode low");
+      end
+    end
+    side_enable = 1'b1;
+    side_write = 1'b0;
+    side_address = '0;
+    side_data = '0;
   endtask
 
   initial begin
@@ -418,6 +481,21 @@ module bist_tb;
     force u_history.u_macro.A_BIST_BM[10] = 1'b1;
     run_test(10'h100, 512, 10'h100, 1'b0);
     release u_history.u_macro.A_BIST_BM[10];
+
+    $display("bist_tb: test_mode over the whole test, stuck bits in all three macros");
+    force u_bank.u_macro.A_DOUT[0] = 1'b1;
+    force u_buffer.u_macro.A_DOUT[37] = 1'b0;
+    force u_history.u_macro.A_DOUT[63] = 1'b0;
+    run_test(10'h121, 2048, 10'h000, 1'b0, 1'b0, 0, 26 * 2048 + 40);
+
+    $display("bist_tb: test_mode over the second half, after the flags are set");
+    run_test(10'h121, 2048, 10'h121, 1'b0, 1'b0, 26 * 1024, 26 * 1024 + 40);
+    release u_bank.u_macro.A_DOUT[0];
+    release u_buffer.u_macro.A_DOUT[37];
+    release u_history.u_macro.A_DOUT[63];
+
+    $display("bist_tb: memory bypass in test mode");
+    check_bypass();
 
     $display("bist_tb: empty mask");
     run_test(10'h000, 0, 10'h000, 1'b0);

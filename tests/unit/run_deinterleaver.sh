@@ -16,6 +16,7 @@ list="$build/dint.f"
 {
   echo "$rtl/demod_pkg.sv"
   echo "$rtl/clock_gate.sv"
+  echo "$rtl/sram_test_port.sv"
   echo "$rtl/sram_2048x64.sv"
   echo "$crossbar"
   echo "$rtl/deinterleaver.sv"

@@ -14,6 +14,7 @@ sources=(
   "$rtl/sync_2ff.sv"
   "$rtl/reset_sync.sv"
   "$rtl/output_fifo.sv"
+  "$rtl/sram_test_port.sv"
   "$rtl/sram_512x64.sv"
   "$rtl/sram_1024x64.sv"
   "$rtl/link_rx.sv"

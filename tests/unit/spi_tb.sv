@@ -8,7 +8,7 @@ module spi_tb;
   localparam realtime SCLK_HALF = 50.0;
   localparam realtime FRAME_GAP = 150.0;
 
-  localparam int REGISTER_COUNT = 18;
+  localparam int REGISTER_COUNT = 19;
   localparam logic [6:0] ADDR_ID = 7'h00;
   localparam logic [6:0] ADDR_CTRL = 7'h01;
   localparam logic [6:0] ADDR_LLR_SCALE = 7'h04;
@@ -23,11 +23,11 @@ module spi_tb;
   // reset values and writable bits, by address
   localparam logic [7:0] RESET_VALUE [REGISTER_COUNT] = '{
     8'hC5, 8'h00, 8'h02, 8'h02, 8'h18, 8'h01, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00,
-    8'h00, 8'h00, 8'h00, 8'h00, 8'h00
+    8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h02
   };
   localparam logic [7:0] WRITE_MASK [REGISTER_COUNT] = '{
-    8'h00, 8'h03, 8'h03, 8'h03, 8'h1F, 8'hFF, 8'h0F, 8'h1F, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00,
-    8'hFF, 8'h03, 8'h00, 8'h00, 8'h00
+    8'h00, 8'h03, 8'h03, 8'h03, 8'h1F, 8'hFF, 8'h0F, 8'h3F, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00,
+    8'hFF, 8'h03, 8'h00, 8'h00, 8'h00, 8'h00
   };
 
   localparam logic [7:0] PATTERNS [4] = '{8'hFF, 8'h00, 8'hA5, 8'h5A};
@@ -62,6 +62,9 @@ module spi_tb;
   logic [4:0]  event_pulse = '0;
   logic [4:0]  event_on_strobe = '0;
   logic [4:0]  events;
+  logic        bist_done_level = 1'b0;
+  logic        bist_done_on_strobe = 1'b0;
+  logic        bist_done;
   logic [5:0]  slot = '0;
   logic [5:0]  symbol = '0;
   logic [1:0]  mod_current = '0;
@@ -120,7 +123,7 @@ module spi_tb;
     .bist_start(),
     .bist_mask(),
     .bist_busy(1'b0),
-    .bist_done(1'b0),
+    .bist_done(bist_done),
     .bist_fail('0)
   );
 
@@ -142,6 +145,7 @@ module spi_tb;
 
   // Events can be forced into the cycle of a register write, to test that an event beats a clear.
   assign events = event_pulse | (event_on_strobe & {5{u_reg_file.wr_strobe}});
+  assign bist_done = bist_done_level | (bist_done_on_strobe & u_reg_file.wr_strobe);
 
   // run the clocks apart
   initial begin
@@ -294,7 +298,7 @@ module spi_tb;
     #100.0;
     expect_all_registers();
     expect_register(ADDR_STATUS, 8'h00);
-    expect_register(7'h12, 8'h00);
+    expect_register(7'h13, 8'h00);
     expect_register(7'h7F, 8'h00);
     expect_outputs();
 
@@ -311,11 +315,11 @@ module spi_tb;
     end
 
     $display("spi_tb: writes to unused addresses");
-    spi_write(7'h12, 8'hFF);
+    spi_write(7'h13, 8'hFF);
     spi_write(7'h40, 8'hFF);
     spi_write(7'h7F, 8'hFF);
     expect_all_registers();
-    expect_register(7'h12, 8'h00);
+    expect_register(7'h13, 8'h00);
     expect_register(7'h40, 8'h00);
 
     $display("spi_tb: CTRL reset levels");
@@ -404,6 +408,45 @@ module spi_tb;
     if (irq !== 1'b0) begin
       fail("irq left high");
     end
+
+    $display("spi_tb: BIST_DONE on the rise of DONE");
+    @(negedge core_clk);
+    bist_done_level = 1'b1;
+    @(negedge core_clk);
+    if (u_reg_file.status !== 6'h20) begin
+      fail("STATUS[5] not set in the cycle after DONE rose");
+    end
+    expect_register(ADDR_STATUS, 8'h20);
+    spi_write(ADDR_STATUS, 8'h1F);
+    expect_register(ADDR_STATUS, 8'h20);
+    spi_write(ADDR_STATUS, 8'h20);
+    expect_register(ADDR_STATUS, 8'h00);
+    @(negedge core_clk);
+    bist_done_level = 1'b0;
+    pulse_events(5'b00001);
+    expect_register(ADDR_STATUS, 8'h01);
+    spi_write(ADDR_STATUS, 8'h01);
+
+    $display("spi_tb: BIST_DONE in the cycle of its clear");
+    bist_done_on_strobe = 1'b1;
+    spi_write(ADDR_STATUS, 8'h3F);
+    bist_done_on_strobe = 1'b0;
+    expect_register(ADDR_STATUS, 8'h20);
+
+    $display("spi_tb: BIST_DONE interrupt");
+    spi_write(ADDR_IRQ_ENABLE, 8'h1F);
+    if (irq !== 1'b0) begin
+      fail("irq raised by BIST_DONE without its enable");
+    end
+    spi_write(ADDR_IRQ_ENABLE, 8'h20);
+    if (irq !== 1'b1) begin
+      fail("irq not raised when BIST_DONE is enabled while set");
+    end
+    spi_write(ADDR_STATUS, 8'h20);
+    if (irq !== 1'b0) begin
+      fail("irq not cleared with BIST_DONE");
+    end
+    spi_write(ADDR_IRQ_ENABLE, 8'h00);
 
     $display("spi_tb: spi_cs_n raised 10 ns after the last edge of a write");
     for (int step = 0; step < 12; step++) begin
