@@ -35,6 +35,14 @@ if {[llength $kept]} {
   set_dont_touch $kept
 }
 
+# keep the REVISION straps, the unused tie cell of each bit included
+set straps [get_cells -hierarchical -quiet *.u_revision]
+puts "synth: keeping [llength $straps] REVISION strap blocks"
+if {[llength $straps] != 1} {
+  error "synth: expected one REVISION strap block"
+}
+set_dont_touch $straps
+
 # infer more clock gates
 set_clock_gating -cells sg13g2_slgcp_1
 
