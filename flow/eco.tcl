@@ -8,6 +8,11 @@ set label $::env(ECO_LABEL)
 set folder $results/eco/$label
 file mkdir $folder
 
+# hold targets by mode
+# The specification asks for +0.05 ns of hold in the shift and capture modes at every corner, so
+# an endpoint under it there is repaired like a miss. The functional mode is held to zero.
+set hold_targets {func 0.0 shift 0.05 capture 0.05}
+
 # pins that sign-off holds to their tables
 # The pads' outside pins face the board's 10 pF and 5 pF, and the SRAM outputs carry the kit's
 # unusable capacitance limit, so their limits are never counted here and their nets never repaired.
@@ -110,13 +115,14 @@ if {$step eq "extract"} {
   }
 
   # write the verdict
-  set missed [expr {$setup < 0 || $hold < 0 || [dict get $counts slew] + [dict get $counts capacitance] + [dict get $counts fanout] > 0}]
+  set hold_target [dict get $hold_targets $mode]
+  set missed [expr {$setup < 0 || $hold < $hold_target || [dict get $counts slew] + [dict get $counts capacitance] + [dict get $counts fanout] > 0}]
   set verdict [expr {$missed ? "violated" : "met"}]
   set channel [open $prefix.verdict w]
   puts $channel [list $verdict setup $setup hold $hold {*}$counts listed $listed]
   close $channel
-  puts [format "eco: %s, %s at %s, setup WNS %.3f ns, hold WNS %.3f ns, %d slew, %d capacitance, %d fanout violations (%d on listed pins), %s" \
-    $label $mode $timing_corner $setup $hold [dict get $counts slew] [dict get $counts capacitance] [dict get $counts fanout] $listed $verdict]
+  puts [format "eco: %s, %s at %s, setup WNS %.3f ns, hold WNS %.3f ns (target %+.3f ns), %d slew, %d capacitance, %d fanout violations (%d on listed pins), %s" \
+    $label $mode $timing_corner $setup $hold $hold_target [dict get $counts slew] [dict get $counts capacitance] [dict get $counts fanout] $listed $verdict]
 
 # repair round in the router
 } elseif {$step eq "repair"} {
@@ -148,15 +154,23 @@ if {$step eq "extract"} {
   puts "eco: $label, $mode at $timing_corner, $kept nets of listed pins kept"
 
   # note the cells before repair
-  remove_fillers
+  # Only the plain fill cells come out. The decaps stay where the routing stage put them, because
+  # decaps placed after detailed routing broke the kit's rule M1.b.
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $fill_cells} {
+      odb::dbInst_destroy $inst
+    }
+  }
   set masters [dict create]
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
 
   # repair
-  # Repair aims 0.03 ns past zero, to leave room for the routes of the new cells.
+  # Repair aims 0.03 ns past zero, or past the mode's hold target, to leave room for the routes of
+  # the new cells.
   set eco_margin 0.03
+  set hold_target [dict get $hold_targets $mode]
   global_route -start_incremental
   if {[dict get $figures slew] + [dict get $figures capacitance] + [dict get $figures fanout] > 0} {
     repair_design
@@ -164,8 +178,8 @@ if {$step eq "extract"} {
   if {[dict get $figures setup] < 0} {
     repair_timing -setup -setup_margin $eco_margin
   }
-  if {[dict get $figures hold] < 0} {
-    repair_timing -hold -hold_margin $eco_margin
+  if {[dict get $figures hold] < $hold_target} {
+    repair_timing -hold -hold_margin [expr {$hold_target + $eco_margin}]
   }
 
   # place new and resized cells around the locked rest

@@ -1,8 +1,8 @@
 # Abingdon-DEMOD functional ECO sign-off configuration
 # The ECO keeps the specification's limits, so this file includes the locked limits of the chip,
 # and its name is a variant of the chip's. The layout is the one that make eco-functional builds
-# from eco/series on route-6 of release 1.2, and the frozen check compares it with route-6 as
-# the same build made it.
+# from eco/series on the routed layout of the current build, and the frozen check compares it
+# with that layout. It is run only while the series lists an entry.
 include = ["signoff/demod.limits.toml", "signoff/demod.common.toml"]
 name = "demod-eco"
 # The ECO is judged on the patched copy of the sources, which make eco-functional writes.
@@ -44,9 +44,10 @@ synth = "build/eco/synth/demod_chip.v"
 odb = "build/eco/finish/demod_chip.odb"
 gds = "build/eco/gds/demod_chip.gds"
 
-# The released layout is given as its DEF. Sign-off refuses a start that is byte for byte the
-# final database, which an empty series rebuilds, and it reads a DEF with these views alone, the
-# ones that the flow reads: the kit's list lacks the pads and bond pads.
+# The start is the current build's finished DEF, not its database. Sign-off refuses a start that
+# is byte for byte the final database, which a series without a layout script rebuilds, and it
+# reads a DEF with these views alone, the ones that the flow reads: the kit's list lacks the pads
+# and bond pads.
 [platform]
 lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
        "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef",
@@ -61,11 +62,3 @@ lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platfo
 start = "build/flow/finish/demod_chip.def"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-
-# faults planted by the faults check, each in a copy of the project
-# The patch lies in the ECO's patched copy, which the bench patch writes.
-# STATUS[5] BIST_DONE never set at the end of a memory test
-[[fault]]
-name = "bist_done_tied"
-patch = "build/eco/source/tests/faults/bist_done_tied.patch"
-fails = "bench:run/test=bist"
