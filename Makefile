@@ -61,7 +61,7 @@ $(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/floorplan/inputs.sha256
 
 # global placement, scan chains, repair and legal placement
 $(BUILD)/place/inputs.sha256: FORCE | $(BUILD)/floorplan/$(DESIGN).odb
-	$(call stamp,$(BUILD)/floorplan/$(DESIGN).odb $(LAYOUT_SETTINGS) flow/place.tcl flow/scan.tcl flow/spares.tcl,$(PNR))
+	$(call stamp,$(BUILD)/floorplan/$(DESIGN).odb $(LAYOUT_SETTINGS) flow/place.tcl flow/scan.tcl flow/spares.tcl flow/revision.tcl,$(PNR))
 
 $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha256
 	$(PNR) -log $(@D)/place.log flow/place.tcl > /dev/null || { tail -20 $(@D)/place.log; exit 1; }
@@ -78,7 +78,7 @@ $(BUILD)/export/$(DESIGN).odb: $(BUILD)/export/inputs.sha256
 
 # clock trees, early SRAM and forwarded clocks, timing repair
 $(BUILD)/cts/inputs.sha256: FORCE | $(BUILD)/place/$(DESIGN).odb
-	$(call stamp,$(BUILD)/place/$(DESIGN).odb $(LAYOUT_SETTINGS) flow/cts.tcl,$(PNR))
+	$(call stamp,$(BUILD)/place/$(DESIGN).odb $(LAYOUT_SETTINGS) flow/cts.tcl flow/clock_taps.tcl,$(PNR))
 
 $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha256
 	$(PNR) -log $(@D)/cts.log flow/cts.tcl > /dev/null || { tail -20 $(@D)/cts.log; exit 1; }
@@ -87,7 +87,7 @@ $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha256
 
 # global route, antennas, fill and detailed route
 $(BUILD)/route/inputs.sha256: FORCE | $(BUILD)/cts/$(DESIGN).odb
-	$(call stamp,$(BUILD)/cts/$(DESIGN).odb $(LAYOUT_SETTINGS) flow/route.tcl,$(PNR))
+	$(call stamp,$(BUILD)/cts/$(DESIGN).odb $(LAYOUT_SETTINGS) flow/route.tcl flow/clock_taps.tcl,$(PNR))
 
 $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha256
 	$(PNR) -log $(@D)/route.log flow/route.tcl > /dev/null || { grep '^route:' $(@D)/route.log; tail -20 $(@D)/route.log; exit 1; }
@@ -174,21 +174,26 @@ $(BUILD)/finish/$(DESIGN).odb: $(BUILD)/finish/inputs.sha256
 
 # functional ECO
 # The series in eco/series lists source patches, applied in order to a copy of the frozen sources,
-# and layout scripts, applied in order to the released routed layout. Synthesis of the copy gives
-# the netlist that sign-off proves the ECO's layout against.
+# and layout scripts, applied in order to the routed layout of the current build. Synthesis of the
+# copy gives the netlist that sign-off proves the ECO's layout against.
 ECO_BUILD := build/eco
 ECO_SERIES = $(shell sed 's/#.*//' eco/series)
 ECO_PATCHES = $(addprefix eco/,$(filter %.patch,$(ECO_SERIES)))
 ECO_SCRIPTS = $(addprefix eco/,$(filter %.tcl,$(ECO_SERIES)))
 ECO_RELEASED = $(BUILD)/eco/$(DESIGN).def
 ECO_SIGNOFF ?= build/signoff/demod-eco-frozen
-.PHONY: eco-functional eco-gds eco-frozen
+.PHONY: eco-series eco-functional eco-gds eco-frozen
 
-eco-functional: $(ECO_BUILD)/finish/$(DESIGN).odb
-eco-gds: $(ECO_BUILD)/gds/$(DESIGN).gds
+# stop every ECO target while the series is empty
+# An empty series would rebuild the released layout unchanged, and its checks would pass on it.
+eco-series:
+	@[ -n "$(strip $(ECO_SERIES))" ] || { echo "eco: eco/series lists no entry, so there is no functional ECO to build or check" >&2; exit 1; }
+
+eco-functional: $(ECO_BUILD)/finish/$(DESIGN).odb | eco-series
+eco-gds: $(ECO_BUILD)/gds/$(DESIGN).gds | eco-series
 
 # patched copy of the sources
-$(ECO_BUILD)/source.sha256: FORCE
+$(ECO_BUILD)/source.sha256: FORCE | eco-series
 	$(call stamp,eco/series eco/describe.py $(ECO_PATCHES) design.json $(RTL) $(shell find tb tests constraints -type f),patch -p1)
 
 $(ECO_BUILD)/source/design.json: $(ECO_BUILD)/source.sha256
@@ -262,7 +267,7 @@ $(ECO_BUILD)/gds/$(DESIGN).gds: $(ECO_BUILD)/finish/$(DESIGN).odb flow/gds.py
 # Each corner and mode is read in a session of its own from the layouts that the timing stages
 # extracted.
 .PHONY: eco-timing
-eco-timing: $(ECO_BUILD)/eco/$(DESIGN).def $(BUILD)/eco/$(DESIGN).odb
+eco-timing: $(ECO_BUILD)/eco/$(DESIGN).def $(BUILD)/eco/$(DESIGN).odb | eco-series
 	@status=0; for source in release:$(BUILD)/eco/before eco:$(ECO_BUILD)/eco/judge; do \
 	  label=$${source%%:*}; folder=$${source#*:}; pids=; \
 	  for corner in $(CORNERS); do for mode in func shift; do \
@@ -276,17 +281,18 @@ eco-timing: $(ECO_BUILD)/eco/$(DESIGN).def $(BUILD)/eco/$(DESIGN).odb
 	  done; done; \
 	done; exit $$status
 
-# picture of the wires that the ECO adds and removes around the spare groups it uses
+# picture of the wires that the ECO adds and removes around its changed nets
 .PHONY: eco-picture
-eco-picture: $(ECO_BUILD)/gds/$(DESIGN).gds
+eco-picture: $(ECO_BUILD)/gds/$(DESIGN).gds | eco-series
 	klayout -zz -r eco/picture.py -rd base=$(BUILD)/gds/$(DESIGN).gds -rd eco=$(ECO_BUILD)/gds/$(DESIGN).gds \
-	  -rd def_file=$(ECO_BUILD)/finish/$(DESIGN).def -rd out=doc/images/eco_wiring.png
+	  -rd base_def=$(BUILD)/finish/$(DESIGN).def -rd eco_def=$(ECO_BUILD)/finish/$(DESIGN).def \
+	  -rd nets=$(ECO_BUILD)/eco/changed_nets.txt -rd out=$(ECO_BUILD)/gds/eco_wiring.png
 
-# spare cells that the ECO uses, for the integration notes
+# spare cells that the ECO uses, as tables for the integration notes
 .PHONY: eco-spares-list
-eco-spares-list: doc/eco_spare_use.rst
+eco-spares-list: $(ECO_BUILD)/finish/spare_use.rst | eco-series
 
-doc/eco_spare_use.rst: eco/spare_use.tcl flow/settings.tcl $(ECO_BUILD)/finish/$(DESIGN).odb
+$(ECO_BUILD)/finish/spare_use.rst: eco/spare_use.tcl flow/settings.tcl $(ECO_BUILD)/finish/$(DESIGN).odb
 	FLOW_RESULTS=$(ECO_BUILD) ECO_SPARE_LIST=$@ openroad -no_splash -exit -threads 4 eco/spare_use.tcl \
 	  > $(ECO_BUILD)/finish/spare_use.log 2>&1 || { tail -20 $(ECO_BUILD)/finish/spare_use.log; exit 1; }
 	@grep '^eco-spares-list:' $(ECO_BUILD)/finish/spare_use.log
@@ -294,7 +300,7 @@ doc/eco_spare_use.rst: eco/spare_use.tcl flow/settings.tcl $(ECO_BUILD)/finish/$
 # lock and frozen checks of the ECO
 # Sign-off passes the lock for a configuration that includes a copy of the locked limits, with a
 # note, so the note fails the target.
-eco-frozen: $(ECO_BUILD)/finish/$(DESIGN).odb
+eco-frozen: $(ECO_BUILD)/finish/$(DESIGN).odb | eco-series
 	signoff run signoff/demod_eco.toml --only lock,frozen --out $(ECO_SIGNOFF)
 	@! grep -q 'includes no locked' $(ECO_SIGNOFF)/report.json || { echo "eco: signoff/demod_eco.toml does not include the locked limits"; exit 1; }
 
@@ -304,32 +310,32 @@ ECO_SCAN_DESCRIPTION := $(ECO_BUILD)/views/$(DESIGN)_scan.txt
 ECO_SIGNOFF_RUN ?= build/signoff/demod-eco
 
 # equivalence of the ECO's synthesized and finished netlists with the patched sources
-equiv-eco-synth: $(ECO_BUILD)/synth/$(DESIGN).v
+equiv-eco-synth: $(ECO_BUILD)/synth/$(DESIGN).v | eco-series
 	$(EQUIV_CHECK) eco-synth
 
-equiv-eco: $(ECO_BUILD)/finish/$(DESIGN).odb | $(ECO_BUILD)/synth/$(DESIGN).v $(BUILD)/synth/$(DESIGN).v
+equiv-eco: $(ECO_BUILD)/finish/$(DESIGN).odb | eco-series $(ECO_BUILD)/synth/$(DESIGN).v $(BUILD)/synth/$(DESIGN).v
 	$(EQUIV_CHECK) eco
 
 # scan chains of the finished ECO netlist, and shift and capture on it
-eco-scan-description: $(ECO_SCAN_DESCRIPTION)
+eco-scan-description: $(ECO_SCAN_DESCRIPTION) | eco-series
 
 $(ECO_SCAN_DESCRIPTION): $(ECO_BUILD)/finish/$(DESIGN).odb flow/scan_description.py $(wildcard signoff/demod*.toml) \
     | $(ECO_BUILD)/source/design.json
 	python3 flow/scan_description.py $(ECO_BUILD)/finish/$(DESIGN).v signoff/demod_eco.toml $@ $(ECO_BUILD)/source/constraints
 
-eco-scan-shift: $(ECO_SCAN_DESCRIPTION)
+eco-scan-shift: $(ECO_SCAN_DESCRIPTION) | eco-series
 	SIM='$(SIM)' SCAN_DESCRIPTION=$(ECO_SCAN_DESCRIPTION) SCAN_BUILD=$(ECO_BUILD)/scan tests/scan/run.sh
 
 # unknown-state check of the patched sources from reset
-eco-xcheck: $(ECO_BUILD)/source/design.json
+eco-xcheck: $(ECO_BUILD)/source/design.json | eco-series
 	SIM='$(SIM)' XCHECK_DESIGN=$(ECO_BUILD)/design.json XCHECK_BUILD=$(ECO_BUILD)/xcheck tests/xcheck/run.sh
 
 # bank paths of the ECO's finished database
-eco-bank-paths: $(ECO_BUILD)/finish/$(DESIGN).odb
+eco-bank-paths: $(ECO_BUILD)/finish/$(DESIGN).odb | eco-series
 	@$(call bank_paths,$(ECO_BUILD))
 
 # current density of the ECO's sign-off run
-eco-em:
+eco-em: | eco-series
 	python3 tests/em/check_em.py $(ECO_SIGNOFF_RUN) --def $(ECO_BUILD)/finish/$(DESIGN).def
 
 # mask comparison of the ECO's GDS with the released one
@@ -337,7 +343,7 @@ eco-em:
 .PHONY: eco-masks fault-masks
 MASKS_RELEASED ?= $(BUILD)/gds/$(DESIGN).gds
 
-eco-masks:
+eco-masks: | eco-series
 	@rm -f $(ECO_BUILD)/gds/masks.txt
 	klayout -zz -r flow/compare_masks.py -rd base=$(MASKS_RELEASED) -rd eco=$(ECO_BUILD)/gds/$(DESIGN).gds \
 	  -rd report=$(ECO_BUILD)/gds/masks.txt
@@ -368,6 +374,19 @@ doc/pad_list.rst: flow/padlist.tcl flow/pads.tcl $(BUILD)/floorplan/$(DESIGN).od
 	$(PNR) -log $(BUILD)/floorplan/padlist.log flow/padlist.tcl > /dev/null || { tail -20 $(BUILD)/floorplan/padlist.log; exit 1; }
 	@grep '^padlist:' $(BUILD)/floorplan/padlist.log
 
+# layers of the REVISION straps in the routed DEF
+.PHONY: revision-straps
+revision-straps: $(BUILD)/route/$(DESIGN).odb
+	python3 flow/strap_layers.py $(BUILD)/route/$(DESIGN).def
+
+# density windows over the keep-out with its fill deleted, without a monitor
+.PHONY: keepout-density
+keepout-density: $(BUILD)/gds/$(DESIGN).gds
+	@PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
+	  klayout -n sg13g2 -zz -r flow/monitor.py -rd input=$< -rd output=$(BUILD)/gds/$(DESIGN)_nofill.gds \
+	  -rd def=$(BUILD)/finish/$(DESIGN).def -rd require_bounds=1 > $(BUILD)/gds/keepout_density.log 2>&1; status=$$?; \
+	  grep -E '^monitor: (density|FAIL)' $(BUILD)/gds/keepout_density.log; exit $$status
+
 # spare-cell list from the finished layout
 .PHONY: spares-list
 spares-list: doc/spare_cells.rst
@@ -393,7 +412,15 @@ xcheck:
 
 # scan shift and capture on the finished netlist, with the chains of the scan description
 scan-shift: scan-description
-	SIM='$(SIM)' tests/scan/run.sh
+	SIM='$(SIM)' SCAN_DESCRIPTION=$(VIEWS)/$(DESIGN)_scan.txt tests/scan/run.sh
+
+# broken copies of the netlist or the description, each of which the shift check must fail
+.PHONY: fault-scan
+fault-scan: scan-description
+	@for mode in misorder swap cut open; do \
+	  SIM='$(SIM)' SCAN_DESCRIPTION=$(VIEWS)/$(DESIGN)_scan.txt tests/scan/run.sh $$mode > $(VIEWS)/fault_$$mode.log 2>&1; \
+	  status=$$?; tail -1 $(VIEWS)/fault_$$mode.log; [ $$status -eq 0 ] || exit 1; \
+	done
 
 # equivalence of the synthesized and placed netlists with the RTL, and of a placed copy with one
 # gate changed, which must not pass
@@ -426,9 +453,10 @@ tools-present:
 ci:
 	tests/run_ci.sh
 
-# whole sign-off of the rebuilt chip and of its ECO, and the project's own checks
+# whole sign-off of the rebuilt chip, of its ECO while the series lists an entry, and the
+# project's own checks
 .PHONY: signoff
-signoff: gds padlist eco-gds
+signoff: gds padlist $(if $(strip $(ECO_SERIES)),eco-gds)
 	tests/run_signoff.sh
 
 # slack of the deinterleaver banks' SRAM, read and bus paths, and their places, one corner a session
@@ -512,7 +540,7 @@ views: $(VIEW_FILES)
 
 # hand-off views of the ECO, checked against its sign-off run
 .PHONY: eco-views
-eco-views:
+eco-views: | eco-series
 	$(MAKE) views VIEW_BUILD=$(ECO_BUILD) FLOW_RESULTS=$(ECO_BUILD) VIEWS=$(ECO_BUILD)/handoff \
 	  VIEWS_SIGNOFF=$(ECO_SIGNOFF_RUN) VIEW_SCAN_CONFIG=signoff/demod_eco.toml
 
@@ -551,3 +579,55 @@ $(VIEWS)/$(DESIGN)_scan.txt: $(VIEW_NETLIST) flow/scan_description.py constraint
 .PHONY: regress
 regress:
 	tests/regress/run.sh
+
+# workload power of the finished layout, by unit and clock gate
+# The testbench's workload run, as sign-off runs it, drives the finished netlist with cell models
+# taken from the typical Liberty, and its activity goes into report_power with the extracted
+# parasitics. POWER_LAYOUT and POWER_RUN name the layout and the run in the figures file.
+POWER := $(BUILD)/power
+POWER_LAYOUT ?= route-7
+POWER_RUN ?= power-1
+POWER_FIGURES ?= runs/power_route7.rst
+POWER_LIBERTY := $(KIT_VIEWS)/sg13g2_stdcell_typ_1p20V_25C.lib
+POWER_MODELS := tests/models/sram_macros.sv tests/models/cells.sv flow/power_cells.sv
+POWER_BENCH = $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["files"][0])')
+POWER_PERIOD = $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+.PHONY: power-record
+
+power-record: $(POWER)/reports/instances.tsv flow/power_summary.py
+	python3 flow/power_summary.py --reports $(POWER)/reports --activity $(POWER)/workload.saif \
+	  --layout $(POWER_LAYOUT) --run $(POWER_RUN) --output $(POWER_FIGURES)
+
+# activity of the workload run on the finished netlist
+# Cells that the testbench's own models define are taken from there, the rest from Liberty.
+$(POWER)/activity.sha256: FORCE | $(BUILD)/finish/$(DESIGN).odb
+	$(call stamp,$(BUILD)/finish/$(DESIGN).v $(POWER_BENCH) $(POWER_MODELS) $(POWER_LIBERTY) flow/power_bench.cpp \
+	  $(shell find tests/cases -type f | sort),$(SIM_COMPILE) $(POWER_PERIOD))
+
+$(POWER)/workload.saif: $(POWER)/activity.sha256
+	@rm -rf $(POWER)/bench $@
+	yosys -q -p 'read_liberty -ignore_miss_func $(POWER_LIBERTY); delete $(shell sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' tests/models/cells.sv); write_verilog -noattr $(POWER)/cells.v' \
+	  > $(POWER)/cells.log 2>&1 || { tail -20 $(POWER)/cells.log; exit 1; }
+	$(SIM_COMPILE) --cc --exe --build --timing --timescale 1ns/1ps --trace-saif --trace-underscore -DFUNCTIONAL \
+	  --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY \
+	  --top-module demod_tb --prefix Vdemod_tb -o demod_tb --Mdir $(POWER)/bench \
+	  $(POWER_BENCH) $(BUILD)/finish/$(DESIGN).v $(POWER_MODELS) $(POWER)/cells.v $(abspath flow/power_bench.cpp) \
+	  > $(POWER)/bench.log 2>&1 || { tail -20 $(POWER)/bench.log; exit 1; }
+	@echo "power: workload run on $(BUILD)/finish/$(DESIGN).v, log in $(POWER)/workload.log"
+	$(POWER)/bench/demod_tb +verilator+seed+1 +test=workload +period_ns=$(POWER_PERIOD) +saif_file=$@.new \
+	  > $(POWER)/workload.log 2>&1 || { tail -20 $(POWER)/workload.log; exit 1; }
+	@grep -qx 'BENCH PASS' $(POWER)/workload.log && ! grep -qE 'BENCH FAIL|%Error' $(POWER)/workload.log \
+	  || { tail -20 $(POWER)/workload.log; echo "power: FAIL the workload run did not pass"; exit 1; }
+	@grep -E 'FIGURE|workload:' $(POWER)/workload.log
+	@mv $@.new $@
+
+# power by instance with the extracted parasitics
+$(POWER)/power.sha256: FORCE | $(POWER)/workload.saif
+	$(call stamp,$(POWER)/workload.saif $(BUILD)/finish/$(DESIGN).odb $(BUILD)/finish/$(DESIGN).spef \
+	  constraints/demod_func.sdc flow/power_units.tcl,openroad)
+
+$(POWER)/reports/instances.tsv: $(POWER)/power.sha256
+	POWER_ACTIVITY=$(POWER)/workload.saif POWER_REPORTS=$(POWER)/reports \
+	  openroad -no_splash -exit -threads 4 flow/power_units.tcl > $(POWER)/power.log 2>&1 || { tail -20 $(POWER)/power.log; exit 1; }
+	@grep '^power:' $(POWER)/power.log
+	@grep -q '^power: wrote .* instances' $(POWER)/power.log || { echo "power: FAIL no instance table"; exit 1; }

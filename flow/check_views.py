@@ -39,10 +39,16 @@ def spef_lines(path):
                 yield line
 
 
-def instances(path):
+def instances(path, skip=()):
     text = Path(path).read_text()
     found = re.findall(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(", text, re.M)
-    return {name for kind, name in found if kind != "module"}
+    return {name for kind, name in found if kind != "module" and kind not in skip}
+
+
+def masters(path, kinds):
+    text = Path(path).read_text()
+    found = re.findall(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(", text, re.M)
+    return sum(kind in kinds for kind, _ in found)
 
 
 def main():
@@ -120,12 +126,16 @@ def main():
               + (f", untimed: {' '.join(untimed)}" if untimed else ""))
 
     # compare the two netlists
+    # The netlist with supplies keeps the decap cells for LVS, and the plain one leaves them out.
+    decaps = ("sg13g2_decap_8", "sg13g2_decap_4")
     plain = instances(views / f"{DESIGN}.v")
-    supplied = instances(views / f"{DESIGN}_supplies.v")
+    supplied = instances(views / f"{DESIGN}_supplies.v", skip=decaps)
+    decap_count = masters(views / f"{DESIGN}_supplies.v", decaps)
     supplies_text = (views / f"{DESIGN}_supplies.v").read_text()
     ports = all(re.search(rf"\b(input|inout)\s+{net}\s*;", supplies_text) for net in ("VDD", "VSS", "IOVDD", "IOVSS"))
-    check(plain == supplied and len(plain) > 0 and ports,
-          f"both netlists hold the same {len(plain)} cells, and the one with supplies has VDD, VSS, IOVDD and IOVSS")
+    check(plain == supplied and len(plain) > 0 and decap_count > 0 and ports,
+          f"both netlists hold the same {len(plain)} logic cells, the one with supplies also its {decap_count} decap cells,"
+          " and VDD, VSS, IOVDD and IOVSS")
 
     if failures:
         print(f"views: FAIL {failures} file checks")

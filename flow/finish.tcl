@@ -13,8 +13,9 @@ write_def $results/finish/$design.def
 puts "finish: wrote $results/finish/$design.odb and .def from $layout"
 
 # write the flat netlists
-# Fill cells have no logic and are left out of both netlists.
-write_verilog -remove_cells $fill_cells $results/finish/$design.v
+# Fill and decap cells have no logic. The netlist with supplies keeps the decaps, whose
+# transistors LVS must find.
+write_verilog -remove_cells [concat $fill_cells $decap_cells] $results/finish/$design.v
 write_verilog -include_pwr_gnd -remove_cells $fill_cells $results/finish/${design}_supplies.v
 puts "finish: wrote $results/finish/$design.v and ${design}_supplies.v"
 

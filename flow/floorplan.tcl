@@ -10,6 +10,19 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# hold the REVISION straps
+# Timing-driven placement removes buffers, the straps' among them, unless they are dont_touch.
+set revision_cells 0
+foreach inst [$block getInsts] {
+  if {[string match u_core.u_reg_file.u_revision.* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr revision_cells
+  }
+}
+if {$revision_cells != 24} {
+  error "floorplan: found $revision_cells REVISION cells, expected 24"
+}
+
 # size the die and core
 # The core corner sits on the site width in x and on the row height in y, so that sites, rows
 # and the 0.42 um horizontal tracks all start on it.
@@ -138,17 +151,10 @@ make_io_sites -horizontal_site sg13g2_ioSite -vertical_site sg13g2_ioSite \
   -corner_site corner_site -offset $pad_ring_offset
 set ring_start [expr {$pad_ring_offset + 180.0}]
 set ring_length [expr {$die_size - 2 * $ring_start}]
-set spine_middle [expr {$spine_bottom + $spine_height / 2}]
 set placed {}
 foreach {side pads} $pad_sides {
   set pitch [expr {$ring_length / [llength $pads]}]
   set first [expr {$ring_start + $pitch / 2}]
-
-  # bring the LLR pads level with the spine
-  if {$side eq "east"} {
-    set pitch 100.0
-    set first [expr {$spine_middle - [lsearch $pads u_pad_llr_clk] * $pitch}]
-  }
   set index 0
   foreach pad $pads {
     if {[$block findInst $pad] eq "NULL"} {

@@ -286,7 +286,9 @@ for name, (pairs, slit, least, most) in window_rules.items():
     if ratio < least:
         short.append(f"{name} {ratio:.2%} over {window.to_dtype(dbu)}, below {least:.0%}")
 
-if short and monitor_path:
+# hold the chip alone to the bounds when asked
+# A chip whose windows need the monitor's own density passes without require_bounds.
+if short and (monitor_path or setting("require_bounds")):
     refuse("density windows over the keep-out miss the kit's bounds: " + "; ".join(short))
 
 # write the stream

@@ -23,6 +23,11 @@ global_placement -timing_driven -density $place_density -skip_initial_place
 # buffers the core reset net that their flops add to.
 source flow/spares.tcl
 
+# fix the REVISION straps beside the register file
+# Repair and the router must leave them, so that a metal change can move one bit's strap to its
+# other tie cell.
+source flow/revision.tcl
+
 # repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design

@@ -30,6 +30,52 @@ global_route -congestion_report_file $results/route/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_slack "global route"
 
+# take back series buffers that leave gated branches late on the routes
+# The clock stage trims early gated branches with sg13g2_buf_2 buffers, which cost about 0.14 ns
+# on the global routes against about 0.09 ns at placement, so the trimmed branches of c2 ended
+# 0.08 to 0.13 ns after the core registers. A buffer comes out where the branch would then land
+# nearer the core registers.
+source flow/clock_taps.tcl
+set core [core_register_arrival]
+set removed {}
+foreach {gate sinks} [gated_branches] {
+  set clock [$gate findITerm CLK]
+  set offset [expr {[mean_arrival $sinks] - $core}]
+  set driver [[$clock getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match clock_trim* [[$driver getInst] getName]]} {
+    continue
+  }
+  set trim [$driver getInst]
+  set delay [expr {[pin_arrival $clock] - [pin_arrival [$trim findITerm A]]}]
+  if {$offset - $delay / 2.0 > 0} {
+    lappend removed $gate $trim $offset $delay
+  }
+}
+if {[llength $removed]} {
+  global_route -start_incremental
+  foreach {gate trim offset delay} $removed {
+    set input [[$trim findITerm A] getNet]
+    set output [[$trim findITerm X] getNet]
+    [$gate findITerm CLK] disconnect
+    [$trim findITerm A] disconnect
+    odb::dbInst_destroy $trim
+    odb::dbNet_destroy $output
+    [$gate findITerm CLK] connect $input
+  }
+  global_route -end_incremental -congestion_report_file $results/route/congestion.rpt
+  estimate_parasitics -global_routing
+  set core [core_register_arrival]
+  foreach {gate sinks} [gated_branches] {
+    set branch_offset([$gate getName]) [expr {[mean_arrival $sinks] - $core}]
+  }
+  foreach {gate trim offset delay} $removed {
+    puts [format "route: %s without its series buffer (%.3f ns), from %+.3f to %+.3f ns against the core registers" \
+      [$gate getName] $delay $offset $branch_offset([$gate getName])]
+  }
+  report_slack "global route without the late series buffers"
+}
+puts "route: [expr {[llength $removed] / 4}] series buffers taken back from gated branches"
+
 # repair what the routes cost
 # Setup reads worse on global routes than it will once extracted, so only its misses are
 # repaired. Hold that slipped under its margin is repaired again.
@@ -65,6 +111,71 @@ if {[sta::worst_slack -max] < $setup_limit || [sta::worst_slack -min] < 0} {
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
 check_placement -verbose
 
+# gather the taken stretches of each row under the keep-out's windows
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+lassign [lmap value $decap_region {expr {round($value * $dbu)}}] region_x0 region_y0 region_x1 region_y1
+set region_rows [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $region_y0 && [$box yMax] <= $region_y1 && [$box xMax] > $region_x0 && [$box xMin] < $region_x1} {
+    dict lappend region_rows [$box yMin] $row
+  }
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set taken [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[$box xMax] <= $region_x0 || [$box xMin] >= $region_x1 || [$box yMin] >= $region_y1} {
+    continue
+  }
+  dict for {y rows} $region_rows {
+    if {[$box yMin] < $y + $row_height && [$box yMax] > $y} {
+      dict lappend taken $y [list [$box xMin] [$box xMax]]
+    }
+  }
+}
+
+# put decaps into the free sites, widest first
+# The stretches left over, narrower than the smallest decap, go to the fill cells below.
+set decap_masters [lmap name $decap_cells {[ord::get_db] findMaster $name}]
+set decap_count [dict create]
+set decap_area 0.0
+set serial 0
+dict for {y rows} $region_rows {
+  foreach row $rows {
+    set box [$row getBBox]
+    set site_width [[$row getSite] getWidth]
+    set row_x0 [$box xMin]
+    set low [expr {max($row_x0, $region_x0)}]
+    set low [expr {$row_x0 + ($low - $row_x0 + $site_width - 1) / $site_width * $site_width}]
+    set high [expr {min([$box xMax], $region_x1)}]
+    set stretches [lsort -integer -index 0 [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}]]
+    lappend stretches [list $high $high]
+    foreach stretch $stretches {
+      lassign $stretch taken_x0 taken_x1
+      set gap_end [expr {min($taken_x0, $high)}]
+      foreach master $decap_masters {
+        set width [$master getWidth]
+        while {$low + $width <= $gap_end} {
+          set inst [odb::dbInst_create $block $master decap_[incr serial]]
+          $inst setOrient [$row getOrient]
+          $inst setLocation $low $y
+          $inst setPlacementStatus PLACED
+          dict incr decap_count [$master getName]
+          set decap_area [expr {$decap_area + double($width) * [$master getHeight] / $dbu / $dbu}]
+          set low [expr {$low + $width}]
+        }
+      }
+      if {$taken_x1 > $low} {
+        set low [expr {$row_x0 + ($taken_x1 - $row_x0 + $site_width - 1) / $site_width * $site_width}]
+      }
+    }
+  }
+}
+puts [format "route: %d decap cells (%s), %.0f um2, in %d rows under the keep-out's windows" $serial \
+  [join [lmap {name count} $decap_count {string cat "$count $name"}] ", "] $decap_area [dict size $region_rows]]
+
 # fill the rows
 filler_placement $fill_cells
 global_connect
@@ -95,3 +206,11 @@ if {[file exists $results/route/drc.rpt]} {
 puts "route: $markers router markers left"
 estimate_parasitics -global_routing
 report_slack "detailed route, estimated"
+
+# measure the clock branches on the routes
+check_clock_taps route $clock_tap_limit
+
+# report the gated branches on the routes
+# Sign-off's clocks check bounds the skew that their drift leaves, so the routes are reported and
+# not stopped on.
+check_gated_branches route

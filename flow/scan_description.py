@@ -190,51 +190,6 @@ def clock_port(flop, cells, drivers):
     fail(f"the clock of {flop} is no pad within 100 cells")
 
 
-def sram_fed(cells, drivers):
-    # mark nets whose combinational fan-in reaches an SRAM output
-    # Flops, pads and ties end the cone, so each mark covers the logic of one capture cycle.
-    memo = {}
-
-    def cone_inputs(net):
-        driver = drivers.get(net)
-        if driver is None:
-            return False
-        name, pin = driver
-        master, pins = cells[name]
-        if master.startswith("RM_IHPSG13"):
-            return True
-        if pin in ("Q", "Q_N", "p2c", "L_HI", "L_LO"):
-            return False
-        inputs = []
-        for pin, nets in pins.items():
-            if pin not in OUTPUTS:
-                inputs.extend(nets if isinstance(nets, list) else [nets])
-        return inputs
-
-    def reaches(start):
-        stack = [(start, False)]
-        busy = set()
-        while stack:
-            net, expanded = stack.pop()
-            if net in memo:
-                continue
-            inputs = cone_inputs(net)
-            if isinstance(inputs, bool):
-                memo[net] = inputs
-            elif expanded:
-                memo[net] = any(memo[n] for n in inputs)
-            elif net in busy:
-                fail(f"combinational loop through net {net}")
-            else:
-                busy.add(net)
-                stack.append((net, True))
-                stack.extend((n, False) for n in inputs if n not in memo)
-        return memo[start]
-
-    return reaches
-
-
-# constraints
 def words(text):
     # split a Tcl command into words, keeping braces and brackets whole
     result = []
@@ -398,10 +353,11 @@ def compare_budgets(mode_name, mode, config, ports):
 
 
 def main():
-    if len(sys.argv) not in (4, 5):
+    arguments = sys.argv[1:]
+    if len(arguments) not in (3, 4):
         fail("usage: scan_description.py NETLIST CONFIG OUTPUT [CONSTRAINTS]")
-    netlist, config_path, output = sys.argv[1:4]
-    constraints = sys.argv[4] if len(sys.argv) == 5 else "constraints"
+    netlist, config_path, output = arguments[:3]
+    constraints = arguments[3] if len(arguments) == 4 else "constraints"
     ports, cells, drivers, loads = read_netlist(netlist)
     print(f"scan-description: read {len(cells)} cells and {len(ports)} ports from {netlist}")
 
@@ -415,7 +371,6 @@ def main():
         print(f"scan-description: {sdc} agrees with the port and clock entries of {config_path}")
 
     # trace the chains
-    reaches = sram_fed(cells, drivers)
     chains = []
     spliced = {}
     for k in range(CHAINS):
@@ -470,12 +425,10 @@ def main():
     for k, (_, _, flops) in enumerate(chains):
         for position, name in enumerate(flops):
             master, pins = cells[name]
-            capture = "sram" if reaches(pins["D"]) else "known"
-            lines.append(f"flop {k} {position} {name} {master} {clock_port(name, cells, drivers)} {capture}")
+            lines.append(f"flop {k} {position} {name} {master} {clock_port(name, cells, drivers)} known")
     Path(output).parent.mkdir(parents=True, exist_ok=True)
     Path(output).write_text("\n".join(lines) + "\n")
-    marked = sum(line.endswith(" sram") for line in lines)
-    print(f"scan-description: wrote {output}, {len(on_chains)} flops, {marked} of them capture from SRAM outputs")
+    print(f"scan-description: wrote {output}, {len(on_chains)} flops, none masked in capture")
 
 
 if __name__ == "__main__":

@@ -94,7 +94,19 @@ set clock_root_buffer sg13g2_buf_16
 set clock_tap_buffer sg13g2_buf_8
 set clock_cluster_size 8
 set sram_clock_advance 0.8
-set forwarded_clock_advance 1.5
+set forwarded_clock_advance 1.4
+
+# A branch on a clock multiplexer's test input, or a lone register, is trimmed with series buffers
+# to within the tolerance of its target, and the build stops where one ends beyond the limit.
+set clock_trim_buffer sg13g2_buf_2
+set clock_tap_tolerance 0.05
+set clock_tap_limit 0.1
+# Only the masters listed serve as taps. A tap is refused where the new buffer would slow it by
+# more than the slowdown, and no more than the given number of taps, the nearest by estimate, are
+# tried for a sink.
+set clock_tap_masters {sg13g2_buf_8 sg13g2_buf_16}
+set clock_tap_slowdown 0.02
+set clock_tap_tries 16
 
 # timing repair
 # Setup keeps 0.3 ns in hand for the routes. Hold keeps the 0.1 ns that the SRAM inputs need.
@@ -118,5 +130,13 @@ set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 
 # fill
-# Decap cells break the kit's rule M1.b, so the rows are filled with plain fill cells alone.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Decap cells take the fillers' place in the rows under the 800 um Activ windows that overlap the
+# process-monitor keep-out, because with the keep-out's fill deleted the worst of them fell short
+# of the kit's 25%. A decap holds about 50% Activ against 37% for a filler. The windows step by
+# 400 um from the die's corner, with a last row and column on its edges, so those over the
+# keep-out cover x = 2,400 to 3,630 um and y = 0 to 1,200 um. Decaps are placed before detailed
+# routing, because those placed after it broke the kit's rule M1.b.
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
+set decap_region {2400.0 0.0 3630.0 1200.0}

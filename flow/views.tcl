@@ -13,7 +13,7 @@ write_abstract_lef -bloat_occupied_layers $views/$design.lef
 puts "views: wrote $views/$design.lef"
 
 # write the flat netlists
-write_verilog -remove_cells $fill_cells $views/$design.v
+write_verilog -remove_cells [concat $fill_cells $decap_cells] $views/$design.v
 write_verilog -include_pwr_gnd -remove_cells $fill_cells $views/${design}_supplies.v
 puts "views: wrote $views/$design.v and ${design}_supplies.v"
 
