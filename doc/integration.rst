@@ -35,8 +35,8 @@ core supply round the corners from the north and south pads.
 Positions count counter-clockwise around the die, starting at the south-west corner: the
 south side from west to east, the east side from south to north, the north side from east to
 west and the west side from north to south. The ring number counts the same way from 1 to 68
-and is the bond order around the die. The LLR pads sit level with the crossbar spine at a
-100 um pitch, centred on ``llr_clk``. The pads of the other sides are spread evenly.
+and is the bond order around the die. The pads of every side are spread evenly at a 177.1 um
+pitch, centred on the side.
 
 The pad list with the bond order and each pad's position is *Abingdon-DEMOD pad list*, which
 ``make padlist`` generates from the placed pad ring.
@@ -162,15 +162,25 @@ Pin  Ring  West                Pin  Ring  South  Pin  Ring  East                
 Bond wires on the east side
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The pads of the west, north and south sides are spread evenly along their side at a
-177.1 um pitch, from 399 to 3,231 um, so their wires fan out evenly to the leads. The east
-side is different. Its 17 pads sit at a 100 um pitch from y = 1,595 to 3,195 um, with the LLR
-pads level with the crossbar spine and centred on ``llr_clk`` at y = 2,495 um, 680 um north of
-the centre of the side (1,815 um). The east wires are therefore longer and more slanted at
-the north end of the side than anywhere else on the die. The east pads reach from 220 um
-south of the side's centre to 1,380 um north of it. The package team must check the length and angle of
-every east bond wire, and the 30 um gap between neighbouring east bond pads, against the lead
-frame and the bonder's rules.
+From release 1.4 the east pads stand where the pads of the other sides do. All four sides carry
+17 pads at a 177.1 um pitch from 399 to 3,231 um, centred on the side, so each east bond pad
+lies at the same offset from the middle of its side as the west bond pad opposite it, and an east
+wire is as long and as slanted as the west wire that mirrors it. Release 1.2 had the east pads
+at a 100 um pitch from y = 1,595 to 3,195 um, level with the crossbar spine, which made the
+east wires at the north end of the side the longest and most slanted of the die.
+
+==================  ========================  ========================
+East bond pads      release 1.2 and 1.3       release 1.4
+==================  ========================  ========================
+Pitch               100 um                    177.1 um, as the others
+Span                1,595 to 3,195 um         399 to 3,231 um
+Centre of the span  2,395 um                  1,815 um, the side's
+``llr_clk``         2,495 um                  1,992 um
+Gap between pads    30 um                     107.1 um
+==================  ========================  ========================
+
+The actual wire lengths depend on the lead frame, which the package team chooses. The die now
+asks nothing of the east side that it does not ask of the other three.
 
 Simultaneous switching on the LLR port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -179,7 +189,7 @@ The 11 LLR outputs (``llr_data``, ``llr_valid``, ``llr_block_start`` and ``llr_c
 ``sg13g2_IOPadOut16mA`` pads, each driving 10 pF, and they switch together on each rising
 ``core_clk`` edge. Their current returns through the three east ``IOVSS`` pads (rings 19, 26
 and 31) and the three east ``IOVDD`` pads (rings 20, 25 and 32). The pads stand in pairs among
-the outputs, so that every output is at most two pad pitches (200 um) from a pair and
+the outputs, so that every output is at most two pad pitches (354 um) from a pair and
 ``llr_clk``, which toggles on every cycle, sits next to the middle pair.
 
 The package must give each east ``IOVSS`` and ``IOVDD`` pad a path of at most 2.0 nH, bond
@@ -201,8 +211,8 @@ VIL = 0.8 V and VIH = 2.0 V, driven with VOL = 0.4 V and VOH = 2.4 V, which leav
 margin at each level.
 
 The table gives the output of ``python3 tests/sso/estimate.py --inductance-nh 3.0`` and of
-the same at 2.0 nH on the pad list of release 1.2, generated from the placed ring of run
-pads-1. The input transition on ``c2p`` is 0.2 ns (the tables change by less than 1% over the
+the same at 2.0 nH on the pad list of release 1.4, generated from the placed ring of run
+route-7-p1. The input transition on ``c2p`` is 0.2 ns (the tables change by less than 1% over the
 core's range). Transition, peak current and di/dt are those of one output, and the total is
 that of all 11. The share is the number of outputs that the worst pad returns. The middle
 and north pads of each supply return 4.00 outputs each and the south pads 3.00.
@@ -219,7 +229,9 @@ slow_1p08V_3p0V_125C   rise  3.749           12.8      5.5    0.060        u_pad
 =====================  ====  ==============  ========  =====  ===========  ==================  =====  =========  =========
 
 At the fast corner the falling edge gives 0.425 V at 3.0 nH, 1.06 times the 0.4 V margin,
-and 0.283 V at 2.0 nH, 0.71 times the margin. The pad ring of release 1.1 had two ``IOVSS``
+and 0.283 V at 2.0 nH, 0.71 times the margin. The figures equal those of release 1.2, because
+the shares depend only on the order of the outputs among the supply pads, which the wider pitch
+keeps. Each east ``IOVSS`` and ``IOVDD`` path must therefore still be 2.0 nH or less. The pad ring of release 1.1 had two ``IOVSS``
 and two ``IOVDD`` pads on the east side, both pairs south of the six northern outputs. On its
 pad list the same estimate gives 9.33 outputs on ``u_pad_iovss_east_1`` and 0.991 V at
 3.0 nH, 2.48 times the margin, and that ring would have needed 1.21 nH.
@@ -234,7 +246,8 @@ direction at the same instant, although the data change at least 1.0 ns after ``
 and only the east pads of each supply are counted, although the I/O supply rails join all
 six pads of each around the ring. On the other side, the rail's own inductance between an
 output and its supply pads, the mutual inductance of neighbouring wires and any ringing of
-the board trace are left out.
+the board trace are left out. Note that the rail from an output to its supply pads is up to
+354 um long from release 1.4 on, against 200 um before, and the estimate does not see that.
 
 Board
 -----
@@ -262,8 +275,9 @@ pull resistor.
 Power
 -----
 
-The chip draws 39.7 mW on the sign-off workload of release 1.2 (run clean3), with the LLR
-port's 10 pF loads taking 17.1 mW of it. Release 1.1 drew 37.9 mW (run clean2) and release 1.0
+The chip draws 40.0 mW on the sign-off workload of release 1.4 (run clean5), with the pads,
+above all the LLR port's 10 pF loads, taking 17.1 mW of it (*Power on the workload, layout
+route-7*). Release 1.2 drew 39.7 mW (run clean3), release 1.1 37.9 mW (run clean2) and release 1.0
 37.7 mW (run clean1, *Analyses of release 1.0*). The table below gives
 the parts of the 39.8 mW of route-3's longer workload, sign-off's power check of run full5:
 the bench's workload test, 7.41 ms
@@ -304,7 +318,9 @@ LEF's limit. Both figures and their places are in *Analyses of the signed-off la
 the east core pair moved to the south side, the drop on the layout of run pads-1 is 2.13 mV
 on ``VDD`` (0.178%) and 1.87 mV on ``VSS``, against 1.81 mV (0.151%) for release 1.1. On
 release 1.2 (run clean3, with the memory test and the spare cells) it is 2.24 mV on ``VDD``
-(0.187%) and 1.88 mV on ``VSS``, and the worst DC current density is 0.170 of the limit.
+(0.187%) and 1.88 mV on ``VSS``, and the worst DC current density is 0.170 of the limit. On
+release 1.4 (run clean5) the worst drop is 2.29 mV (0.191%) and the worst DC current density
+0.111 of the limit.
 
 
 Process-monitor keep-out
@@ -326,7 +342,9 @@ The released GDS fills the keep-out like the rest of the die with floating tiles
 800 um density windows over it meet the kit's minimum coverage. Those tiles stand alone in the
 cell ``fill_monitor_keepout``, placed once in ``demod_chip`` without a transformation. You
 must delete that instance and cell before the monitor goes in. The tile counts below are those
-of the release 1.2 GDS (run monitor-4), and equal those of releases 1.0 and 1.1.
+of the release 1.2 GDS (run monitor-4), and equal those of releases 1.0 and 1.1. On release 1.4
+(``make keepout-density`` in run clean5) Metal1 has 6,516 tiles, Metal2 6,559, Metal3 6,561,
+TopMetal2 752, and the other layers as below.
 
 =========  ==========  =====
 Layer      GDS layer   Tiles
@@ -386,25 +404,36 @@ TopMetal2  VDD  y = 716.68            west edge to x = 3,215.9
 TopMetal2  VSS  y = 754.48            full width
 =========  ===  ====================  ===============================================
 
-Density that the monitor must bring
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Density over the keep-out
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With the keep-out's fill deleted and nothing put in its place, the 800 um window from
-(2,400, 400) to (3,200, 1,200) um holds 23.84% Activ on the release 1.2 GDS, against the kit's
-minimum of 25% for any 800 um window (rule AFil.g2). The window is 7,444 um² short. That part
-of the keep-out which lies in the window is x = 2,864.96 to 3,200 um, so the monitor must bring
-at least 7,500 um² of Activ there, drawn or as its own fill (datatype 22), which is 6% of that
-part. Fill the rest of its free area as the die is filled around it, so that the window keeps
-a margin. The metal windows stay above their minimum without any monitor (Metal5 is the lowest
-at 28.02%), and no window over the keep-out comes near a maximum (65% on Activ, 75% on the
-metals). These figures come from the insertion script on the release 1.2 GDS (run monitor-4,
-36 s). On the release 1.1 GDS (run monitor-3) they were 23.55%, 9,297 um² and 28.16%, and on
-the release 1.0 GDS (run monitor-2) 23.55%, 9,293 um² and 28.12%. The spare cells and the
-memory test's logic near the keep-out add the Activ that closes part of the gap. On
-route-3's GDS (run monitor-1, *Process-monitor insertion, first run*) the kit's density deck
-confirmed the script's window figure (23.46% there) as its one marker, and every global
-density held without the keep-out's fill (Activ fell from 40.46% to 39.68% against the kit's
-35%).
+The kit requires at least 25% Activ in every 800 um window (rule AFil.g2). The rows around the
+keep-out are filled end to end with cells, which the Activ fill keeps clear of, so only the
+cells themselves can raise a window's Activ. From release 1.4 the rows under the windows that
+overlap the keep-out (x = 2,400 to 3,630 um, y = 0 to 1,200 um) hold decap cells where other
+layouts hold plain fill cells. A ``sg13g2_decap_8`` is 50% Activ and a ``sg13g2_fill_8`` 37%.
+The decaps are placed before detailed routing, so that the router sees them, and the
+utilization leaves them out like fill.
+
+With the keep-out's fill deleted and nothing put in its place, the worst window over the
+keep-out, (2,400, 400) to (3,200, 1,200) um, holds the Activ below. The monitor therefore
+need not bring any Activ of its own. It must still keep that window and its neighbours under
+the kit's maximum of 65%, which the insertion script checks.
+
+==========================  ================  ===========  =============  ========
+Layout                      Decap cells       Worst Activ  Short of 25%   Run
+==========================  ================  ===========  =============  ========
+route-6 (release 1.2, 1.3)  none              23.84%       7,444 um²      monitor-4
+route-7, release 1.4        41,758            34.11%       none           density-3
+==========================  ================  ===========  =============  ========
+
+The metal windows stay above their minimum without any monitor (Metal5 is the lowest, at
+27.97% in run density-3). The figures come from ``flow/monitor.py`` without a monitor, which
+reports each layer's worst window. ``make keepout-density`` runs it on the finished GDS with
+``-rd require_bounds=1`` and fails when a window misses the kit's bounds without a monitor, and
+``make signoff`` runs it. It fails on route-6's GDS (Activ 23.84%). On route-3's GDS (run monitor-1, *Process-monitor insertion,
+first run*) the kit's density deck confirmed the script's window figure as its one marker, and
+every global density held without the keep-out's fill.
 
 Inserting the monitor
 ~~~~~~~~~~~~~~~~~~~~~
@@ -482,7 +511,7 @@ Hand-off views
 --------------
 
 The views of the chip for package, board and system work are made from the signed-off layout:
-the finish database of route-6, which run clean3 read and passed. ``make views`` writes them into
+the finish database of route-7, which run clean5 read and passed. ``make views`` writes them into
 ``build/views`` and then checks them. No view is committed, so sign-off has no ``[[rebuilt]]``
 entry to compare and reports that check as N/A.
 
@@ -498,7 +527,7 @@ Liberty model               ``demod_chip_slow_1p08V_125C.lib``   slow, max RC   
 Liberty model               ``demod_chip_fast_1p32V_m40C.lib``   fast, min RC          func       the same, with the fast corner alone
 Netlist                     ``demod_chip.v``                     none                  none       ``write_verilog``, fill cells left out
 Netlist with supplies       ``demod_chip_supplies.v``            none                  none       ``write_verilog -include_pwr_gnd``, fill
-                                                                                                  cells left out
+                                                                                                  cells left out, decap cells kept for LVS
 Parasitics                  ``demod_chip_slow_1p08V_125C.spef``  slow, max RC          all        one extraction, ``*C_UNIT 1.12 PF``
 Parasitics                  ``demod_chip_fast_1p32V_m40C.spef``  fast, min RC          all        the same extraction, ``*C_UNIT 0.88 PF``
 Constraints                 ``demod_func.sdc``                   all                   func       copy of ``constraints/demod_func.sdc``
@@ -550,8 +579,8 @@ the capacitance unit of one extraction. The views are made the same way: one ext
 finish database with the kit's rules, written twice with ``*C_UNIT 1.12 PF`` and
 ``*C_UNIT 0.88 PF``. The resistance is the nominal one in both files. Your reader must honour a
 capacitance unit other than 1 pF (OpenSTA does). ``make views`` compares each file with
-sign-off's extraction of the run, and in runs clean1, clean2 and clean3 the two were equal line
-for line but for the date.
+sign-off's extraction of the run, and in runs clean1, clean2, clean3 and clean5 the two were
+equal line for line but for the date.
 
 Constraints
 ~~~~~~~~~~~
@@ -583,23 +612,24 @@ Database           the finish database's sha256 equals the run's record
 GDS                the GDS view's sha256 equals the run's record
 Constraints        each file equals its source and the run's record
 Parasitics         each file equals the run's extraction at its corner but for ``*DATE``
-Netlists           both netlists hold the same cells, and the one with supplies has
-                   ``VDD``, ``VSS``, ``IOVDD`` and ``IOVSS`` ports
+Netlists           both netlists hold the same logic cells, the one with supplies also the
+                   decap cells, and it has ``VDD``, ``VSS``, ``IOVDD`` and ``IOVSS`` ports
 =================  =====================================================================
 
 Each check was seen to fail on a broken copy of the views: an abstract with one ``VDD`` port
 removed, a model without ``spi_mosi``, an empty constraint file, an edited constraint file, a
-parasitics file with ``*C_UNIT 1 PF``, and a run record with another database sha256.
+parasitics file with ``*C_UNIT 1 PF``, a run record with another database sha256, and a
+netlist with supplies without its decap cells.
 
-``make signoff`` builds and checks the views after the sign-off run, and in run clean3 every
-check passed in 86 s, the GDS with sha256 7430ddda0833446ba009245e71b0e049e40b1fbce41b11a3215bef166a2ece5a.
+``make signoff`` builds and checks the views after the sign-off run, and in run clean5 every
+check passed in 57 s, the GDS with sha256 36ec945e352ecf56ef3af86890ca680b3dcf318054ca290e0a677cad768e3b2a.
 
 
 Scan
 ----
 
-The chip has four scan chains of 1,724, 1,724, 1,724 and 1,723 flops, 6,895 flops in all
-(layout route-6), the memory test's registers among them. Chain k (k = 0 to 3) shifts in on ``link_data[k]`` and out on
+The chip has four scan chains of 1,725, 1,724, 1,725 and 1,724 flops, 6,898 flops in all
+(layout route-7, run density-3), the memory test's registers among them. Chain k (k = 0 to 3) shifts in on ``link_data[k]`` and out on
 ``llr_data[k]``. Chain 0 starts with the 930 flops of
 the ``link_clk`` domain and the 52 of the ``spi_sclk`` domain, and every other flop is on
 ``core_clk``. In test mode the test clock multiplexers put every flop on ``core_clk``. The scan
@@ -609,7 +639,12 @@ of the shift and capture modes. ``make scan-description`` generates it into
 the two modes' constraints and the sign-off configuration. It is not committed.
 
 The SRAM macros are not reached by scan. Their wrappers hold ``A_MEN`` and ``A_BIST_MEN`` low
-while ``scan_en`` is 1. The memories are tested by the built-in self-test below.
+while ``scan_en`` is 1. From release 1.4 each wrapper also bypasses its macro while
+``test_mode`` is 1: the core reads the wrapper's write data with the address and the write
+enable folded in by XOR (address bit k into data bit k, the write enable into the bit above
+the address), so the flops behind the memories capture a value that the chains set. Your
+patterns can predict every such flop, and the capture observes the macros' data, address and
+write-enable inputs. The memories are tested by the built-in self-test below.
 
 The spare flops of the layout (section Spare cells) are plain flops outside the chains. The
 scan description lists no spare, and its generator stops if a spare stands on a chain or a
@@ -620,7 +655,11 @@ Memory test
 
 The ten SRAM macros are tested by the chip's memory BIST, which you start and read over SPI in
 functional mode (``test_mode`` = 0, ``scan_en`` = 0), as *Abingdon-DEMOD interface*, section
-Memory test, specifies. Pulse ``rst_n`` first if a scan test came before. On the tester:
+Memory test, specifies. Pulse ``rst_n`` first if a scan test came before. Keep ``test_mode``
+low from the start write until ``DONE`` is read. Every compare is gated off while
+``test_mode`` is high, so a test that ``test_mode`` overlaps, even in part, gives no result
+that you can use. ``DONE`` still rises, and a faulty memory may read as good. Run such a test
+again with ``test_mode`` low. On the tester:
 
 1. Run ``core_clk`` at 85 MHz, or slower for a test that does not screen the access time.
    ``link_clk`` may stay idle.
@@ -662,13 +701,13 @@ and ``rst_n`` in capture. The outputs are ``llr_data``, ``llr_valid``, ``llr_blo
 ``spi_miso``, ``irq`` and ``lock``. Both modes are timed by sign-off at the slow, typical and fast
 corners.
 
-A pattern is loaded with 1,724 shift cycles (the longest chain), captured with one cycle at
-``scan_en`` = 0, and
-unloaded while the next pattern is loaded. The SRAMs are not on the chains and start unknown. The
-flops marked ``sram`` in the description capture logic fed by an SRAM output (the capture rows
-of the banks and the memory test's compare flags of the symbol-buffer and pilot-history
-macros), and your tester must mask them, or have each memory read a word of known contents
-before the capture.
+A pattern is loaded with one shift cycle for each flop of the longest chain, captured with one
+cycle at ``scan_en`` = 0, and unloaded while the next pattern is loaded. No flop needs a mask.
+The SRAMs are not on the chains and start unknown, but from release 1.4 the memory bypass feeds
+the flops behind them from the chains in capture (section Scan), so every captured bit is
+known. Releases 1.2 and 1.3 have no bypass. Their descriptions, generated at commit e27b07b,
+mark as ``sram`` the flops that capture logic fed by an SRAM output, and your tester must mask
+those flops on such a part.
 
 Format
 ~~~~~~
@@ -699,7 +738,8 @@ Record                                                          Meaning
 Position 0 is the flop next to the scan-in port. After n shift cycles, the flop at position p
 holds the bit that was on the scan-in port at cycle n - 1 - p, and the scan-out port shows the
 flop at position N - 1. ``CLOCK`` is the port of the flop's functional clock. ``CAPTURE`` is
-``known``, or ``sram`` for a flop that may capture an unknown.
+``known`` for every flop of release 1.4. It is ``sram`` only in the descriptions of releases 1.2
+and 1.3, for a flop that may capture an unknown.
 
 The generator stops without writing the file when a chain breaks, inverts or loops, when a scan
 flop is on no chain, when it cannot read a line of the shift or capture constraints, or when a
@@ -724,26 +764,35 @@ shifts each chain three chain lengths and 16 cycles more, and checks the followi
   predicts. These bits come from a 16-bit LFSR, so each position sees a pattern of its own, and
   any two flops out of order are found.
 * The other outputs are known once every flop holds a shifted bit.
-* After the capture, no flop unloads an unknown unless it is marked ``sram``.
+* After the capture, no flop unloads an unknown unless it is marked ``sram``. On release 1.4
+  none is marked, so any unknown bit fails the check.
 
 ``tests/scan/run.sh`` with ``swap``, ``cut``, ``open`` or ``misorder`` runs a broken copy, and
 passes only if the simulation fails. The first three break the netlist, and ``misorder`` swaps
-flops 800 and 801 of chain 0 in a copy of the description.
+flops 800 and 801 of chain 0 in a copy of the description. ``make fault-scan`` runs all four on
+the description that ``make scan-description`` writes, and fails if any copy is not caught.
 
-The broken copies ran on the finish netlist of route-3 (the database of run full5), and the
-routed check on that of route-6 in run clean3 (``make signoff``):
+The table gives the runs on two layouts of route-7 from the same flow. Run scan14-1 read the
+layout of run density-1, built from release 1.3's RTL, which has no memory bypass, and run
+scan14-3 read that of run density-3, built from release 1.4's RTL. Both descriptions mark no
+flop ``sram``.
 
-============  ======  ===========================================================================
-Run           Time    Result
-============  ======  ===========================================================================
-routed        16 s    PASS on route-6, with 0 shift mismatches and 0 misplaced flops on every
-                      chain, and 384 unknown captures, all of them on flops marked ``sram``
-                      (645 marked)
-misorder      6 s     caught, since flops 800 and 801 of chain 0 differ from the description
-swap          10 s    caught, since chains 0 and 1 mismatch from the first unloaded bit
-cut           8 s     caught, since chain 2 shows a known bit after 737 shifts
-open          8 s     caught, since flop 422 of chain 3 captures an unknown
-============  ======  ===========================================================================
+========  =========  ======  ====================================================================
+Mode      Run        Time    Result
+========  =========  ======  ====================================================================
+routed    scan14-1   5 s     FAIL as it must, with 0 shift mismatches and 0 misplaced flops, and
+                             384 unknown captures (132 on chain 2, 252 on chain 3)
+routed    scan14-3   5 s     PASS, with 0 shift mismatches, 0 misplaced flops and 0 unknown
+                             captures on every chain
+misorder  scan14-3   6 s     caught, since flops 800 and 801 of chain 0 differ from the
+                             description
+swap      scan14-3   6 s     caught, since chains 0 and 1 mismatch from the first unloaded bit
+cut       scan14-3   7 s     caught, since chain 2 shows a wrong bit after 1,726 shifts
+open      scan14-3   7 s     caught, since flop 400 of chain 3 captures an unknown
+========  =========  ======  ====================================================================
+
+The check of the release 1.3 ECO part (``make eco-scan-shift``, with its ``sram`` marks) did not
+run on these layouts.
 
 The check needs the routed design, since it reads the finish netlist.
 
@@ -751,11 +800,13 @@ The check needs the routed design, since it reads the finish netlist.
 Functional ECO
 --------------
 
-The released layout is route-6, signed off in run clean3. Its RTL, constraints and layout
-scripts stay frozen after the release, and a functional change never edits them. You keep the
+A released layout takes a functional change in metal alone through the ECO stage. The stage
+starts from the routed layout of the current build, ``build/flow/eco/demod_chip.def``, which is
+the layout that the finish stage reads (route-7 for release 1.4). The RTL, constraints and
+layout scripts of a release stay frozen, and a functional change never edits them. You keep the
 change in ``eco/`` instead, and ``make eco-functional`` builds it into ``build/eco/``. The
-released build is only read, never written. Release 1.3 is such a change (section Release 1.3
-below).
+released build is only read, never written, and the ECO targets do not rebuild it, so you must
+build it first.
 
 The change is a series of entries in ``eco/series``, one file of ``eco/`` a line, applied in
 the order given. Text after ``#`` is a comment.
@@ -767,6 +818,13 @@ Entry           Applied to                                      By
                 ``tests/`` and ``constraints/``
 ``NAME.tcl``    the released routed layout, read as its DEF     the router, through ``eco/layout.tcl``
 ==============  ==============================================  ===================================
+
+The series of release 1.4 is empty. While it lists no entry, every ECO target stops with
+``eco: eco/series lists no entry, so there is no functional ECO to build or check``, because an
+empty series would rebuild the released layout unchanged and its checks would pass on it.
+``make signoff`` then runs neither the ECO's sign-off nor its checks, and it ends with the line
+``signoff: ECO stage not run, because eco/series lists no entry``. That line reports a stage
+that was not run, not one that passed.
 
 Making a change
 ~~~~~~~~~~~~~~~
@@ -785,7 +843,10 @@ Making a change
    net whose pins change is recorded and routed again. ``eco_reroute NET REASON`` routes a
    released signal net again beside the change, where its wire covers a pin that the change
    needs. List the script in the series after the patch.
-3. Run ``make eco-functional``. Synthesis of the patched copy gives the netlist that sign-off
+3. Add a fault of the change to ``signoff/demod_eco.toml``, as a patch that the series writes
+   into the patched copy, with the bench run that must catch it. The configuration holds no
+   fault of its own while the series is empty.
+4. Run ``make eco-functional``. Synthesis of the patched copy gives the netlist that sign-off
    proves the ECO against. The layout scripts run on the released layout, the changed nets lose
    their wires, and the patched layout is saved. A second session (``eco/route_held.tcl``)
    reads it, turns every other routed net into a special net with its shapes, so that the
@@ -794,7 +855,7 @@ Making a change
    net had a wire above Metal4, if the router leaves a marker, or if the extracted layout misses
    timing at any corner or mode. ``make eco-timing`` reports the worst paths through the spare
    cells in use and the LLR port's slack beside the released layout's.
-4. Run ``make eco-frozen``, then the other checks of ``signoff/demod_eco.toml``, and the
+5. Run ``make eco-frozen``, then the other checks of ``signoff/demod_eco.toml``, and the
    project's checks of the ECO in the table below. ``make signoff`` runs them all.
 
 ===================  ==============================================================================
@@ -808,42 +869,57 @@ Target               Result
 ``eco-frozen``       the lock and frozen checks of ``signoff/demod_eco.toml`` in
                      ``build/signoff/demod-eco-frozen`` (``ECO_SIGNOFF`` names another folder)
 ``eco-timing``       worst paths of the new logic and the LLR port, at both corners in func and
-                     shift, for route-6 and the ECO
-``eco-spares-list``  ``doc/eco_spare_use.rst``, the spare cells that the ECO uses, from its
-                     finished database
+                     shift, for the released layout and the ECO
+``eco-spares-list``  ``build/eco/finish/spare_use.rst``, one table a spare group with the cells
+                     that the ECO uses, their pins and nets, and the cells left in those groups
+``eco-picture``      ``build/eco/gds/eco_wiring.png``, the Metal1 to Metal4 shapes that the ECO
+                     adds and removes around its changed nets
 ``equiv-eco-synth``  equivalence of ``build/eco/synth/demod_chip.v`` with the patched sources
 ``equiv-eco``        equivalence of ``build/eco/finish/demod_chip.v`` with the patched sources
 ``eco-scan-shift``   the scan description of the finished ECO netlist in
                      ``build/eco/views/demod_chip_scan.txt``, and the scan shift check on it
 ``eco-xcheck``       the four-state check of the patched sources
 ``eco-bank-paths``   the bank paths of the ECO's finished database, at both corners
+``eco-masks``        the comparison of the ECO's GDS with the released one, layer by layer
 ``eco-em``           the current density of the ECO's sign-off run (``build/signoff/demod-eco``)
+``eco-views``        the ECO's hand-off views in ``build/eco/handoff``, checked against its
+                     sign-off run
 ===================  ==============================================================================
-
-The layout scripts start from ``$(BUILD)/eco/demod_chip.def``, the layout that the finish
-stage of the released build reads. The ECO targets do not rebuild the released flow, so you
-must build it first.
 
 The router moves neighbouring wires and clock trunks whatever their wire type, so the ECO never
 lets it see them as its own. A net that the change reroutes loses every shape that it had, so a
-net with wires above Metal4 (the input of the ``irq`` flop runs on TopMetal1, for example) must
-keep its pins, and the change must be made ahead of it.
+net with wires above Metal4 must keep its pins, and the change must be made ahead of it.
 
-Release 1.3
-~~~~~~~~~~~
+Releases 1.2 and 1.3
+~~~~~~~~~~~~~~~~~~~~
 
-Release 1.3 adds ``STATUS[5]`` (``BIST_DONE``), ``IRQ_ENABLE[5]`` and ``REVISION``
-(*Abingdon-DEMOD interface*, section Registers) in metal alone. ``eco/bist_done_revision.patch``
-changes the register file, and ``eco/bist_done_revision.tcl`` builds the same logic from 27
-spare cells of the ``registers``, ``g07`` and ``g02`` groups. The three spare flops hold
-``STATUS[5]``, ``IRQ_ENABLE[5]`` and the previous value of ``BIST_STATUS.DONE``. Each takes its
-D input through a spare multiplexer with a ``scan_en`` net on its select, and the three are
-spliced into one scan chain between ``bist_mask_high[0]`` and ``bist_mask_low[6]``, in the order
-``g07``, ``registers``, ``g02``. Two released nets, ``_03987_`` and ``_07023_``, are routed again
-beside the change on Metal1 to Metal4, because their Metal2 wires covered spare pins that the
-change uses.
+Release 1.3 is release 1.2 (layout route-6) with ``STATUS[5]`` (``BIST_DONE``),
+``IRQ_ENABLE[5]`` and ``REVISION`` added in metal alone, on 27 spare cells of the
+``registers``, ``g07`` and ``g02`` groups. From release 1.4 on, that change is part of the RTL
+and the testbench, so its patches and layout script have left the series.
 
-.. include:: eco_spare_use.rst
+Both releases rebuild from commit e27b07b. Running ``make signoff`` at that commit rebuilds
+route-6 and the ECO of release 1.3 on it, and signs off both side by side with the project's
+scripts, as run clean4 did from a clean clone (*Whole sign-off of release 1.3*). The spare
+cells that release 1.3 uses, with their pins and nets, are listed in *Abingdon-DEMOD spare
+cells of release 1.3*, which was generated at that commit and is no longer regenerated.
+
+REVISION straps
+~~~~~~~~~~~~~~~
+
+From release 1.4 the eight bits of ``REVISION`` come from straps in the register file
+(``u_core.u_reg_file.u_revision``). Bit i has a tie-high cell ``u_tie_high_i``, a tie-low cell
+``u_tie_low_i`` and a buffer ``u_bit_i``, whose input is wired to one of the two tie outputs and
+whose output is the bit. Release 1.4 straps the value 0x02. Synthesis keeps all 24 cells,
+the unused tie cell of each bit among them.
+
+To change a bit in a metal ECO, move the buffer's input from its tie cell to the other tie
+cell of the same bit. Only Metal1 must change, with Via1 and Metal2 at most where the route
+between the two cells needs them. No cell is added, moved or removed, so the base layers stay
+as they are. In a layout script (section Making a change) the move of bit 0 is an
+``eco_expect`` of pin ``A`` of ``u_bit_0`` on the net of ``u_tie_low_0``, followed by an
+``eco_connect`` of that pin to the net of ``u_tie_high_0``. Then run the ECO's sign-off as for
+any other change.
 
 Sign-off of an ECO
 ~~~~~~~~~~~~~~~~~~
@@ -869,18 +945,17 @@ and the functional data on ``A0``, and the multiplexer's output must drive the f
 alone. The scan description then lists the flop in its chain. Any other spare flop on a chain
 stops the generator.
 
-The start of the frozen check is the released DEF (``build/flow/finish/demod_chip.def``)
-rather than its database, because sign-off refuses a start that is byte for byte the final
-database, which an empty series rebuilds. To read that DEF, the configuration gives sign-off
-the views that the flow reads (``[platform]``), since the kit's own list has no pad or bond
-pad.
+The start of the frozen check is the finished DEF of the current build
+(``build/flow/finish/demod_chip.def``) rather than its database, because sign-off refuses a
+start that is byte for byte the final database, which a series without a layout script
+rebuilds. To read that DEF, the configuration gives sign-off the views that the flow reads
+(``[platform]``), since the kit's own list has no pad or bond pad.
 
-``signoff/demod_eco.toml`` includes the chip's shared sign-off settings
-(``signoff/demod.common.toml``) beside the locked limits, so its modes, port budgets, listed
-pins, crossings and scan entries are the released chip's, and it runs a whole sign-off of the
-ECO. ``make signoff`` runs it beside the chip's, each on half of ``SIGNOFF_CORES``, with the
+``signoff/demod_eco.toml`` includes the chip's sign-off settings (``signoff/demod.common.toml``)
+beside the locked limits, so its modes, port budgets, listed pins, crossings and scan entries
+are the released chip's, and it runs a whole sign-off of the ECO. While the series lists an
+entry, ``make signoff`` runs it beside the chip's, each on half of ``SIGNOFF_CORES``, with the
 ECO's own scripts: ``eco-frozen``, ``equiv-eco``, ``eco-scan-shift``, ``eco-xcheck``,
 ``eco-bank-paths``, ``eco-timing``, ``eco-masks``, the current density of its run and its
-hand-off views (``eco-views``, written to ``build/eco/handoff``). Run clean4 signed off release
-1.3 so (*Whole sign-off of release 1.3*).
+hand-off views (``eco-views``). With an empty series the chip's sign-off takes every core.
 ``signoff/demod_eco_extra_rules.toml`` runs the kit's extra DRC rules on the ECO's layout.

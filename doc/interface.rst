@@ -107,7 +107,8 @@ Pins
      - north
      - ``sg13g2_IOPadIn``
      - static
-     - test mode, 0 in normal operation
+     - test mode, 0 in normal operation. It gates off every memory-test compare
+       (section Memory test).
    * - ``llr_data[7:0]``
      - out
      - east
@@ -342,13 +343,14 @@ the value after ``rst_n``.
      - ``IRQ_ENABLE``
      - RW
      - 0x00
-     - [5:0] interrupt enables, one per ``STATUS`` bit ([5] from release 1.3)
+     - [5:0] interrupt enables, one per ``STATUS`` bit ([5] in release 1.3 and later)
    * - 0x08
      - ``STATUS``
      - R/W1C
      - 0x00
      - [0] ``SLOT_START``, [1] ``BLOCK_DONE``, [2] ``LOCK_LOST``, [3] ``LINK_OVERFLOW``,
-       [4] ``SEQ_ERROR``, [5] ``BIST_DONE`` (from release 1.3). Writing 1 clears a bit.
+       [4] ``SEQ_ERROR``, [5] ``BIST_DONE`` (release 1.3 and later). Writing 1 clears a
+       bit.
    * - 0x09
      - ``LOCK``
      - RO
@@ -398,12 +400,26 @@ the value after ``rst_n``.
    * - 0x12
      - ``REVISION``
      - RO
-     - 0x01
-     - [7:0] revision of the part, from release 1.3
+     - 0x02
+     - [7:0] revision of the part (table below)
 
-Release 1.3 adds ``STATUS[5]``, ``IRQ_ENABLE[5]`` and ``REVISION``. On a release 1.2 part
-these bits are unlisted, so they read 0 and ignore writes, and address 0x12 reads 0x00. Read
-``REVISION`` to tell the two apart. On a release 1.2 part you must poll ``BIST_STATUS.DONE``.
+Release 1.3 adds ``STATUS[5]``, ``IRQ_ENABLE[5]`` and ``REVISION``, and release 1.4 keeps
+them. On a release 1.2 part these bits are unlisted, so they read 0 and ignore writes, and
+address 0x12 reads 0x00. Read ``REVISION`` to tell the releases apart. On a release 1.2 part
+you must poll ``BIST_STATUS.DONE``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - ``REVISION``
+     - Part
+   * - 0x00
+     - release 1.2 (address 0x12 is unlisted and reads 0)
+   * - 0x01
+     - release 1.3
+   * - 0x02
+     - release 1.4
 
 ``LOCK``, ``SLOT``, ``SYMBOL`` and ``MOD_CURRENT`` read 0 after ``rst_n`` and after a
 datapath reset until the next header is taken (for ``MOD_CURRENT``, the next symbol-0
@@ -438,7 +454,7 @@ Status, interrupt and lock
      - any other sequence error
    * - ``BIST_DONE``
      - ``BIST_STATUS.DONE`` rises at the end of a memory test, so the bit is set on edge
-       W + L + 1 (section Memory test). Release 1.3 only.
+       W + L + 1 (section Memory test). Release 1.3 and later.
 
 A status bit stays set until you write 1 to it. ``irq`` is the OR of the ``STATUS`` bits
 whose ``IRQ_ENABLE`` bit is set, registered on ``core_clk``, so it follows a change of
@@ -495,14 +511,20 @@ To run a test:
 1. Write ``BIST_MASK`` with the low eight bits of the mask.
 2. Write ``BIST_CTRL`` with the two high bits of the mask and ``START`` = 1. The start
    must be the last write, because the test takes the mask as it stands at this write.
-3. Read ``BIST_STATUS`` until ``DONE`` is 1. From release 1.3 you can instead wait for
-   ``STATUS.BIST_DONE``, or for ``irq`` with ``IRQ_ENABLE[5]`` set, and then write 1 to
+3. Read ``BIST_STATUS`` until ``DONE`` is 1. On release 1.3 and later you can instead wait
+   for ``STATUS.BIST_DONE``, or for ``irq`` with ``IRQ_ENABLE[5]`` set, and then write 1 to
    ``STATUS[5]``.
 4. Read ``BIST_FAIL_LO`` and ``BIST_FAIL_HI``. A fail flag of 1 means that a read of that
    memory returned a value other than the one written.
 
 Read ``DONE`` before the fail flags. The flags are set during the test, so a flag read
 before ``DONE`` may still change from 0 to 1.
+
+Keep ``test_mode`` at 0 for the whole test. Every compare of the memory test is gated off
+while ``test_mode`` is 1, and a fail flag then keeps its value. A read made while
+``test_mode`` is 1 therefore never sets a fail flag, so a test that ``test_mode`` overlaps,
+wholly or in part, gives no valid result, even though ``DONE`` rises on W + L as usual. Run
+it again with ``test_mode`` at 0.
 
 The start takes effect on the ``core_clk`` edge W on which a ``CTRL`` write would change
 (section Resets). On edge W ``BUSY`` rises, ``DONE`` and every fail flag are cleared, and the
@@ -540,8 +562,9 @@ result reaches the LLR port.
      - The test stops at once. ``BUSY``, ``DONE``, the mask and the fail flags read 0 after
        the reset, and the tested memories hold undefined data. Start the test again.
    * - ``test_mode`` rises
-     - The test goes on with ``core_clk``. Test mode masks the datapath's hold as it masks
-       the ``CTRL`` bits, but the memories stay with the test until ``BUSY`` falls. SPI
+     - The test goes on with ``core_clk`` and ends on W + L, but it compares nothing while
+       ``test_mode`` is 1, so it gives no result. Test mode masks the datapath's hold as it
+       masks the ``CTRL`` bits, but the memories stay with the test until ``BUSY`` falls. SPI
        cannot reach the registers in test mode, so read the result after ``test_mode``
        falls, with ``spi_cs_n`` held high for at least 100 ns after the fall so that the SPI
        port starts its next frame afresh. ``scan_en`` = 1 stops every memory access and makes the result meaningless.
@@ -751,7 +774,21 @@ With ``test_mode`` = 1 and ``scan_en`` = 1, the four scan chains shift on ``core
 20 MHz, chain k (k = 0 to 3) from ``link_data[k]`` to ``llr_data[k]``. In test mode every
 register runs on ``core_clk``, ``rst_n`` resets every register directly, and the ``CTRL``
 reset bits have no effect. With ``scan_en`` = 0 a capture cycle loads the functional input of
-every flop. The chain lengths and the flops that capture an unknown from the SRAMs are given
-in *Abingdon-DEMOD integration notes*, section Scan. A scan test leaves every register,
-the memory test included, in an arbitrary state, so pulse ``rst_n`` after it before the chip
-is used again.
+every flop.
+
+The SRAM macros are not on the chains. With ``test_mode`` = 1 each memory wrapper bypasses its
+macro and passes to the core, in place of the macro's read data, its own write data with the
+address and the write enable folded in by XOR: address bit k into data bit k, and the write
+enable into the data bit just above the address. The flops that the memories feed therefore
+capture a known value, which the scan patterns can predict. With ``test_mode`` = 0 the
+wrappers pass the read data as before, so normal operation, the 7-cycle latency of the
+deinterleaver banks and a memory test run with ``test_mode`` at 0 are unchanged. The chain
+lengths are given in *Abingdon-DEMOD integration notes*, section Scan.
+
+Note that the bypass also acts on link words received in test mode. The symbol buffer, the
+pilot history and the deinterleaver banks then never return what was written to them, so
+reception in test mode gives no meaningful soft bits and lock need not rise. The registers,
+the SPI port and the sequencing of the memory test work as in normal operation.
+
+A scan test leaves every register, the memory test included, in an arbitrary state, so pulse
+``rst_n`` after it before the chip is used again.

@@ -629,6 +629,14 @@ one edge after the start and set by any mismatch of its macro. The controller re
 flags once more for the register file and loads zeros on the start edge and the edge after it,
 so the flags read 0 from edge W on.
 
+Every wrapper takes its register row, the in-range decode and its comparator from one module,
+``sram_test_port``, whose parameters are the address width and the compare delay (1 for the
+symbol-buffer and pilot-history wrappers, 2 for the banks). The compare is gated off while
+``test_mode`` is 1, and the fail flag then keeps its value. In test mode a bank's capture row
+holds the memory bypass (section Clocks, resets and modes), and scan may leave any value in
+the comparator's registers, so a compare there would mean nothing. A test that ``test_mode``
+overlaps therefore has no valid result and must be run again with ``test_mode`` at 0.
+
 **Hold and enable.** The controller raises the hold first, and in each wrapper the hold gates
 ``A_MEN`` to 0. The BIST enable rises two cycles later and the first operation follows two
 cycles after that, and at the end the enable falls two cycles after the last operation and
@@ -695,6 +703,13 @@ all, 0.35 point of utilization. Synthesis of the whole chip, buffers included, g
 release 1.1 was expected to reach about 52.6%, inside 52% within one point. The routed layout
 of release 1.2 (route-6) measures 52.59%, with 787,210 um² of standard cells, the 7,261 um² of
 spare cells among them.
+
+Release 1.4 adds the memory bypass (a 64-bit multiplexer and the XOR of the address and the
+write enable in each of the ten wrappers), the compare gating, the release 1.3 registers and
+the 24 cells of the ``REVISION`` straps. ``make synth`` gives 36,241 cells (34,409 without
+buffers and ties) against 35,337 (33,637) for the release 1.3 sources before the change, 904
+cells more. The bypass alone, synthesized without the register change, gave 36,294 cells.
+These are synthesis counts only; no layout of release 1.4 has been built yet.
 
 
 Clocks, resets and modes
@@ -793,6 +808,15 @@ section Spare cells). Chain k (k = 0 to 3) runs from
 (``u_core/u_llr_tx/u_scan_mux0`` to ``u_scan_mux3``). The chain lengths and the capture rules
 for a tester are given in *Abingdon-DEMOD integration notes*, section Scan.
 
+The SRAM macros are not on the chains, and their ``A_DOUT`` cannot be predicted in capture.
+From release 1.4 every wrapper therefore passes to the core, while ``test_mode`` is 1, its
+write data ``din`` XOR the address and the write enable, zero-extended to 64 bits (address bit
+k into bit k, the write enable into the bit above the address), in place of ``A_DOUT``. Every
+flop that a memory feeds then captures a value that the chains control, and the capture
+observes the macro's data, address and write-enable inputs. The multiplexer is held at
+``A_DOUT`` by ``test_mode`` = 0 in func mode, so the bank latency of 7 cycles and every
+functional path keep their registers, but it adds one cell to each SRAM read path.
+
 The sign-off modes are ``func``, ``shift`` and ``capture``. The capture mode is timed at the
 functional period of 11.76 ns, because the sign-off limits give it no clock entry of its own.
 Meeting setup there covers the tester's 20 MHz capture, and hold does not depend on the
@@ -809,7 +833,7 @@ Floorplan
     | SPI  | bank0 R0  | bank1 R0  | bank2 R0  |
     | regs | pins down | pins down | pins down |
     +------+=====================================+  <- crossbar spine, LLR registers at the east end
-    | interp, equalizer, | bank3 MX | bank4 MX |     east pads: llr_* level with the spine
+    | interp, equalizer, | bank3 MX | bank4 MX |     east pads: llr_* spread over the side
     | demapper           | pins up  | pins up  |
     +--------------------+----------+----------+
     | link | symbol-buffer and pilot-history   |
@@ -822,7 +846,11 @@ Floorplan
 The five deinterleaver banks stand in two rows around a horizontal spine, R0 above it and
 MX below it, so that every pin edge (the long bottom edge of the macro) faces the crossbar.
 The spine holds the crossbar, the bank register rows and the LLR output registers, which sit
-at its east end beside the LLR pads. Data enter the spine from the west, where the
+at its east end. From release 1.4 the east pads stand at the 177 um pitch of the other sides,
+centred on the side, so several LLR pads face macros with no rows beside them. The registers
+stay at the spine, and each LLR pad, the forwarded clock's too, is driven by one
+``sg13g2_buf_8`` at the core's edge level with it, so that the port's clock and data wires end
+alike. Data enter the spine from the west, where the
 interpolator, equalizer and demapper sit. The symbol-buffer banks (R0) and the pilot-history
 banks (MX) stand in two rows in the south band with their pin edges toward the strip between
 them, which holds the sorter and the estimator.
@@ -1063,6 +1091,12 @@ Known weaknesses
   row, because the SRAM views give no map of the cells. The test does not cover data
   retention or the ``A_DLY`` setting, and it screens the access time only at the
   ``core_clk`` that the tester applies.
+* The memory bypass adds a multiplexer between ``A_DOUT`` and its pin-edge register on every
+  SRAM read path, the tightest paths of the chip (section Budgets). It has been synthesized but
+  not yet placed, routed or timed.
+* The bypass also acts on reception in test mode, so link words received with ``test_mode``
+  at 1 give meaningless soft bits and lock need not rise. The testbench's ``test_mode`` run of
+  release 1.3, which expects lock there, fails on the release 1.4 RTL.
 * The testbench sees the end of a memory test through SPI frames, which bound ``DONE`` to
   about 200 cycles. The length L is checked exactly only by the unit test of the memory test,
   and at the pins by the first link header taken after the datapath's release.
