@@ -597,6 +597,81 @@ before any of it was built. Release 1.3 carries each fix.
        input's tap when its registers land more than 0.05 ns early.
      - *Clock skew of release 1.2* (run skew-1)
 
+A reading of the release 1.4 plan, a full-layer respin of release 1.3 (the 1.3 change in the
+sources, a memory bypass for scan capture, one test port module for the memory test, the east
+pads at the other sides' pitch, the taps of the clock multiplexers' test inputs, Activ density
+over the monitor keep-out and a power record), found the cases below before its RTL and layout
+were changed. Release 1.4 carries each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 62
+     - With no flop masked, a capture pattern that loads a symbol-buffer or pilot-history
+       wrapper's ``bist_check`` flop as 1 compares ``A_DOUT``, which is unknown in a scan
+       capture, and unloads an unknown. A bank wrapper compares its capture row, which the
+       bypass feeds, so a bank test that ``test_mode`` overlaps compares write data and sets
+       ``BIST_FAIL`` on a good part. Moving the bank compare ahead of the bypass misses setup
+       (about -0.3 ns on the 9.5 ns access) or takes 320 more flops.
+     - serious
+     - Every compare of the memory test is gated off while ``test_mode`` is high. A test that
+       ``test_mode`` overlaps gives no fail result and must be run again with ``test_mode``
+       low (*Abingdon-DEMOD interface*, section Memory test, and the integration notes).
+     - scan check with no flop marked ``sram``; testbench run ``test_mode`` with a memory test;
+       unit test of the memory test
+   * - 63
+     - Fill cannot raise the 800 um Activ window over the keep-out. Its rows are filled end to
+       end with filler cells and the fill keeps 1.1 um from every cell, so only a halo of about
+       20 by 211 um is free, some 2,700 um2 against the 7,444 um2 missing, and the window ends
+       near 24.3%.
+     - serious
+     - Decap cells (about 50% Activ) take the fillers' place (about 37%) in those windows,
+       placed before detailed routing. The open item closes only on the monitor script's
+       window figure.
+     - monitor script's window figure with the keep-out's fill deleted; DRC density deck
+   * - 64
+     - At the 177 um pitch seven east pads face macros with no rows beside them, so the LLR
+       registers cannot follow their pads. ``llr_data[0]`` then needs about 1.9 mm of wire on
+       the chip's worst setup path (+0.534 ns), which has +0.105 ns of hold at the fast corner.
+     - minor
+     - The LLR registers stay at the east end of the spine and the port's clock and data wires
+       are kept alike. The first placement run reports the port's slack at both corners.
+     - placement-stage timing report; sign-off port budgets
+   * - 65
+     - With one tie cell for each ``REVISION`` bit there is no cell of the other polarity beside
+       it, so changing a bit joins its net to a far tie cell of another bit and the ECO flow
+       reroutes the whole net.
+     - minor
+     - Each bit has a tie-high and a tie-low cell beside its buffer in the cluster
+       ``u_revision``, and the buffer's input is strapped to one of them.
+     - integration notes; ``make revision-straps`` on the routed layout (no trial metal
+       change was made)
+   * - 66
+     - Mutant 102 needs the sorter to wait for the symbol buffer. At any legal link rate the
+       buffer holds at most 2,622 of its 3,072 words, so no legal stimulus shows the mutant,
+       and a force on an internal net has no name in the netlists.
+     - minor
+     - The interface states what the chip does when the link runs over its rate, and a named
+       over-rate case checks it, or the mutant stays listed with this reason. No over-rate
+       behaviour was found that a user could rely on, so the mutant (100 of the release 1.4
+       draw) stays listed under Known weaknesses.
+     - sign-off mutants
+   * - 67
+     - The clock step balances each test input before repair and legalization. After them the
+       SRAM rows of route-6 moved 0.20 ns later and the SPI registers did not, so a better tap
+       alone misses the expected skew and hold.
+     - minor
+     - The step measures the registers behind each test input again after repair and
+       legalization and on the routed layout, and stops when they end more than 0.1 ns from
+       the target.
+     - clock-stage log; sign-off clock and port skew; shift and capture hold
+
 State of the checks
 -------------------
 
@@ -605,8 +680,10 @@ a row says otherwise, the results are those of run clean3, one ``make signoff`` 
 bars from a clean checkout of commit 550a848 (release 1.2, layout route-6), recorded in *Whole
 sign-off of release 1.2*. Run clean4, the same at commit e27b07b, rebuilt route-6 byte for byte
 and gave the same results for it; the rows on release 1.3 at the end of the table come from
-clean4 and are recorded in *Whole sign-off of release 1.3*. The testbench runs have no run
-record of their own, and their results come from the testbench's logs.
+clean4 and are recorded in *Whole sign-off of release 1.3*. The rows on release 1.4 come from
+run clean6 at commit 17ac5b0 (layout route-7), recorded in *Whole sign-off of release 1.4*; the
+rows above them describe route-6. The testbench runs have no run record of their own, and
+their results come from the testbench's logs.
 
 .. list-table::
    :header-rows: 1
@@ -721,6 +798,43 @@ record of their own, and their results come from the testbench's logs.
      - no marker in any of the six parts (run extra8, 1 h 26 min); the Pad.fR markers inside
        the pads are not counted
 
+   * - Release 1.4: whole sign-off of route-7
+     - *Whole sign-off of release 1.4*
+     - SIGNOFF PASS at the release bars in run clean6 from a clean clone of commit 17ac5b0, 30
+       checks passed, 21 of 21 planted faults caught, all 13 project scripts passed
+   * - Release 1.4: scan capture with no masked flop
+     - *Activ density over the keep-out, route-7*, *Whole sign-off of release 1.4*
+     - the capture unloads no unknown on route-7 (clean6); the same check fails on release
+       1.3's RTL with 384 unknown captures (run scan14-1); the four broken copies fail
+       (``make fault-scan``)
+   * - Release 1.4: memory test while ``test_mode`` is high
+     - testbench runs ``test_mode`` and ``bist_stuck``; unit test of the memory test
+     - no fail flag in a test that ``test_mode`` overlaps, with and without a stuck bit; each
+       case fails on a copy of the RTL whose compare is not gated
+   * - Release 1.4: Activ over the keep-out
+     - *Activ density over the keep-out, route-7*
+     - worst window 34.11% with the keep-out's fill deleted (``make keepout-density`` in
+       clean6); the same check fails on route-6's GDS at 23.84%
+   * - Release 1.4: east pads and the LLR port
+     - *Layout route-7 of release 1.4*, *Whole sign-off of release 1.4*
+     - first placement run (route-7-p1) +0.312 ns setup (slow), -0.039 ns hold (fast) before the
+       pad buffers; clean6 +0.464 ns setup (slow), +0.34 ns hold (fast); ground bounce 0.283 V
+       at 2.0 nH
+   * - Release 1.4: clock taps after repair and on the routes
+     - *Clock and timing closure of route-7*, *Whole sign-off of release 1.4*
+     - clock skew 0.227 ns, port skew 0.131 ns, worst hold of shift and capture +0.121 ns
+       (clean6); the gated-branch check stops the clock stage of route-7-p4 at +0.288 ns
+   * - Release 1.4: ``REVISION`` straps
+     - *Layout route-7 of release 1.4*
+     - all eight straps on Metal1, Via1 and Metal2 (``make revision-straps`` in clean6); the
+       check failed on route-7-p3, whose seven tie-low straps crossed Metal3
+   * - Release 1.4: coverage and mutants
+     - *Whole sign-off of release 1.4*
+     - 99.86% of lines and 99.81% of branches; 27 of 30 and 19 of 20 mutants caught
+   * - Release 1.4: the kit's extra DRC rules on route-7's GDS
+     - *Whole sign-off of release 1.4*
+     - no marker in any of the six parts (run extra10, 1 h 18 min); the Pad.fR markers inside
+       the pads are not counted
 
 Known weaknesses
 ----------------
@@ -729,46 +843,70 @@ Known weaknesses
   simulated (the testbench, sign-off's bench and coverage runs, ``make bank-latency`` and
   ``make regress``), but not in the gate-level simulations, whose netlists have no crossbar
   module, nor in sign-off's mutant runs, which remove every assertion.
-- Mutants 4, 14 and 102 of the release 1.2 draw survive sign-off's mutation check. Mutant 4
-  (the equalizer's valid without reset) fails the reset assertion and mutant 102 (the sorter
-  not waiting for the symbol buffer) the front-end unit test, and no pin can show mutant 14
-  (*Mutation check, equalizer reset and interlocks*).
-- No sign-off bench run sets the fail flag of a deinterleaver bank's wrapper. The unit test of
-  the memory test and the planted fault ``bist_stuck_bit`` do, and two lines of that wrapper
-  stay uncovered in sign-off's coverage.
+- Mutants 3, 7, 14 and 100 of the release 1.4 draw survive sign-off's mutation check. Mutant 3
+  (the equalizer's valid without reset) fails the reset assertion in run ``test_mode``, and no
+  pin shows mutant 14 (*Mutation check, equalizer reset and interlocks*). Mutant 100, the
+  sorter not waiting for the symbol buffer, needs a link faster than the interface allows: at
+  any legal rate the symbol buffer holds at most 2,622 of its 3,072 words, and no behaviour of
+  the chip over its rate was found that a user could rely on, so the interface states none
+  and no over-rate case exists. Mutant 7, a bit of bank 0's bypass data stuck at 1, shows only
+  in data read from a bank in test mode, whose soft bits have no meaning for the bench; scan
+  patterns would see it, and none are run here.
+- The equalizer's reset assertion is reached in run ``test_mode`` only because ``rst_n`` falls
+  at word 108 of symbol 1, where an item stands in the equalizer's first stage. No cover point
+  counts it, so a change of the bench's timing can leave the check without effect.
 - The testbench sees the end of a memory test through SPI frames, to about 200 cycles; the
   length L is checked exactly only by the unit test.
 - The first link edge taken after ``rst_n`` comes from a release that crosses from
   ``core_clk`` into ``link_clk``, so at the pins it is known to one ``link_clk`` edge only;
   the testbench checks it for one phase of the two clocks.
-- The sign-off bench compares block 0 of the workload slot, to stay within its 40 s. It took
-  40.3 s in run clean3 on a loaded machine, 18.7 s in run clean4, and the ECO's bench 19.9 to
-  21.9 s on an idle machine (run bench13). The whole 16QAM slot at the link peak, BPSK and
-  QPSK over a whole slot from reset, a test of all ten memories and the slot after a memory
-  test run only in ``make regress``, which ``make signoff`` runs and CI does not.
+- The sign-off bench compares block 0 of the workload slot, to stay within its 40 s. The twelve runs of
+  release 1.4 took 23.0 to 26.1 s on an idle machine (run bench15i) and 23.1 s in run clean6
+  on a loaded one; release 1.2's eleven took 40.3 s in run clean3 on a heavily loaded machine.
+  The whole 16QAM slot at the link peak, BPSK and QPSK over a whole slot from reset, a test of
+  all ten memories and the slot after a memory test run only in ``make regress``, which
+  ``make signoff`` runs and CI does not.
 - The LLR port's ground bounce stays within the receiver's margin only if the package gives
   each east I/O supply path 2.0 nH or less (*Abingdon-DEMOD integration notes*, section
-  Package). At 3 nH it would be 1.06 times the margin.
-- The fill in the process-monitor keep-out stands in its own cell. When the test team inserts
-  the monitor and deletes that cell, the 800 um Activ window over the keep-out falls to 23.84%
-  against 25% (run monitor-4) until the monitor brings its own density.
+  Package). At 3 nH it would be 1.06 times the margin. The estimate does not count the rail to
+  the east supply pads, which the wider pitch stretches from 200 to up to 354 um.
 - The checkerboard of the memory test assumes the usual bit interleave of the SRAMs, whose
   views give no cell map.
-- The test port logic of the memory test stands in each of the three SRAM wrappers, the same
-  but for the address width and the compare delay.
 - GatPoly has no fill; the dummy poly of the row fillers meets the kit's global minimum, which
-  leaves little margin should the fillers be swapped for other cells.
-- Release 1.3 routes two released nets, ``_03987_`` and ``_07023_``, again beside the change,
-  because their Metal2 wires covered spare pins that had never been routed. Both stay on
-  Metal1 to Metal3, but they are not held as the plan asked of every unchanged net. Other
-  spare pins may be as hard to reach, which a later ECO finds only when it routes.
-- The ECO's worst hold in the shift and capture modes, the SPI write toggle into its
-  synchronizer, fell from +0.007 to +0.005 ns at the fast corner, though no cell or net of that
-  path changed. The coupling of the rerouted wires nearby was not traced.
-- The ECO's checks reach a finished netlist against the patched RTL in two steps (synthesized
-  netlist against the RTL, finished netlist against the synthesized one), since the direct
-  proof gave no answer in 1,800 s. A single changed gate in a finished netlist ended
-  undecided after 600 s, which fails but names no difference.
+  leaves little margin should the fillers be swapped for other cells. The decaps under the
+  keep-out's windows bring their own poly.
+- The memory bypass puts a multiplexer between each macro's ``A_DOUT`` and the logic behind it.
+  Route-7's bank paths keep +1.624 ns of setup (route-6: +1.635 ns), but every SRAM read path
+  carries it.
+- Reception in test mode gives meaningless soft bits, and lock need not rise there, since the
+  bypass replaces the SRAMs' read data.
+- The test-mode hold target of +0.05 ns is met by the timing ECO stage, which adds about 280
+  small buffers in the capture mode at the fast corner, mostly on the SRAMs' BIST inputs. The
+  SRAM clock step still counts each macro's advance from its functional rows alone, and the
+  BIST registers stand about 0.13 ns before the core mean.
+- The route stage judges the gated branches of the clock tree on global-route parasitics,
+  which make some branches look about 0.05 ns later than extraction does, so a branch can end
+  early. Its series buffers are ``sg13g2_buf_2`` cells, about 0.1 ns each, against a 0.05 ns
+  tolerance.
+- The LLR port is the worst setup path, at +0.464 ns against route-6's +0.534 ns, since the
+  clock stage repairs setup only to its 0.3 ns margin.
+- The spare-cell grid keeps 22 groups of 572 cells, one fewer than route-6, because the
+  crossbar's own group moved 67 um west with release 1.4's RTL and now falls within the spare
+  step's half-pitch of a grid point (*Clock and timing closure of route-7*).
+- The decap region under the keep-out's windows is given as coordinates in the flow's
+  settings, and must be derived again if the keep-out or the die moves.
+- The three SRAM wrappers share the memory-test port module but still repeat their signal
+  declarations, the port map of that module and the bypass line, about 30 lines each, because
+  each instantiates its own macro.
+- No trial metal change of a ``REVISION`` bit was made. ``make revision-straps`` shows that all
+  eight straps lie on Metal1, Via1 and Metal2.
+- The power record's savings are estimates. The clock-gating saving is an upper bound, and the
+  4 mA LLR pads were not timed (*Power on the workload, layout route-7*).
+- Release 1.3 (route-6 with its metal ECO) routed two released nets, ``_03987_`` and
+  ``_07023_``, again beside the change, and its worst hold in the shift and capture modes fell
+  from +0.007 to +0.005 ns without a traced cause. Its checks reached the finished netlist
+  against the patched RTL in two steps, since the direct proof gave no answer in 1,800 s. These
+  stay with the release 1.3 part, and release 1.4 has no ECO.
 - ``make eco-masks`` compares labels by position and string alone, and a worker that hangs
   rather than dies stalls it.
 - The interface asks for ``spi_cs_n`` high for 100 ns after ``test_mode`` falls, a rule that

@@ -275,7 +275,7 @@ pull resistor.
 Power
 -----
 
-The chip draws 40.0 mW on the sign-off workload of release 1.4 (run clean5), with the pads,
+The chip draws 40.0 mW on the sign-off workload of release 1.4 (run clean6), with the pads,
 above all the LLR port's 10 pF loads, taking 17.1 mW of it (*Power on the workload, layout
 route-7*). Release 1.2 drew 39.7 mW (run clean3), release 1.1 37.9 mW (run clean2) and release 1.0
 37.7 mW (run clean1, *Analyses of release 1.0*). The table below gives
@@ -319,7 +319,7 @@ the east core pair moved to the south side, the drop on the layout of run pads-1
 on ``VDD`` (0.178%) and 1.87 mV on ``VSS``, against 1.81 mV (0.151%) for release 1.1. On
 release 1.2 (run clean3, with the memory test and the spare cells) it is 2.24 mV on ``VDD``
 (0.187%) and 1.88 mV on ``VSS``, and the worst DC current density is 0.170 of the limit. On
-release 1.4 (run clean5) the worst drop is 2.29 mV (0.191%) and the worst DC current density
+release 1.4 (run clean6) the worst drop is 2.29 mV (0.191%) and the worst DC current density
 0.111 of the limit.
 
 
@@ -343,7 +343,7 @@ The released GDS fills the keep-out like the rest of the die with floating tiles
 cell ``fill_monitor_keepout``, placed once in ``demod_chip`` without a transformation. You
 must delete that instance and cell before the monitor goes in. The tile counts below are those
 of the release 1.2 GDS (run monitor-4), and equal those of releases 1.0 and 1.1. On release 1.4
-(``make keepout-density`` in run clean5) Metal1 has 6,516 tiles, Metal2 6,559, Metal3 6,561,
+(``make keepout-density`` in run clean6) Metal1 has 6,516 tiles, Metal2 6,559, Metal3 6,561,
 TopMetal2 752, and the other layers as below.
 
 =========  ==========  =====
@@ -511,7 +511,7 @@ Hand-off views
 --------------
 
 The views of the chip for package, board and system work are made from the signed-off layout:
-the finish database of route-7, which run clean5 read and passed. ``make views`` writes them into
+the finish database of route-7, which run clean6 read and passed. ``make views`` writes them into
 ``build/views`` and then checks them. No view is committed, so sign-off has no ``[[rebuilt]]``
 entry to compare and reports that check as N/A.
 
@@ -579,7 +579,7 @@ the capacitance unit of one extraction. The views are made the same way: one ext
 finish database with the kit's rules, written twice with ``*C_UNIT 1.12 PF`` and
 ``*C_UNIT 0.88 PF``. The resistance is the nominal one in both files. Your reader must honour a
 capacitance unit other than 1 pF (OpenSTA does). ``make views`` compares each file with
-sign-off's extraction of the run, and in runs clean1, clean2, clean3 and clean5 the two were
+sign-off's extraction of the run, and in runs clean1, clean2, clean3 and clean6 the two were
 equal line for line but for the date.
 
 Constraints
@@ -621,7 +621,7 @@ removed, a model without ``spi_mosi``, an empty constraint file, an edited const
 parasitics file with ``*C_UNIT 1 PF``, a run record with another database sha256, and a
 netlist with supplies without its decap cells.
 
-``make signoff`` builds and checks the views after the sign-off run, and in run clean5 every
+``make signoff`` builds and checks the views after the sign-off run, and in run clean6 every
 check passed in 57 s, the GDS with sha256 36ec945e352ecf56ef3af86890ca680b3dcf318054ca290e0a677cad768e3b2a.
 
 

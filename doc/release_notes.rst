@@ -1,6 +1,145 @@
 Abingdon-DEMOD release notes
 ============================
 
+Release 1.4
+-----------
+
+Release 1.4 is a full mask set of the same chip in the same package and bond order: a new
+layout, route-7, built from the sources, which now carry release 1.3's change. It also takes
+the fixes that only a new layout can bring, and those that the test team would otherwise have
+carried. It changes no target on purpose, and nothing for power.
+
+Release 1.4 is signed off at commit 17ac5b0. Run clean6, ``SIGNOFF_RELEASE=1 make signoff`` from
+a clean clone of that commit, rebuilt route-7 and ran its sign-off at the release bars with every
+project script: SIGNOFF PASS for ``demod``. The kit's extra DRC rules ran on the same GDS in run extra10 and found no
+marker, and the hand-off views passed their checks in clean6. *Whole sign-off of release 1.4* in
+``runs/`` holds the report lines and figures, and *Layout route-7 of release 1.4* and *Clock and
+timing closure of route-7* the layout runs. Releases 1.2 and 1.3 rebuild from commit e27b07b.
+
+Changes since release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Release 1.3's change is in ``rtl/`` and ``tb/``: ``STATUS[5]`` ``BIST_DONE``, ``IRQ_ENABLE[5]``
+  and ``REVISION`` as *Abingdon-DEMOD interface* gives them. ``REVISION`` reads 0x02 on a 1.4
+  part (0x01 on 1.3, 0x00 on 1.2). Its eight bits come from the placed cluster ``u_revision``,
+  where each bit's buffer is strapped on Metal1 and Metal2 to one of a tie-high and a tie-low
+  cell beside it, so a later metal change of a bit touches Metal1, Via1 and Metal2 alone
+  (*Abingdon-DEMOD integration notes*, section REVISION straps). ``make revision-straps`` lists
+  each strap's layers from the routed layout and fails past Metal2.
+* Memory bypass for scan capture. With ``test_mode`` high each SRAM wrapper passes its write
+  data, with the address and write enable folded in by XOR, to the core instead of the macro's
+  read data, so a scan capture leaves no flop unknown and the scan description marks none
+  ``sram``. Every compare of the memory test is gated off while ``test_mode`` is high, so a test
+  that ``test_mode`` overlaps gives no result and must be run again with it low. Reception in
+  test mode gives meaningless soft bits. Func mode and the 7-cycle bank latency are unchanged.
+* The memory-test port logic of the three SRAM wrappers is one module, ``sram_test_port``, with
+  the address width and the compare delay as parameters.
+* East pads. The seventeen east pads stand at the 177 um pitch of the other sides, centred on
+  the side, in the same bond order, so no east bond wire is longer than the other sides'
+  (*Abingdon-DEMOD pad list*). Every LLR pad, the forwarded clock's too, has one
+  ``sg13g2_buf_8`` at the core's edge, so the port's clock and data wires end alike. The LLR
+  registers stay at the spine's east end.
+* Clock stage. Each clock multiplexer's test input, each SRAM clock and each clock gate's branch
+  is placed by the measured landing of its registers, measured again after repair and on the
+  routes, and the stage stops when a test-input or gated branch ends more than 0.1 ns from its
+  target (*Clock and timing closure of route-7*).
+* Activ density. Decap cells take the fillers' place in the rows under the 800 um windows over
+  the process-monitor keep-out, placed before detailed routing. With the keep-out's fill deleted
+  the worst window holds 34.11% Activ against the kit's 25%, so the monitor need bring no
+  Activ of its own. The netlist with supplies keeps the decaps for LVS.
+* The ECO series in ``eco/`` is empty, since its change is in the sources. The ECO stage starts
+  from route-7's routed layout and runs only with a series.
+* GDS with seal ring and fill: ``make gds``, sha256 36ec945e352ecf56ef3af86890ca680b3dcf318054ca290e0a677cad768e3b2a.
+
+=================================  ==============  ==============
+Figure                             1.3 (clean4)    1.4 (clean6)
+=================================  ==============  ==============
+Setup slack, func, slow corner     +0.534 ns       +0.464 ns
+Hold slack, worst mode and corner  +0.005 ns       +0.121 ns
+Clock skew, slow corner            0.455 ns        0.227 ns
+Port skew, slow corner             0.366 ns        0.131 ns
+LLR port hold, fast corner         +0.105 ns       +0.34 ns
+Cells after synthesis              35,144          36,199
+Spare cells                        571, 23 groups  572, 22 groups
+Scan chains                        1,724, 1,724,   1,725, 1,724,
+                                   1,727, 1,723    1,725, 1,724
+Flops masked in scan capture       645             none
+Worst Activ window, no fill        23.84%          34.11%
+Workload power                     39.70 mW        39.96 mW
+Static IR drop                     0.187%          0.191%
+DC current density, worst          0.170           0.111
+Wire length                        2.959 m         2.975 m
+Extra DRC rules                    0 (extra8)      0 (extra10)
+=================================  ==============  ==============
+
+The LLR port is the worst setup path of route-7, 0.07 ns below route-6's, because its far pads
+lengthen the wires. Its hold at the fast corner rose from +0.105 to +0.34 ns.
+
+Fate of release 1.3's open items and weaknesses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================================================  ============================================
+Item of release 1.3                                Fate in release 1.4
+=================================================  ============================================
+Activ density over the keep-out after insertion    closed: 34.11% in the worst window without
+                                                   the keep-out's fill (``make keepout-density``
+                                                   in run clean6); the monitor needs no Activ
+LVS with the monitor                               stands, the test team's after the insertion
+Two released nets rerouted beside spare pins       gone with the ECO; route-7 is a new layout
+Shift and capture hold of +0.005 ns                +0.121 ns at the fast corner, against a
+                                                   +0.05 ns target
+Clock and port skew of 0.455 and 0.366 ns          0.227 and 0.131 ns, against 0.25 and 0.15 ns
+ECO equivalence in two steps                       no ECO in release 1.4; sign-off proves the
+                                                   finished netlist equal to the synthesized
+                                                   one and to the RTL
+Scan capture of the SRAM-fed flops masked          closed by the memory bypass; no flop is
+                                                   masked
+Memory-test port logic repeated in three           one module, ``sram_test_port``
+wrappers
+No sign-off bench run sets a bank's fail flag      closed: ``bist_stuck`` for ``u_dint_bank3``
+Mutant 102, the sorter not waiting                 stands as mutant 100 of the 1.4 draw; no
+                                                   behaviour over the link's rate was found
+                                                   that a user could rely on
+``spi_cs_n`` high for 100 ns after ``test_mode``   stands, as the interface gives it
+falls
+East I/O supply paths of 2.0 nH or less            stands; the east pads keep their order among
+                                                   the supply pads, so the estimate is 0.283 V
+                                                   again
+=================================================  ============================================
+
+Open items
+~~~~~~~~~~
+
+=================================================  ============================================
+Item                                               Reason
+=================================================  ============================================
+LVS with the monitor                               the test team's, after the insertion
+=================================================  ============================================
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+Those of release 1.2 stand but for the ones closed above. Release 1.4 adds these:
+
+* Mutants 3, 7, 14 and 100 of the 1.4 draw survive sign-off's mutation check. Mutant 7, a bit
+  of bank 0's bypass data stuck at 1, shows only in data read from a bank in test mode, whose
+  soft bits have no meaning for the bench; scan patterns would see it, and none are run here.
+  Mutant 100 needs a link faster than the interface allows.
+* Reception in test mode gives meaningless soft bits, and lock need not rise there.
+* The memory bypass adds a multiplexer to every SRAM read path. The bank paths keep +1.624 ns
+  of setup against route-6's +1.635 ns.
+* The test modes' hold target of +0.05 ns is met by the timing ECO stage, which adds about 280
+  small buffers on the SRAMs' BIST inputs; the SRAM clock step still counts each macro's
+  advance from its functional rows alone.
+* The route stage judges the gated clock branches on global-route parasitics, and its trim
+  buffers are about 0.1 ns each against a 0.05 ns tolerance.
+* The spare grid keeps 22 groups, one fewer than route-6, because the crossbar's own group moved
+  within the spare step's half-pitch of a grid point.
+* The decap region under the keep-out's windows is given as coordinates in the flow's settings.
+* No trial metal change of a ``REVISION`` bit was made.
+* The power record's savings are estimates, and the 4 mA LLR pads that it proposes were not
+  timed (*Power on the workload, layout route-7*).
+
 Release 1.3
 -----------
 
@@ -41,8 +180,8 @@ into scan chain 2, which now holds 1,727 flops. Two released nets beside spare p
 and ``_07023_``, were routed again on Metal1 to Metal3. Left in the three groups, ties aside:
 3 buffers, 1 multiplexer and 2 XOR gates in ``registers``; 3 buffers, 4 inverters, 1 multiplexer,
 4 NAND, 4 NOR and 2 XOR gates in ``g07``; 3 buffers, 3 inverters, 2 NAND, 2 NOR and 2 XOR gates
-in ``g02``. The other 20 groups are untouched. *Abingdon-DEMOD integration notes*, section
-Functional ECO, lists every cell with its nets.
+in ``g02``. The other 20 groups are untouched. *Abingdon-DEMOD spare cells of release 1.3*
+lists every cell with its nets.
 
 Changed masks
 ~~~~~~~~~~~~~
