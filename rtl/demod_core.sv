@@ -136,6 +136,7 @@ module demod_core #(
   logic [9:0]   bist_fail_flags;
   logic         bist_busy;
   logic         bist_done;
+  logic         bist_overlap;
 
   // move the link and SPI domains onto core_clk in test mode
   clock_mux u_link_clock_mux (
@@ -432,6 +433,7 @@ module demod_core #(
     .bist_mask(bist_mask),
     .bist_busy(bist_busy),
     .bist_done(bist_done),
+    .bist_overlap(bist_overlap),
     .bist_fail(bist_fail_flags)
   );
 
@@ -440,6 +442,7 @@ module demod_core #(
   mem_bist u_mem_bist (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .test_mode(test_mode),
     .start(bist_start),
     .mask(bist_mask),
     .fail_in(bist_fail),
@@ -447,7 +450,8 @@ module demod_core #(
     .select(bist_select),
     .fail(bist_fail_flags),
     .busy(bist_busy),
-    .done(bist_done)
+    .done(bist_done),
+    .overlap(bist_overlap)
   );
 
 endmodule

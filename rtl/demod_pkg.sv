@@ -60,6 +60,7 @@ package demod_pkg;
 
   // Bit 0 of data and mask stands for the even bits of a word, bit 1 for the odd bits.
   typedef struct packed {
+    logic                       test_mode_sync;
     logic                       hold;
     logic                       enable;
     logic                       write;

@@ -4,6 +4,7 @@ module mem_bist
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     test_mode,
   input  logic                     start,
   input  logic [BIST_MEMORIES-1:0] mask,
   input  logic [BIST_MEMORIES-1:0] fail_in,
@@ -11,7 +12,8 @@ module mem_bist
   output logic [BIST_MEMORIES-1:0] select,
   output logic [BIST_MEMORIES-1:0] fail,
   output logic                     busy,
-  output logic                     done
+  output logic                     done,
+  output logic                     overlap
 );
 
   typedef enum logic [1:0] {
@@ -185,6 +187,18 @@ module mem_bist
     end
   end
 
+  // synchronize test_mode to the test
+  // The wrappers gate their compares with this copy as well as with the pin, so a capture row
+  // loaded through the bypass is never compared after test_mode falls.
+  logic test_mode_sync;
+
+  sync_2ff u_test_mode_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(test_mode),
+    .q(test_mode_sync)
+  );
+
   // run entry, operations and exit
   // The exit wait covers the compare pipeline and pads the test to 26 N + 16 cycles.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -195,6 +209,7 @@ module mem_bist
       done <= 1'b0;
       bus <= '0;
     end else begin
+      bus.test_mode_sync <= test_mode_sync;
       bus.clear <= 1'b0;
       bus.write <= 1'b0;
       bus.read <= 1'b0;
@@ -248,6 +263,17 @@ module mem_bist
           end
         end
       endcase
+    end
+  end
+
+  // flag a test that test_mode overlaps
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      overlap <= 1'b0;
+    end else if (start && state == IDLE) begin
+      overlap <= 1'b0;
+    end else if (busy && test_mode_sync) begin
+      overlap <= 1'b1;
     end
   end
 

@@ -30,6 +30,7 @@ module reg_file (
   output logic [9:0]  bist_mask,
   input  logic        bist_busy,
   input  logic        bist_done,
+  input  logic        bist_overlap,
   input  logic [9:0]  bist_fail
 );
 
@@ -222,7 +223,7 @@ module reg_file (
       ADDR_MOD_CURRENT: read_value = {6'b000000, mod_current};
       ADDR_BIST_MASK: read_value = bist_mask_low;
       ADDR_BIST_CTRL: read_value = {6'b000000, bist_mask_high};
-      ADDR_BIST_STATUS: read_value = {6'b000000, bist_busy, bist_done};
+      ADDR_BIST_STATUS: read_value = {5'b00000, bist_overlap, bist_busy, bist_done};
       ADDR_BIST_FAIL_LO: read_value = bist_fail[7:0];
       ADDR_BIST_FAIL_HI: read_value = {6'b000000, bist_fail[9:8]};
       ADDR_REVISION: read_value = revision;

@@ -7,11 +7,11 @@ module revision_straps (
   logic [7:0] tie_low;
 
   // strap each bit to one of its two tie cells
-  // Value 0x02. The other tie cell of each bit is unused but kept, so that a metal change can
+  // Value 0x03. The other tie cell of each bit is unused but kept, so that a metal change can
   // move the buffer's input to it and flip that bit alone.
   sg13g2_tiehi u_tie_high_0 (.L_HI(tie_high[0]));
   sg13g2_tielo u_tie_low_0 (.L_LO(tie_low[0]));
-  sg13g2_buf_1 u_bit_0 (.A(tie_low[0]), .X(revision[0]));
+  sg13g2_buf_1 u_bit_0 (.A(tie_high[0]), .X(revision[0]));
 
   sg13g2_tiehi u_tie_high_1 (.L_HI(tie_high[1]));
   sg13g2_tielo u_tie_low_1 (.L_LO(tie_low[1]));

@@ -33,6 +33,13 @@ module sram_test_port
     assign bist_in_range = 1'b1;
   end
 
+  // hold off compares in test mode
+  // Every stage is cleared while the gate is high, because a capture row loaded through the
+  // bypass is compared one edge later, after test_mode may have fallen. The synchronized copy
+  // keeps the gate high for three edges after the fall.
+  logic compare_off;
+  assign compare_off = test_mode | bist.test_mode_sync;
+
   // register the test bus beside the pins
   logic       bist_access;
   logic       bist_compare;
@@ -56,7 +63,7 @@ module sram_test_port
       bist_access <= bist_select & bist_in_range & (bist.write | bist.read);
       bist_write <= bist.write;
       bist_read <= bist.read;
-      bist_compare <= bist_select & bist_in_range & bist.compare;
+      bist_compare <= bist_select & bist_in_range & bist.compare & ~compare_off;
       bist_address <= bist.address[ADDR_WIDTH-1:0];
       bist_data <= bist.data;
       bist_mask <= bist.mask;
@@ -76,24 +83,25 @@ module sram_test_port
       bist_check <= '0;
       bist_expected <= '0;
     end else begin
-      bist_check[0] <= bist_compare;
+      bist_check[0] <= bist_compare & ~compare_off;
       bist_expected[0] <= bist_data;
       for (int stage = 1; stage < COMPARE_DELAY; stage++) begin
-        bist_check[stage] <= bist_check[stage-1];
+        bist_check[stage] <= bist_check[stage-1] & ~compare_off;
         bist_expected[stage] <= bist_expected[stage-1];
       end
     end
   end
 
   // compare and flag a mismatch
-  // Nothing is compared while test_mode is high, because the banks' capture row then holds the
-  // bypass and scan may load any value into the test registers. The flag keeps its value.
+  // Nothing is compared while test_mode or its synchronized copy is high, because the banks'
+  // capture row then holds the bypass and scan may load any value into the test registers.
+  // The flag keeps its value.
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       bist_fail <= 1'b0;
     end else if (bist.clear) begin
       bist_fail <= 1'b0;
-    end else if (bist_check[COMPARE_DELAY-1] && !test_mode
+    end else if (bist_check[COMPARE_DELAY-1] && !compare_off
                  && read_data != {32{bist_expected[COMPARE_DELAY-1]}}) begin
       bist_fail <= 1'b1;
     end
