@@ -82,6 +82,7 @@ proc tree_taps {source} {
 # measures the registers behind the sinks, which follow them by the given delay.
 proc hang_on_tap {sinks target taps {landing_script ""} {behind 0.0}} {
   global clock_tap_buffer clock_cluster_size dbu clock_tap_tolerance clock_tap_slowdown clock_tap_tries
+  global clock_tap_reach
   set sink [lindex $sinks 0]
   set sink_x [[$sink getBBox] xCenter]
   set sink_y [[$sink getBBox] yCenter]
@@ -105,6 +106,9 @@ proc hang_on_tap {sinks target taps {landing_script ""} {behind 0.0}} {
     set distance [expr {(abs($x - $sink_x) + abs($y - $sink_y)) / double($dbu)}]
     set estimate [expr {[pin_arrival $tap] + 0.1 + $distance * 0.0004}]
     foreach step [list [expr {min(20.0, $distance / 2.0) / max($distance, 1.0)}] 0.5] {
+      if {$distance * max($step, 1.0 - $step) > $clock_tap_reach} {
+        continue
+      }
       set location [list [expr {($x + ($sink_x - $x) * $step) / $dbu}] [expr {($y + ($sink_y - $y) * $step) / $dbu}]]
       lappend ranked [list [expr {abs($estimate + $behind - $target)}] $tap $location]
     }

@@ -107,6 +107,11 @@ set clock_tap_limit 0.1
 set clock_tap_masters {sg13g2_buf_8 sg13g2_buf_16}
 set clock_tap_slowdown 0.02
 set clock_tap_tries 16
+# No place for the new buffer is tried that leaves either of its wires longer than the reach.
+# The placement estimate makes a long clock wire slower than its route: a 2.9 mm wire from the root
+# to the link multiplexer's test input measured 0.27 ns early on the routes after 0.03 ns late at
+# the clock stage.
+set clock_tap_reach 1300
 
 # timing repair
 # Setup keeps 0.3 ns in hand for the routes. Hold keeps the 0.1 ns that the SRAM inputs need.
