@@ -643,8 +643,10 @@ while ``scan_en`` is 1. From release 1.4 each wrapper also bypasses its macro wh
 ``test_mode`` is 1: the core reads the wrapper's write data with the address and the write
 enable folded in by XOR (address bit k into data bit k, the write enable into the bit above
 the address), so the flops behind the memories capture a value that the chains set. Your
-patterns can predict every such flop, and the capture observes the macros' data, address and
-write-enable inputs. The memories are tested by the built-in self-test below.
+patterns can predict every such flop from the write data, address and write enable that they
+load, and the capture observes those inputs of each macro. The byte mask (``A_BM``), the macro
+enable (``A_MEN``) and the read enable (``A_REN``) are not folded in, so no capture observes
+them. The memories are tested by the built-in self-test below.
 
 The spare flops of the layout (section Spare cells) are plain flops outside the chains. The
 scan description lists no spare, and its generator stops if a spare stands on a chain or a
@@ -657,15 +659,17 @@ The ten SRAM macros are tested by the chip's memory BIST, which you start and re
 functional mode (``test_mode`` = 0, ``scan_en`` = 0), as *Abingdon-DEMOD interface*, section
 Memory test, specifies. Pulse ``rst_n`` first if a scan test came before. Keep ``test_mode``
 low from the start write until ``DONE`` is read. Every compare is gated off while
-``test_mode`` is high, so a test that ``test_mode`` overlaps, even in part, gives no result
-that you can use. ``DONE`` still rises, and a faulty memory may read as good. Run such a test
-again with ``test_mode`` low. On the tester:
+``test_mode`` is high and for three edges after it falls, so a test that ``test_mode``
+overlaps, even in part, gives no result that you can use. ``DONE`` still rises, and a faulty
+memory may read as good, but from release 1.5 ``BIST_STATUS.OVERLAP`` (bit 2) is then set.
+Run such a test again with ``test_mode`` low. On the tester:
 
 1. Run ``core_clk`` at 85 MHz, or slower for a test that does not screen the access time.
    ``link_clk`` may stay idle.
 2. Write ``BIST_MASK`` = 0xFF, then ``BIST_CTRL`` = 0x83 (mask bits 8 and 9 and ``START``).
 3. Wait at least 53,264 ``core_clk`` cycles (627 us at 85 MHz), then read ``BIST_STATUS``
-   until it reads 0x01.
+   until it reads 0x01. A value of 0x05 means that ``test_mode`` overlapped the test, and the
+   result must be discarded.
 4. Read ``BIST_FAIL_LO`` and ``BIST_FAIL_HI``. Both read 0x00 on a good part. A 1 names the
    memory that failed: bits 0 to 4 of ``BIST_FAIL_LO`` the deinterleaver banks, bits 5 to 7
    the symbol-buffer banks, bits 0 and 1 of ``BIST_FAIL_HI`` the pilot histories.
@@ -910,13 +914,19 @@ REVISION straps
 From release 1.4 the eight bits of ``REVISION`` come from straps in the register file
 (``u_core.u_reg_file.u_revision``). Bit i has a tie-high cell ``u_tie_high_i``, a tie-low cell
 ``u_tie_low_i`` and a buffer ``u_bit_i``, whose input is wired to one of the two tie outputs and
-whose output is the bit. Release 1.4 straps the value 0x02. Synthesis keeps all 24 cells,
-the unused tie cell of each bit among them.
+whose output is the bit. Release 1.4 straps the value 0x02 and release 1.5 the value 0x03.
+Synthesis keeps all 24 cells, the unused tie cell of each bit among them.
 
 To change a bit in a metal ECO, move the buffer's input from its tie cell to the other tie
-cell of the same bit. Only Metal1 must change, with Via1 and Metal2 at most where the route
-between the two cells needs them. No cell is added, moved or removed, so the base layers stay
-as they are. In a layout script (section Making a change) the move of bit 0 is an
+cell of the same bit. No cell is added, moved or removed, so the base layers stay as they are.
+The layers that the move needs depend on the cluster's placement. On route-7, the layout of
+release 1.4, each bit that reads its tie-low cell was mirrored so that the buffer's input
+faces that cell, which leaves the unused tie-high cell beside the buffer's output. A flip of
+such a bit must cross the output on Metal3 and Via2 as well as Metal1, Via1 and Metal2, as the
+strap from the far side did in layout run route-7-p3 (*Layout route-7 of release 1.4*). No flip
+has been tried on route-7.
+
+In a layout script for route-7 (section Making a change) the move of bit 0 is an
 ``eco_expect`` of pin ``A`` of ``u_bit_0`` on the net of ``u_tie_low_0``, followed by an
 ``eco_connect`` of that pin to the net of ``u_tie_high_0``. Then run the ECO's sign-off as for
 any other change.

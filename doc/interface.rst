@@ -386,7 +386,7 @@ the value after ``rst_n``.
      - ``BIST_STATUS``
      - RO
      - 0x00
-     - [0] ``DONE``, [1] ``BUSY``
+     - [0] ``DONE``, [1] ``BUSY``, [2] ``OVERLAP`` (release 1.5 and later)
    * - 0x10
      - ``BIST_FAIL_LO``
      - RO
@@ -400,13 +400,14 @@ the value after ``rst_n``.
    * - 0x12
      - ``REVISION``
      - RO
-     - 0x02
+     - 0x03
      - [7:0] revision of the part (table below)
 
-Release 1.3 adds ``STATUS[5]``, ``IRQ_ENABLE[5]`` and ``REVISION``, and release 1.4 keeps
+Release 1.3 adds ``STATUS[5]``, ``IRQ_ENABLE[5]`` and ``REVISION``, and later releases keep
 them. On a release 1.2 part these bits are unlisted, so they read 0 and ignore writes, and
-address 0x12 reads 0x00. Read ``REVISION`` to tell the releases apart. On a release 1.2 part
-you must poll ``BIST_STATUS.DONE``.
+address 0x12 reads 0x00. Release 1.5 adds ``BIST_STATUS[2]``, which reads 0 on earlier parts.
+Read ``REVISION`` to tell the releases apart. On a release 1.2 part you must poll
+``BIST_STATUS.DONE``.
 
 .. list-table::
    :header-rows: 1
@@ -420,6 +421,8 @@ you must poll ``BIST_STATUS.DONE``.
      - release 1.3
    * - 0x02
      - release 1.4
+   * - 0x03
+     - release 1.5
 
 ``LOCK``, ``SLOT``, ``SYMBOL`` and ``MOD_CURRENT`` read 0 after ``rst_n`` and after a
 datapath reset until the next header is taken (for ``MOD_CURRENT``, the next symbol-0
@@ -514,17 +517,31 @@ To run a test:
 3. Read ``BIST_STATUS`` until ``DONE`` is 1. On release 1.3 and later you can instead wait
    for ``STATUS.BIST_DONE``, or for ``irq`` with ``IRQ_ENABLE[5]`` set, and then write 1 to
    ``STATUS[5]``.
-4. Read ``BIST_FAIL_LO`` and ``BIST_FAIL_HI``. A fail flag of 1 means that a read of that
+4. Read ``BIST_STATUS.OVERLAP`` (release 1.5 and later). If it is 1, ``test_mode`` was high
+   during the test and the result is not valid.
+5. Read ``BIST_FAIL_LO`` and ``BIST_FAIL_HI``. A fail flag of 1 means that a read of that
    memory returned a value other than the one written.
 
 Read ``DONE`` before the fail flags. The flags are set during the test, so a flag read
 before ``DONE`` may still change from 0 to 1.
 
-Keep ``test_mode`` at 0 for the whole test. Every compare of the memory test is gated off
-while ``test_mode`` is 1, and a fail flag then keeps its value. A read made while
-``test_mode`` is 1 therefore never sets a fail flag, so a test that ``test_mode`` overlaps,
-wholly or in part, gives no valid result, even though ``DONE`` rises on W + L as usual. Run
-it again with ``test_mode`` at 0.
+Keep ``test_mode`` at 0 for the whole test. Each wrapper compares a word one or two edges
+after its read, and in test mode the banks' read data is replaced by the bypass (section
+Scan). Every stage of each compare is therefore gated off while ``test_mode`` is 1 and on at
+least the first three rising ``core_clk`` edges after it falls, through a synchronized copy of the pin,
+and a fail flag keeps its value meanwhile. A read made while ``test_mode`` is 1 never sets a
+fail flag, also when ``test_mode`` falls before its compare, so a test that ``test_mode``
+overlaps, wholly or in part, gives no valid result, even though ``DONE`` rises on W + L as
+usual. ``OVERLAP`` tells such a test from a pass. Run it again with ``test_mode`` at 0.
+
+``OVERLAP`` is cleared on edge W, with ``DONE``, and by ``rst_n``. It is 1 after edge W + L if
+``test_mode`` was 1 on any rising ``core_clk`` edge from W - 1 to W + L - 2, and 0 if
+``test_mode`` was 0 from W - 2 to W + L - 1. ``test_mode`` is asynchronous to ``core_clk`` and
+passes through a two-flop synchronizer, so a change within one cycle of either end of that
+interval may count or not. The bit rises two edges after the first edge that sees
+``test_mode`` high, never falls during the test and holds until the next start or ``rst_n``.
+A test that ``test_mode`` does not overlap leaves it 0, and a start ignored while ``BUSY`` is 1
+does not change it.
 
 The start takes effect on the ``core_clk`` edge W on which a ``CTRL`` write would change
 (section Resets). On edge W ``BUSY`` rises, ``DONE`` and every fail flag are cleared, and the
@@ -540,8 +557,9 @@ a test short. A write whose edge W' (counted as for a ``CTRL`` write) comes befo
 ignored, and one on W + L or later is taken. A write of ``BIST_CTRL`` with ``START`` = 0 only
 sets the two mask bits.
 
-While ``BUSY`` is 1 the core datapath is held in reset exactly as by
-``CTRL.DATAPATH_RESET``. Link words are dropped, ``llr_valid`` is 0 and the block being sent
+While ``BUSY`` is 1 and ``test_mode`` is 0 the core datapath is held in reset exactly as by
+``CTRL.DATAPATH_RESET``. Test mode masks this hold as it masks the ``CTRL`` bits, so that every
+reset follows ``rst_n`` while the chains shift. Link words are dropped, ``llr_valid`` is 0 and the block being sent
 is lost, lock falls and sets ``LOCK_LOST`` if it was high, and after the test reception
 starts at the next symbol-0 header. The datapath reset ends at W + L + 2, or later if
 ``CTRL.DATAPATH_RESET`` is still 1. SPI works normally during the test and every other
@@ -563,8 +581,9 @@ result reaches the LLR port.
        the reset, and the tested memories hold undefined data. Start the test again.
    * - ``test_mode`` rises
      - The test goes on with ``core_clk`` and ends on W + L, but it compares nothing while
-       ``test_mode`` is 1, so it gives no result. Test mode masks the datapath's hold as it
-       masks the ``CTRL`` bits, but the memories stay with the test until ``BUSY`` falls. SPI
+       ``test_mode`` is 1 and for three edges after it falls, so it gives no result and
+       ``OVERLAP`` is set. Test mode masks the datapath's hold as it masks the ``CTRL``
+       bits, but the memories stay with the test until ``BUSY`` falls. SPI
        cannot reach the registers in test mode, so read the result after ``test_mode``
        falls, with ``spi_cs_n`` held high for at least 100 ns after the fall so that the SPI
        port starts its next frame afresh. ``scan_en`` = 1 stops every memory access and makes the result meaningless.
@@ -780,7 +799,11 @@ The SRAM macros are not on the chains. With ``test_mode`` = 1 each memory wrappe
 macro and passes to the core, in place of the macro's read data, its own write data with the
 address and the write enable folded in by XOR: address bit k into data bit k, and the write
 enable into the data bit just above the address. The flops that the memories feed therefore
-capture a known value, which the scan patterns can predict. With ``test_mode`` = 0 the
+capture a known value, which the scan patterns can predict from the write data, address and
+write enable that the chains set. The bypass has no register of its own, so a flop behind a
+memory takes the fold of the values at that memory's write pins on its own capture edge. The
+byte mask, the macro enable and the read enable are not folded in, so a capture observes none
+of them. With ``test_mode`` = 0 the
 wrappers pass the read data as before, so normal operation, the 7-cycle latency of the
 deinterleaver banks and a memory test run with ``test_mode`` at 0 are unchanged. The chain
 lengths are given in *Abingdon-DEMOD integration notes*, section Scan.
@@ -791,4 +814,6 @@ reception in test mode gives no meaningful soft bits and lock need not rise. The
 the SPI port and the sequencing of the memory test work as in normal operation.
 
 A scan test leaves every register, the memory test included, in an arbitrary state, so pulse
-``rst_n`` after it before the chip is used again.
+``rst_n`` after it before the chip is used again. This holds for ``OVERLAP`` and its
+synchronizer too, so a scan shift during a memory test can leave ``OVERLAP`` at 0 with
+``DONE`` at 1.

@@ -631,11 +631,22 @@ so the flags read 0 from edge W on.
 
 Every wrapper takes its register row, the in-range decode and its comparator from one module,
 ``sram_test_port``, whose parameters are the address width and the compare delay (1 for the
-symbol-buffer and pilot-history wrappers, 2 for the banks). The compare is gated off while
-``test_mode`` is 1, and the fail flag then keeps its value. In test mode a bank's capture row
+symbol-buffer and pilot-history wrappers, 2 for the banks). In test mode a bank's capture row
 holds the memory bypass (section Clocks, resets and modes), and scan may leave any value in
-the comparator's registers, so a compare there would mean nothing. A test that ``test_mode``
-overlaps therefore has no valid result and must be run again with ``test_mode`` at 0.
+the comparator's registers, so a compare there would mean nothing. Every stage of the compare
+(the registered compare strobe, each delay stage and the final compare) is therefore cleared
+while ``test_mode`` or a synchronized copy of it is 1, and the fail flag keeps its value. The
+copy comes from a two-flop synchronizer on ``core_clk`` in ``mem_bist`` and one more register
+on the bus, so it stays high for three edges after the pin falls. A capture row loaded through
+the bypass on the last edge before the fall is compared on the next edge, when the pin alone
+would already allow it, and the copy holds the compare off there. Release 1.4 gated only the
+final compare, by the pin, so a good bank could fail in that case.
+
+A test that ``test_mode`` overlaps has no valid result and must be run again with
+``test_mode`` at 0. ``mem_bist`` records it in ``OVERLAP`` (``BIST_STATUS[2]``), which is
+cleared on the start edge and set on any edge while ``BUSY`` is 1 at which the synchronized
+copy is 1, so it covers the compare of every read of the test. The exact edges are given in
+*Abingdon-DEMOD interface*, section Memory test.
 
 **Hold and enable.** The controller raises the hold first, and in each wrapper the hold gates
 ``A_MEN`` to 0. The BIST enable rises two cycles later and the first operation follows two
@@ -744,7 +755,10 @@ The setup uncertainty is 0.35 ns and the hold uncertainty 50 ps on every clock. 
 crossings are the link FIFO (Gray pointers through ``sync_2ff``), SPI register writes (a
 toggle synchronized into ``core_clk`` that qualifies the held address and data), SPI reads
 (a turnaround byte between address and data, so the read value is held stable before the
-SPI side samples it) and ``rst_n``.
+SPI side samples it), ``rst_n``, and the ``test_mode`` pin into the memory test (a
+``sync_2ff`` in ``mem_bist``, whose output gates the compares and sets ``OVERLAP``). Each mode
+holds ``test_mode`` constant, so timing sees no path through that synchronizer. It serves
+only a change of the pin during a memory test, which the interface allows and flags.
 
 Each clock domain has its own reset, so that you can reset one alone.
 
