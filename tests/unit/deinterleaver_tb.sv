@@ -31,7 +31,8 @@ module deinterleaver_tb;
     end
   endtask
 
-  // drive a crossbar of its own for the bank latency
+  // drive a crossbar of its own for the bank latency and the bypass
+  logic        test_mode = 1'b0;
   logic        crossbar_write_valid = 1'b0;
   logic [2:0]  crossbar_write_bank = '0;
   logic [10:0] crossbar_write_index = '0;
@@ -52,7 +53,7 @@ module deinterleaver_tb;
     .rst_n(rst_n),
     .core_rst_n(rst_n),
     .scan_en(1'b0),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .write_valid(crossbar_write_valid),
     .write_bank(crossbar_write_bank),
     .write_index(crossbar_write_index),
@@ -150,6 +151,86 @@ module deinterleaver_tb;
         fail($sformatf("bank %0d latency %0d differs from bank 0", bank, latency[bank]));
       end
     end
+  endtask
+
+  // write bank 0 and read it back through its bypass in test mode
+  // In test mode a bank passes din ^ {wen, addr} from its pins, and the capture row takes them
+  // on the edge after the read has reached them. The crossbar drives every bank's din from the
+  // write data beside the request, so the testbench holds the index and the written lane
+  // there. Each lane and index is also used inverted, so every bit of the word that passes
+  // the bypass is seen at 0 and at 1.
+  localparam logic [15:0] BYPASS_LANE = 16'h3C5A;
+  localparam logic [10:0] BYPASS_INDEX = 11'h5A6;
+  localparam logic [2:0]  BYPASS_TAG = 3'd5;
+
+  task automatic check_bank_bypass();
+    logic [15:0] lane_value;
+    logic [10:0] index;
+    logic [63:0] expected;
+    bit          seen;
+    $display("deinterleaver_tb: bank 0 bypass in test mode");
+    @(negedge clk);
+    test_mode = 1'b1;
+    for (int trial = 0; trial < 4; trial++) begin
+      lane_value = trial[0] ? ~BYPASS_LANE : BYPASS_LANE;
+      index = trial[1] ? ~BYPASS_INDEX : BYPASS_INDEX;
+
+      // write the lane and check the bank's output while its pins hold the write
+      @(negedge clk);
+      crossbar_write_valid = 1'b1;
+      crossbar_write_bank = 3'd0;
+      crossbar_write_index = index;
+      crossbar_write_data = lane_value;
+      crossbar_write_lane = 2'(trial);
+      @(negedge clk);
+      crossbar_write_valid = 1'b0;
+      seen = 1'b0;
+      for (int wait_cycles = 0; wait_cycles < 10 && !seen; wait_cycles++) begin
+        @(negedge clk);
+        if (u_crossbar.bank_wen[0] === 1'b1) begin
+          seen = 1'b1;
+          expected = {4{lane_value}} ^ 64'({1'b1, index});
+          if (u_crossbar.bank_dout[0] !== expected) begin
+            fail($sformatf("bank 0 bypass gives %h during the write of %h to index %h, expected %h",
+                           u_crossbar.bank_dout[0], lane_value, index, expected));
+          end
+        end
+      end
+      if (!seen) begin
+        fail("the write never reached bank 0");
+      end
+
+      // read the index with the lane held and check the return
+      @(negedge clk);
+      crossbar_read_valid = 1'b1;
+      crossbar_read_bank = 3'd0;
+      crossbar_read_index = index;
+      crossbar_read_tag = BYPASS_TAG;
+      @(negedge clk);
+      crossbar_read_valid = 1'b0;
+      seen = 1'b0;
+      for (int wait_cycles = 0; wait_cycles < 20 && !seen; wait_cycles++) begin
+        @(negedge clk);
+        if (crossbar_return_valid && crossbar_return_tag == BYPASS_TAG) begin
+          seen = 1'b1;
+          expected = {4{lane_value}} ^ 64'({1'b0, index});
+          if (crossbar_return_data !== expected) begin
+            fail($sformatf("bank 0 read of index %h through the bypass returns %h, expected %h",
+                           index, crossbar_return_data, expected));
+          end else begin
+            $display("deinterleaver_tb: bank 0 index %h returns %h through the bypass", index, crossbar_return_data);
+          end
+        end
+      end
+      if (!seen) begin
+        fail($sformatf("bank 0 read of index %h never returned in test mode", index));
+      end
+    end
+    test_mode = 1'b0;
+    crossbar_write_data = '0;
+    crossbar_read_index = '0;
+    crossbar_read_tag = '0;
+    repeat (4) @(negedge clk);
   endtask
 
   // drive the deinterleaver
@@ -374,6 +455,7 @@ module deinterleaver_tb;
     repeat (5) @(negedge clk);
 
     measure_latency();
+    check_bank_bypass();
 
     // send a 16QAM slot of three whole blocks and a fourth cut in its body
     // Block 0 finds every tile free after the reset. Block 1 and the cut block 3 outrun the read

@@ -23,7 +23,7 @@ module spi_tb;
   // reset values and writable bits, by address
   localparam logic [7:0] RESET_VALUE [REGISTER_COUNT] = '{
     8'hC5, 8'h00, 8'h02, 8'h02, 8'h18, 8'h01, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00,
-    8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h02
+    8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h03
   };
   localparam logic [7:0] WRITE_MASK [REGISTER_COUNT] = '{
     8'h00, 8'h03, 8'h03, 8'h03, 8'h1F, 8'hFF, 8'h0F, 8'h3F, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00,
@@ -124,6 +124,7 @@ module spi_tb;
     .bist_mask(),
     .bist_busy(1'b0),
     .bist_done(bist_done),
+    .bist_overlap(1'b0),
     .bist_fail('0)
   );
 
