@@ -415,12 +415,28 @@ scan-shift: scan-description
 	SIM='$(SIM)' SCAN_DESCRIPTION=$(VIEWS)/$(DESIGN)_scan.txt tests/scan/run.sh
 
 # broken copies of the netlist or the description, each of which the shift check must fail
-.PHONY: fault-scan
-fault-scan: scan-description
-	@for mode in misorder swap cut open; do \
-	  SIM='$(SIM)' SCAN_DESCRIPTION=$(VIEWS)/$(DESIGN)_scan.txt tests/scan/run.sh $$mode > $(VIEWS)/fault_$$mode.log 2>&1; \
-	  status=$$?; tail -1 $(VIEWS)/fault_$$mode.log; [ $$status -eq 0 ] || exit 1; \
+# The fold copy is a layout of its own, so it brings its own description.
+.PHONY: fault-scan scan-fold
+fault-scan: scan-description scan-fold
+	@build=$${SCAN_BUILD:-build/scan}; mkdir -p $$build; \
+	for mode in misorder swap cut open fold; do \
+	  description=$(VIEWS)/$(DESIGN)_scan.txt; \
+	  [ $$mode = fold ] && description=$$build/fold/$(DESIGN)_scan.txt; \
+	  SIM='$(SIM)' SCAN_DESCRIPTION=$$description tests/scan/run.sh $$mode > $$build/fault_$$mode.log 2>&1; \
+	  status=$$?; tail -1 $$build/fault_$$mode.log; [ $$status -eq 0 ] || exit 1; \
 	done
+
+# placed netlist and scan description of the sources with one bank's fold swapped
+# Synthesis reads a patched copy of rtl/ through RTL, and the stages up to the export of the
+# stitched netlist run in the scan build's own flow folder.
+scan-fold:
+	@build=$${SCAN_BUILD:-build/scan}; \
+	rm -rf $$build/fold/source; mkdir -p $$build/fold/source; \
+	cp -r rtl $$build/fold/source; \
+	patch -d $$build/fold/source -p1 --batch --quiet < tests/faults/scan_fold_swap.patch || exit 1; \
+	echo "scan: applied tests/faults/scan_fold_swap.patch to $$build/fold/source"; \
+	$(MAKE) --no-print-directory BUILD=$$build/flow RTL="$(addprefix $${build}/fold/source/,$(RTL))" export || exit 1; \
+	python3 flow/scan_description.py $$build/flow/export/$(DESIGN).v $(VIEW_SCAN_CONFIG) $$build/fold/$(DESIGN)_scan.txt
 
 # equivalence of the synthesized and placed netlists with the RTL, and of a placed copy with one
 # gate changed, which must not pass

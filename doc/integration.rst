@@ -768,18 +768,32 @@ shifts each chain three chain lengths and 16 cycles more, and checks the followi
   predicts. These bits come from a 16-bit LFSR, so each position sees a pattern of its own, and
   any two flops out of order are found.
 * The other outputs are known once every flop holds a shifted bit.
-* After the capture, no flop unloads an unknown unless it is marked ``sram``. On release 1.4
+* No flop unloads an unknown after a capture unless it is marked ``sram``. From release 1.4
   none is marked, so any unknown bit fails the check.
+* From release 1.5 the check loads 12 patterns and captures each. Every flop that a memory
+  bypass feeds is predicted from the write data, address and write enable that the pattern
+  loads into the registers ahead of that memory's write pins, through a model of the logic
+  between them (``tests/scan/bypass.py``), and never from the macro's own pins in the netlist.
+  The 640 predicted flops are the crossbar's capture rows (64 for each bank, 768 bits over the
+  captures), the output FIFO rows behind the symbol buffer (4 captures a bank) and the pilot
+  estimator's history word (64 for each history, 768 bits). Each predicted bit and each fold
+  bit is 0 in some capture and 1 in another, and every two fold bits of a memory differ in
+  some capture, so any swap of two fold bits is caught. A flop behind a memory that has no
+  prediction, or a predicted flop with no memory in its input logic, fails the check.
 
-``tests/scan/run.sh`` with ``swap``, ``cut``, ``open`` or ``misorder`` runs a broken copy, and
-passes only if the simulation fails. The first three break the netlist, and ``misorder`` swaps
-flops 800 and 801 of chain 0 in a copy of the description. ``make fault-scan`` runs all four on
-the description that ``make scan-description`` writes, and fails if any copy is not caught.
+``tests/scan/run.sh`` with ``swap``, ``cut``, ``open``, ``misorder`` or ``fold`` runs a broken
+copy, and passes only if the simulation fails. The first three break the netlist, ``misorder``
+swaps flops 800 and 801 of chain 0 in a copy of the description, and ``fold`` reads a layout of
+its own, placed from a copy of the sources in which address bits 0 and 1 trade places in the
+fold of bank 2 alone (``make scan-fold``, about a minute). ``make fault-scan`` runs all five
+and fails if any copy is not caught. Its logs are in the scan build folder (``build/scan``).
 
-The table gives the runs on two layouts of route-7 from the same flow. Run scan14-1 read the
-layout of run density-1, built from release 1.3's RTL, which has no memory bypass, and run
+The table gives the runs of release 1.5's check (run scan15, on the layout of run route15-2
+from the release 1.5 sources) and the earlier runs on two layouts of route-7. Run scan14-1 read
+the layout of run density-1, built from release 1.3's RTL, which has no memory bypass, and run
 scan14-3 read that of run density-3, built from release 1.4's RTL. Both descriptions mark no
-flop ``sram``.
+flop ``sram``. The check of release 1.4 did not predict the bypass: run scan15 shows it passing
+the ``fold`` copy.
 
 ========  =========  ======  ====================================================================
 Mode      Run        Time    Result
@@ -793,7 +807,21 @@ misorder  scan14-3   6 s     caught, since flops 800 and 801 of chain 0 differ f
 swap      scan14-3   6 s     caught, since chains 0 and 1 mismatch from the first unloaded bit
 cut       scan14-3   7 s     caught, since chain 2 shows a wrong bit after 1,726 shifts
 open      scan14-3   7 s     caught, since flop 400 of chain 3 captures an unknown
+fold      scan15     14 s    not caught by the check of release 1.4
+routed    scan15     20 s    PASS, 12 captures, 7,680 predicted bits and 1,536 bits of the load
+                             compared, 0 differ, 0 unknown
+misorder  scan15     19 s    caught, flops 800 and 801 of chain 0 out of place
+swap      scan15     25 s    caught, chains 0 and 1 mismatch from the first unloaded bit
+cut       scan15     38 s    caught, chain 2 shows a wrong bit after 1,728 shifts
+open      scan15     28 s    caught, flop 400 of chain 3 captures an unknown in every capture
+fold      scan15     39 s    caught, 14 of the 768 compared bits of ``u_dint_bank2`` differ and
+                             no bit of another memory
 ========  =========  ======  ====================================================================
+
+The five flops of the symbol-buffer and pilot-history test ports that compare ``A_DOUT`` are
+checked for unknowns only, since their compare is off in test mode. The model in
+``tests/scan/bypass.py`` is written by hand: a renamed register or a new path from a memory
+stops the check, and changed logic shows as a mismatch, so the model must follow the RTL.
 
 The check of the release 1.3 ECO part (``make eco-scan-shift``, with its ``sram`` marks) did not
 run on these layouts.

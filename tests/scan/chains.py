@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
-"""Scan chains of the scan description, and broken copies for the shift check."""
+"""Scan chains of the scan description, capture patterns and broken copies for the shift check."""
 
 import re
 import sys
+
+import bypass
 
 CHAINS = 4
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
@@ -194,9 +196,54 @@ def rewire(text, cells, chains, command, position):
     return text, note
 
 
+def write_patterns(chains, cells, path):
+    # loads and predicted captures of the memory bypass
+    try:
+        loads, expected, folds, (counts, problems) = bypass.build(chains)
+    except bypass.PatternError as error:
+        fail(str(error))
+    if problems:
+        fail("; ".join(problems))
+
+    # hold the prediction against the flops that the netlist shows behind a macro output
+    # The memory test ports of the symbol buffer and pilot history compare A_DOUT itself, and
+    # test mode gates that compare off, so those flops are not bypass outputs.
+    drivers = index_nets(cells)
+    reaches = sram_fed(cells, drivers)
+    names = {(k, position): name for k, flops in enumerate(chains) for position, (name, _) in enumerate(flops)}
+    behind = {place for place, name in names.items() if any(reaches(net) for net in cells[name][1].get("D", []))}
+    predicted = {place for found in expected for place, _, _, bit in found if bit is not None}
+    test_ports = {place for place in behind - predicted if ".u_test_port." in names[place]}
+    missing = sorted(behind - predicted - test_ports)
+    if missing:
+        fail(f"{len(missing)} flops behind a macro output have no prediction, such as {names[missing[0]]}")
+    stray = sorted(predicted - behind)
+    if stray:
+        fail(f"{len(stray)} predicted flops have no macro output in their input logic, such as {names[stray[0]]}")
+
+    with open(path, "w") as handle:
+        handle.write(f"captures {len(loads)}\n")
+        for number, memory in enumerate(bypass.MEMORIES):
+            handle.write(f"memory {number} {memory}\n")
+        for capture, bits in enumerate(loads):
+            for k, values in enumerate(bits):
+                handle.write(f"load {capture} {k} {''.join(map(str, values))}\n")
+        for capture, found in enumerate(expected):
+            for (k, position), value, memory, bit in found:
+                handle.write(f"expect {capture} {k} {position} {value} {bypass.MEMORIES.index(memory)} "
+                             f"{-1 if bit is None else bit}\n")
+    print(f"chains: {len(loads)} capture loads, {len(predicted)} flops predicted from the memory bypass, "
+          f"{len(behind)} behind a macro output in the netlist, {len(test_ports)} of them in memory test ports")
+    for memory in bypass.MEMORIES:
+        captures = sum(memory in capture_folds for capture_folds in folds)
+        print(f"chains: {memory} feeds {counts[memory]} predicted flops in {captures} captures")
+    print("chains: every predicted flop, bypass bit and fold bit takes both values over the captures, "
+          "and every two fold bits of a memory differ in one")
+
+
 def main():
-    usage = ("usage: chains.py flops DESCRIPTION NETLIST ORDER MODULE, chains.py misorder DESCRIPTION OUT POSITION, "
-             "or chains.py swap|cut|open DESCRIPTION NETLIST OUT POSITION")
+    usage = ("usage: chains.py flops DESCRIPTION NETLIST ORDER MODULE, chains.py patterns DESCRIPTION NETLIST OUT, "
+             "chains.py misorder DESCRIPTION OUT POSITION, or chains.py swap|cut|open DESCRIPTION NETLIST OUT POSITION")
     if len(sys.argv) < 5:
         fail(usage)
     command = sys.argv[1]
@@ -204,6 +251,10 @@ def main():
         chains = read_description(sys.argv[2])
         _, cells = read_cells(sys.argv[3])
         write_flops(chains, cells, sys.argv[4], sys.argv[5])
+    elif command == "patterns" and len(sys.argv) == 5:
+        chains = read_description(sys.argv[2])
+        _, cells = read_cells(sys.argv[3])
+        write_patterns(chains, cells, sys.argv[4])
     elif command == "misorder" and len(sys.argv) == 5:
         misorder(sys.argv[2], sys.argv[3], int(sys.argv[4]))
     elif command in ("swap", "cut", "open") and len(sys.argv) == 6:

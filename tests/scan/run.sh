@@ -15,9 +15,9 @@ elapsed() {
 }
 
 case $mode in
-  routed | swap | cut | open | misorder) ;;
+  routed | swap | cut | open | misorder | fold) ;;
   *)
-    echo "scan: FAIL unknown mode $mode (routed, or swap, cut, open or misorder for a broken copy)"
+    echo "scan: FAIL unknown mode $mode (routed, or swap, cut, open, misorder or fold for a broken copy)"
     exit 1
     ;;
 esac
@@ -72,7 +72,16 @@ echo "scan: chains of $(echo $lengths), shift at $shift_period ns with test_mode
 
 # write the flop order and the module that shows each flop's output
 python3 tests/scan/chains.py flops "$description" "$netlist" "$build/order.txt" "$build/scan_flops.sv" \
-  | tee "$build/flops.log"
+  > "$build/flops.log" || { cat "$build/flops.log"; exit 1; }
+cat "$build/flops.log"
+
+# write the capture loads and the flops that the memory bypass feeds, with their predicted values
+# The prediction reads the registers in front of each wrapper, never the macro pins, and is made
+# before any copy of the netlist is broken.
+patterns=$build/$mode.patterns.txt
+python3 tests/scan/chains.py patterns "$description" "$netlist" "$patterns" \
+  > "$build/patterns.log" || { cat "$build/patterns.log"; exit 1; }
+cat "$build/patterns.log"
 
 # break a copy of the netlist
 # Flops 800 of chains 0 and 1 swap their scan inputs, so both chains keep their length. The cut
@@ -120,7 +129,7 @@ tools/simulate.sh netlist "$list" scan_tb "$build/$mode.log" \
   "+shift_period=$shift_period" "+capture_period=$capture_period" \
   "+shift_test_mode=$shift_test_mode" "+shift_scan_en=$shift_scan_en" "+shift_rst_n=$shift_rst_n" \
   "+capture_test_mode=$capture_test_mode" "+capture_scan_en=$capture_scan_en" \
-  "+unknown=$build/$mode.unknown.txt" || status=$?
+  "+patterns=$patterns" "+unknown=$build/$mode.unknown.txt" || status=$?
 grep -E '^(\[[0-9. ]+us\] )?scan:' "$build/$mode.log" || true
 echo "scan: $(elapsed) s, log in $build/$mode.log"
 
@@ -131,6 +140,13 @@ if [ "$mode" = routed ]; then
     exit 0
   fi
   echo "scan: FAIL (exit status $status)"
+  exit 1
+fi
+
+# The fold copy is a layout of the sources with tests/faults/scan_fold_swap.patch, which comes
+# with its own description, and it must fail on the one bank whose fold the patch swaps.
+if [ "$mode" = fold ] && ! grep -Eq '^scan: u_dint_bank2 bypass .* [1-9][0-9]* differ$' "$build/$mode.log"; then
+  echo "scan: FAIL, the fold copy shows no difference at u_dint_bank2 (exit status $status)"
   exit 1
 fi
 if [ $status -ne 0 ] && grep -q '^scan: FAIL' "$build/$mode.log"; then

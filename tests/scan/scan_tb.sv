@@ -184,6 +184,140 @@ module scan_tb;
     end
   endtask
 
+  // capture patterns and the values that the memory bypass predicts
+  // Each capture has a load for every chain, by position, and a list of predicted flops with the
+  // memory and bypass bit behind each, or bit -1 for a flop that holds or moves a loaded value.
+  int captures = 0;
+  string load_bits [int];
+  logic expected [int];
+  int expected_memory [int];
+  int expected_bit [int];
+  string memory_name [int];
+  int memory_flops [int];
+  bit memory_seen [int];
+  int memory_checked [int];
+  int memory_differ [int];
+  int kept_checked = 0;
+  int kept_differ = 0;
+  int loaded_wrong [CHAINS];
+  int differ [CHAINS];
+  string patterns_path;
+
+  function automatic int capture_key(input int capture, input int k, input int position);
+    return (capture * CHAINS + k) * 1_000_000 + position;
+  endfunction
+
+  task automatic read_patterns();
+    int fd;
+    int capture;
+    int k;
+    int position;
+    int value;
+    int memory;
+    int bit_index;
+    string word;
+    string text;
+    if (!$value$plusargs("patterns=%s", patterns_path)) begin
+      fail("no capture patterns given");
+      return;
+    end
+    fd = $fopen(patterns_path, "r");
+    if (fd == 0) begin
+      fail($sformatf("cannot read %s", patterns_path));
+      return;
+    end
+    while ($fscanf(fd, "%s", word) == 1) begin
+      if (word == "captures" && $fscanf(fd, "%d", captures) == 1) begin
+      end else if (word == "memory" && $fscanf(fd, "%d %s", memory, text) == 2) begin
+        memory_name[memory] = text;
+        memory_flops[memory] = 0;
+        memory_checked[memory] = 0;
+        memory_differ[memory] = 0;
+      end else if (word == "load" && $fscanf(fd, "%d %d %s", capture, k, text) == 3) begin
+        if (k < 0 || k >= CHAINS || text.len() != length[k])
+          fail($sformatf("load %0d of chain %0d has %0d bits", capture, k, text.len()));
+        load_bits[capture * CHAINS + k] = text;
+      end else if (word == "expect"
+                   && $fscanf(fd, "%d %d %d %d %d %d", capture, k, position, value, memory, bit_index) == 6) begin
+        expected[capture_key(capture, k, position)] = 1'(value);
+        expected_memory[capture_key(capture, k, position)] = memory;
+        expected_bit[capture_key(capture, k, position)] = bit_index;
+        if (bit_index >= 0 && !memory_seen.exists((memory * CHAINS + k) * 1_000_000 + position)) begin
+          memory_seen[(memory * CHAINS + k) * 1_000_000 + position] = 1'b1;
+          memory_flops[memory]++;
+        end
+      end else begin
+        fail($sformatf("cannot read %s at %s", patterns_path, word));
+        break;
+      end
+    end
+    $fclose(fd);
+    if (captures < 1 || load_bits.num() != captures * CHAINS)
+      fail($sformatf("%s holds %0d loads for %0d captures", patterns_path, load_bits.num(), captures));
+    $display("scan: %0d captures with %0d predicted bits from %s", captures, expected.num(), patterns_path);
+  endtask
+
+  function automatic logic load_bit(input int capture, input int k, input int position);
+    return load_bits[capture * CHAINS + k][position] == "1";
+  endfunction
+
+  // every flop against its load, just before the capture
+  task automatic check_load(input int capture);
+    for (int k = 0; k < CHAINS; k++)
+      for (int position = 0; position < length[k]; position++)
+        if (flop_q(k, position) !== load_bit(capture, k, position)) begin
+          loaded_wrong[k]++;
+          if (loaded_wrong[k] <= 3)
+            fail($sformatf("load %0d: chain %0d flop %0d (%s) holds %b, expected %b", capture, k, position,
+                           name_of(k, position), flop_q(k, position), load_bit(capture, k, position)));
+        end
+  endtask
+
+  function automatic string name_of(input int k, input int position);
+    return flop_name.exists(k * 1_000_000 + position) ? flop_name[k * 1_000_000 + position] : "?";
+  endfunction
+
+  // one unloaded bit of a capture against its prediction, or else for an unknown
+  task automatic check_unload(input int capture, input int k, input int position, input logic value);
+    int key;
+    int memory;
+    key = capture_key(capture, k, position);
+    if (value === 1'b1)
+      ones[k]++;
+    if (unknown_file != 0 && $isunknown(value))
+      $fdisplay(unknown_file, "%0d %0d %0d", capture, k, position);
+    if (expected.exists(key)) begin
+      memory = expected_memory[key];
+      if (expected_bit[key] < 0) begin
+        kept_checked++;
+        if (value !== expected[key]) begin
+          kept_differ++;
+          differ[k]++;
+          fail($sformatf("capture %0d: chain %0d flop %0d (%s) captured %b, the load predicts %b", capture, k, position,
+                         name_of(k, position), value, expected[key]));
+        end
+      end else begin
+        memory_checked[memory]++;
+        if (value !== expected[key]) begin
+          memory_differ[memory]++;
+          differ[k]++;
+          fail($sformatf("capture %0d: chain %0d flop %0d (%s) captured %b, bit %0d of the bypass of %s predicts %b",
+                         capture, k, position, name_of(k, position), value, expected_bit[key], memory_name[memory],
+                         expected[key]));
+        end
+      end
+    end else if ($isunknown(value)) begin
+      if (sram_fed.exists(k * 1_000_000 + position)) begin
+        masked[k]++;
+      end else begin
+        unknown[k]++;
+        if (unknown[k] <= 3)
+          fail($sformatf("capture %0d: chain %0d flop %0d (%s) captured %b", capture, k, position, name_of(k, position),
+                         value));
+      end
+    end
+  endtask
+
   initial begin
     for (int k = 0; k < CHAINS; k++) begin
       if (!$value$plusargs($sformatf("length%0d=%%d", k), length[k]) || length[k] <= 0) begin
@@ -199,6 +333,8 @@ module scan_tb;
       unknown[k] = 0;
       masked[k] = 0;
       ones[k] = 0;
+      loaded_wrong[k] = 0;
+      differ[k] = 0;
     end
     if (!$value$plusargs("shift_period=%f", shift_period_ns) || !$value$plusargs("capture_period=%f", capture_period_ns)
         || !$value$plusargs("shift_test_mode=%d", shift_test_mode) || !$value$plusargs("shift_scan_en=%d", shift_scan_en)
@@ -209,6 +345,7 @@ module scan_tb;
       $finish;
     end
     read_order();
+    read_patterns();
     period_ns = shift_period_ns;
     test_mode = 1'(shift_test_mode);
     scan_en = 1'(shift_scan_en);
@@ -255,47 +392,51 @@ module scan_tb;
         fail($sformatf("chain %0d shows its first known bit after %0d shifts, not %0d", k, first_known[k], length[k]));
     end
 
-    // capture once in the capture mode's settings
-    test_mode = 1'(capture_test_mode);
-    scan_en = 1'(capture_scan_en);
-    period_ns = capture_period_ns;
-    cycle(4'b0000);
-    test_mode = 1'(shift_test_mode);
-    scan_en = 1'(shift_scan_en);
-    period_ns = shift_period_ns;
-    $display("[%0.3f us] scan: captured with test_mode %0d, scan_en %0d, core_clk period %0.1f ns",
-             $realtime / 1000.0, capture_test_mode, capture_scan_en, capture_period_ns);
-
-    // shift the captured state out and look for unknown bits
-    // Each unknown bit is listed by chain and position, scan input first, for diagnosis.
+    // load, capture and unload each pattern
+    // The load of each capture shifts out the one before it. A chain shorter than the longest
+    // takes its load after some filler bits, which fall off its end. Each unknown bit is listed
+    // by capture, chain and position, scan input first, for diagnosis.
     if ($value$plusargs("unknown=%s", unknown_path))
       unknown_file = $fopen(unknown_path, "w");
-    for (int t = 0; t < longest; t++) begin
-      out_bits = llr_data[3:0];
-      for (int k = 0; k < CHAINS; k++) begin
-        if (t < length[k]) begin
-          if ($isunknown(out_bits[k])) begin
-            if (unknown_file != 0)
-              $fdisplay(unknown_file, "%0d %0d", k, length[k] - 1 - t);
-            if (sram_fed.exists(k * 1_000_000 + length[k] - 1 - t)) begin
-              masked[k]++;
-            end else begin
-              unknown[k]++;
-              if (unknown[k] <= 3)
-                fail($sformatf("chain %0d flop %0d captured %b", k, length[k] - 1 - t, out_bits[k]));
-            end
-          end else if (out_bits[k]) begin
-            ones[k]++;
-          end
+    for (int capture = 0; capture <= captures; capture++) begin
+      for (int t = 0; t < longest; t++) begin
+        out_bits = llr_data[3:0];
+        for (int k = 0; k < CHAINS; k++) begin
+          if (capture > 0 && t < length[k])
+            check_unload(capture - 1, k, length[k] - 1 - t, out_bits[k]);
+          in_bits[k] = capture < captures && longest - 1 - t < length[k] ? load_bit(capture, k, longest - 1 - t) : 1'b0;
         end
+        cycle(in_bits);
       end
+      if (capture == captures)
+        break;
+      check_load(capture);
+
+      // capture in the capture mode's settings
+      test_mode = 1'(capture_test_mode);
+      scan_en = 1'(capture_scan_en);
+      period_ns = capture_period_ns;
       cycle(4'b0000);
+      test_mode = 1'(shift_test_mode);
+      scan_en = 1'(shift_scan_en);
+      period_ns = shift_period_ns;
     end
     if (unknown_file != 0)
       $fclose(unknown_file);
+    $display("[%0.3f us] scan: %0d captures with test_mode %0d, scan_en %0d, core_clk period %0.1f ns",
+             $realtime / 1000.0, captures, capture_test_mode, capture_scan_en, capture_period_ns);
+
+    // summaries by chain and by memory
     for (int k = 0; k < CHAINS; k++)
-      $display("scan: chain %0d unloaded %0d captured bits, %0d ones, %0d unknown from SRAM outputs, %0d unknown elsewhere",
-               k, length[k], ones[k], masked[k], unknown[k]);
+      $display("scan: chain %0d loaded %0d captures with %0d flops wrong, unloaded %0d captured bits, %0d ones, %0d differ from the prediction, %0d unknown from SRAM outputs, %0d unknown elsewhere",
+               k, captures, loaded_wrong[k], captures * length[k], ones[k], differ[k], masked[k], unknown[k]);
+    foreach (memory_name[memory]) begin
+      $display("scan: %s bypass feeds %0d predicted flops, %0d bits compared, %0d differ",
+               memory_name[memory], memory_flops[memory], memory_checked[memory], memory_differ[memory]);
+      if (memory_checked[memory] == 0)
+        fail($sformatf("no capture compares a bit of the bypass of %s", memory_name[memory]));
+    end
+    $display("scan: %0d bits predicted from the load compared, %0d differ", kept_checked, kept_differ);
 
     // report
     if (failures > 0) begin
