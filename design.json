@@ -45,8 +45,8 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=modes", "+test=sequence", "+test=link_reset", "+test=datapath_reset",
-                 "+test=spi", "+test=test_mode", "+test=pin_reset", "+test=bist",
+    "plusargs": ["+test=workload", "+test=modes", "+test=sequence", "+test=resets", "+test=datapath_reset",
+                 "+test=spi +revision=03", "+test=test_mode", "+test=bist",
                  "+test=bist_stuck +stuck_memory=u_symbol_buf1 +stuck_bit=17 +stuck_value=1",
                  "+test=bist_reset +stuck_memory=u_pilot_hist0 +stuck_bit=40 +stuck_value=1",
                  "+test=bist_stuck +stuck_memory=u_dint_bank3 +stuck_bit=50 +stuck_value=0"]

@@ -19,31 +19,31 @@ extra_rules = false
 [[fault]]
 name = "llr_sync_reset"
 patch = "tests/faults/llr_sync_reset.patch"
-fails = "bench:run/test=pin_reset"
+fails = "bench:run/test=resets"
 
 # link word taken one edge before the first allowed
 [[fault]]
 name = "link_word_early"
 patch = "tests/faults/link_word_early.patch"
-fails = "bench:run/test=spi"
+fails = "bench:run/test=spi,revision=03"
 
 # link reset released one link edge late
 [[fault]]
 name = "link_word_late"
 patch = "tests/faults/link_word_late.patch"
-fails = "bench:run/test=pin_reset"
+fails = "bench:run/test=resets"
 
 # SPI frame logic ignores the armed flag
 [[fault]]
 name = "spi_unarmed"
 patch = "tests/faults/spi_unarmed.patch"
-fails = "bench:run/test=spi"
+fails = "bench:run/test=spi,revision=03"
 
 # link FIFO write side released without its synchronizer
 [[fault]]
 name = "fifo_write_early"
 patch = "tests/faults/fifo_write_early.patch"
-fails = "bench:run/test=spi"
+fails = "bench:run/test=spi,revision=03"
 
 # lock output register without a reset
 [[fault]]
@@ -55,19 +55,19 @@ fails = "bench:run/test=test_mode"
 [[fault]]
 name = "spi_arm_late"
 patch = "tests/faults/spi_arm_late.patch"
-fails = "bench:run/test=spi"
+fails = "bench:run/test=spi,revision=03"
 
 # link FIFO write side released one link edge late
 [[fault]]
 name = "fifo_write_late"
 patch = "tests/faults/fifo_write_late.patch"
-fails = "bench:run/test=spi"
+fails = "bench:run/test=spi,revision=03"
 
 # demapper pacing, a subcarrier dropped at a fixed cycle
 [[fault]]
 name = "demapper_count_every_cycle"
 patch = "tests/faults/demapper_count_every_cycle.patch"
-fails = "bench:run/test=link_reset"
+fails = "bench:run/test=resets"
 
 # deinterleaver bank latency, checked by the crossbar's assertions
 [[fault]]
@@ -79,7 +79,7 @@ fails = "bench"
 [[fault]]
 name = "spi_cs_clears_address"
 patch = "tests/faults/spi_cs_clears_address.patch"
-fails = "bench:run/test=spi"
+fails = "bench:run/test=spi,revision=03"
 
 # link FIFO sides reset one at a time, link receiver running through a datapath reset
 [[fault]]
@@ -97,7 +97,7 @@ fails = "bench:run/test=modes"
 [[fault]]
 name = "cut_block_restart"
 patch = "tests/faults/cut_block_restart.patch"
-fails = "bench:run/test=link_reset"
+fails = "bench:run/test=resets"
 
 # deinterleaver bank read bit stuck, flagged by the memory test
 [[fault]]
@@ -117,6 +117,19 @@ name = "bist_done_tied"
 patch = "tests/faults/bist_done_tied.patch"
 fails = "bench:run/test=bist"
 
+# memory-test compares gated at the compare edge alone, as in release 1.4, with test_mode
+# falling in a read element
+[[fault]]
+name = "bist_gate_compare_edge"
+patch = "tests/faults/bist_gate_compare_edge.patch"
+fails = "bench:run/test=test_mode"
+
+# BIST_STATUS.OVERLAP never set
+[[fault]]
+name = "bist_overlap_tied"
+patch = "tests/faults/bist_overlap_tied.patch"
+fails = "bench:run/test=bist_stuck,stuck_memory=u_dint_bank3,stuck_bit=50,stuck_value=0"
+
 # The entries below are caught by the project's own tests, outside the testbench.
 
 # demapper pacing over the regression's link pauses
@@ -132,6 +145,34 @@ name = "dint_freed_interlock"
 patch = "tests/faults/dint_freed_interlock.patch"
 command = "make unit-deinterleaver"
 says = "never waited for the read of block 0 to free its tiles"
+
+# memory-test compares gated at the compare edge alone, as in release 1.4, seen by the unit test
+[[fault]]
+name = "bist_gate_compare_edge_unit"
+patch = "tests/faults/bist_gate_compare_edge.patch"
+command = "make unit-bist"
+says = "fail flags 0x001 set on edge W + 6752"
+
+# OVERLAP never set, seen by the unit test
+[[fault]]
+name = "bist_overlap_tied_unit"
+patch = "tests/faults/bist_overlap_tied.patch"
+command = "make unit-bist"
+says = "OVERLAP rose on no edge, expected on edge W + 6731"
+
+# memory-test compares gated by the pin alone, without its synchronized copy
+[[fault]]
+name = "bist_gate_unsynchronized"
+patch = "tests/faults/unit_bist_gate_unsynchronized.patch"
+command = "make unit-bist"
+says = "512-word fail flag 1 after the compare on edge W + 2143"
+
+# bit 15 of bank 0's write data stuck at 1 in the memory bypass
+[[fault]]
+name = "bypass_bit15"
+patch = "tests/faults/unit_bypass_bit15.patch"
+command = "make unit-deinterleaver"
+says = "bank 0 read of index 5a6 through the bypass returns 3c5a3c5a3c5ab9fc"
 
 # sorter ignores the symbol buffer's ready
 [[fault]]

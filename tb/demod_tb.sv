@@ -24,6 +24,15 @@ module demod_tb;
   localparam real LINK_AFTER_CTRL_RESET_NS = 2000.0;
   localparam real MOD_NEXT_LEAD_NS = 100.0;
 
+  // Edges are counted on the named clock from the instant that ends a reset, edge 1 being the
+  // first rising edge after it. Every such instant is kept 1 ns clear of both clocks' edges,
+  // so that no edge of the zero-delay model races it.
+  localparam int LINK_TAKE_EDGE = 3;
+  localparam int SPI_ARM_EDGE = 3;
+  localparam int WRITE_CORE_EDGE = 3;
+  localparam int DATAPATH_RELEASE_EDGE = 2;
+  localparam real EDGE_CLEARANCE_NS = 1.0;
+
   // bench margins
   localparam int LOCK_MARGIN_WORDS = 100;
   localparam real LLR_LIMIT_NS = 1_500_000.0;
@@ -78,16 +87,16 @@ module demod_tb;
   localparam logic [7:0] ST_SEQ_ERROR = 8'h10;
   localparam logic [7:0] ST_BIST_DONE = 8'h20;
 
-  // revision of the part, 0x02 for release 1.4
-  localparam logic [7:0] REVISION = 8'h02;
-
   // memory test bits
   localparam logic [7:0] BIST_DONE = 8'h01;
   localparam logic [7:0] BIST_BUSY = 8'h02;
+  localparam logic [7:0] BIST_OVERLAP = 8'h04;
   localparam logic [7:0] BIST_START = 8'h80;
 
-  // the five deinterleaver banks
+  // the five deinterleaver banks, their words, and the bus edge after W of a test's first operation
   localparam logic [9:0] MASK_BANKS = 10'h01F;
+  localparam int BANK_WORDS = 2048;
+  localparam int BIST_FIRST_OPERATION = 4;
 
   // test vectors: settings and link segments come from each case's description
   localparam string CASE_DIR = "tests/cases/";
@@ -142,6 +151,7 @@ module demod_tb;
   // run state
   string test_name = "workload";
   real core_period_ns = 11.76;
+  real functional_period_ns = 11.76;
   int error_count = 0;
   bit finished = 1'b0;
   realtime watchdog_ns = 1_000_000.0;
@@ -165,6 +175,7 @@ module demod_tb;
 
   initial begin
     void'($value$plusargs("period_ns=%f", core_period_ns));
+    functional_period_ns = core_period_ns;
     forever begin
       #(core_period_ns / 2.0);
       core_phase = ~core_phase;
@@ -172,11 +183,21 @@ module demod_tb;
     end
   end
 
+  // A held link_clk sleeps until its release and then rejoins the grid of half periods, because
+  // a generator that wakes on every half period costs nearly as much as a running clock.
   initial begin
     #(LINK_PHASE_NS);
     forever begin
-      #(LINK_PERIOD_NS / 2.0);
-      link_phase = ~link_phase;
+      if (link_clock_held) begin
+        longint half;
+        wait (!link_clock_held);
+        half = longint'($floor(($realtime - LINK_PHASE_NS) / (LINK_PERIOD_NS / 2.0))) + 1;
+        #(LINK_PHASE_NS + half * (LINK_PERIOD_NS / 2.0) - $realtime);
+        link_phase = half[0];
+      end else begin
+        #(LINK_PERIOD_NS / 2.0);
+        link_phase = ~link_phase;
+      end
       link_clk = link_phase & ~link_clock_held;
     end
   end
@@ -194,20 +215,44 @@ module demod_tb;
   int header_position [0:HEADER_CAPACITY-1];
   int header_fill = 0;
 
-  function automatic bit file_exists(input string path);
-    int fd;
-    fd = $fopen(path, "r");
-    if (fd == 0)
+  // A run that plays only the first symbols of a stream sets stream_symbols, and the stream is
+  // read up to the header of that symbol, which saves most of the file (0 reads every word).
+  int stream_symbols = 0;
+  bit stream_whole [0:7];
+
+  // parse a line of four or three hex digits
+  function automatic bit hex_line(input string line, input int digits, output logic [15:0] value);
+    int length;
+    byte c;
+    length = line.len();
+    if (length > 0 && line.getc(length - 1) == "\n")
+      length--;
+    if (length != digits)
       return 1'b0;
-    $fclose(fd);
+    value = '0;
+    for (int i = 0; i < digits; i++) begin
+      c = line.getc(i);
+      if (c >= "0" && c <= "9")
+        value = {value[11:0], 4'(c - "0")};
+      else if (c >= "a" && c <= "f")
+        value = {value[11:0], 4'(c - "a" + 10)};
+      else if (c >= "A" && c <= "F")
+        value = {value[11:0], 4'(c - "A" + 10)};
+      else
+        return 1'b0;
+    end
     return 1'b1;
   endfunction
 
   // load a link stream and index its headers
   task automatic load_stream(input string name, output int id);
     string path;
+    string line;
+    int fd;
     int base;
     int count;
+    int headers;
+    logic [15:0] word;
     for (int k = 0; k < stream_count; k++) begin
       if (stream_names[k] == name) begin
         id = k;
@@ -216,41 +261,62 @@ module demod_tb;
     end
     path = {CASE_DIR, name, ".link.hex"};
     id = -1;
-    if (!file_exists(path)) begin
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
       error($sformatf("cannot read %s", path));
       return;
     end
-    base = stream_fill;
-    for (int i = base; i < STREAM_CAPACITY; i++)
-      stream_words[i] = 16'hFFFF;
-    $readmemh(path, stream_words, base);
-    count = 0;
-    while (base + count < STREAM_CAPACITY && stream_words[base + count] != 16'hFFFF) begin
-      if (stream_words[base + count][15:13] != 3'b000) begin
-        error($sformatf("%s line %0d is not a link word", path, count + 1));
-        return;
-      end
-      count++;
-    end
-    if (count == 0) begin
-      error($sformatf("%s holds no words", path));
+    if (stream_count == 8) begin
+      error($sformatf("no room for %s", path));
+      $fclose(fd);
       return;
     end
+    base = stream_fill;
+    count = 0;
+    headers = 0;
     id = stream_count;
+    stream_whole[id] = 1'b1;
+    stream_first_header[id] = header_fill;
+    while ($fgets(line, fd) != 0) begin
+      if (!hex_line(line, 4, word) || word[15:13] != 3'b000) begin
+        error($sformatf("%s line %0d is not a link word", path, count + 1));
+        $fclose(fd);
+        id = -1;
+        return;
+      end
+      if (base + count == STREAM_CAPACITY || (word[12] && header_fill == HEADER_CAPACITY)) begin
+        error($sformatf("%s does not fit the stream store", path));
+        $fclose(fd);
+        id = -1;
+        return;
+      end
+      stream_words[base + count] = word;
+      if (word[12]) begin
+        header_position[header_fill] = base + count;
+        header_fill++;
+        headers++;
+      end
+      count++;
+      if (word[12] && stream_symbols > 0 && headers == stream_symbols + 1) begin
+        stream_whole[id] = 1'b0;
+        break;
+      end
+    end
+    $fclose(fd);
+    if (count == 0) begin
+      error($sformatf("%s holds no words", path));
+      id = -1;
+      return;
+    end
     stream_names[id] = name;
     stream_base[id] = base;
     stream_length[id] = count;
-    stream_first_header[id] = header_fill;
-    for (int i = 0; i < count; i++) begin
-      if (stream_words[base + i][12]) begin
-        if (header_fill < HEADER_CAPACITY)
-          header_position[header_fill] = base + i;
-        header_fill++;
-      end
-    end
     stream_fill = base + count;
     stream_count++;
-    note($sformatf("loaded %s: %0d words, %0d headers", path, count, header_fill - stream_first_header[id]));
+    if (stream_whole[id])
+      note($sformatf("loaded %s: %0d words, %0d headers", path, count, headers));
+    else
+      note($sformatf("loaded %s up to the header of symbol %0d: %0d words", path, stream_symbols, count));
   endtask
 
   function automatic int symbol_count(input int id);
@@ -260,9 +326,15 @@ module demod_tb;
   endfunction
 
   // word index of header k of a stream, or the end of the stream
+  // A stream read in part has no end before its last header, so a later symbol is an error.
   function automatic int symbol_start(input int id, input int k);
-    if (k >= symbol_count(id))
+    if (k >= symbol_count(id)) begin
+      if (!stream_whole[id]) begin
+        error_count++;
+        $display("[%0.3f us] ERROR symbol %0d of %s lies beyond the part read", $realtime / 1000.0, k, stream_names[id]);
+      end
       return stream_base[id] + stream_length[id];
+    end
     return header_position[stream_first_header[id] + k];
   endfunction
 
@@ -279,6 +351,7 @@ module demod_tb;
   int segment_stream [0:7];
   int segment_first [0:7];
   int segment_last [0:7];
+  bit segment_cut [0:7];
   int segment_count = 0;
 
   task automatic load_case(input string name, output bit ok);
@@ -305,11 +378,14 @@ module demod_tb;
       void'($fgets(line, fd));
       if ($sscanf(line, "link: %s words %d to %d", file, first, last) == 3) begin
         load_stream(file.substr(0, file.len() - 10), id);
-        if (id < 0 || last >= stream_length[id] || segment_count == 8) begin
+        if (id < 0 || (last >= stream_length[id] && stream_whole[id]) || segment_count == 8) begin
           error($sformatf("%s: link segment %s %0d to %0d cannot be played", path, file, first, last));
           $fclose(fd);
           return;
         end
+        segment_cut[segment_count] = last >= stream_length[id];
+        if (segment_cut[segment_count])
+          last = stream_length[id] - 1;
         segment_stream[segment_count] = id;
         segment_first[segment_count] = first;
         segment_last[segment_count] = last;
@@ -461,11 +537,23 @@ module demod_tb;
   endtask
 
   // play words [first, last) from the first link edge at or after not_before
+  // true when words [first, last) lie in one stream as read
+  function automatic bit words_loaded(input int first, input int last);
+    for (int k = 0; k < stream_count; k++)
+      if (first >= stream_base[k] && last <= stream_base[k] + stream_length[k])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   task automatic play_words(input int first, input int last, input realtime not_before);
     if (play_active || play_pending)
       wait (!play_active && !play_pending);
     if (first >= last)
       return;
+    if (!words_loaded(first, last)) begin
+      error($sformatf("link words %0d to %0d were not read", first, last - 1));
+      return;
+    end
     play_index = first;
     play_end = last;
     play_not_before = not_before;
@@ -479,6 +567,10 @@ module demod_tb;
 
   // play segment k of the current case
   task automatic play_segment(input int k);
+    if (segment_cut[k]) begin
+      error($sformatf("link segment %0d lies beyond the part of its stream that was read", k));
+      return;
+    end
     play_words(segment_start(k), segment_end(k), link_allowed_time);
   endtask
 
@@ -533,6 +625,7 @@ module demod_tb;
   logic [11:0] expected_pairs [0:EXPECT_CAPACITY-1];
   int expected_count = 0;
   bit tail_open = 1'b0;
+  int case_first_pair = 0;
   int received_count = 0;
   int mismatch_count = 0;
   int extra_count = 0;
@@ -550,11 +643,99 @@ module demod_tb;
   realtime first_pair_time = 0.0;
   realtime last_pair_time = 0.0;
 
+  // irq against the registers
+  // A STATUS bit is set only by an event and cleared only by a write of 1 or by rst_n, so irq
+  // falls only after a write of STATUS or IRQ_ENABLE. A STATUS read returns the value from
+  // which irq is loaded on the same edge.
+  logic [5:0] irq_enable_model = '0;
+  bit irq_enable_known = 1'b1;
+  realtime irq_write_until = -1.0;
+  realtime irq_probe_from = -1.0;
+  realtime irq_probe_until = -1.0;
+  bit irq_probe_low = 1'b0;
+
+  // SPI frames against rst_n
+  bit frame_armed = 1'b0;
+  bit frame_unsure = 1'b0;
+  realtime frame_read_edge = 0.0;
+  realtime reset_rise_time = 0.0;
+  int reset_falls = 0;
+  int reset_falls_seen = 0;
+
+  // instants after which spi_miso must be 0 while spi_cs_n is high
+  realtime cs_high_since = 0.0;
+  realtime test_low_since = 0.0;
+
+  // rising edges of core_clk and llr_clk
+  int core_rises = 0;
+  int llr_rises = 0;
+
   task automatic pin_error(input string message);
     pin_violations++;
     if (pin_violations <= 8)
       error(message);
   endtask
+
+  always @(negedge rst_n) begin
+    reset_falls++;
+    irq_enable_model = '0;
+    irq_enable_known = 1'b1;
+  end
+
+  always @(posedge rst_n)
+    reset_rise_time = $realtime;
+
+  always @(posedge spi_cs_n)
+    cs_high_since = $realtime;
+
+  always @(negedge test_mode)
+    test_low_since = $realtime;
+
+  // A register write or read acts on a core_clk edge at most this long after its 16th or 8th
+  // rising spi_sclk edge: 100 ns, or three edges of the tester's clock in test mode.
+  function automatic real frame_reach_ns();
+    return (3.0 * core_period_ns > 100.0) ? 3.0 * core_period_ns : 100.0;
+  endfunction
+
+  // a write of STATUS or IRQ_ENABLE moves irq one edge after its own, which the monitor sees an
+  // edge later
+  task automatic note_register_write(input logic [6:0] address, input logic [7:0] value, input bit sure);
+    if (address == REG_STATUS || address == REG_IRQ_ENABLE)
+      irq_write_until = $realtime + frame_reach_ns() + 2.0 * core_period_ns + 0.5;
+    if (address == REG_IRQ_ENABLE) begin
+      irq_enable_model = value[5:0];
+      irq_enable_known = sure;
+    end
+  endtask
+
+  // watch irq from the 8th edge of a read until the edge after the read's own
+  task automatic open_irq_probe();
+    irq_probe_from = $realtime;
+    irq_probe_until = $realtime + frame_reach_ns() + core_period_ns + 0.5;
+    irq_probe_low = 1'b0;
+  endtask
+
+  // irq is 1 from the read's edge on if the value read holds an enabled bit, and else 0 just
+  // after that edge
+  task automatic check_irq_against_status(input logic [7:0] value);
+    if (!irq_enable_known || frame_read_edge <= irq_write_until)
+      return;
+    if ((value[5:0] & irq_enable_model) != '0) begin
+      if (irq !== 1'b1)
+        error($sformatf("irq is %b after STATUS read %02h with IRQ_ENABLE %02h", irq, value, irq_enable_model));
+    end else if (!irq_probe_low)
+      error($sformatf("irq stayed 1 through a STATUS read of %02h with IRQ_ENABLE %02h", value, irq_enable_model));
+  endtask
+
+  always @(posedge llr_clk) begin
+    llr_rises++;
+    if (monitor_on && !finished && core_clk !== 1'b1)
+      pin_error("llr_clk rose while core_clk is low");
+  end
+
+  always @(negedge llr_clk)
+    if (monitor_on && !finished && core_clk !== 1'b0)
+      pin_error("llr_clk fell while core_clk is high");
 
   always @(posedge core_clk) begin
     if (monitor_on && !finished) begin
@@ -576,17 +757,31 @@ module demod_tb;
       if (llr_unused && llr_data !== 8'h00)
         pin_error($sformatf("llr_data is %h before the first pair after rst_n", llr_data));
 
-      // compare every pair in order
+      // llr_clk follows core_clk
+      if (core_rises - llr_rises > 1 || llr_rises - core_rises > 1)
+        pin_error($sformatf("llr_clk rose %0d times and core_clk %0d times", llr_rises, core_rises));
+
+      // spi_miso is 0 while spi_cs_n is high, outside test mode
+      if (rst_n && test_mode === 1'b0 && spi_cs_n === 1'b1 && spi_miso !== 1'b0
+          && $realtime >= cs_high_since + EDGE_CLEARANCE_NS && $realtime >= test_low_since + EDGE_CLEARANCE_NS)
+        pin_error($sformatf("spi_miso is %b while spi_cs_n is high", spi_miso));
+
+      // compare every pair in order, and keep each soft bit of a pair not compared in -7 to +7
       if (llr_valid === 1'b1) begin
         if (received_count == 0)
           first_pair_time = $realtime;
         last_pair_time = $realtime;
         if (llr_block_start === 1'b1)
           block_starts++;
+        if ($isunknown(llr_data) || llr_data[3:0] == 4'h8 || llr_data[7:4] == 4'h8)
+          pin_error($sformatf("LLR pair %0d holds a soft bit out of range: %h", received_count, llr_data));
         if (received_count >= expected_count) begin
-          if (tail_open)
+          if (tail_open) begin
             unchecked_count++;
-          else begin
+            if (llr_block_start !== 1'((received_count - case_first_pair) % PAIRS_PER_BLOCK == 0))
+              pin_error($sformatf("llr_block_start is %b at pair %0d of the block", llr_block_start,
+                                  (received_count - case_first_pair) % PAIRS_PER_BLOCK));
+          end else begin
             extra_count++;
             if (extra_count <= 5)
               error($sformatf("unexpected LLR pair %0d: block_start %b data %h", received_count, llr_block_start, llr_data));
@@ -609,6 +804,14 @@ module demod_tb;
         lock_expect = -1;
       end
 
+      // A reset since the last sample leaves nothing to compare with.
+      if (reset_falls != reset_falls_seen) begin
+        reset_falls_seen = reset_falls;
+        lock_before = 1'b0;
+        irq_before = 1'b0;
+        irq_due = 1'b0;
+      end
+
       // irq follows the LOCK_LOST bit one cycle after lock falls
       if (lock_irq_check) begin
         if (irq_due && irq !== 1'b1)
@@ -620,6 +823,16 @@ module demod_tb;
           irq_due = 1'b1;
         end
       end
+
+      // irq falls only after a write of STATUS or IRQ_ENABLE, and stays 0 while no bit is enabled
+      if (rst_n && $realtime > irq_write_until) begin
+        if (irq_before === 1'b1 && irq !== 1'b1)
+          pin_error("irq fell with no write of STATUS or IRQ_ENABLE");
+        if (irq_enable_known && irq_enable_model == '0 && irq !== 1'b0)
+          pin_error("irq is high with IRQ_ENABLE at 0");
+      end
+      if (irq === 1'b0 && $realtime > irq_probe_from && $realtime <= irq_probe_until)
+        irq_probe_low = 1'b1;
       lock_before = lock;
       irq_before = irq;
     end
@@ -628,32 +841,40 @@ module demod_tb;
   // append the first pairs of a case to the expected LLR stream (all pairs if pairs < 0)
   task automatic expect_case(input string name, input int pairs);
     string path;
+    string line;
+    int fd;
     int count;
     int base;
+    logic [15:0] pair;
     path = {CASE_DIR, name, ".llr.hex"};
-    if (!file_exists(path)) begin
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
       error($sformatf("cannot read %s", path));
       return;
     end
     base = expected_count;
-    for (int i = base; i < EXPECT_CAPACITY; i++)
-      expected_pairs[i] = 12'hFFF;
-    $readmemh(path, expected_pairs, base);
     count = 0;
-    while (base + count < EXPECT_CAPACITY && expected_pairs[base + count] != 12'hFFF) begin
-      if (expected_pairs[base + count][11:9] != 3'b000) begin
+    tail_open = 1'b0;
+    while ($fgets(line, fd) != 0) begin
+      if (pairs >= 0 && count == pairs) begin
+        tail_open = 1'b1;
+        break;
+      end
+      if (!hex_line(line, 3, pair) || pair[11:9] != 3'b000) begin
         error($sformatf("%s line %0d is not an LLR pair", path, count + 1));
         break;
       end
+      if (base + count == EXPECT_CAPACITY) begin
+        error($sformatf("%s does not fit the expected pairs", path));
+        break;
+      end
+      expected_pairs[base + count] = pair[11:0];
       count++;
     end
-    tail_open = 1'b0;
-    if (pairs >= 0 && pairs < count) begin
-      count = pairs;
-      tail_open = 1'b1;
-    end
+    $fclose(fd);
     if (count == 0)
       error($sformatf("%s holds no pairs", path));
+    case_first_pair = base;
     expected_count = base + count;
     note($sformatf("expecting %0d pairs of %s%s", count, name, tail_open ? ", the rest of the block is not drained" : ""));
   endtask
@@ -695,21 +916,33 @@ module demod_tb;
 
   // Run one frame of edges rising edges. The host changes spi_mosi on falling edges and
   // samples spi_miso just before each rising edge, so the bit launched on edge 16 is taken
-  // at edge 17. spi_cs_n rises cs_after_ns after the last rising edge.
+  // at edge 17. spi_miso may change only within half a period after a rising edge, so it
+  // must not move between a falling edge and the next rising one. spi_cs_n rises cs_after_ns
+  // after the last rising edge.
   task automatic spi_frame(input logic [31:0] bits, input int edges, input real cs_after_ns, output logic [7:0] data);
     realtime wait_ns;
     logic sample;
+    logic held;
+    int resets_before;
     data = 8'h00;
     wait_ns = cs_rise_time + CS_GAP_NS - $realtime;
     if (wait_ns > 0.0)
       #(wait_ns);
     if (spi_miso !== 1'b0)
       error("spi_miso is not 0 while spi_cs_n is high");
+    frame_armed = rst_n === 1'b1 && $realtime > reset_rise_time + SPI_ARM_EDGE * core_period_ns + EDGE_CLEARANCE_NS;
+    frame_unsure = rst_n === 1'b1 && !frame_armed;
+    resets_before = reset_falls;
     spi_cs_n = 1'b0;
     spi_mosi = bits[31];
     #(CS_LEAD_NS);
     for (int e = 1; e <= edges; e++) begin
       sample = spi_miso;
+      if (e > 1 && sample !== held) begin
+        miso_violations++;
+        if (miso_violations <= 5)
+          error($sformatf("spi_miso changed from %b to %b between falling and rising edge %0d", held, sample, e));
+      end
       if (e >= 17 && e <= 24)
         data[24 - e] = sample;
       else if (sample !== 1'b0) begin
@@ -718,10 +951,18 @@ module demod_tb;
           error($sformatf("spi_miso is %b before rising edge %0d, outside the data byte", sample, e));
       end
       spi_sclk = 1'b1;
-      if (e == 16)
+      if (e == 8) begin
+        frame_read_edge = $realtime;
+        open_irq_probe();
+      end
+      if (e == 16) begin
         last_write_edge_time = $realtime;
+        if (bits[31] && reset_falls == resets_before && (frame_armed || frame_unsure))
+          note_register_write(bits[30:24], bits[23:16], frame_armed);
+      end
       if (e < edges) begin
         #(SCLK_HALF_NS);
+        held = spi_miso;
         spi_sclk = 1'b0;
         spi_mosi = (e < 32) ? bits[31 - e] : 1'b0;
         #(SCLK_HALF_NS);
@@ -741,6 +982,7 @@ module demod_tb;
       cs_rise_time = $realtime;
     end
     spi_mosi = 1'b0;
+    frame_armed = frame_armed && reset_falls == resets_before && rst_n === 1'b1;
   endtask
 
   task automatic spi_write(input logic [6:0] address, input logic [7:0] value);
@@ -748,8 +990,15 @@ module demod_tb;
     spi_frame({1'b1, address, value, 16'h0000}, 16, SCLK_HALF_NS, unused);
   endtask
 
+  // A read of IRQ_ENABLE renews its model, and a read of STATUS is checked against irq.
   task automatic spi_read(input logic [6:0] address, output logic [7:0] value);
     spi_frame({1'b0, address, 24'h000000}, 24, SCLK_HALF_NS, value);
+    if (frame_armed && address == REG_STATUS)
+      check_irq_against_status(value);
+    if (frame_armed && address == REG_IRQ_ENABLE) begin
+      irq_enable_model = value[5:0];
+      irq_enable_known = 1'b1;
+    end
   endtask
 
   task automatic spi_expect(input logic [6:0] address, input logic [7:0] value, input logic [7:0] mask, input string label);
@@ -807,8 +1056,8 @@ module demod_tb;
     rst_rise_time = $realtime;
     cs_rise_time = rst_rise_time + SPI_AFTER_RST_NS - CS_GAP_NS;
     link_allowed_time = rst_rise_time + LINK_AFTER_RST_NS;
-    if (received_count < expected_count)
-      expected_count = received_count;
+    expected_count = received_count;
+    tail_open = 1'b0;
   endtask
 
   // Assert rst_n in test mode, 2 ns after a rising core_clk edge, and release it 2 ns after
@@ -830,8 +1079,8 @@ module demod_tb;
     llr_quiet = 1'b0;
     rst_rise_time = $realtime;
     link_allowed_time = rst_rise_time + LINK_AFTER_RST_NS;
-    if (received_count < expected_count)
-      expected_count = received_count;
+    expected_count = received_count;
+    tail_open = 1'b0;
   endtask
 
   // Run the one SPI frame of a test-mode reset at once: core_clk edge e after the release of
@@ -846,6 +1095,8 @@ module demod_tb;
       @(posedge core_clk);
       #(TEST_INPUT_NS);
       spi_mosi = bits[31 - e];
+      if (e == 16 && bits[31])
+        note_register_write(bits[30:24], bits[23:16], 1'b1);
       #(core_period_ns - 2.0 * TEST_INPUT_NS);
       sample = spi_miso;
       if (e >= 16 && e <= 23)
@@ -866,19 +1117,10 @@ module demod_tb;
   // -------------------------------------------------------------------------------------
   // exact reset edges
 
-  // Edges are counted on the named clock from the instant that ends a reset, edge 1 being the
-  // first rising edge after it. Every such instant is kept 1 ns clear of both clocks' edges,
-  // so that no edge of the zero-delay model races it.
-  localparam int LINK_TAKE_EDGE = 3;
-  localparam int SPI_ARM_EDGE = 3;
-  localparam int WRITE_CORE_EDGE = 3;
-  localparam int DATAPATH_RELEASE_EDGE = 2;
-  localparam real EDGE_CLEARANCE_NS = 1.0;
-
   // symbols that workload plays, ending before block 1 is complete
   localparam int WORKLOAD_SYMBOLS = 21;
 
-  // pairs of block 0 out when pin_reset pulls rst_n low
+  // pairs of block 0 that must be out when the resets run pulls rst_n low
   localparam int PIN_RESET_PAIRS = 500;
 
   // Word of symbol 1 at which test_mode holds core_clk through rst_n, the middle of a burst of
@@ -890,8 +1132,10 @@ module demod_tb;
   realtime last_core_edge = 0.0;
   realtime last_link_edge = 0.0;
 
-  always @(posedge core_clk)
+  always @(posedge core_clk) begin
     last_core_edge = $realtime;
+    core_rises++;
+  end
 
   always @(posedge link_clk)
     last_link_edge = $realtime;
@@ -972,6 +1216,10 @@ module demod_tb;
       error("the link play ended before the header could be placed");
       return;
     end
+    if (!words_loaded(symbol_start(id, k), last)) begin
+      error($sformatf("link words %0d to %0d were not read", symbol_start(id, k), last - 1));
+      return;
+    end
     play_index = symbol_start(id, k);
     play_end = last;
   endtask
@@ -1012,8 +1260,8 @@ module demod_tb;
     cs_rise_time = edge_after(reset_end, last_core_edge, core_period_ns, SPI_ARM_EDGE) + EDGE_CLEARANCE_NS - CS_GAP_NS;
     link_allowed_time = edge_after(datapath_end(reset_end), last_link_edge, LINK_PERIOD_NS, LINK_TAKE_EDGE)
                         - LINK_PERIOD_NS / 2.0;
-    if (received_count < expected_count)
-      expected_count = received_count;
+    expected_count = received_count;
+    tail_open = 1'b0;
   endtask
 
   // -------------------------------------------------------------------------------------
@@ -1029,6 +1277,7 @@ module demod_tb;
     longint pairs;
 
     watchdog_ns = 9_000_000.0;
+    stream_symbols = WORKLOAD_SYMBOLS;
     chip_reset();
     load_case(CASE_SLOT, ok);
     if (!ok)
@@ -1157,6 +1406,7 @@ module demod_tb;
     logic [7:0] symbol_before;
 
     watchdog_ns = 2_000_000.0;
+    stream_symbols = 4;
     chip_reset();
     load_stream("a", a);
     if (a < 0)
@@ -1247,14 +1497,26 @@ module demod_tb;
 
   // QPSK block 0 from reset, LINK_RESET alone while it is read out, and a 16QAM slot that
   // restarts the unfinished block while that read goes on. Then DATAPATH_RESET while that block
-  // is read out in turn, and block 0 of a 16QAM slot after it.
-  task automatic run_link_reset();
+  // is read out in turn, and block 0 of a 16QAM slot after it, with SPI frames cut by spi_cs_n
+  // while locked. Then rst_n while that block is sent, with link words, a slot start and writes
+  // during it, and the slot again from the first link edge and SPI frame allowed. Last,
+  // LINK_RESET and DATAPATH_RESET alone in mid-symbol, each released with the link driven
+  // through it and a symbol-0 header on the first link edge allowed or the edge before.
+  task automatic run_resets();
     bit ok;
     int a;
+    int symbol;
+    int pairs_before;
+    int blocks_before;
+    logic [7:0] seen;
+    logic [7:0] unused;
     realtime set_edge;
     realtime release_edge;
+    realtime reset_end;
+    realtime write_edge;
 
-    watchdog_ns = 10_000_000.0;
+    watchdog_ns = 13_000_000.0;
+    stream_symbols = 29;
     chip_reset();
     load_case(CASE_QPSK, ok);
     if (!ok)
@@ -1319,6 +1581,14 @@ module demod_tb;
       error($sformatf("%0d block starts, expected 2", block_starts));
     check_lock_register(1'b1, "after the link reset");
 
+    // Enable only SEQ_ERROR, which is clear, so that no other bit held in STATUS may raise irq.
+    // This is the only stretch in which BLOCK_DONE, LOCK_LOST and LINK_OVERFLOW are set together.
+    spi_write(REG_IRQ_ENABLE, ST_SEQ_ERROR);
+    check_status(ST_LINK_OVERFLOW | ST_LOCK_LOST | ST_SLOT_START | ST_BLOCK_DONE, 8'hFF, "each bit but SEQ_ERROR set");
+    check_irq(1'b0, "only SEQ_ERROR enabled");
+    spi_write(REG_IRQ_ENABLE, ST_LOCK_LOST);
+    check_irq(1'b1, "lock lost enabled again");
+
     // Set DATAPATH_RESET in symbol 15, while symbol 14 goes through the equalizer and demapper
     // and block 1 is read out. A freed count left over from that read would stall the next block.
     clear_status("before the datapath reset");
@@ -1341,6 +1611,7 @@ module demod_tb;
 
     // the rest of block 1 is lost
     expected_count = received_count;
+    tail_open = 1'b0;
     check_status(ST_LOCK_LOST, 8'hFF, "during the datapath reset");
     spi_expect(REG_SYMBOL, 8'h00, 8'hFF, "during the datapath reset");
     spi_expect(REG_MOD_CURRENT, 8'h00, 8'hFF, "during the datapath reset");
@@ -1361,16 +1632,176 @@ module demod_tb;
     expect_case(CASE_SLOT, TAIL_PAIRS);
     track_lock_from_restart(a, 0, case_depth);
     pause_before(symbol_start(a, PAUSE_SYMBOL), PAUSE_AFTER_DATAPATH_RESET);
-    play_words(symbol_start(a, 0), symbol_start(a, 14) + 8000, release_edge + LINK_AFTER_CTRL_RESET_NS);
+    play_words(symbol_start(a, 0), symbol_start(a, 20), release_edge + LINK_AFTER_CTRL_RESET_NS);
+    pairs_before = received_count;
     wait_word(symbol_start(a, 1) + 1000);
     check_status(ST_SLOT_START, 8'hFF, "first header after the datapath reset");
     spi_expect(REG_MOD_CURRENT, 8'(case_mod[0]), 8'hFF, "after the datapath reset");
-    wait_play();
+    wait_word(symbol_start(a, 2 * (1 << case_depth)) + LOCK_MARGIN_WORDS);
+    track_lock(1);
+
+    // writes cut after 15 edges perform nothing
+    note("writes cut after 15 edges");
+    spi_frame({1'b1, REG_CTRL, 8'h03, 16'h0000}, 15, SCLK_HALF_NS, unused);
+    spi_expect(REG_CTRL, 8'h00, 8'hFF, "write of CTRL cut");
+    spi_frame({1'b1, REG_MOD_NEXT, 8'h00, 16'h0000}, 15, SCLK_HALF_NS, unused);
+    spi_write(REG_IRQ_ENABLE, ST_SEQ_ERROR | ST_LOCK_LOST);
+    spi_frame({1'b1, REG_IRQ_ENABLE, 8'h1F, 16'h0000}, 15, SCLK_HALF_NS, unused);
+    spi_expect(REG_IRQ_ENABLE, ST_SEQ_ERROR | ST_LOCK_LOST, 8'hFF, "write right after a cut frame");
+    spi_expect(REG_MOD_NEXT, 8'h02, 8'hFF, "write of MOD_NEXT cut");
+    spi_frame({1'b1, REG_STATUS, 8'hFF, 16'h0000}, 15, SCLK_HALF_NS, unused);
+    check_status(ST_SLOT_START, 8'hFF, "write of STATUS cut");
+    check_irq(1'b0, "write of IRQ_ENABLE cut");
+
+    // frames cut at other edges, each followed by a read
+    note("frames cut at other edges");
+    for (int edges = 1; edges < 24; edges += 2) begin
+      spi_frame({1'b1, REG_SCRAMBLE_HI, 8'h0F, 16'h0000}, (edges < 16) ? edges : edges - 9, SCLK_HALF_NS, unused);
+      spi_frame({1'b0, REG_ID, 24'h000000}, edges, SCLK_HALF_NS, unused);
+      spi_read(REG_SCRAMBLE_LO, seen);
+      if (seen !== 8'h01)
+        error($sformatf("read after a frame cut at edge %0d returned %02h", edges, seen));
+    end
+    spi_expect(REG_SCRAMBLE_HI, 8'h00, 8'hFF, "writes of SCRAMBLE_INIT_HI cut");
+
+    // spi_cs_n raised 10 ns after the last edge of a write and of a read
+    spi_frame({1'b1, REG_IRQ_ENABLE, 8'h14, 16'h0000}, 16, 10.0, unused);
+    spi_frame({1'b0, REG_IRQ_ENABLE, 24'h000000}, 24, 10.0, seen);
+    if (seen !== 8'h14)
+      error($sformatf("IRQ_ENABLE reads %02h after a write with a short chip-select hold", seen));
+    check_lock_register(1'b1, "after the cut frames");
+    check_status(ST_SLOT_START, 8'hFF, "after the cut frames");
+    check_irq(1'b0, "after the cut frames");
+
+    // block 0 while the link goes on
+    wait_word(symbol_start(a, 14) + 8000);
     wait_llr_done();
     if (block_starts != 3)
       error($sformatf("%0d block starts, expected 3", block_starts));
     check_status(ST_SLOT_START, 8'hFF & ~ST_BLOCK_DONE, "block 0 after the datapath reset");
     check_lock_register(1'b1, "after the datapath reset");
+    if (received_count - pairs_before < PIN_RESET_PAIRS || received_count - pairs_before >= PAIRS_PER_BLOCK) begin
+      error($sformatf("block 0 is not being sent: %0d pairs out", received_count - pairs_before));
+      return;
+    end
+
+    symbol = 0;
+    while (symbol_start(a, symbol + 1) <= play_index)
+      symbol++;
+    note($sformatf("rst_n low with %0d pairs of block 0 out, word %0d of symbol %0d on the link",
+                   received_count - pairs_before, play_index - symbol_start(a, symbol), symbol));
+
+    // a slot start on the link and two writes while rst_n is low
+    pairs_before = received_count;
+    blocks_before = block_starts;
+    rst_assert();
+    @(posedge link_clk);
+    #(LINK_PERIOD_NS / 2.0);
+    play_index = symbol_start(a, 0);
+    spi_write(REG_CTRL, 8'h03);
+    spi_write(REG_MOD_NEXT, 8'h00);
+
+    // release with the slot's header on the first link edge allowed, and LLR_SCALE written in
+    // the first frame allowed
+    reset_end = release_instant($realtime + RST_LOW_NS);
+    fork
+      begin
+        rst_release(reset_end);
+        track_lock_from_restart(a, 0, case_depth);
+      end
+      header_on_edge(datapath_end(reset_end), LINK_TAKE_EDGE, a, 0, symbol_start(a, 14) + 8000);
+    join
+    note("rst_n released");
+    spi_write(REG_LLR_SCALE, 8'(case_scale));
+    expect_case(CASE_SLOT, TAIL_PAIRS);
+    spi_expect(REG_CTRL, 8'h00, 8'hFF, "written while rst_n was low");
+    spi_expect(REG_MOD_NEXT, 8'h02, 8'hFF, "written while rst_n was low");
+    spi_write(REG_IRQ_ENABLE, ST_LOCK_LOST);
+    lock_irq_check = 1'b1;
+    wait_word(symbol_start(a, 1) + 1000);
+    check_status(ST_SLOT_START, 8'hFF, "first header after rst_n");
+    wait_play();
+    wait_llr_done();
+    if (block_starts != blocks_before + 1)
+      error($sformatf("%0d block starts after rst_n, expected 1", block_starts - blocks_before));
+    check_lock_register(1'b1, "after rst_n");
+
+    // set DATAPATH_RESET in mid-symbol while block 0 is sent, with llr_valid checked from the
+    // write's edge
+    clear_status("before the datapath reset");
+    track_lock(1);
+    play_words(symbol_start(a, 14) + 8000, symbol_start(a, 15), 0.0);
+    plan_write(write_edge);
+    fork
+      spi_write(REG_CTRL, 8'h02);
+      begin
+        #(write_edge + 0.5 - $realtime);
+        llr_quiet = 1'b1;
+        track_lock(-1);
+        #(core_period_ns);
+        track_lock(0);
+      end
+    join
+    note($sformatf("DATAPATH_RESET set with %0d pairs of block 0 out", received_count - pairs_before));
+    wait_play();
+    check_irq(1'b1, "lock lost enabled");
+
+    // a slot start on the link while the datapath is held in reset is dropped
+    play_words(symbol_start(a, 0), symbol_start(a, 0) + 1000, 0.0);
+    wait_play();
+    spi_expect(REG_CTRL, 8'h02, 8'hFF, "during the datapath reset");
+    spi_expect(REG_AVG_DEPTH, 8'(case_depth), 8'hFF, "registers kept");
+    spi_expect(REG_IRQ_ENABLE, ST_LOCK_LOST, 8'hFF, "registers kept");
+    spi_expect(REG_SLOT, 8'h00, 8'hFF, "during the datapath reset");
+    spi_expect(REG_SYMBOL, 8'h00, 8'hFF, "during the datapath reset");
+    spi_expect(REG_MOD_CURRENT, 8'h00, 8'hFF, "during the datapath reset");
+    check_lock_register(1'b0, "during the datapath reset");
+    check_status(ST_LOCK_LOST, 8'hFF, "during the datapath reset");
+    clear_status("during the datapath reset");
+    check_irq(1'b0, "status cleared");
+    spi_write(REG_MOD_NEXT, 8'h01);
+
+    // release with data words through it and the header one link edge early, which is dropped
+    play_words(symbol_start(a, 3) + 1, symbol_start(a, 4), 0.0);
+    ctrl_with_header(8'h00, 1'b1, LINK_TAKE_EDGE - 1, a, symbol_start(a, 0) + 1000, write_edge);
+    llr_quiet = 1'b0;
+    note("DATAPATH_RESET cleared, header on link edge 2 after the datapath release");
+    wait_play();
+    check_status(8'h00, 8'hFF, "header on link edge 2 after the datapath release");
+    spi_expect(REG_SLOT, 8'h00, 8'hFF, "header on link edge 2 after the datapath release");
+
+    // set it again, and release with the header on the first link edge allowed
+    play_words(symbol_start(a, 3) + 1, symbol_start(a, 4), 0.0);
+    spi_write(REG_CTRL, 8'h02);
+    ctrl_with_header(8'h00, 1'b1, LINK_TAKE_EDGE, a, symbol_start(a, 0) + 1000, write_edge);
+    note("DATAPATH_RESET cleared, header on link edge 3 after the datapath release");
+    wait_play();
+    check_status(ST_SLOT_START, 8'hFF, "header on link edge 3 after the datapath release");
+    spi_expect(REG_SLOT, 8'(slot_of(a)), 8'hFF, "after the datapath reset");
+    spi_expect(REG_MOD_CURRENT, 8'h01, 8'hFF, "after the datapath reset");
+    clear_status("after the datapath reset");
+
+    // set LINK_RESET during reception, with a symbol-0 header on the first link edge after the write
+    play_words(symbol_start(a, 0) + 1000, symbol_start(a, 1), 0.0);
+    ctrl_with_header(8'h01, 1'b0, 1, a, symbol_start(a, 0) + 1000, write_edge);
+    note("LINK_RESET set, header on link edge 1 after the write");
+    wait_play();
+    check_status(8'h00, 8'hFF, "header sent during the link reset");
+
+    // release with the header one link edge early, which is dropped with the words after it
+    play_words(symbol_start(a, 3) + 1, symbol_start(a, 4), 0.0);
+    ctrl_with_header(8'h00, 1'b0, LINK_TAKE_EDGE - 1, a, symbol_start(a, 0) + 1000, write_edge);
+    note("LINK_RESET cleared, header on link edge 2 after the write");
+    wait_play();
+    check_status(8'h00, 8'hFF, "header on link edge 2 after the link reset");
+
+    // set it again, and release with the header on the first link edge allowed
+    play_words(symbol_start(a, 3) + 1, symbol_start(a, 4), 0.0);
+    spi_write(REG_CTRL, 8'h01);
+    ctrl_with_header(8'h00, 1'b0, LINK_TAKE_EDGE, a, symbol_start(a, 0) + 1000, write_edge);
+    note("LINK_RESET cleared, header on link edge 3 after the write");
+    wait_play();
+    check_status(ST_LINK_OVERFLOW | ST_SLOT_START, 8'hFF, "header on link edge 3 after the link reset");
   endtask
 
   // DATAPATH_RESET set on an idle link, and a slot start sent while it holds
@@ -1378,6 +1809,7 @@ module demod_tb;
     int a;
 
     watchdog_ns = 500_000.0;
+    stream_symbols = 1;
     chip_reset();
     load_stream("a", a);
     if (a < 0)
@@ -1402,11 +1834,19 @@ module demod_tb;
     logic [7:0] unused;
     logic [7:0] reset_value [0:18];
     logic [7:0] field [0:12];
+    logic [7:0] revision;
     int unused_addresses [0:29];
 
+    // The part's REVISION comes from the run's plusargs, so that a release changes only them.
     watchdog_ns = 2_000_000.0;
+    stream_symbols = 2;
+    if (!$value$plusargs("revision=%h", revision)) begin
+      error("+revision=HH, the REVISION that the part must read, is missing");
+      return;
+    end
+    note($sformatf("REVISION expected %02h", revision));
     reset_value = '{8'hC5, 8'h00, 8'h02, 8'h02, 8'h18, 8'h01, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00,
-                    8'h00, 8'h00, 8'h00, 8'h00, 8'h00, REVISION};
+                    8'h00, 8'h00, 8'h00, 8'h00, 8'h00, revision};
     field = '{8'h00, 8'h03, 8'h03, 8'h03, 8'h1F, 8'hFF, 8'h0F, 8'h3F, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00};
 
     // A write of FF to BIST_MASK and BIST_CTRL would start a memory test, so these addresses
@@ -1488,9 +1928,9 @@ module demod_tb;
     spi_write(REG_ID, 8'h3A);
     spi_expect(REG_ID, 8'hC5, 8'hFF, "ID after a write");
     spi_write(REG_REVISION, 8'hFF);
-    spi_expect(REG_REVISION, REVISION, 8'hFF, "REVISION after a write of FF");
+    spi_expect(REG_REVISION, revision, 8'hFF, "REVISION after a write of FF");
     spi_write(REG_REVISION, 8'h00);
-    spi_expect(REG_REVISION, REVISION, 8'hFF, "REVISION after a write of 00");
+    spi_expect(REG_REVISION, revision, 8'hFF, "REVISION after a write of 00");
     for (int r = 8; r < 13; r++) begin
       spi_write(7'(r), 8'hFF);
       spi_expect(7'(r), 8'h00, 8'hFF, "read-only after a write of FF");
@@ -1566,6 +2006,16 @@ module demod_tb;
     repeat (2) @(posedge core_clk);
   endtask
 
+  // return to the clocks of normal operation with the link idle
+  task automatic functional_clocks();
+    link_on_core = 1'b0;
+    link_period_ns = LINK_PERIOD_NS;
+    link_clock_held = 1'b0;
+    core_period_ns = functional_period_ns;
+    repeat (2) @(posedge core_clk);
+    #(TEST_INPUT_NS);
+  endtask
+
   // raise test_mode 2 ns after a rising core_clk edge
   task automatic enter_test_mode();
     tester_clocks();
@@ -1586,8 +2036,11 @@ module demod_tb;
     realtime write_edge;
     logic [9:0] mask;
     int cycles;
+    realtime fall_edge;
+    realtime start_sclk;
 
     watchdog_ns = 7_000_000.0;
+    stream_symbols = 3;
     chip_reset();
     load_stream("a", a);
     if (a < 0)
@@ -1653,234 +2106,68 @@ module demod_tb;
       error($sformatf("ID reads %02h in test mode", seen));
     check_irq(1'b0, "after the last frame");
 
-    // leave test mode in rst_n, and enable BIST_DONE into irq
+    // leave test mode in rst_n, and run the memory test at the tester's clock
     mask = MASK_BANKS;
     cycles = bist_cycles(mask);
-    note($sformatf("memory test of mask %03h, test_mode raised at W + 2", mask));
     @(posedge core_clk);
     #(TEST_INPUT_NS);
     rst_n = 1'b0;
     test_mode = 1'b0;
+    functional_clocks();
     chip_reset();
+    tester_clocks();
     spi_write(REG_IRQ_ENABLE, ST_BIST_DONE);
     spi_write(REG_BIST_MASK, mask[7:0]);
 
-    // The bank's capture row holds the bypass in test mode, so every compare would fail if it
-    // were not gated off. STATUS[5] is set on edge W + L + 1 in test mode, and irq follows on
-    // W + L + 2.
+    // A bank compares its capture row on the edge after the row loads, and in test mode the row
+    // loads the bypass. Element 2 of the first pass (read 1, write 0) reads on every other bus
+    // edge, so test_mode falls there twice, an odd number of edges apart, and one of the falls
+    // lands between a capture of the bypass and its compare. No flag may be set.
     plan_write(write_edge);
+    fall_edge = write_edge + (BIST_FIRST_OPERATION + 4 * BANK_WORDS) * core_period_ns;
     fork
       spi_write(REG_BIST_CTRL, BIST_START | 8'(mask[9:8]));
       begin
         #(write_edge + 2 * core_period_ns + TEST_INPUT_NS - $realtime);
         test_mode = 1'b1;
+        #(fall_edge + TEST_INPUT_NS - $realtime);
+        test_mode = 1'b0;
+        #(8 * core_period_ns);
+        test_mode = 1'b1;
+        #(9 * core_period_ns);
+        test_mode = 1'b0;
       end
-      check_irq_edges(write_edge + cycles * core_period_ns, 5'b00011, "test ended in test mode");
     join
+    start_sclk = last_write_edge_time;
+    note($sformatf("memory test of mask %03h, test_mode high from W + 2 and falling twice in element 2 of pass 1", mask));
 
     // Read the result after test_mode falls. The frame logic is reset by spi_cs_n only once
     // test_mode is low, so the next frame keeps the gap after spi_cs_n rises from there.
-    @(posedge core_clk);
-    #(TEST_INPUT_NS);
-    test_mode = 1'b0;
     cs_rise_time = $realtime;
-    check_irq(1'b1, "BIST_DONE set in test mode");
-    spi_expect(REG_BIST_STATUS, BIST_DONE, 8'hFF, "test ended in test mode");
-    check_fail_flags(10'h000, "test ended in test mode");
-    check_status(ST_BIST_DONE, 8'hFF, "test ended in test mode");
-    spi_write(REG_STATUS, ST_BIST_DONE);
-    check_status(8'h00, 8'hFF, "BIST_DONE cleared");
-    check_irq(1'b0, "BIST_DONE cleared");
-  endtask
+    spi_expect(REG_BIST_STATUS, BIST_BUSY | BIST_OVERLAP, 8'hFF, "test_mode fallen in a read element");
+    check_fail_flags(10'h000, "test_mode fallen in a read element");
 
-  // rst_n in mid-slot while block 0 is sent, with link words, a slot start and writes during
-  // it, and the slot again from the first link edge and SPI frame allowed. Before it, SPI
-  // frames cut by spi_cs_n while locked. After it, LINK_RESET and DATAPATH_RESET alone in
-  // mid-symbol, each released with the link driven through it and a symbol-0 header on the
-  // first link edge allowed or the edge before.
-  task automatic run_pin_reset();
-    bit ok;
-    int a;
-    int symbol;
-    int pairs_before;
-    logic [7:0] seen;
-    logic [7:0] unused;
-    realtime reset_end;
-    realtime write_edge;
-    realtime wait_end;
+    // a start while BUSY is ignored and leaves OVERLAP set
+    spi_write(REG_BIST_CTRL, BIST_START | 8'(mask[9:8]));
+    spi_expect(REG_BIST_STATUS, BIST_BUSY | BIST_OVERLAP, 8'hFF, "start while busy");
 
-    watchdog_ns = 6_000_000.0;
-    chip_reset();
-    load_case(CASE_SLOT, ok);
-    if (!ok)
-      return;
-    a = segment_stream[0];
-    configure();
-    spi_write(REG_IRQ_ENABLE, ST_SEQ_ERROR | ST_LOCK_LOST | ST_LINK_OVERFLOW);
-    expect_case(CASE_SLOT, PAIRS_PER_BLOCK);
-    idle_noise = 1'b1;
-    track_lock_from_restart(a, 0, case_depth);
-    play_words(symbol_start(a, 0), symbol_start(a, 20), link_allowed_time);
-    wait_word(symbol_start(a, 2 * (1 << case_depth)) + LOCK_MARGIN_WORDS);
-    track_lock(1);
+    // STATUS[5] is set on edge W + L + 1, and irq follows on W + L + 2
+    fork
+      bist_check_end(start_sclk, cycles, BIST_OVERLAP, "test overlapped by test_mode");
+      check_irq_edges(write_edge + cycles * core_period_ns, 5'b00011, "BIST_DONE enabled");
+    join
+    check_fail_flags(10'h000, "test overlapped by test_mode");
+    check_status(ST_BIST_DONE, 8'hFF, "test overlapped by test_mode");
 
-    // writes cut after 15 edges perform nothing
-    note("writes cut after 15 edges");
-    spi_frame({1'b1, REG_CTRL, 8'h03, 16'h0000}, 15, SCLK_HALF_NS, unused);
-    spi_expect(REG_CTRL, 8'h00, 8'hFF, "write of CTRL cut");
-    spi_frame({1'b1, REG_MOD_NEXT, 8'h00, 16'h0000}, 15, SCLK_HALF_NS, unused);
-    spi_write(REG_IRQ_ENABLE, ST_SEQ_ERROR | ST_LOCK_LOST);
-    spi_frame({1'b1, REG_IRQ_ENABLE, 8'h1F, 16'h0000}, 15, SCLK_HALF_NS, unused);
-    spi_expect(REG_IRQ_ENABLE, ST_SEQ_ERROR | ST_LOCK_LOST, 8'hFF, "write right after a cut frame");
-    spi_expect(REG_MOD_NEXT, 8'h02, 8'hFF, "write of MOD_NEXT cut");
-    spi_frame({1'b1, REG_STATUS, 8'hFF, 16'h0000}, 15, SCLK_HALF_NS, unused);
-    check_status(ST_SLOT_START, 8'hFF, "write of STATUS cut");
-    check_irq(1'b0, "write of IRQ_ENABLE cut");
-
-    // frames cut at other edges, each followed by a read
-    note("frames cut at other edges");
-    for (int edges = 1; edges < 24; edges += 2) begin
-      spi_frame({1'b1, REG_SCRAMBLE_HI, 8'h0F, 16'h0000}, (edges < 16) ? edges : edges - 9, SCLK_HALF_NS, unused);
-      spi_frame({1'b0, REG_ID, 24'h000000}, edges, SCLK_HALF_NS, unused);
-      spi_read(REG_SCRAMBLE_LO, seen);
-      if (seen !== 8'h01)
-        error($sformatf("read after a frame cut at edge %0d returned %02h", edges, seen));
-    end
-    spi_expect(REG_SCRAMBLE_HI, 8'h00, 8'hFF, "writes of SCRAMBLE_INIT_HI cut");
-
-    // spi_cs_n raised 10 ns after the last edge of a write and of a read
-    spi_frame({1'b1, REG_IRQ_ENABLE, 8'h14, 16'h0000}, 16, 10.0, unused);
-    spi_frame({1'b0, REG_IRQ_ENABLE, 24'h000000}, 24, 10.0, seen);
-    if (seen !== 8'h14)
-      error($sformatf("IRQ_ENABLE reads %02h after a write with a short chip-select hold", seen));
-    check_lock_register(1'b1, "after the cut frames");
-    check_status(ST_SLOT_START, 8'hFF, "after the cut frames");
-    check_irq(1'b0, "after the cut frames");
-
-    // reception until block 0 is being sent
-    wait_end = $realtime + 2.0 * LLR_LIMIT_NS;
-    while (received_count < PIN_RESET_PAIRS && $realtime < wait_end)
-      #(100.0);
-    if (received_count < PIN_RESET_PAIRS) begin
-      error($sformatf("only %0d pairs of block 0 out", received_count));
-      return;
-    end
-    symbol = 0;
-    while (symbol_start(a, symbol + 1) <= play_index)
-      symbol++;
-    note($sformatf("rst_n low with %0d pairs of block 0 out, word %0d of symbol %0d on the link", received_count,
-                   play_index - symbol_start(a, symbol), symbol));
-
-    // a slot start on the link and two writes while rst_n is low
-    pairs_before = received_count;
+    // rst_n clears OVERLAP with DONE
+    functional_clocks();
     rst_assert();
-    @(posedge link_clk);
-    #(LINK_PERIOD_NS / 2.0);
-    play_index = symbol_start(a, 0);
-    spi_write(REG_CTRL, 8'h03);
-    spi_write(REG_MOD_NEXT, 8'h00);
-
-    // release with the slot's header on the first link edge allowed, and LLR_SCALE written in
-    // the first frame allowed
-    reset_end = release_instant($realtime + RST_LOW_NS);
-    fork
-      begin
-        rst_release(reset_end);
-        track_lock_from_restart(a, 0, case_depth);
-      end
-      header_on_edge(datapath_end(reset_end), LINK_TAKE_EDGE, a, 0, symbol_start(a, 14) + 8000);
-    join
-    note("rst_n released");
-    spi_write(REG_LLR_SCALE, 8'(case_scale));
-    expect_case(CASE_SLOT, TAIL_PAIRS);
-    spi_expect(REG_CTRL, 8'h00, 8'hFF, "written while rst_n was low");
-    spi_expect(REG_MOD_NEXT, 8'h02, 8'hFF, "written while rst_n was low");
-    spi_write(REG_IRQ_ENABLE, ST_LOCK_LOST);
-    lock_irq_check = 1'b1;
-    wait_word(symbol_start(a, 1) + 1000);
-    check_status(ST_SLOT_START, 8'hFF, "first header after rst_n");
-    wait_play();
-    wait_llr_done();
-    if (block_starts != 2)
-      error($sformatf("%0d block starts, expected 2", block_starts));
-    check_lock_register(1'b1, "after rst_n");
-
-    // set DATAPATH_RESET in mid-symbol while block 0 is sent, with llr_valid checked from the
-    // write's edge
-    clear_status("before the datapath reset");
-    track_lock(1);
-    play_words(symbol_start(a, 14) + 8000, symbol_start(a, 15), 0.0);
-    plan_write(write_edge);
-    fork
-      spi_write(REG_CTRL, 8'h02);
-      begin
-        #(write_edge + 0.5 - $realtime);
-        llr_quiet = 1'b1;
-        track_lock(-1);
-        #(core_period_ns);
-        track_lock(0);
-      end
-    join
-    note($sformatf("DATAPATH_RESET set with %0d pairs of block 0 out", received_count - pairs_before));
-    wait_play();
-    check_irq(1'b1, "lock lost enabled");
-
-    // a slot start on the link while the datapath is held in reset is dropped
-    play_words(symbol_start(a, 0), symbol_start(a, 0) + 1000, 0.0);
-    wait_play();
-    spi_expect(REG_CTRL, 8'h02, 8'hFF, "during the datapath reset");
-    spi_expect(REG_AVG_DEPTH, 8'(case_depth), 8'hFF, "registers kept");
-    spi_expect(REG_IRQ_ENABLE, ST_LOCK_LOST, 8'hFF, "registers kept");
-    spi_expect(REG_SLOT, 8'h00, 8'hFF, "during the datapath reset");
-    spi_expect(REG_SYMBOL, 8'h00, 8'hFF, "during the datapath reset");
-    spi_expect(REG_MOD_CURRENT, 8'h00, 8'hFF, "during the datapath reset");
-    check_lock_register(1'b0, "during the datapath reset");
-    check_status(ST_LOCK_LOST, 8'hFF, "during the datapath reset");
-    clear_status("during the datapath reset");
-    check_irq(1'b0, "status cleared");
-    spi_write(REG_MOD_NEXT, 8'h01);
-
-    // release with data words through it and the header one link edge early, which is dropped
-    play_words(symbol_start(a, 3) + 1, symbol_start(a, 4), 0.0);
-    ctrl_with_header(8'h00, 1'b1, LINK_TAKE_EDGE - 1, a, symbol_start(a, 0) + 1000, write_edge);
-    llr_quiet = 1'b0;
-    note("DATAPATH_RESET cleared, header on link edge 2 after the datapath release");
-    wait_play();
-    check_status(8'h00, 8'hFF, "header on link edge 2 after the datapath release");
-    spi_expect(REG_SLOT, 8'h00, 8'hFF, "header on link edge 2 after the datapath release");
-
-    // set it again, and release with the header on the first link edge allowed
-    play_words(symbol_start(a, 3) + 1, symbol_start(a, 4), 0.0);
-    spi_write(REG_CTRL, 8'h02);
-    ctrl_with_header(8'h00, 1'b1, LINK_TAKE_EDGE, a, symbol_start(a, 0) + 1000, write_edge);
-    note("DATAPATH_RESET cleared, header on link edge 3 after the datapath release");
-    wait_play();
-    check_status(ST_SLOT_START, 8'hFF, "header on link edge 3 after the datapath release");
-    spi_expect(REG_SLOT, 8'(slot_of(a)), 8'hFF, "after the datapath reset");
-    spi_expect(REG_MOD_CURRENT, 8'h01, 8'hFF, "after the datapath reset");
-    clear_status("after the datapath reset");
-
-    // set LINK_RESET during reception, with a symbol-0 header on the first link edge after the write
-    play_words(symbol_start(a, 0) + 1000, symbol_start(a, 1), 0.0);
-    ctrl_with_header(8'h01, 1'b0, 1, a, symbol_start(a, 0) + 1000, write_edge);
-    note("LINK_RESET set, header on link edge 1 after the write");
-    wait_play();
-    check_status(8'h00, 8'hFF, "header sent during the link reset");
-
-    // release with the header one link edge early, which is dropped with the words after it
-    play_words(symbol_start(a, 3) + 1, symbol_start(a, 4), 0.0);
-    ctrl_with_header(8'h00, 1'b0, LINK_TAKE_EDGE - 1, a, symbol_start(a, 0) + 1000, write_edge);
-    note("LINK_RESET cleared, header on link edge 2 after the write");
-    wait_play();
-    check_status(8'h00, 8'hFF, "header on link edge 2 after the link reset");
-
-    // set it again, and release with the header on the first link edge allowed
-    play_words(symbol_start(a, 3) + 1, symbol_start(a, 4), 0.0);
-    spi_write(REG_CTRL, 8'h01);
-    ctrl_with_header(8'h00, 1'b0, LINK_TAKE_EDGE, a, symbol_start(a, 0) + 1000, write_edge);
-    note("LINK_RESET cleared, header on link edge 3 after the write");
-    wait_play();
-    check_status(ST_LINK_OVERFLOW | ST_SLOT_START, 8'hFF, "header on link edge 3 after the link reset");
+    rst_release(release_instant($realtime + RST_LOW_NS));
+    note("rst_n after a test that test_mode overlapped");
+    spi_expect(REG_BIST_STATUS, 8'h00, 8'hFF, "after rst_n");
+    check_fail_flags(10'h000, "after rst_n");
+    check_status(8'h00, 8'hFF, "after rst_n");
+    check_irq(1'b0, "after rst_n");
   endtask
 
   // One case from reset with every LLR pair compared, for runs outside the sign-off bench.
@@ -1982,7 +2269,7 @@ module demod_tb;
   // Read DONE 0 in a frame that ends DONE_MARGIN_NS before the earliest edge W + L, and 1 in
   // one that starts just after the latest. Edge 1 of the START write is taken at most one
   // core cycle after its 16th spi_sclk edge, so W lies in the third core cycle after it.
-  task automatic bist_check_end(input realtime start_sclk, input int cycles, input string label);
+  task automatic bist_check_end(input realtime start_sclk, input int cycles, input logic [7:0] flags, input string label);
     realtime earliest;
     realtime latest;
     realtime read_start;
@@ -1993,11 +2280,11 @@ module demod_tb;
       error($sformatf("%s: no time left to read BUSY before the end of the test", label));
     end else begin
       #(read_start - $realtime);
-      spi_expect(REG_BIST_STATUS, BIST_BUSY, 8'hFF, {label, ", just before W + L"});
+      spi_expect(REG_BIST_STATUS, BIST_BUSY | flags, 8'hFF, {label, ", just before W + L"});
     end
     if (latest + EDGE_CLEARANCE_NS > $realtime)
       #(latest + EDGE_CLEARANCE_NS - $realtime);
-    spi_expect(REG_BIST_STATUS, BIST_DONE, 8'hFF, {label, ", just after W + L"});
+    spi_expect(REG_BIST_STATUS, BIST_DONE | flags, 8'hFF, {label, ", just after W + L"});
     note($sformatf("%s: DONE after %0d core cycles", label, cycles));
   endtask
 
@@ -2087,6 +2374,7 @@ module demod_tb;
     // regression asks for it with +reception.
     reception = $test$plusargs("reception");
     watchdog_ns = 3_500_000.0;
+    stream_symbols = 15;
     chip_reset();
     load_case(CASE_SLOT, ok);
     if (!ok)
@@ -2166,7 +2454,7 @@ module demod_tb;
     track_lock_from_restart(a, 0, case_depth);
     play_words(symbol_start(a, 3) + 1, symbol_start(a, 4), release_edge - FILL_LEAD_NS);
     fork
-      bist_check_end(start_sclk, cycles, "one memory of each size");
+      bist_check_end(start_sclk, cycles, 8'h00, "one memory of each size");
       begin
         #(release_edge + 0.5 - $realtime);
         llr_quiet = 1'b0;
@@ -2211,7 +2499,8 @@ module demod_tb;
   // for a bank and else of the symbol buffers and pilot histories. Only that memory may fail.
   // An empty mask then clears the flags. Tests of an empty mask before and after it set
   // STATUS[5], which the longer test keeps and sets again on the edge of a write of 1 to it.
-  // Last, the same test overlapped by test_mode from W + 2 to its end must flag nothing.
+  // Last, the same test overlapped by test_mode from W + 2 to its end must flag nothing and
+  // set OVERLAP, which the next start clears.
   task automatic run_bist_stuck();
     string name;
     int stuck;
@@ -2220,8 +2509,10 @@ module demod_tb;
     logic [9:0] expected;
     realtime write_edge;
 
+    // The run sends no link words, so link_clk is held once the reset has ended.
     watchdog_ns = 4_000_000.0;
     chip_reset();
+    link_clock_held = 1'b1;
     name = "";
     void'($value$plusargs("stuck_memory=%s", name));
     stuck = memory_bit(name);
@@ -2268,7 +2559,9 @@ module demod_tb;
     check_status(ST_BIST_DONE, 8'hFF, "empty mask");
     check_irq(1'b1, "BIST_DONE enabled");
 
-    // start the test again at the tester's clock, and raise test_mode before the first read
+    // Start the test again at the tester's clock, with test_mode high from W + 2 to past its end.
+    // March C- reads each word in five elements, so the stuck bit sets no flag only because
+    // test_mode covers every read of its word.
     spi_write(REG_STATUS, ST_BIST_DONE);
     tester_clocks();
     spi_write(REG_BIST_MASK, mask[7:0]);
@@ -2283,14 +2576,32 @@ module demod_tb;
     note($sformatf("test of mask %03h with test_mode raised at W + 2", mask));
     check_irq_edges(write_edge + cycles * core_period_ns, 5'b00011, "test ended in test mode");
 
-    // read the result after test_mode falls, with the stuck bit gated off
+    // read the result after test_mode falls, with the stuck bit gated off and OVERLAP set
     @(posedge core_clk);
     #(TEST_INPUT_NS);
     test_mode = 1'b0;
     cs_rise_time = $realtime;
-    spi_expect(REG_BIST_STATUS, BIST_DONE, 8'hFF, "test in test mode");
+    spi_expect(REG_BIST_STATUS, BIST_DONE | BIST_OVERLAP, 8'hFF, "test in test mode");
     check_fail_flags(10'h000, "stuck bit read in test mode");
     check_status(ST_BIST_DONE, 8'hFF, "test in test mode");
+
+    // the next start clears OVERLAP on its edge W
+    spi_write(REG_STATUS, ST_BIST_DONE);
+    bist_start(10'h000);
+    note("test of an empty mask after the test in test mode");
+    spi_expect(REG_BIST_STATUS, BIST_DONE, 8'hFF, "empty mask after the test in test mode");
+
+    // test_mode raised with no test running leaves OVERLAP at 0
+    @(posedge core_clk);
+    #(TEST_INPUT_NS);
+    test_mode = 1'b1;
+    repeat (8) @(posedge core_clk);
+    #(TEST_INPUT_NS);
+    test_mode = 1'b0;
+    cs_rise_time = $realtime;
+    note("test_mode raised after the test");
+    spi_expect(REG_BIST_STATUS, BIST_DONE, 8'hFF, "test_mode raised after the test");
+    check_status(ST_BIST_DONE, 8'hFF, "test_mode raised after the test");
   endtask
 
   // rst_n in mid-test, after a memory has failed, and a short test after it. STATUS[5], set
@@ -2357,7 +2668,7 @@ module demod_tb;
     bist_start(short_mask);
     note($sformatf("test of %s", memory_names[short_bit]));
     spi_expect(REG_BIST_STATUS, BIST_BUSY, 8'hFF, "short test");
-    bist_check_end(last_write_edge_time, bist_cycles(short_mask), "short test after rst_n");
+    bist_check_end(last_write_edge_time, bist_cycles(short_mask), 8'h00, "short test after rst_n");
     check_fail_flags(10'h000, "short test after rst_n");
     check_status(ST_BIST_DONE, 8'hFF, "short test after rst_n");
   endtask
@@ -2369,7 +2680,7 @@ module demod_tb;
     bist_start(MASK_ALL);
     note("test of every memory");
     spi_expect(REG_BIST_STATUS, BIST_BUSY, 8'hFF, "every memory");
-    bist_check_end(last_write_edge_time, bist_cycles(MASK_ALL), "every memory");
+    bist_check_end(last_write_edge_time, bist_cycles(MASK_ALL), 8'h00, "every memory");
     check_fail_flags(10'h000, "every memory");
   endtask
 
@@ -2396,12 +2707,11 @@ module demod_tb;
       "workload": run_workload();
       "modes": run_modes();
       "sequence": run_sequence();
-      "link_reset": run_link_reset();
+      "resets": run_resets();
       "datapath_reset": run_datapath_reset();
       "spi": run_spi();
       "test_mode": run_test_mode();
       "from_reset": run_from_reset();
-      "pin_reset": run_pin_reset();
       "bist": run_bist();
       "bist_stuck": run_bist_stuck();
       "bist_reset": run_bist_reset();
