@@ -672,6 +672,193 @@ were changed. Release 1.4 carries each fix.
        the target.
      - clock-stage log; sign-off clock and port skew; shift and capture hold
 
+Release 1.4 (route-7, signed off at commit 17ac5b0 in run clean6) was read as a hand-off, its
+sources, tests, layout and run records against the requirements and its own documents,
+without running anything. The cases below are its findings. Release 1.5 carries the fixes of
+the sources, the testbench and the documents now, and those of the layout with route-8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 68
+     - A bank wrapper compares its capture row one edge after the row loads, and in test mode
+       the row loads the bypass. The compare is gated by ``test_mode`` as it stands at the
+       compare edge, so a read on edge n with ``test_mode`` 1 through n + 1 and 0 before n + 2
+       sets ``BIST_FAIL`` on a good bank, against the interface's rule that a read made in
+       test mode never sets a flag.
+     - serious
+     - Every compare stage is cleared while ``test_mode`` or a synchronized copy of it is 1,
+       and the copy stays high for three edges after the fall (*Abingdon-DEMOD
+       specification*, section Memory test).
+     - unit test of the memory test, with ``test_mode`` falling before and after the capture edge of a read of good memories and a hold case for the synchronized copy (fault ``bist_gate_compare_edge``); testbench case with ``test_mode`` falling in a read element
+   * - 69
+     - A test that ``test_mode`` overlaps ends with ``DONE`` 1 and clear flags, so a tester
+       program that reads only those passes a part with a bad memory.
+     - serious
+     - ``BIST_STATUS[2]`` ``OVERLAP``, set when the synchronized ``test_mode`` is 1 during a
+       test and cleared on edge W and by ``rst_n``. The interface gives its edges.
+     - testbench runs ``test_mode`` and both ``bist_stuck`` runs expect it set, and every
+       ordinary test expects it 0 (fault ``bist_overlap_tied``); unit test of the memory test
+   * - 70
+     - On route-7 each ``REVISION`` bit that reads 0 was mirrored so that the buffer's input
+       faces its tie-low cell, which leaves the unused tie-high cell beside the output. A
+       flip then crosses the output on Metal3 and Via2, as the strap of layout run
+       route-7-p3 did, while the integration and release notes said Metal1 to Metal2 alone.
+       No flip was tried.
+     - serious
+     - The notes are corrected for route-7. Route-8 places each bit as tie-high, tie-low and
+       buffer, and a scripted trial flip on it is compared mask by mask.
+     - integration notes, section REVISION straps, and release notes of 1.4; the trial flip
+       and the strap check on route-8 are still to come
+   * - 71
+     - The scan check only looks for unknowns after a capture, and the bypass unit test covers
+       one free-standing wrapper of each size, so a swapped address bit or another bank's
+       write data in the fold passes every check, while the integration notes say that
+       patterns can predict every bypass-fed flop.
+     - serious
+     - The scan check predicts every flop that a bypass feeds from the write data, address and
+       write enable that the chains set, and fails on a mismatch.
+     - scan check (runs scan15); broken copy ``fold`` with bank 2's address bits 0 and 1 exchanged
+   * - 72
+     - Mutant 7 of the release 1.4 draw (bit 15 of bank 0's bypass data stuck at 1) was listed
+       as having no expected value, but the bypass is defined exactly.
+     - minor
+     - A deinterleaver unit test in test mode writes words into bank 0 and reads them back
+       through its bypass. The README's mutant table names it.
+     - deinterleaver unit test (fault ``unit_bypass_bit15``); README mutant table
+   * - 73
+     - The test modes' hold target on route-7 is met by 276 one-drive buffers and 10 delay
+       cells on 26 SRAM memory-test inputs, for 0.04 ns that they lacked, because the SRAM
+       clock step counts its advance from the functional rows alone.
+     - minor
+     - Route-8 counts the advance from the memory-test registers too.
+     - clock-stage log of route-8; hold buffers in its power record (to come)
+   * - 74
+     - In test mode the memory test does not hold the datapath in reset, which the
+       interface's ``BUSY`` rule did not say.
+     - minor
+     - The interface states it (*Abingdon-DEMOD interface*, section Memory test).
+     - interface
+   * - 75
+     - The bypass folds the write data, address and write enable, not ``A_BM``, ``A_MEN`` or
+       ``A_REN``, while the integration notes claimed that the capture observes the whole
+       write side.
+     - minor
+     - The interface and the integration notes claim only what is folded.
+     - scan check, which predicts only what is folded
+   * - 76
+     - ``runs/signoff.csv`` kept the ``demod-eco`` rows of route-6's ECO while the series is
+       empty, and the record of the first synthesis did not parse.
+     - minor
+     - The rows are dropped and the record's table is mended.
+     - every record parsed with docutils at halt level 2; sign-off's record check at the
+       next sign-off
+   * - 77
+     - The power record's 34.35 mW target counts 0.522 mW from 4 mA pads on the LLR port,
+       which the port cannot carry: at the slow corner and 10 pF the 4 mA pad's Liberty rise
+       is 8.6 ns against about 4.2 ns for the 16 mA pad that forwards the clock.
+     - minor
+     - The pads stay, and the saving must come from the clock gates and the clock tree.
+     - power record of route-8 (to come)
+
+The plan of release 1.5 (the fixes above, a testbench locked before the power work, clock
+gates on the ungated registers with the clock tree and SRAM clocks built around them, straps
+that a metal change can flip, layout route-8) was read by a reader with no part in it, against
+the requirements, the plan, the run records and the sources of release 1.4. The plan carries
+each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 78
+     - About 870 of the deinterleaver's 1,461 ungated flops load on every edge, so their load
+       condition gives them no enable, and they hold 1.59 of the 1.99 mW that the power
+       record's top twenty groups save. An enable from the read tracking alone keeps a capture
+       row closed through a memory test, whose reads use the test port while the datapath is
+       held, so a good bank fails, and in a capture with the enable at 0 the row keeps its
+       shifted value and not the bypass value.
+     - serious
+     - Each new enable is named in the specification with every use of its register. A
+       capture row also loads on the memory-test read delayed by one edge and whenever
+       ``test_mode`` is 1.
+     - locked testbench, long regression, memory-test unit test and scan check, at route-8
+   * - 79
+     - On sign-off's figure the cut needed is 39.955 - 34.35 = 5.6 mW. Without the 4 mA pads
+       the gates give at most 5.0 mW by the record's own bound, and the hold buffers sit on
+       memory-test inputs that do not switch in the workload, so 0.6 mW rests on leaf clock
+       buffers that were never estimated.
+     - serious
+     - The first power run of route-8 estimates the leaf clock power behind each group. The
+       target stands.
+     - power record of route-8; sign-off goal on ``power_mw``
+   * - 80
+     - The clock stage bounds each gated branch's mean within 0.1 ns, and route-7-c2 met that
+       on 51 branches with 0.275 ns of skew. With three times as many branches, two at
+       +-0.1 ns with the 80 ps spread seen within one branch span 0.28 ns, and gating the port
+       registers would spend the port skew and the LLR setup.
+     - serious
+     - Each branch is judged by its earliest and latest register on the extracted routes
+       against a band derived from 0.25 ns. One gate per unit, stage and enable, and the port
+       registers of ``u_link_rx`` and ``u_llr_tx`` stay ungated.
+     - sign-off clock and port skew; route-stage branch report of route-8
+   * - 81
+     - The SRAM taps are set before the gated branches are levelled and before the route
+       stage takes series buffers back, and neither step measures the SRAMs again, so a row
+       gate re-hung 0.1 ns earlier takes the fast-corner hold at ``A_DIN`` and ``A_BM`` under
+       the test modes' +0.05 ns.
+     - serious
+     - The SRAM taps are set after the last levelling, measured again after repair and on the
+       routes, and ``make bank-paths`` runs before the timing ECO stage.
+     - clock-stage and route logs of route-8; ``make bank-paths``; shift and capture hold
+   * - 82
+     - New enable expressions join the mutant draw, with 27 of 30 caught against a bar of 26.
+       An enable stuck at 1 is replaced only when its proof ends, and a locked testbench
+       cannot take the better test that a survivor calls for.
+     - serious
+     - The testbench is made as strong as the power work needs before it is locked.
+       Every output is checked in every cycle where the interface defines it (``irq`` against
+       ``STATUS`` and ``IRQ_ENABLE``, ``spi_miso`` while ``spi_cs_n`` is high, ``llr_clk``
+       against ``core_clk``, ``llr_block_start`` with ``llr_valid``), and a memory test runs
+       through each of the three wrapper modules. A survivor that needs a bench change is
+       listed with the change, and the lock is renewed once the workload run is unchanged.
+     - sign-off mutants on the testbench that is locked (run ci16)
+   * - 83
+     - The ``+revision=03`` plusarg renames the ``spi`` run, and six planted faults named
+       ``bench:run/test=spi``.
+     - minor
+     - The fault entries follow the new name.
+     - faults check (run faults16)
+   * - 84
+     - The testbench's clock-gate and pad models in ``tests/models/cells.sv`` also set the
+       measured activity.
+     - minor
+     - They are locked with the testbench.
+     - lock check
+   * - 85
+     - A test with a stuck bit that ``test_mode`` overlaps sets no flag only if ``test_mode``
+       covers every read of that word, since March C- reads each word in five elements.
+     - minor
+     - The case overlaps from W + 2 to the end of the test and says so.
+     - testbench runs ``bist_stuck``
+   * - 86
+     - ``OVERLAP`` and its synchronizer are scan flops, so a scan shift during a test can
+       leave ``OVERLAP`` 0 with ``DONE`` 1.
+     - minor
+     - The interface says that a scan shift leaves every register arbitrary, these included.
+     - interface, section Scan
+
 State of the checks
 -------------------
 
@@ -850,8 +1037,10 @@ Known weaknesses
   any legal rate the symbol buffer holds at most 2,622 of its 3,072 words, and no behaviour of
   the chip over its rate was found that a user could rely on, so the interface states none
   and no over-rate case exists. Mutant 7, a bit of bank 0's bypass data stuck at 1, shows only
-  in data read from a bank in test mode, whose soft bits have no meaning for the bench; scan
-  patterns would see it, and none are run here.
+  in data read from a bank in test mode, whose soft bits have no meaning for the bench. The
+  same four survive on release 1.5's sources and testbench. Mutant 7 is caught there by the
+  deinterleaver's unit test and by the scan check's prediction of the bypass, neither of which
+  counts in sign-off's mutation check.
 - The equalizer's reset assertion is reached in run ``test_mode`` only because ``rst_n`` falls
   at word 108 of symbol 1, where an item stands in the equalizer's first stage. No cover point
   counts it, so a change of the bench's timing can leave the check without effect.
@@ -899,7 +1088,15 @@ Known weaknesses
   declarations, the port map of that module and the bypass line, about 30 lines each, because
   each instantiates its own macro.
 - No trial metal change of a ``REVISION`` bit was made. ``make revision-straps`` shows that all
-  eight straps lie on Metal1, Via1 and Metal2.
+  eight straps lie on Metal1, Via1 and Metal2, but on route-7 a flip of a bit that reads 0 needs
+  Metal3 and Via2, because its unused tie-high cell stands beside the buffer's output.
+- On the working layout of release 1.5's sources (run route15-2) the lone link register
+  ``word_valid`` lands 0.094 ns early on the routes against the route stage's 0.10 ns limit.
+- The scan check predicts the bypass through a model of the RTL written by hand
+  (``tests/scan/bypass.py``). A change of the logic between the registers and the memories'
+  write pins stops the check or shows as a mismatch, so the model must follow the RTL.
+- The memory-test unit test's fall cases cannot fail on the wrappers with a compare delay of 1,
+  which compare ``A_DOUT`` and not the bypass; for them the cases only show that no flag rises.
 - The power record's savings are estimates. The clock-gating saving is an upper bound, and the
   4 mA LLR pads were not timed (*Power on the workload, layout route-7*).
 - Release 1.3 (route-6 with its metal ECO) routed two released nets, ``_03987_`` and

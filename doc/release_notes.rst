@@ -1,6 +1,31 @@
 Abingdon-DEMOD release notes
 ============================
 
+Release 1.5, sources and testbench
+----------------------------------
+
+Release 1.5 will be a full mask set of the same chip with its workload power cut. The sources
+and the testbench come first, before any change for power, and fix what a hand-off reading of
+release 1.4 found in the memory test, the memory bypass and the documents. No layout of
+release 1.5 has been built to the end, and nothing of it is signed off. Release 1.4 stays the
+released part.
+
+* ``REVISION`` reads 0x03. The testbench's ``spi`` run takes the expected value from its
+  plusarg ``+revision=03`` and fails without it.
+* ``BIST_STATUS[2]`` ``OVERLAP`` is set when ``test_mode`` is seen high during a memory test and
+  cleared on the start edge and by ``rst_n``, so a tester can tell a test that ``test_mode``
+  overlapped from a pass (*Abingdon-DEMOD interface*, section Memory test).
+* Every stage of the memory test's compare is gated by ``test_mode`` and by a synchronized copy
+  of it, which stays high for three edges after the pin falls. On release 1.4 a good bank could
+  set its fail flag when ``test_mode`` fell between a read and its compare.
+* The interface says that test mode masks the memory test's hold of the datapath, that a scan
+  shift leaves ``OVERLAP`` arbitrary, and which write pins the bypass folds in.
+* The testbench, the unit tests of the memory test and of the deinterleaver, and the scan check
+  are stronger (*Release 1.5 sources and testbench* in ``runs/``).
+* The clock stage no longer hangs a branch on a tap whose wire to the new buffer, or the
+  buffer's wire to its sinks, is longer than 1.3 mm, because the placement estimate makes such a
+  wire slower than its route does.
+
 Release 1.4
 -----------
 
@@ -22,10 +47,13 @@ Changes since release 1.3
 * Release 1.3's change is in ``rtl/`` and ``tb/``: ``STATUS[5]`` ``BIST_DONE``, ``IRQ_ENABLE[5]``
   and ``REVISION`` as *Abingdon-DEMOD interface* gives them. ``REVISION`` reads 0x02 on a 1.4
   part (0x01 on 1.3, 0x00 on 1.2). Its eight bits come from the placed cluster ``u_revision``,
-  where each bit's buffer is strapped on Metal1 and Metal2 to one of a tie-high and a tie-low
-  cell beside it, so a later metal change of a bit touches Metal1, Via1 and Metal2 alone
-  (*Abingdon-DEMOD integration notes*, section REVISION straps). ``make revision-straps`` lists
-  each strap's layers from the routed layout and fails past Metal2.
+  where each bit's buffer is strapped on Metal1, Via1 and Metal2 to one of a tie-high and a
+  tie-low cell beside it. ``make revision-straps`` lists each strap's layers from the routed
+  layout and fails past Metal2. Each bit that reads 0 was mirrored so that its strap stays on
+  those layers, which leaves the unused tie-high cell beside the buffer's output, so a later
+  metal change of such a bit needs Metal3 and Via2 as well (*Abingdon-DEMOD integration
+  notes*, section REVISION straps). An earlier version of these notes said that a change
+  touches Metal1, Via1 and Metal2 alone, which does not hold for route-7.
 * Memory bypass for scan capture. With ``test_mode`` high each SRAM wrapper passes its write
   data, with the address and write enable folded in by XOR, to the core instead of the macro's
   read data, so a scan capture leaves no flop unknown and the scan description marks none
@@ -136,7 +164,13 @@ Those of release 1.2 stand but for the ones closed above. Release 1.4 adds these
 * The spare grid keeps 22 groups, one fewer than route-6, because the crossbar's own group moved
   within the spare step's half-pitch of a grid point.
 * The decap region under the keep-out's windows is given as coordinates in the flow's settings.
-* No trial metal change of a ``REVISION`` bit was made.
+* No trial metal change of a ``REVISION`` bit was made, and a flip of a bit that reads 0 needs
+  Metal3 and Via2.
+* A good bank can set its fail flag when ``test_mode`` falls between a read of the memory test
+  and its compare, because the bank's capture row was loaded through the bypass and the
+  compare is gated by ``test_mode`` only at the compare edge.
+* A test that ``test_mode`` overlaps ends with ``DONE`` set and may show clear fail flags, and
+  nothing tells it from a pass.
 * The power record's savings are estimates, and the 4 mA LLR pads that it proposes were not
   timed (*Power on the workload, layout route-7*).
 

@@ -13,17 +13,3 @@ demod,setup_slack_ns,0.463789
 demod,synth_cells,36199
 demod,timed_endpoints,49328
 demod,wire_length_um,2.97483e+06
-demod-eco,bench_pairs_per_ms,24998
-demod-eco,cell_area_um2,787210
-demod-eco,core_area_um2,8.40832e+06
-demod-eco,die_area_um2,1.31769e+07
-demod-eco,excepted_endpoints,536
-demod-eco,exceptions,35
-demod-eco,hold_slack_ns,0.005178
-demod-eco,max_delays_ns,83.52
-demod-eco,period_ns,11.76
-demod-eco,power_mw,39.6956
-demod-eco,setup_slack_ns,0.533646
-demod-eco,synth_cells,35144
-demod-eco,timed_endpoints,49315
-demod-eco,wire_length_um,2.95918e+06

@@ -26,15 +26,15 @@ restructured (three multiplies per antenna in the equalizer), which removed abou
 The interpolator alone, synthesized at each tap count with the same script and an 11.76 ns
 clock, shows the cost of a tap:
 
-=========  =================  ==========================
+=========  ==================  ==========================
 Taps       Interpolator cells  Chip estimate (no buffers)
-=========  =================  ==========================
-2          3,542              26,519
-3          5,483              28,460
-4          8,726              31,703 (synth-2)
-5          9,929              32,906
-6          12,549             35,526
-=========  =================  ==========================
+=========  ==================  ==========================
+2          3,542               26,519
+3          5,483               28,460
+4          8,726               31,703 (synth-2)
+5          9,929               32,906
+6          12,549              35,526
+=========  ==================  ==========================
 
 The chip estimates add the difference of the interpolator counts to synth-2. Four taps come
 nearest 32,000 (297 cells short, against 906 over at five taps), so ``FREQ_TAPS`` stays at 4.

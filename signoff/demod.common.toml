@@ -188,6 +188,10 @@ scheme = "other"
 from = ["spi_cs_n", "u_core.u_reg_file.armed"]
 reason = "SPI frame reset: spi_cs_n high or armed low holds the frame logic in reset at once, and its release by spi_cs_n falling is timed as recovery against spi_sclk; armed rises only while spi_cs_n is high"
 
+# test_mode into the memory test
+# The pin enters core_clk through u_core.u_mem_bist.u_test_mode_sync, but every mode holds it
+# constant, so no mode has the crossing and an entry for it would match nothing.
+
 # resets
 [[crossing]]
 scheme = "other"
