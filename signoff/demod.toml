@@ -130,6 +130,18 @@ name = "bist_overlap_tied"
 patch = "tests/faults/bist_overlap_tied.patch"
 fails = "bench:run/test=bist_stuck,stuck_memory=u_dint_bank3,stuck_bit=50,stuck_value=0"
 
+# spi_miso launched on the falling spi_sclk edge
+[[fault]]
+name = "bench_miso_falling_edge"
+patch = "tests/faults/bench_miso_falling_edge.patch"
+fails = "bench:run/test=spi,revision=03"
+
+# irq raised by BLOCK_DONE while IRQ_ENABLE[1] is 0
+[[fault]]
+name = "bench_irq_ignores_enable"
+patch = "tests/faults/bench_irq_ignores_enable.patch"
+fails = "bench:run/test=resets"
+
 # The entries below are caught by the project's own tests, outside the testbench.
 
 # demapper pacing over the regression's link pauses
