@@ -1,10 +1,10 @@
 Run records
-============  =========================  ================  ========  ======================  =========  ==============  =====================  =================
+===========
 
-Each row i    one run that decided some  ing. Timing is a  the slow  orner with 5% derates   nd the
-specificat    n's uncertainty, unless t   cell names the   st corne   hold before the cloc   tree is
-with ideal    locks. Area is the standa  -cell area witho   fill, p  s the macros. The rec   d named
-in the las    column has the paths, the  iagnosis and wha  followed
+Each row is one run that decided something. Timing is at the slow corner with 5% derates and the
+specification's uncertainty, unless the cell names the fast corner; hold before the clock tree is
+with ideal clocks. Area is the standard-cell area without fill, plus the macros. The record named
+in the last column has the paths, the diagnosis and what followed.
 
 ============  =========================  ================  ========  ======================  =========  ==============  =====================  =================
 Run           Stage reached              WNS (ns)          TNS (ns)  Hold (ns)               Overflow   DRC             Area                   Record
@@ -147,4 +147,31 @@ record9       sign-off figures of c5,    +0.464            0         +0.121 (fas
               recorded
 ci15          CI on a clean clone of     n/a               n/a       n/a                     n/a        n/a             n/a                    signoff_release5.rst
               17ac5b0, 14 passed
+rtl1          bench of release 1.4 on    n/a               n/a       n/a                     n/a        n/a             n/a                    release15_sources.rst
+              the 1.5 sources, 4 fail
+place-r7      placement of route-7's     +0.546            0         -0.676 (ideal clocks)   not read   n/a             0.769 mm2 + 3.550 mm2  release15_sources.rst
+              sources, rebuilt
+place15       placement of the 1.5       +0.551            0         -0.730 (ideal clocks)   not read   n/a             0.775 mm2 + 3.550 mm2  release15_sources.rst
+              sources
+route15-1     route stage stopped on     +0.531 (global    0         +0.192 (global route)   not read   router 0        not read               release15_sources.rst
+              a mux tap, -0.274 ns       route)
+route15-2     finished netlist, tap      +0.412            0         +0.086 (fast)           not read   router 0        not read               release15_sources.rst
+              reach 1.3 mm
+cdc1          crossings with a           n/a               n/a       n/a                     n/a        n/a             n/a                    release15_sources.rst
+              test_mode entry, fails
+cdc2          crossings, 14 of 14        n/a               n/a       n/a                     n/a        n/a             n/a                    release15_sources.rst
+scan15        scan check with bypass     n/a               n/a       n/a                     n/a        n/a             n/a                    release15_sources.rst
+              prediction, route15-2
+faults16      planted faults of the      n/a               n/a       n/a                     n/a        n/a             n/a                    release15_sources.rst
+              1.5 sources
+fault16-miso  planted fault of the       n/a               n/a       n/a                     n/a        n/a             n/a                    release15_sources.rst
+              spi_miso monitor, caught
+fault16-irq   planted fault of the irq   n/a               n/a       n/a                     n/a        n/a             n/a                    release15_sources.rst
+              monitor, caught
+bench16-1     sign-off bench beside      n/a               n/a       n/a                     n/a        n/a             n/a                    release15_sources.rst
+              other jobs, 47.3 s
+bench16i      sign-off bench alone,      n/a               n/a       n/a                     n/a        n/a             n/a                    release15_sources.rst
+              idle machine
+ci16          CI on a clean clone of     n/a               n/a       n/a                     n/a        n/a             n/a                    release15_sources.rst
+              878bebd
 ============  =========================  ================  ========  ======================  =========  ==============  =====================  =================

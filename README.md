@@ -49,6 +49,18 @@ sign-off at the release bars with every project script. The records are
 
 ## Status
 
+The main branch holds the sources and testbench of release 1.5, which is not laid out or signed
+off yet; release 1.4 remains the released part, and the table above is its sign-off. Release
+1.5's sources read `REVISION` 0x03, add `BIST_STATUS[2]` `OVERLAP`, and gate every stage of
+the memory test's compare with `test_mode` and a synchronized copy of it. Their placement
+(run place15) keeps utilization at 52.44% of the core less the keep-out and the placed timing of
+route-7 (+0.551 against +0.546 ns), and the flow reaches the finished netlist in CI
+(`runs/release15_sources.rst`). The testbench that release 1.5 is measured with has eleven runs,
+which took 34.6 s on an idle machine (run bench16i), and reached 99.857% of lines, 99.807% of
+branches, 27 of 30 and 19 of 20 mutants (run ci16); 29 planted faults fail their checks
+(run faults16 and two bench runs after it). CI passed on a clean clone of commit 878bebd
+(run ci16, 14 passed).
+
 Release 1.4 is signed off at commit 17ac5b0. Run clean6 rebuilt route-7 from a clean clone of
 that commit in about 7 minutes and ran `signoff run signoff/demod.toml --release` with the
 project's own scripts: SIGNOFF PASS for `demod` (30 passed), and all 13 project scripts passed,
@@ -85,8 +97,8 @@ timed in one view by sign-off.
 
 Sign-off is the installed `signoff` command (`signoff run signoff/demod.toml` for the chip), and
 only its SIGNOFF PASS counts as signed off. The project's own scripts cover what it does not
-measure: the scan shift and capture simulation through all four chains (`make scan-shift`) and
-its broken copies (`make fault-scan`), the four-state check that no control output is unknown
+measure: the scan shift and capture simulation through all four chains, which predicts every
+flop behind a memory bypass (`make scan-shift`), and its broken copies (`make fault-scan`), the four-state check that no control output is unknown
 after reset (`make xcheck`), the floorplan and scan targets (`make check-floorplan`), the bank
 latency with the routed bank paths' slack (`make bank-paths`) and the count of checked bank
 reads (`make bank-latency`), the layers of the `REVISION` straps (`make revision-straps`), the
@@ -98,13 +110,14 @@ runs only while `eco/series` lists an entry; in release 1.4 it is empty.
 
 ## Testbench runs
 
-The testbench `tb/demod_tb.sv` selects a run with `+test=NAME`. The twelve runs that
+The testbench `tb/demod_tb.sv` selects a run with `+test=NAME`. The eleven runs that
 `design.json` lists form the sign-off bench, which sign-off builds with Verilator and times
-against its 40 s for all runs together. For release 1.4 it took 23.0 to 26.1 s in three runs on
-an idle machine (run bench15i; 17.5 to 18.3 s in run bench14i on a faster machine), 23.1 s in
-run clean6, and 31.5 s in run so-bench with the
-machine's load average at 11 to 15 on its 15 cores. Release 1.3's eleven runs took 18.7 s in run
-clean4. `make ci` runs it through sign-off. Other runs take plusargs that
+against its 40 s for all runs together. For release 1.5's sources it took 34.6 s on an idle
+machine (run bench16i), where release 1.4's twelve runs took 42.6 s (run rtl1, on the same
+machine, which is slower than those of the runs below). For release 1.4 the bench took 23.0 to
+26.1 s in three runs on an idle machine (run bench15i; 17.5 to 18.3 s in run bench14i on a
+faster machine), 23.1 s in run clean6, and 31.5 s in run so-bench with the machine's load
+average at 11 to 15 on its 15 cores. Release 1.3's eleven runs took 18.7 s in run clean4. `make ci` runs it through sign-off. Other runs take plusargs that
 `design.json` does not list, and only the long regression `make regress` runs them;
 `make signoff` runs the regression, and CI does not.
 
@@ -112,14 +125,13 @@ clean4. `make ci` runs it through sign-off. Other runs take plusargs that
 |---|---|---|
 | `workload` | yes | 16QAM slot from reset at the link peak, block 0 compared pair by pair, the throughput figure and the activity for power |
 | `modes` | yes | BPSK slot from reset (first 20 rows), `MOD_NEXT` written in mid-slot, a second slot that is not the next one in time |
-| `link_reset` | yes | QPSK block 0 from reset, every pair compared, `CTRL.LINK_RESET` while it is read out, a 16QAM restart, `CTRL.DATAPATH_RESET` and 16QAM block 0 after it |
+| `resets` | yes | QPSK block 0 from reset, every pair compared, `CTRL.LINK_RESET` while it is read out, a 16QAM restart, `CTRL.DATAPATH_RESET` and 16QAM block 0 after it with SPI frames cut by `spi_cs_n`; then `rst_n` pulled while that block is sent, every output at 0, link words, a slot start and writes during it, and the slot again from the first link edge and SPI frame allowed; last, `CTRL.LINK_RESET` and `CTRL.DATAPATH_RESET` alone in mid-symbol, each released with a symbol-0 header on the first link edge allowed or the edge before (release 1.4's `link_reset` and `pin_reset` in one run) |
 | `sequence` | yes | sequence errors and the restart at the next symbol 0 |
 | `datapath_reset` | yes | link words and a symbol-0 header sent while `CTRL.DATAPATH_RESET` holds are dropped |
-| `pin_reset` | yes | `rst_n` pulled in mid-slot while block 0 is sent, every output at 0, the slot after the release equal to the model, the first link edge and SPI frame allowed after each reset |
-| `spi` | yes | SPI frames, early `spi_cs_n`, `rst_n` released mid-frame, the first transfer after `rst_n`, `REVISION` = 0x02 and read-only |
-| `test_mode` | yes | lock raised in normal operation and cleared at once by `rst_n` in test mode with `core_clk` held, the capture mode at 20 MHz, a reset with `core_clk` held under traffic, and a memory test of the five banks that `test_mode` overlaps from W + 2, which must set no fail flag while `BIST_DONE` and `irq` follow on W + L + 1 and W + L + 2 |
+| `spi +revision=03` | yes | SPI frames, early `spi_cs_n`, `rst_n` released mid-frame, the first transfer after `rst_n`, `REVISION` equal to the plusarg and read-only; the run fails without the plusarg |
+| `test_mode` | yes | lock raised in normal operation and cleared at once by `rst_n` in test mode with `core_clk` held, the capture mode at 20 MHz, a reset with `core_clk` held under traffic, and a memory test of the five banks that `test_mode` overlaps from W + 2 and leaves twice in element 2 of the first pass, once between a capture of the bypass and its compare, which must set no fail flag and must set `OVERLAP`, keep it through an ignored start, and lose it to `rst_n`, while `BIST_DONE` and `irq` follow on W + L + 1 and W + L + 2 |
 | `bist` | yes | memory test of one macro of each size started while a slot is received, `DONE` read just before and just after W + L, `BIST_DONE` on W + L + 1 and `irq` one edge later, the datapath held with lock lost, writes to `BIST_MASK` and `BIST_CTRL` and a second start ignored, `CTRL.DATAPATH_RESET` set and cleared in mid-test, `IRQ_ENABLE[5]` off and on, and the next slot's header taken on the first link edge allowed; with `+reception`, which only `make regress` gives, block 0 of that slot is compared with the model |
-| `bist_stuck +stuck_memory=NAME +stuck_bit=N +stuck_value=V` | yes, for `u_symbol_buf1` and `u_dint_bank3` | a read bit of one macro stuck in the SRAM model and only that macro's fail flag set, in a test of the five banks for a bank and else of the other five macros; `BIST_DONE` kept through a start and both `CTRL` resets, and set again by the test's end on the edge of a write of 1 to it; an empty mask that clears the flags; last, the same test at 20 MHz with `test_mode` raised at W + 2, where the stuck bit must set no fail flag |
+| `bist_stuck +stuck_memory=NAME +stuck_bit=N +stuck_value=V` | yes, for `u_symbol_buf1` and `u_dint_bank3` | a read bit of one macro stuck in the SRAM model and only that macro's fail flag set, in a test of the five banks for a bank and else of the other five macros; `BIST_DONE` kept through a start and both `CTRL` resets, and set again by the test's end on the edge of a write of 1 to it; an empty mask that clears the flags; last, the same test at 20 MHz with `test_mode` raised at W + 2 and held to its end, where the stuck bit must set no fail flag and `OVERLAP` must be set, the next start clears it, and `test_mode` raised with no test running leaves it 0 |
 | `bist_reset +stuck_memory=NAME +stuck_bit=N +stuck_value=V` | yes | `rst_n` in a test of all ten macros after `u_pilot_hist0` has failed, the test's registers and `BIST_DONE` at 0 after it, and a test of the other pilot history with no fail |
 | `bist_all` | no | memory test of all ten macros with no fail; `make regress` runs it |
 | `from_reset +case=NAME [+pause=N]` | no | one whole slot from reset, every LLR pair compared; `make regress` runs BPSK, QPSK and 16QAM, and the 16QAM slot at eight link pauses |
@@ -133,17 +145,24 @@ low before it raises `test_mode`. A test that `test_mode` overlaps starts in nor
 because SPI cannot reach the registers in test mode, and its result is read after `test_mode`
 falls. In both overlapped tests `test_mode` rises before the first read of the test.
 
-Each case that release 1.4 adds was seen to fail on a copy of the RTL with the behaviour
-broken, and passes on the RTL itself:
+Each case that release 1.4 or 1.5 adds was seen to fail on a copy of the RTL with the
+behaviour broken, and passes on the RTL itself:
 
 | Copy of the RTL | Runs that fail |
 |---|---|
+| compare gated only at the compare edge, as in release 1.4 (`bist_gate_compare_edge`) | `test_mode`, where `test_mode` falls in a read element (`BIST_FAIL_LO` reads 1F) |
+| `OVERLAP` never set (`bist_overlap_tied`) | `test_mode` and both `bist_stuck` runs (`BIST_STATUS` reads 02 or 01 where 06 or 05 is expected) |
+| `spi_miso` launched on the falling `spi_sclk` edge (`bench_miso_falling_edge`) | ten runs, `spi` among them, where `spi_miso` changes between a falling and a rising edge |
+| `irq` raised by `BLOCK_DONE` while `IRQ_ENABLE[1]` is 0 (`bench_irq_ignores_enable`) | `resets` |
 | compare of the memory test not gated by `test_mode` | `test_mode` (`BIST_FAIL_LO` reads 1F), both `bist_stuck` runs in their test-mode part (40 and 1F) |
 | lock output register without its reset (the planted fault `lock_unreset`) | `test_mode` |
 | fail flag of the bank wrapper tied to 0 | `bist_stuck` for `u_dint_bank3` |
 | `REVISION` strapped to 0x01 | `spi` |
 
-Over the twelve runs sign-off measured 99.856% of the RTL's lines and 99.805% of its branches
+Over the eleven runs of release 1.5's sources sign-off measured 99.857% of the RTL's lines and
+99.807% of its branches and caught 27 of 30 and 19 of 20 mutants, with the same four survivors
+(run ci16). Over release
+1.4's twelve runs it measured 99.856% of the RTL's lines and 99.805% of its branches
 (run so-cov2) and caught 27 of 30 mutants in the general draw and 19 of 20 in the control
 draw, one of them proved equivalent (run so-mut2). The branch left is the estimator's last `else`,
 for an item kind that the sorter never sends. Four mutants survive:
@@ -153,7 +172,7 @@ for an item kind that the sorter never sends. Four mutants survive:
 | 3, `prepare_valid` never reset | caught by the equalizer's reset assertion in run `test_mode` on a copy of the RTL (from zeros and from ones), but the mutant runs hold no assertion (*Mutation check, equalizer reset and interlocks*) |
 | 100, the sorter not waiting for `sbw_ready` | the symbol buffer never fills at any rate that the interface allows (the same record, mutant 99 there) |
 | 14, the first stage of the SPI read synchronizer never reset | no pin shows it (the same record) |
-| 7, bit 15 of bank 0's write data stuck at 1 in the memory bypass | it shows only in data read from a bank in test mode, whose soft bits the interface leaves without meaning, so the bench has no expected value for them; the scan capture patterns are the check that can see it, and no bench case was written |
+| 7, bit 15 of bank 0's write data stuck at 1 in the memory bypass | it shows only in data read from a bank in test mode, and the interface gives the soft bits of reception in test mode no meaning, so the bench, which sees only the pins, has no expected value for them. The deinterleaver's unit test (`make unit-deinterleaver`) catches it: in test mode it writes words into bank 0 and reads each back through the bypass, every bit at 0 and at 1 (the planted fault `bypass_bit15`), and the scan check predicts every flop that a bypass feeds |
 
 The memory bypass stops the data of symbol 1 in test mode, so from release 1.4 run `test_mode`
 holds `core_clk` through `rst_n` at word 108 of symbol 1, where an item of symbol 0 stands in
