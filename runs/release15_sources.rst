@@ -152,8 +152,11 @@ change for power. Its runs:
   of release 1.4. A memory test runs through each of the three wrapper modules (``bist``,
   ``bist_stuck``, ``bist_reset``).
 * Release 1.4's ``link_reset`` and ``pin_reset`` are one run, ``resets``, and a run that plays
-  only the first symbols of a link stream reads the stream only that far. The workload run and
-  ``tests/cases/`` are unchanged, so route-7's workload power stays the baseline.
+  only the first symbols of a link stream reads the stream only that far. ``tests/cases/`` is
+  unchanged, and the workload run drives the same stimulus: it now reads only the 21 symbols
+  that it plays, and its log in run bench16i matches release 1.4's line for line but for that
+  load note (same SPI writes, link words and LLR pair times). Route-7's workload power therefore
+  stays the baseline, and no power record was run.
 
 Sign-off's figure for the bench is the sum of the runs' simulation times. This machine is
 slower than those of release 1.4's runs and its times move with the load of other jobs: the
