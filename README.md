@@ -136,7 +136,7 @@ average at 11 to 15 on its 15 cores. Release 1.3's eleven runs took 18.7 s in ru
 | `bist_all` | no | memory test of all ten macros with no fail; `make regress` runs it |
 | `from_reset +case=NAME [+pause=N]` | no | one whole slot from reset, every LLR pair compared; `make regress` runs BPSK, QPSK and 16QAM, and the 16QAM slot at eight link pauses |
 
-The slots of `modes` and `link_reset` pause the link for a few link cycles, so that over the
+The slots of `modes` and `resets` pause the link for a few link cycles, so that over the
 sign-off bench a subcarrier reaches the demapper in every cycle of its pacing.
 
 The memory bypass garbles reception in test mode (*Abingdon-DEMOD interface*, section Scan), so
