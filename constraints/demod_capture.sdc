@@ -19,8 +19,6 @@ set_timing_derate -late 1.05 -net_delay
 # Hold test_mode high, so that the clock multiplexers put the link and SPI registers on core_clk
 # and every reset follows rst_n.
 set_case_analysis 1 [get_ports test_mode]
-# Hold scan_en low, so that every scan flop captures its functional input.
-set_case_analysis 0 [get_ports scan_en]
 
 # board drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -38,3 +36,12 @@ set_input_delay -clock core_clk -min 5.0 $test_inputs
 set test_outputs [get_ports {llr_data[*] llr_valid llr_block_start spi_miso irq lock}]
 set_output_delay -clock core_clk -max 10.0 $test_outputs
 set_output_delay -clock core_clk -min 0.0 $test_outputs
+
+# scan enable
+# scan_en changes inside every pattern. It falls after the last shift edge and rises after the
+# capture edge, each time in a 50 ns cycle that ends on the next core_clk edge, so it is timed here
+# as an input rather than held at 0. The pad reaches some scan flops within 0.5 ns of the pin, and
+# core_clk reaches them 2.8 ns after its pin at the slow corner, so it changes 5 ns after the edge
+# at the earliest, like the other capture inputs.
+set_input_delay -clock core_clk -max 20.0 [get_ports scan_en]
+set_input_delay -clock core_clk -min 5.0 [get_ports scan_en]

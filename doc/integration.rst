@@ -687,7 +687,10 @@ Test settings
 Setting                        Shift                                 Capture
 =============================  ====================================  ====================================
 ``test_mode``                  1                                     1
-``scan_en``                    1                                     0
+``scan_en``                    1                                     0 on the capture edge. It falls 5 to
+                                                                     20 ns after the last shift edge and
+                                                                     rises 5 to 20 ns after the capture
+                                                                     edge.
 ``rst_n``                      1                                     driven by the tester, 5 to 20 ns
 ``core_clk``                   20 MHz (50 ns), rising edge           20 MHz (50 ns), one rising edge
 ``link_clk``, ``spi_sclk``     not used                              not used
@@ -700,7 +703,10 @@ Clock uncertainty              0.35 ns setup, 0.05 ns hold           0.35 ns set
 =============================  ====================================  ====================================
 
 The inputs are ``link_data``, ``link_valid``, ``link_sym_start``, ``spi_cs_n`` and ``spi_mosi``,
-and ``rst_n`` in capture. The outputs are ``llr_data``, ``llr_valid``, ``llr_block_start``,
+and ``rst_n`` in capture. ``scan_en`` is timed in the capture mode, whose 50 ns cycle is also
+the length of the shift cycle before it, so one window serves both of its changes. It must not
+change earlier than 5 ns after the edge, because the pad reaches some scan flops directly while
+``core_clk`` reaches them about 2.8 ns after its pin. The outputs are ``llr_data``, ``llr_valid``, ``llr_block_start``,
 ``spi_miso``, ``irq`` and ``lock``. The board loads are 10 pF on the LLR port and 5 pF on
 ``spi_miso``, ``irq`` and ``lock``. Both modes are timed by sign-off at the slow, typical and fast
 corners.
@@ -725,7 +731,7 @@ Record                                                          Meaning
 ==============================================================  ==============================================
 ``design NAME``                                                 the top cell
 ``netlist PATH SHA256``                                         the netlist traced, and its sha256
-``mode MODE pin PORT VALUE``                                    a pin held at 0 or 1 in the mode
+``mode MODE pin PORT VALUE``                                    a pin at 0 or 1 on the mode's clock edges
 ``mode MODE clock CLOCK port PORT period NS setup NS hold NS``  a clock of the mode, with its period and
                                                                 uncertainties in ns
 ``mode MODE forwarded CLOCK port PORT from CLOCK divide N``     a clock forwarded to an output
@@ -738,6 +744,9 @@ Record                                                          Meaning
                                                                 instances, and the length of chain K
 ``flop K POSITION INSTANCE CELL CLOCK CAPTURE``                 one flop of chain K
 ==============================================================  ==============================================
+
+In the capture mode ``scan_en`` has both a ``pin`` record, its level on the capture edge, and
+an ``input`` record, the window in which it falls before that edge and rises after it.
 
 Position 0 is the flop next to the scan-in port. After n shift cycles, the flop at position p
 holds the bit that was on the scan-in port at cycle n - 1 - p, and the scan-out port shows the

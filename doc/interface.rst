@@ -100,7 +100,7 @@ Pins
      - in
      - north
      - ``sg13g2_IOPadIn``
-     - static
+     - ``core_clk`` in test mode
      - scan shift enable, 0 in normal operation
    * - ``test_mode``
      - in

@@ -736,7 +736,7 @@ Clocks, resets and modes
      - Notes
    * - ``core_clk``
      - pad ``core_clk``
-     - 11.76 ns (func and capture), 50 ns (shift)
+     - 11.76 ns (func), 50 ns (shift and capture)
      - every register in test mode
    * - ``link_clk``
      - pad ``link_clk``
@@ -748,7 +748,7 @@ Clocks, resets and modes
      - runs only during frames, asynchronous to ``core_clk``
    * - ``llr_clk``
      - output pad ``llr_clk``, divided by 1 from ``core_clk``
-     - 11.76 ns
+     - that of ``core_clk``
      - forwarded with the LLR data
 
 The setup uncertainty is 0.35 ns and the hold uncertainty 50 ps on every clock. The
@@ -808,7 +808,7 @@ and what the ports show meanwhile is specified in *Abingdon-DEMOD interface*.
      - ``test_mode`` = 1, ``scan_en`` = 1
      - scan shift at 20 MHz on ``core_clk``
    * - ``capture``
-     - ``test_mode`` = 1, ``scan_en`` = 0
+     - ``test_mode`` = 1, ``scan_en`` timed as an input, 0 on the capture edge
      - scan capture at 20 MHz, every register on ``core_clk``
 
 With ``test_mode`` = 1 the ``clock_mux`` wrappers put the ``link_clk`` and ``spi_sclk``
@@ -831,10 +831,15 @@ observes the macro's data, address and write-enable inputs. The multiplexer is h
 ``A_DOUT`` by ``test_mode`` = 0 in func mode, so the bank latency of 7 cycles and every
 functional path keep their registers, but it adds one cell to each SRAM read path.
 
-The sign-off modes are ``func``, ``shift`` and ``capture``. The capture mode is timed at the
-functional period of 11.76 ns, because the sign-off limits give it no clock entry of its own.
-Meeting setup there covers the tester's 20 MHz capture, and hold does not depend on the
-period.
+The sign-off modes are ``func``, ``shift`` and ``capture``. The capture mode is timed at 50 ns,
+the tester's 20 MHz, because ``scan_en`` is timed there as an input. It falls after the last
+shift edge and rises after the capture edge, so both of its changes lie in cycles of the
+shift's period. The sign-off configuration gives the capture clock its own 50 ns entry beside
+the limits' shift entry. ``scan_en`` changes 5 to 20 ns after the ``core_clk`` edge (the
+tester's window in *Abingdon-DEMOD integration notes*, section Test settings), and its paths
+reach every scan flop, clock gate, scan output multiplexer and SRAM enable. ``test_mode`` stays
+1 through every pattern, so both test modes hold it by case analysis. ``rst_n`` is timed as an
+input in capture, where the tester may pulse it, and held at 1 in shift.
 
 
 Floorplan

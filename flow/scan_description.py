@@ -14,6 +14,10 @@ MODES = ("shift", "capture")
 OUTPUTS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO", "p2c", "A_DOUT"}
 BUFFERS = ("sg13g2_buf_", "sg13g2_dlygate")
 SCAN_MUX = "u_core.u_llr_tx.u_scan_mux"
+# The capture constraints time scan_en as an input, since it changes on both sides of the capture
+# edge, so its level at each mode's clock edges is given here.
+SCAN_ENABLE = "scan_en"
+SCAN_ENABLE_LEVEL = {"shift": 1, "capture": 0}
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\(\s*(.*?)\s*\)(?=\s*[,)]|\s*$)", re.S)
 DECLARATION = re.compile(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;", re.M)
@@ -368,6 +372,12 @@ def main():
         sdc = f"{constraints}/demod_{name}.sdc"
         modes[name] = read_sdc(sdc, ports)
         compare_budgets(name, modes[name], config, ports)
+        held = modes[name]["pins"].get(SCAN_ENABLE)
+        if held is None and SCAN_ENABLE not in modes[name]["input"]:
+            fail(f"{sdc} neither holds nor times {SCAN_ENABLE}")
+        if held is not None and held != SCAN_ENABLE_LEVEL[name]:
+            fail(f"{sdc} holds {SCAN_ENABLE} at {held}, not {SCAN_ENABLE_LEVEL[name]}")
+        modes[name]["pins"][SCAN_ENABLE] = SCAN_ENABLE_LEVEL[name]
         print(f"scan-description: {sdc} agrees with the port and clock entries of {config_path}")
 
     # trace the chains

@@ -109,6 +109,12 @@ input_ns = [5.0, 20.0]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
+name = ["scan_en"]
+modes = ["capture"]
+input_ns = [5.0, 20.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
 name = ["llr_data*", "llr_valid", "llr_block_start"]
 modes = ["shift"]
 output_ns = [0.0, 10.0]
