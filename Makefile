@@ -488,6 +488,16 @@ bank_paths = status=0; for corner in $(CORNERS); do \
 bank-paths: $(BUILD)/finish/$(DESIGN).odb
 	@$(call bank_paths,$(BUILD))
 
+# slack of every path from scan_en in capture mode, the mode that times it, one corner a session
+.PHONY: scan-enable-paths
+scan-enable-paths: $(BUILD)/finish/$(DESIGN).odb
+	@status=0; for corner in $(CORNERS); do \
+	  TIMING_CORNER=$$corner openroad -no_splash -exit -threads 4 flow/scan_enable_paths.tcl > $(BUILD)/finish/scan_enable_paths_$$corner.log 2>&1 \
+	    || { status=1; tail -5 $(BUILD)/finish/scan_enable_paths_$$corner.log; }; \
+	  grep '^scan_enable_paths:' $(BUILD)/finish/scan_enable_paths_$$corner.log; \
+	  $(CHECK_LOG) $(BUILD)/finish/scan_enable_paths_$$corner.log > /dev/null || { $(CHECK_LOG) $(BUILD)/finish/scan_enable_paths_$$corner.log; status=1; }; \
+	done; exit $$status
+
 # DC current density of the supply nets against the technology LEF's limits
 SIGNOFF_RUN ?= build/signoff/demod
 .PHONY: em

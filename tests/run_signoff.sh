@@ -66,6 +66,7 @@ fi
 
 # run the checks of the layout and the testbench
 check bank-paths make bank-paths
+check scan-enable-paths make scan-enable-paths
 check floorplan-placed make check-floorplan
 check floorplan-routed env CHECK_DB=build/flow/route/demod_chip.odb make check-floorplan
 check xcheck make xcheck
