@@ -600,6 +600,12 @@ $(VIEWS)/$(DESIGN)_scan.txt: $(VIEW_NETLIST) flow/scan_description.py constraint
     constraints/demod_capture.sdc $(wildcard signoff/demod*.toml)
 	python3 flow/scan_description.py $(VIEW_BUILD)/finish/$(DESIGN).v $(VIEW_SCAN_CONFIG) $@
 
+# latency figures of the interface: status events, BLOCK_DONE and each block's first pair, from
+# a probe bound into the testbench at the link peak
+.PHONY: latency
+latency:
+	tests/latency/run.sh
+
 # long testbench regression: every sign-off bench run, every modulation from reset over a whole
 # slot with every LLR compared, and the 16QAM slot at seven more link pauses
 .PHONY: regress
