@@ -204,9 +204,10 @@ offending entry is itself a symbol-0 header, reception restarts at once with it.
 is ``LINK_OVERFLOW`` when the entry carried the lost flag and ``SEQ_ERROR`` otherwise.
 
 At the LLR port, every block whose last soft bit was written before the cut is sent in full.
-The unfinished block is never sent. At the restart it starts again with the first soft bit
-of the new slot, with the same block number, stride and head area, while the read of the
-previous block goes on.
+Symbol 52 needs no grid from a later symbol, so once its 3,076th pair is taken, the slot's last
+blocks are sent in full whatever error follows. The unfinished block is never sent. At the
+restart it starts again with the first soft bit of the new slot, with the same block number,
+stride and head area, while the read of the previous block goes on.
 
 
 LLR port
@@ -222,6 +223,48 @@ or 4 blocks for BPSK, QPSK or 16QAM.
 The port has no back-pressure. ``llr_valid`` drops whenever the read of the block falls
 behind, and the pairs of a block then arrive in order with gaps. While ``llr_valid`` is 0,
 ``llr_block_start`` is 0 and ``llr_data`` holds no meaning (it is 0 after ``rst_n``).
+
+The read of a block starts once its last soft bit has been written, and its first pair leaves
+the port 16 core cycles later, unless pairs of the previous block still wait to be sent or a
+write takes the bank of the first read. The last soft bit of any block but a slot's last
+belongs to a data subcarrier of symbol s, whose grid needs the pilots of symbol s + 1 around
+it, so the block is complete once the core has taken the pair of symbol s + 1 given in the
+table (pairs counted from 0 in frequency order). A slot's last block ends in symbol 52, which
+needs no later symbol, and waits for symbol 52's read pass instead. The table gives the delay
+from the ``link_clk`` edge that samples the completing word to the block's first pair at the
+pins. The figures were measured at the link peak (run latency1) and include the spread of one
+core cycle that the phase of the two clocks gives. They are not bounds that the design
+guarantees, because a write that waits at its bank, or the read of the previous block still
+running after a restart, delays a block's last write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 36 32
+
+   * - Modulation
+     - Block of the slot
+     - Completed by
+     - First pair after the sampling edge
+   * - 16QAM
+     - 0
+     - pair 745 of symbol 14
+     - 49 to 50 core cycles
+   * - 16QAM, QPSK
+     - 1, 0
+     - pair 1,493 of symbol 27
+     - 44 to 45 core cycles
+   * - 16QAM
+     - 2
+     - pair 2,227 of symbol 40
+     - 49 to 51 core cycles
+   * - 16QAM
+     - 3
+     - the last pair of symbol 52
+     - 4,452 to 4,453 core cycles
+   * - QPSK, BPSK
+     - 1, 0
+     - the last pair of symbol 52
+     - 2,568 to 2,569 core cycles
 
 ``llr_clk`` is ``core_clk`` forwarded through its own output pad, and the outputs are
 launched on rising ``core_clk`` edges from registers beside the east pads. At the pins,
@@ -424,9 +467,9 @@ Read ``REVISION`` to tell the releases apart. On a release 1.2 part you must pol
    * - 0x03
      - release 1.5
 
-``LOCK``, ``SLOT``, ``SYMBOL`` and ``MOD_CURRENT`` read 0 after ``rst_n`` and after a
-datapath reset until the next header is taken (for ``MOD_CURRENT``, the next symbol-0
-header).
+``LOCK``, ``SLOT``, ``SYMBOL`` and ``MOD_CURRENT`` read 0 after ``rst_n``, a datapath reset or
+a memory test until the next header is taken (for ``MOD_CURRENT``, the next symbol-0 header).
+An out-of-sequence header other than a symbol 0 is not taken.
 
 The reset value of ``LLR_SCALE`` is too large for the usual link level, so you must write it
 before reception starts. *Abingdon-DEMOD specification*, section Demapper, gives the value
@@ -447,8 +490,8 @@ Status, interrupt and lock
    * - ``SLOT_START``
      - a symbol-0 header is taken, in sequence or at a restart
    * - ``BLOCK_DONE``
-     - the read of a block has issued its last read, shortly before the block's last pair
-       leaves the LLR port
+     - the read of a block has issued its last read, 10 to 40 core cycles before the block's
+       last pair leaves the LLR port, with at most 33 of the block's pairs still to come
    * - ``LOCK_LOST``
      - lock falls from 1 to 0. Every fall sets it, including one caused by a datapath reset.
    * - ``LINK_OVERFLOW``
@@ -459,18 +502,31 @@ Status, interrupt and lock
      - ``BIST_STATUS.DONE`` rises at the end of a memory test, so the bit is set on edge
        W + L + 1 (section Memory test). Release 1.3 and later.
 
+``SLOT_START``, ``SEQ_ERROR`` and ``LINK_OVERFLOW`` are set on the ``core_clk`` edge after the
+one on which the core takes the entry from the link FIFO. With no entry waiting ahead of it,
+that is at most 7 core cycles after the ``link_clk`` edge that samples the entry's last word.
+Entries waiting in the link FIFO lengthen it. As long as no word is lost, the core takes each
+entry before the link forms the 18th entry after it, because the link FIFO, its output
+register and the link receiver's output register hold 18 entries in all. At the link peak
+every such event is therefore set within 64 core cycles of that edge. An entry behind a full
+link FIFO, which loses words, waits as long as the core is held, and the design gives that
+wait no bound.
+
 A status bit stays set until you write 1 to it. ``irq`` is the OR of the ``STATUS`` bits
 whose ``IRQ_ENABLE`` bit is set, registered on ``core_clk``, so it follows a change of
 either register one cycle later. Enabling a bit that is already set raises ``irq``.
 
-Lock is high while reception runs without error and every pilot position has been averaged
-over enough symbols. Two counts of complete symbols, one per phase, start at 0 at each
-restart and saturate at 8. Lock rises when no sequence error has occurred since the restart
-and both counts have reached 2^k, with k as sampled at the last header taken. It falls at a
-sequence error, at a restart, during a datapath reset and during ``rst_n``. A normal slot
-boundary does not affect it. The ``lock`` pin is ``LOCK[0]`` and falls in the same cycle as
-``LOCK_LOST`` is set. ``rst_n`` clears ``STATUS`` together with the lock, so it leaves
-``LOCK_LOST`` at 0.
+Lock is high while reception runs without error and every pilot position has been averaged over
+enough symbols. Two counts of complete symbols, one per phase, start at 0 at each restart and
+saturate at 8. Lock rises when no sequence error has occurred since the restart and both counts
+have reached 2^k, with k as sampled at the last header taken. It rises on the second
+``core_clk`` edge after the core takes the last pair of the symbol that completes the counts,
+one edge later than a status event, so it follows the bounds above with one cycle more (at most
+8 cycles with no entry waiting, and 64 at the link peak). It falls at a sequence error, at a
+restart, at a header that raises 2^k above either count, during a datapath reset and during
+``rst_n``. A normal slot boundary does not affect it. The ``lock`` pin is ``LOCK[0]`` and falls
+in the same cycle as ``LOCK_LOST`` is set. ``rst_n`` clears ``STATUS`` together with the lock,
+so it leaves ``LOCK_LOST`` at 0.
 
 ``BIST_DONE`` is set once for each test that runs to its end, and only then. A test that
 ``rst_n`` stops never sets it, because ``rst_n`` clears ``DONE`` with the bit. A start ignored
@@ -549,21 +605,23 @@ mask is taken. ``DONE`` rises and ``BUSY`` falls together on edge W + L, with
 
     L = 26 N + 16
 
-where N is the number of words of the largest memory in the mask (2,048, 1,024 or 512), or
-0 for an empty mask. A test of a deinterleaver bank takes 53,264 cycles, 627 us at 85 MHz.
+where N is the number of words of the largest memory in the mask (2,048, 1,024 or 512), or 0
+for an empty mask. A test of a deinterleaver bank takes 53,264 cycles, 627 us at 85 MHz.
 ``DONE`` and the fail flags then hold until the next start or ``rst_n``. Writes to
-``BIST_MASK`` and ``BIST_CTRL`` are ignored while ``BUSY`` is 1, so a second start cannot cut
-a test short. A write whose edge W' (counted as for a ``CTRL`` write) comes before W + L is
-ignored, and one on W + L or later is taken. A write of ``BIST_CTRL`` with ``START`` = 0 only
-sets the two mask bits.
+``BIST_MASK`` and ``BIST_CTRL`` are ignored while ``BUSY`` is 1, so a second start cannot cut a
+test short. A write whose edge W' (counted as for a ``CTRL`` write) comes on or before W + L is
+ignored, and one on W + L + 1 or later is taken. A write of ``BIST_CTRL`` with ``START`` = 0
+only sets the two mask bits.
 
 While ``BUSY`` is 1 and ``test_mode`` is 0 the core datapath is held in reset exactly as by
 ``CTRL.DATAPATH_RESET``. Test mode masks this hold as it masks the ``CTRL`` bits, so that every
 reset follows ``rst_n`` while the chains shift. Link words are dropped, ``llr_valid`` is 0 and the block being sent
 is lost, lock falls and sets ``LOCK_LOST`` if it was high, and after the test reception
 starts at the next symbol-0 header. The datapath reset ends at W + L + 2, or later if
-``CTRL.DATAPATH_RESET`` is still 1. SPI works normally during the test and every other
-register keeps its value. The test overwrites every word of the memories in the mask, and
+``CTRL.DATAPATH_RESET`` is still 1. SPI works normally during the test. ``LOCK``, ``SLOT``,
+``SYMBOL`` and ``MOD_CURRENT`` read 0, because the datapath is held in reset. Apart from these
+four, the memory test's own registers and the ``STATUS`` bits above, every register keeps its
+value. The test overwrites every word of the memories in the mask, and
 the datapath never reads a word that it has not written since its own reset, so no test
 result reaches the LLR port.
 
@@ -810,8 +868,10 @@ lengths are given in *Abingdon-DEMOD integration notes*, section Scan.
 
 Note that the bypass also acts on link words received in test mode. The symbol buffer, the
 pilot history and the deinterleaver banks then never return what was written to them, so
-reception in test mode gives no meaningful soft bits and lock need not rise. The registers,
-the SPI port and the sequencing of the memory test work as in normal operation.
+reception in test mode gives no meaningful soft bits and lock need not rise. The registers and
+the sequencing of the memory test work as in normal operation. The SPI frame logic runs on
+``core_clk`` in test mode, so SPI frames cannot be used and ``spi_miso`` has no meaning until
+``test_mode`` falls.
 
 A scan test leaves every register, the memory test included, in an arbitrary state, so pulse
 ``rst_n`` after it before the chip is used again. This holds for ``OVERLAP`` and its

@@ -1119,3 +1119,9 @@ Known weaknesses
 * The testbench sees the end of a memory test through SPI frames, which bound ``DONE`` to
   about 200 cycles. The length L is checked exactly only by the unit test of the memory test,
   and at the pins by the first link header taken after the datapath's release.
+* The interface bounds the status events only while no word is lost. An entry behind a full
+  link FIFO waits as long as the core is held, with no bound given. The interface's delays
+  from the completing link word to a block's first pair were measured on the RTL at the link
+  peak (run latency1), for one slot from reset at each modulation, the 16QAM slot with the link
+  paused too, and a BPSK slot followed by the next slot. They are not derived cycle by cycle,
+  and the 16QAM and QPSK slots' last blocks were measured with the link idle after symbol 52.
