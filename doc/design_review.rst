@@ -858,6 +858,18 @@ each fix.
      - minor
      - The interface says that a scan shift leaves every register arbitrary, these included.
      - interface, section Scan
+   * - 87
+     - ``scan_en`` is held by case analysis in every sign-off mode, so no run times its paths
+       to the 6,902 scan flops, the 69 clock gates' test enables, the scan output multiplexers
+       or the SRAM enables, although it falls after the last shift edge and rises after the
+       capture edge of every pattern. A tester that moves it 2 ns after the edge, as it moves
+       the shift inputs, can reach a flop beside the pad before the clock edge does.
+     - serious
+     - The capture constraints time ``scan_en`` as an input against ``core_clk``, 5 to 20 ns
+       after the edge, and the integration notes give that window. With 2 ns the slow corner
+       misses the test modes' +0.05 ns hold target at a crossbar flop that the pad feeds
+       directly.
+     - sign-off timing of the capture mode at three corners; ``make scan-enable-paths``
 
 State of the checks
 -------------------
@@ -1022,6 +1034,22 @@ their results come from the testbench's logs.
      - *Whole sign-off of release 1.4*
      - no marker in any of the six parts (run extra10, 1 h 18 min); the Pad.fR markers inside
        the pads are not counted
+
+   * - Release 1.5 sources: whole sign-off of route15
+     - *Whole sign-off of the release 1.5 sources*
+     - SIGNOFF PASS in run clean7 from a clean clone of commit f10808b, 29 checks passed, 29 of
+       29 planted faults caught, all 14 project scripts passed; clock skew 0.289 ns and port
+       skew 0.159 ns over their goals
+   * - Release 1.5 sources: ``scan_en`` in the capture mode
+     - *Whole sign-off of the release 1.5 sources*
+     - 6,995 paths timed, at least +6.736 ns setup and +3.047 ns hold (``make
+       scan-enable-paths`` in clean7); the check fails with no timed path on the earlier
+       constraints (run scanen1) and on hold with a 2 ns early edge (run scanen2)
+   * - Release 1.5 sources: the interface's latency figures
+     - *Whole sign-off of the release 1.5 sources*
+     - status events at most 6.6 core cycles after the sampling edge with none waiting,
+       ``BLOCK_DONE`` 31 cycles before a block's last pair, first pairs as the interface's
+       table (run latency1, measured on the RTL)
 
 Known weaknesses
 ----------------

@@ -6,9 +6,12 @@ Release 1.5, sources and testbench
 
 Release 1.5 will be a full mask set of the same chip with its workload power cut. The sources
 and the testbench come first, before any change for power, and fix what a hand-off reading of
-release 1.4 found in the memory test, the memory bypass and the documents. No layout of
-release 1.5 has been built to the end, and nothing of it is signed off. Release 1.4 stays the
-released part.
+release 1.4 found in the memory test, the memory bypass and the documents. Their layout
+route15, with route-7's floorplan and flow, is signed off (run clean7, SIGNOFF PASS and every
+project script, *Whole sign-off of the release 1.5 sources*), but it is not the release 1.5
+mask set: the power work and its layout route-8 are still to come, and route15's clock skew
+(0.289 ns) and port skew (0.159 ns) are over the 0.25 and 0.15 ns goals that route-7 met.
+Release 1.4 stays the released part.
 
 * ``REVISION`` reads 0x03. The testbench's ``spi`` run takes the expected value from its
   plusarg ``+revision=03`` and fails without it.
@@ -25,6 +28,16 @@ released part.
 * The clock stage no longer hangs a branch on a tap whose wire to the new buffer, or the
   buffer's wire to its sinks, is longer than 1.3 mm, because the placement estimate makes such a
   wire slower than its route does.
+* ``scan_en`` is timed in the capture mode as an input against ``core_clk``, 5 to 20 ns after
+  the edge, for both its fall after the last shift edge and its rise after the capture edge.
+  Earlier releases held it by case analysis in every mode, so none of its 6,995 paths was
+  timed. The integration notes' test settings and the scan description give the window, and
+  ``make scan-enable-paths`` reports the worst setup and hold of those paths on the finished
+  layout. The capture mode is timed at 50 ns, the tester's 20 MHz.
+* The interface gives the delay of the status events and of a rise of lock after the link word
+  that causes them, where ``BLOCK_DONE`` falls before a block's last pair, and the first pair of
+  each block after the link word that completes it, and it corrects the rule for a memory-test
+  write on the test's last edge and what the SPI port does in test mode.
 
 Release 1.4
 -----------
