@@ -174,4 +174,20 @@ bench16i      sign-off bench alone,      n/a               n/a       n/a        
               idle machine
 ci16          CI on a clean clone of     n/a               n/a       n/a                     n/a        n/a             n/a                    release15_sources.rst
               878bebd
+scanen1       scan_en paths, capture     n/a               n/a       n/a                     n/a        n/a             n/a                    signoff_release6.rst
+              held at 0, fails
+scanen2       scan_en input 2 to 20 ns,  +6.736            0         +0.047 (slow, capture)  n/a        n/a             n/a                    signoff_release6.rst
+              hold under +0.05
+scanen3       scan_en input 5 to 20 ns   +6.736            0         +3.047 (slow, capture)  n/a        n/a             n/a                    signoff_release6.rst
+timing1       sign-off timing, scan_en   +0.321            0         +0.069 (fast)           n/a        n/a             n/a                    signoff_release6.rst
+              timed, route15
+ci18          CI on a clean clone of     n/a               n/a       n/a                     n/a        n/a             n/a                    signoff_release6.rst
+              f10808b
+clean7        SIGNOFF PASS of route15,   +0.321            0         +0.069 (fast)           0          0               0.804 mm2 + 3.550 mm2  signoff_release6.rst
+              figures recorded
+clean8        SIGNOFF PASS of route15,   +0.321            0         +0.069 (fast)           0          0               0.804 mm2 + 3.550 mm2  signoff_release6.rst
+              release bars
+extra11       extra DRC rules, route15   n/a               n/a       n/a                     n/a        0               n/a                    signoff_release6.rst
+latency1      latency probe, interface   n/a               n/a       n/a                     n/a        n/a             n/a                    signoff_release6.rst
+              figures
 ============  =========================  ================  ========  ======================  =========  ==============  =====================  =================

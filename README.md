@@ -8,66 +8,73 @@ deinterleaves them, 384 x 360 soft bits a block, for the LDPC decoder. The datap
 85 MHz on about 33,000 cells and ten SRAM macros inside a 68-pad ring on a 3.63 mm die, and an
 SPI register file controls it and starts the built-in self-test of the memories.
 
-<img src="doc/images/demod_routed.png" width="360" alt="Routed design of release 1.4">
+<img src="doc/images/demod_routed.png" width="360" alt="Routed design of the release 1.5 sources">
 
-*The routed design of release 1.4 (layout route-7, run route-7-c5, the layout that run clean6 rebuilt and signed off): the five deinterleaver banks
-(red) around the crossbar spine, the symbol-buffer and pilot-history banks in the south band,
-standard cells (blue), the pad ring with its bond pads (green) at the same pitch on every side,
-the TopMetal1 and TopMetal2 supply straps (grey) and the process-monitor keep-out (yellow),
-which only the straps cross.*
+*The routed design of the release 1.5 sources (layout route15, the layout that runs clean7 and
+clean8 rebuilt and signed off): the five deinterleaver banks (red) around the crossbar spine,
+the symbol-buffer and pilot-history banks in the south band, standard cells (blue), the pad
+ring with its bond pads (green) at the same pitch on every side, the TopMetal1 and TopMetal2
+supply straps (grey) and the process-monitor keep-out (yellow), which only the straps cross.*
 
 ## Targets and results
 
-The table comes from run clean6 unless a row says otherwise: one `SIGNOFF_RELEASE=1 make signoff`
-from a clean clone of commit 17ac5b0, which rebuilt release 1.4 (layout route-7) and ran its
-sign-off at the release bars with every project script. The records are
-`runs/signoff_release5.rst` and `runs/index.rst`.
+The table comes from run clean7 unless a row says otherwise: one `SIGNOFF_RECORD=1 make signoff`
+from a clean clone of commit f10808b, which rebuilt the release 1.5 sources as layout route15
+(route-7's floorplan and flow) and ran their sign-off with every project script. Run clean8
+repeated it at the release bars from commit 80febe6 and gave the same GDS and figures. The
+records are
+`runs/signoff_release6.rst` and `runs/index.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | at least 24,900 pairs/ms (link peak 24,998) | 24,998 pairs/ms; block 0 of the workload slot equal to the model pair by pair, the whole slot in `make regress` | clean6 |
-| Size | about 32,000 cells, `FREQ_TAPS` 2 to 6 | 34,331 logic cells (36,199 after synthesis) at `FREQ_TAPS` = 4, the memory test and its bypass included; 572 spare cells in 22 groups beside them | clean6 |
-| Bank latency | at most 7 cycles, equal for all five banks | 7 cycles for every read in the testbench (17,340 to 17,437 reads a bank checked by assertion); routed bank paths met at both corners (at least +1.624 ns setup, +0.138 ns hold) | clean6 (`make bank-latency`, `make bank-paths`) |
-| Core clock, slow corner, 5% OCV | 11.76 ns, no negative slack | setup +0.464 ns in func, on the LLR port | clean6 |
-| Hold, slow and fast corners | no negative slack; shift and capture at least +0.05 ns | +0.121 ns worst over func, shift and capture | clean6 |
-| Clock and port skew | at most 0.25 and 0.15 ns at the slow corner | 0.227 and 0.131 ns | clean6 |
-| Modes | func, shift (20 MHz), scan capture | all three timed at three corners, slack met | clean6 |
-| Port budgets | link 0.8 to 4.0 ns, LLR -1.0 to 5.3 ns at 10 pF, SPI 50 ns | met (sdc, constrained, slack); LLR port +0.464 ns setup (slow), +0.34 ns hold (fast) | clean6 |
-| Utilization | 52% routed, square die | 52.7% routed (cells plus macros over the core less the keep-out; the decaps under the keep-out's windows not counted) | clean6 (`make check-floorplan`) |
-| Static IR drop | 3% per core rail | 0.191% (2.29 mV) | clean6 |
-| DC electromigration | technology LEF limits | worst segment at 0.111 of its limit | clean6 (`make em`) |
-| Memory test | every macro tested, one fail flag each; no result while `test_mode` overlaps | March C- and a bit-mask pass over all ten macros with no fail (`make regress`); a stuck read bit sets its macro's flag alone, for a symbol buffer and for a bank; a test that `test_mode` overlaps sets no flag | clean6 |
-| Scan | four chains within 2%, no flop masked in capture | chains of 1,725, 1,724, 1,725 and 1,724 flops; the capture unloads no unknown; four broken copies fail (`make scan-shift`, `make fault-scan`) | clean6 |
-| `REVISION` | 0x02 from straps that a metal change can move | reads 0x02 (run `spi`); all eight straps on Metal1, Via1 and Metal2 (`make revision-straps`) | clean6 |
-| Activ over the keep-out | at least 25% in every 800 um window with the keep-out's fill deleted | 34.11% in the worst window, so the monitor need bring no Activ (`make keepout-density`) | clean6 |
-| LLR port switching | within the receiver's 0.4 V margin | 0.283 V ground bounce at the fast corner with 2.0 nH per east I/O supply path, which the package notes require | route-7-p1 |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.86% and 99.81%; 27 of 30 and 19 of 20 | clean6 |
-| Planted faults | each fails its check | 21 of 21 | clean6 |
-| Sign-off bench | 40 s on an idle machine | 23.0 to 26.1 s for its twelve runs in three runs of the bench check alone on an idle machine; 23.1 s in clean6, beside the extra DRC rules and the power record | bench15i |
-| LVS | clean | clean | clean6 |
-| DRC | clean | main and density decks clean (Pad.fR inside the pads, not counted); the kit's extra rules, which a release of this size leaves out, clean in a run of their own on the same GDS | clean6, extra10 |
+| Throughput | at least 24,900 pairs/ms (link peak 24,998) | 24,998 pairs/ms; block 0 of the workload slot equal to the model pair by pair, the whole slot in `make regress` | clean7 |
+| Size | about 32,000 cells, `FREQ_TAPS` 2 to 6 | 34,389 logic cells (36,290 after synthesis) at `FREQ_TAPS` = 4, the memory test and its bypass included; 572 spare cells in 22 groups beside them | clean7 |
+| Bank latency | at most 7 cycles, equal for all five banks | 7 cycles for every read in the testbench (17,342 to 17,433 reads a bank checked by assertion); routed bank paths met at both corners (at least +1.457 ns setup, +0.086 ns hold) | clean7 (`make bank-latency`, `make bank-paths`) |
+| Core clock, slow corner, 5% OCV | 11.76 ns, no negative slack | setup +0.321 ns in func, on the LLR port | clean7 |
+| Hold, slow and fast corners | no negative slack; shift and capture at least +0.05 ns | +0.069 ns worst over func, shift and capture | clean7 |
+| Clock and port skew | at most 0.25 and 0.15 ns at the slow corner | 0.289 and 0.159 ns, both over: the port figure is the capture mode's, where `scan_en` makes every register a port register (func 0.129 ns, shift 0.104 ns); sign-off's bars met | clean7 |
+| Modes | func, shift (20 MHz), scan capture (20 MHz) | all three timed at three corners, slack met; `scan_en` timed in capture, 5 to 20 ns after the edge (at least +6.736 ns setup, +3.047 ns hold over 6,995 endpoints) | clean7 (`make scan-enable-paths`) |
+| Port budgets | link 0.8 to 4.0 ns, LLR -1.0 to 5.3 ns at 10 pF, SPI 50 ns | met (sdc, constrained, slack); LLR port +0.321 ns setup (slow) | clean7 |
+| Utilization | 52% routed, square die | 52.79% routed (cells plus macros over the core less the keep-out; the decaps under the keep-out's windows not counted) | clean7 (`make check-floorplan`) |
+| Static IR drop | 3% per core rail | 0.196% (2.35 mV) | clean7 |
+| DC electromigration | technology LEF limits | worst segment at 0.154 of its limit | clean7 (`make em`) |
+| Memory test | every macro tested, one fail flag each; no result while `test_mode` overlaps | March C- and a bit-mask pass over all ten macros with no fail (`make regress`); a stuck read bit sets its macro's flag alone, for a symbol buffer and for a bank; a test that `test_mode` overlaps sets no flag and sets `OVERLAP` | clean7 |
+| Scan | four chains within 2%, no flop masked in capture | chains of 1,726, 1,725, 1,727 and 1,724 flops; 12 captures unload every predicted bit, the bypass-fed flops included; five broken copies fail (`make scan-shift`, `make fault-scan`) | clean7 |
+| `REVISION` | 0x03 from straps that a metal change can move | reads 0x03 (run `spi +revision=03`); all eight straps on Metal1, Via1 and Metal2 (`make revision-straps`) | clean7 |
+| Activ over the keep-out | at least 25% in every 800 um window with the keep-out's fill deleted | 34.11% in the worst window, so the monitor need bring no Activ (`make keepout-density`) | clean7 |
+| LLR port switching | within the receiver's 0.4 V margin | 0.283 V ground bounce at the fast corner with 2.0 nH per east I/O supply path, which the package notes require (route-7; the east pads and their buffers are unchanged) | route-7-p1 |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.86% and 99.81%; 27 of 30 and 19 of 20 | clean7 |
+| Planted faults | each fails its check | 29 of 29 | clean7 |
+| Sign-off bench | 40 s on an idle machine | 20.8 s for its eleven runs in clean7, beside the project's checks; 34.6 s on an idle machine that was about 1.8 times slower (run bench16i) | clean7, bench16i |
+| LVS | clean | clean | clean7 |
+| DRC | clean | main and density decks clean (Pad.fR inside the pads, not counted); the kit's extra rules, which a release of this size leaves out, clean in a run of their own on the same GDS | clean7, extra11 |
 
 ## Status
 
-The main branch holds the sources and testbench of release 1.5, which is not laid out or signed
-off yet; release 1.4 remains the released part, and the table above is its sign-off. Release
-1.5's sources read `REVISION` 0x03, add `BIST_STATUS[2]` `OVERLAP`, and gate every stage of
-the memory test's compare with `test_mode` and a synchronized copy of it. Their placement
-(run place15) keeps utilization at 52.44% of the core less the keep-out and the placed timing of
-route-7 (+0.551 against +0.546 ns), and the flow reaches the finished netlist in CI
-(`runs/release15_sources.rst`). The testbench that release 1.5 is measured with has eleven runs,
-which took 34.6 s on an idle machine (run bench16i), and reached 99.857% of lines, 99.807% of
-branches, 27 of 30 and 19 of 20 mutants (run ci16); 29 planted faults fail their checks
-(run faults16 and two bench runs after it). CI passed on a clean clone of commit 878bebd
-(run ci16, 14 passed).
+The main branch holds the sources and testbench of release 1.5, laid out as route15 and signed
+off: run clean7 gave SIGNOFF PASS for `demod` (29 passed) and 14 of 14 project scripts from a
+clean clone of commit f10808b in 88 min, and recorded `runs/signoff.csv` (commit 80febe6).
+Run clean8, `SIGNOFF_RELEASE=1 make signoff` from a clean clone of 80febe6, gave SIGNOFF PASS
+at the release bars (30 passed, the record check included) and 14 of 14 project scripts in
+1 h 33 min, with the same GDS (sha256 0b247e5b...f988). The kit's extra DRC rules found no
+marker on that GDS (run extra11, 1 h 19 min). The lock check is N/A in a clean clone;
+`signoff lock` in the working checkout passes. The commits after 80febe6 change documents,
+run records and the picture only.
 
-Release 1.4 is signed off at commit 17ac5b0. Run clean6 rebuilt route-7 from a clean clone of
-that commit in about 7 minutes and ran `signoff run signoff/demod.toml --release` with the
+Route15 is not yet the release 1.5 mask set: the power work of release 1.5 and its layout
+route-8 have not started, so release 1.4 stays the released part. Route15 misses two goals that
+route-7 met, the clock skew (0.289 against 0.25 ns) and the port skew (0.159 against 0.15 ns,
+from the capture mode's `scan_en` paths), and its LLR setup fell to +0.321 ns; sign-off's own
+bars pass. The release 1.5 sources read `REVISION` 0x03, add `BIST_STATUS[2]` `OVERLAP`, gate
+every stage of the memory test's compare with `test_mode` and a synchronized copy of it, and
+their capture constraints time `scan_en` as an input (*Whole sign-off of the release 1.5
+sources* in `runs/`). CI passed on a clean clone of commit f10808b (run ci18, 14 passed, 11 min).
+
+Release 1.4 is signed off at commit 17ac5b0, where `make signoff` rebuilds route-7. Run clean6
+rebuilt it from a clean clone of that commit in about 7 minutes and ran `signoff run signoff/demod.toml --release` with the
 project's own scripts: SIGNOFF PASS for `demod` (30 passed), and all 13 project scripts passed,
 in 1 h 23 min. The lock check had no locked limits to compare in the clean clone and printed
-N/A; `signoff lock` in the working checkout passed. Nothing is pending. The commits after
-17ac5b0 change documents, run records, `runs/signoff.csv` (renewed from the signed-off layout
-in run record9) and the picture only. The kit's extra DRC rules ran on the same GDS in run
+N/A; `signoff lock` in the working checkout passed. The kit's extra DRC rules ran on the same GDS in run
 extra10 (`signoff/demod_extra_rules.toml`, 1 h 18 min) and found no marker, and the twelve runs
 of the sign-off bench took 23.0 to 26.1 s on an idle machine (run bench15i).
 
@@ -90,7 +97,10 @@ ground bounce exceeds the receiver's margin; LVS with the process monitor is the
 the assertions of the RTL run neither in the gate-level simulations nor in sign-off's mutant
 runs, and four mutants survive there, one of them (the sorter not waiting for the symbol
 buffer) because no legal link rate can show it; the test modes' hold target is met by the
-timing ECO stage rather than by the SRAM clock step; and the spare grid keeps 22 groups.
+timing ECO stage rather than by the SRAM clock step; the spare grid keeps 22 groups; route15's
+clock and port skew are over their goals; and the interface's delays from a link word to a
+block's first pair were measured (`make latency`, run latency1), not derived. Nothing is
+pending in `signoff/`.
 
 The design is one flat level, so flat timing across a hierarchy does not apply: every path is
 timed in one view by sign-off.
@@ -100,13 +110,14 @@ only its SIGNOFF PASS counts as signed off. The project's own scripts cover what
 measure: the scan shift and capture simulation through all four chains, which predicts every
 flop behind a memory bypass (`make scan-shift`), and its broken copies (`make fault-scan`), the four-state check that no control output is unknown
 after reset (`make xcheck`), the floorplan and scan targets (`make check-floorplan`), the bank
-latency with the routed bank paths' slack (`make bank-paths`) and the count of checked bank
+latency with the routed bank paths' slack (`make bank-paths`), the setup and hold of every
+`scan_en` path in the capture mode (`make scan-enable-paths`), the count of checked bank
 reads (`make bank-latency`), the layers of the `REVISION` straps (`make revision-straps`), the
 Activ and metal windows over the keep-out without its fill (`make keepout-density`), DC
 electromigration from sign-off's segment currents (`make em`), the long regression
 (`make regress`) and the checks of the hand-off views (`make views`). `make signoff` runs them
 all. A functional ECO, with its own sign-off configuration `signoff/demod_eco.toml` and checks,
-runs only while `eco/series` lists an entry; in release 1.4 it is empty.
+runs only while `eco/series` lists an entry; it is empty.
 
 ## Testbench runs
 
@@ -198,7 +209,9 @@ names them.
 | `make views` | the hand-off views in `build/views`, checked against the sign-off run |
 | `make scan-description` | the scan chains and test settings for the tester, from the finished netlist |
 | `make regress` | the long testbench regression |
-| `make eco-functional`, `make eco-frozen` | a functional ECO from the series in `eco/`, and its frozen check; every `eco-*` target stops with an error while the series is empty, as it is in release 1.4 |
+| `make scan-enable-paths` | the worst setup and hold of the paths from `scan_en` in the capture mode, at both corners, on the finished layout |
+| `make latency` | the interface's latency figures (status events, `BLOCK_DONE`, each block's first pair), from a probe bound into the testbench at the link peak |
+| `make eco-functional`, `make eco-frozen` | a functional ECO from the series in `eco/`, and its frozen check; every `eco-*` target stops with an error while the series is empty, as it is now |
 | `make equiv-eco`, `make eco-scan-shift`, `make eco-xcheck` | equivalence of the ECO's finished netlist with the patched sources, the scan shift check on that netlist and the four-state check of the patched sources |
 | `make eco-gds`, `make eco-masks` | the ECO's GDS, and its comparison with the released layout's, layer by layer, which names the changed masks |
 | `make eco-timing`, `make eco-bank-paths` | worst paths through the ECO's spare cells and the LLR port's slack beside the released layout's, and the bank paths of the ECO |
