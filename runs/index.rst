@@ -188,6 +188,10 @@ clean7        SIGNOFF PASS of route15,   +0.321            0         +0.069 (fas
 clean8        SIGNOFF PASS of route15,   +0.321            0         +0.069 (fast)           0          0               0.804 mm2 + 3.550 mm2  signoff_release6.rst
               release bars
 extra11       extra DRC rules, route15   n/a               n/a       n/a                     n/a        0               n/a                    signoff_release6.rst
+bench17i      sign-off bench alone,      n/a               n/a       n/a                     n/a        n/a             n/a                    signoff_release6.rst
+              idle machine, 16.8 s
+ci19          CI on a clean clone of     n/a               n/a       n/a                     n/a        n/a             n/a                    signoff_release6.rst
+              b4e5839
 latency1      latency probe, interface   n/a               n/a       n/a                     n/a        n/a             n/a                    signoff_release6.rst
               figures
 ============  =========================  ================  ========  ======================  =========  ==============  =====================  =================

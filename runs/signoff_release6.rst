@@ -43,7 +43,9 @@ early edge, and the integration notes give 5 to 20 ns after the edge for both ch
 worst setup is ``scan_en`` through the scan multiplexer to ``llr_data[0]`` against the tester's
 10 ns strobe. Run timing1, ``signoff run signoff/demod.toml --only timing -j 8`` on the same
 build with the new constraints, passed all 8 timing checks with 56,278 timed endpoints
-(49,328 in run record9 of route-7).
+(49,328 in run record9 of route-7). In clean7 below, the timing ECO stage judged the capture
+mode with these constraints (setup +6.407 ns at the slow corner, hold +0.069 ns at the fast)
+and found nothing to repair, so route15 is the layout that the earlier constraints gave.
 
 The clean rebuild with the figures recorded
 -------------------------------------------
@@ -102,7 +104,10 @@ equal clean7's, and the record check compares them with ``runs/signoff.csv``::
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS demod: 30 passed; not applicable: lock, frozen, rebuilt, levels
 
-The sign-off bench took 19.1 s in clean8 beside the project's checks.
+The sign-off bench took 19.1 s in clean8 beside the project's checks. Run bench17i, sign-off's
+bench check alone on the idle machine afterwards (``signoff run signoff/demod.toml --only bench
+-j 8``, its own output folder), took 16.8 s for the eleven runs. Runs ci18 and ci19, ``.ci/run``
+on clean clones of f10808b and b4e5839 with an empty HOME, passed 14 of 14 in 11 and 9 min.
 
 Figures
 -------

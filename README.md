@@ -45,7 +45,7 @@ records are
 | LLR port switching | within the receiver's 0.4 V margin | 0.283 V ground bounce at the fast corner with 2.0 nH per east I/O supply path, which the package notes require (route-7; the east pads and their buffers are unchanged) | route-7-p1 |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.86% and 99.81%; 27 of 30 and 19 of 20 | clean7 |
 | Planted faults | each fails its check | 29 of 29 | clean7 |
-| Sign-off bench | 40 s on an idle machine | 20.8 s for its eleven runs in clean7, beside the project's checks; 34.6 s on an idle machine that was about 1.8 times slower (run bench16i) | clean7, bench16i |
+| Sign-off bench | 40 s on an idle machine | 16.8 s for its eleven runs on an idle machine (run bench17i, sign-off's bench check alone); 20.8 s in clean7 and 19.1 s in clean8, beside the project's checks | bench17i, clean7 |
 | LVS | clean | clean | clean7 |
 | DRC | clean | main and density decks clean (Pad.fR inside the pads, not counted); the kit's extra rules, which a release of this size leaves out, clean in a run of their own on the same GDS | clean7, extra11 |
 
@@ -68,7 +68,8 @@ from the capture mode's `scan_en` paths), and its LLR setup fell to +0.321 ns; s
 bars pass. The release 1.5 sources read `REVISION` 0x03, add `BIST_STATUS[2]` `OVERLAP`, gate
 every stage of the memory test's compare with `test_mode` and a synchronized copy of it, and
 their capture constraints time `scan_en` as an input (*Whole sign-off of the release 1.5
-sources* in `runs/`). CI passed on a clean clone of commit f10808b (run ci18, 14 passed, 11 min).
+sources* in `runs/`). CI passed on clean clones of commits f10808b (run ci18, 14 passed, 11 min) and b4e5839 (run ci19,
+14 passed, 9 min).
 
 Release 1.4 is signed off at commit 17ac5b0, where `make signoff` rebuilds route-7. Run clean6
 rebuilt it from a clean clone of that commit in about 7 minutes and ran `signoff run signoff/demod.toml --release` with the
