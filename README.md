@@ -124,8 +124,8 @@ runs only while `eco/series` lists an entry; it is empty.
 
 The testbench `tb/demod_tb.sv` selects a run with `+test=NAME`. The eleven runs that
 `design.json` lists form the sign-off bench, which sign-off builds with Verilator and times
-against its 40 s for all runs together. For release 1.5's sources it took 34.6 s on an idle
-machine (run bench16i), where release 1.4's twelve runs took 42.6 s (run rtl1, on the same
+against its 40 s for all runs together. For release 1.5's sources it took 16.8 s on an idle
+machine (run bench17i) and 34.6 s on an idle machine about 1.8 times slower (run bench16i), where release 1.4's twelve runs took 42.6 s (run rtl1, on the same
 machine, which is slower than those of the runs below). For release 1.4 the bench took 23.0 to
 26.1 s in three runs on an idle machine (run bench15i; 17.5 to 18.3 s in run bench14i on a
 faster machine), 23.1 s in run clean6, and 31.5 s in run so-bench with the machine's load
