@@ -1047,9 +1047,9 @@ their results come from the testbench's logs.
        constraints (run scanen1) and on hold with a 2 ns early edge (run scanen2)
    * - Release 1.5 sources: the interface's latency figures
      - *Whole sign-off of the release 1.5 sources*
-     - status events at most 6.6 core cycles after the sampling edge with none waiting,
-       ``BLOCK_DONE`` 31 cycles before a block's last pair, first pairs as the interface's
-       table (run latency1, measured on the RTL)
+     - with ``link_clk`` at 100 MHz, status events at most 6.6 core cycles after the sampling
+       edge with none waiting, ``BLOCK_DONE`` 31 cycles before a block's last pair, first
+       pairs as the interface's table (run latency1, measured on the RTL)
 
 Known weaknesses
 ----------------

@@ -504,13 +504,13 @@ Status, interrupt and lock
 
 ``SLOT_START``, ``SEQ_ERROR`` and ``LINK_OVERFLOW`` are set on the ``core_clk`` edge after the
 one on which the core takes the entry from the link FIFO. With no entry waiting ahead of it,
-that is at most 7 core cycles after the ``link_clk`` edge that samples the entry's last word.
-Entries waiting in the link FIFO lengthen it. As long as no word is lost, the core takes each
-entry before the link forms the 18th entry after it, because the link FIFO, its output
-register and the link receiver's output register hold 18 entries in all. At the link peak
-every such event is therefore set within 64 core cycles of that edge. An entry behind a full
-link FIFO, which loses words, waits as long as the core is held, and the design gives that
-wait no bound.
+that is at most 2 ``link_clk`` cycles plus 5 ``core_clk`` cycles after the ``link_clk`` edge
+that samples the entry's last word (7 core cycles at 100 MHz). Entries waiting in the link
+FIFO lengthen it. As long as no word is lost, the core takes each entry before the link forms
+the 18th entry after it, because the link FIFO, its output register and the link receiver's
+output register hold 18 entries in all. At the link peak every such event is therefore set
+within 64 core cycles of that edge. An entry behind a full link FIFO, which loses words, waits
+as long as the core is held, and the design gives that wait no bound.
 
 A status bit stays set until you write 1 to it. ``irq`` is the OR of the ``STATUS`` bits
 whose ``IRQ_ENABLE`` bit is set, registered on ``core_clk``, so it follows a change of
@@ -522,11 +522,11 @@ saturate at 8. Lock rises when no sequence error has occurred since the restart 
 have reached 2^k, with k as sampled at the last header taken. It rises on the second
 ``core_clk`` edge after the core takes the last pair of the symbol that completes the counts,
 one edge later than a status event, so it follows the bounds above with one cycle more (at most
-8 cycles with no entry waiting, and 64 at the link peak). It falls at a sequence error, at a
-restart, at a header that raises 2^k above either count, during a datapath reset and during
-``rst_n``. A normal slot boundary does not affect it. The ``lock`` pin is ``LOCK[0]`` and falls
-in the same cycle as ``LOCK_LOST`` is set. ``rst_n`` clears ``STATUS`` together with the lock,
-so it leaves ``LOCK_LOST`` at 0.
+2 ``link_clk`` cycles plus 6 ``core_clk`` cycles with no entry waiting, and 64 core cycles at the
+link peak). It falls at a sequence error, at a restart, at a header that raises 2^k above
+either count, during a datapath reset and during ``rst_n``. A normal slot boundary does not
+affect it. The ``lock`` pin is ``LOCK[0]`` and falls in the same cycle as ``LOCK_LOST`` is set.
+``rst_n`` clears ``STATUS`` together with the lock, so it leaves ``LOCK_LOST`` at 0.
 
 ``BIST_DONE`` is set once for each test that runs to its end, and only then. A test that
 ``rst_n`` stops never sets it, because ``rst_n`` clears ``DONE`` with the bit. A start ignored

@@ -157,9 +157,10 @@ the six parts of the maximal rule set printed ``Number of DRC errors for maximum
 Latency figures of the interface
 --------------------------------
 
-Run latency1 is ``make latency`` at commit 3170cae. It binds a probe into the testbench's core
-(``tests/latency``) and runs workload, sequence and modes, one slot from reset at each
-modulation, and the 16QAM slot with the link paused 4 and 28 cycles in symbol 2. From each log
+Run latency1 is ``make latency`` at commit 3170cae, with ``link_clk`` at 100 MHz as in every
+bench run. It binds a probe into the testbench's core (``tests/latency``) and runs workload,
+sequence and modes, one slot from reset at each modulation, and the 16QAM slot with the link
+paused 4 and 28 cycles in symbol 2. From each log
 it pairs the entries that the link receiver formed with those the core took, and follows each
 block's last data subcarrier back through the grid item that it waited for to the pilot pair
 that delivered it. It found no dropped entry in any run.
